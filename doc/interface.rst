@@ -1,0 +1,351 @@
+==========================
+Erdre-STE interface
+==========================
+
+This is what the host, the tile source and the strain block see of Erdre-STE,
+and what a partition sees of the top. The processing behind it is in the
+specification (``doc/specification.rst``).
+
+All core interfaces are valid/ready. A transfer happens on a rising edge of
+``core_clk`` where valid and ready are both high. Valid never depends on
+ready, and once raised, valid and the data hold until the transfer. Every
+output comes straight from a flop, and every data input goes straight to a
+flop. A ready input also drives the load enable of its interface's output
+register.
+
+
+Top-level ports
+===============
+
+=================  ===  =====  ========  ===========================================
+Port               Dir  Width  Clock     Function
+=================  ===  =====  ========  ===========================================
+core_clk           in   1      \-        Core clock, 118 MHz
+rst_n              in   1      async     Core reset, active low
+req_valid          out  1      core_clk  Tile request valid
+req_ready          in   1      core_clk  Tile request ready
+req_data           out  32     core_clk  Request word
+s_axis_tvalid      in   1      core_clk  Input stream valid
+s_axis_tready      out  1      core_clk  Input stream ready
+s_axis_tdata       in   64     core_clk  Tile or configuration beat
+s_axis_tlast       in   1      core_clk  Last beat of a packet
+s_axis_tuser       in   2      core_clk  [0] configuration packet, [1] first beat
+m_axis_tvalid      out  1      core_clk  Output stream valid
+m_axis_tready      in   1      core_clk  Output stream ready
+m_axis_tdata       out  64     core_clk  Displacement or status record
+m_axis_tlast       out  1      core_clk  Status record, last beat of a frame
+iq_clk             in   1      \-        I/Q clock, 100 MHz, asynchronous
+iq_rst_n           in   1      async     I/Q reset, active low
+iq_in_data         in   128    iq_clk    Beamformer I/Q bus in
+iq_out_data        out  128    iq_clk    I/Q bus out, two iq_clk edges later
+scan_en            in   1      \-        Scan shift enable
+test_mode          in   1      \-        Test mode: reset synchronizers bypassed
+scan_in            in   20     \-        Scan chain inputs
+scan_out           out  20     \-        Scan chain outputs
+=================  ===  =====  ========  ===========================================
+
+Budgets in ``func``, counted from the mean clock arrival at the registers,
+with minimum delays of 0 ns:
+
+=====================  ===================  =============
+Interface              Inputs               Outputs
+=====================  ===================  =============
+Envelope stream        4.2 ns (and tready)  4.2 ns
+Tile requests          3.8 ns               3.8 ns
+Displacement stream    3.4 ns               3.4 ns
+I/Q in                 5.5 ns               \-
+I/Q out                \-                   5.0 ns
+=====================  ===================  =============
+
+In ``shift`` every port has 10 ns in and out. Ports are driven by
+``sg13g2_buf_4`` and loaded with 15 fF.
+
+
+Request word
+============
+
+The engine asks for each tile with one 32-bit word on ``req_data``.
+
+=======  ==========  ===================================================
+Bits     Field       Meaning
+=======  ==========  ===================================================
+31:30    partition   Requesting partition, 0 to 3
+29       kind        0: kernel, 8x8 from the previous frame;
+                     1: search tile, 32x16 from the current frame
+28:26    session     SESSION register at frame start
+25:22    tag         Per-partition count of requests, wraps at 16
+21:10    axial       First axial sample, two's complement
+9:0      lateral     First lateral sample, two's complement
+=======  ==========  ===================================================
+
+A partition has at most two requests outstanding. A request is outstanding
+from its transfer on ``req_*`` until the last beat of its tile reaches the
+partition, or until the parser ends the tile as bad.
+
+The source must answer every request once, with the requested block of the
+requested frame, in any order. Outside the frame it repeats the nearest edge
+sample. After ``rst_n`` the host must write a SESSION different from the one
+before the reset, so that a tile requested before the reset is never taken
+as the answer to a new request.
+
+
+Input stream
+============
+
+Packets
+-------
+
+``s_axis_tuser[1]`` marks the first beat of a packet and ``s_axis_tlast`` its
+last beat. ``s_axis_tuser[0]`` is 0 for a tile packet and 1 for a
+configuration packet; the parser reads it on the first beat.
+
+A tile packet has a header beat followed by the tile's data beats:
+
+========  ===========================================================
+Beat      Contents
+========  ===========================================================
+0         ``tdata[31:0]``: the request word, echoed; ``tdata[63:32]``: 0
+1..8      Kernel: beat ``1+v`` holds ``K[u][v]`` in byte ``u``
+1..64     Search tile: beat ``1+t`` holds ``S[8(t mod 4) + n][t / 4]``
+          in byte ``n``
+========  ===========================================================
+
+Byte ``n`` is ``tdata[8n+7:8n]``. A kernel packet has 9 beats and a search
+tile packet 65.
+
+A configuration packet has one or more beats, each a register write:
+``tdata[47:32]`` is the address and ``tdata[31:0]`` the data;
+``tdata[63:48]`` is ignored.
+
+Parser rules
+------------
+
+===============================================  ================================================
+Input                                            Outcome
+===============================================  ================================================
+Beat without tuser[1] while no packet is open    Starts a stray packet, dropped up to its tlast
+                                                 or the next first beat; counted once
+Tile header that matches an outstanding request  Forwarded to that partition with its data beats;
+of the partition it names (all 32 bits equal)    the request is no longer outstanding
+Tile header that matches no outstanding request  Packet dropped and counted
+Tile packet whose tlast comes early              The partition gets the beat that carries tlast
+                                                 marked ``tile_last`` and ``tile_error``; counted
+Tile packet whose expected last beat lacks       The partition gets that beat marked
+tlast                                            ``tile_last`` and ``tile_error``; the rest of the
+                                                 packet is dropped; counted
+First beat while a packet is open                The open packet ends as if tlast had come early
+                                                 (a tile is ended with ``tile_error``; counted),
+                                                 then the new packet starts
+Configuration beat                               Written to its register; unknown addresses are
+                                                 ignored
+===============================================  ================================================
+
+After ``rst_n`` no packet is open, so the parser drops beats until the next
+first beat. A partition that receives ``tile_error`` discards the tile and
+requests it again with a new tag. The drop count is a 16-bit counter,
+cleared by ``rst_n``, that stops at 65,535 and is reported in every status
+record.
+
+``s_axis_tready`` comes from a two-entry skid buffer. While the parser
+forwards a tile, it follows that partition's ``tile_ready``: a partition
+takes a beat at most every other cycle.
+
+
+Registers
+=========
+
+Configuration packets write these registers. Every register but START is a
+shadow copy that becomes active at the next frame start, so a write during a
+frame changes nothing in that frame. All reset to 0.
+
+=======  ========  =======  ============================================
+Address  Name      Bits     Meaning
+=======  ========  =======  ============================================
+0x0000   GRID      5:0      Columns ``C``; 0 gives an empty frame, values
+                            above 32 act as 32
+                   13:8     Rows ``R``, as columns
+0x0001   ORIGIN    11:0     ``z0``, two's complement
+                   25:16    ``x0``, two's complement
+0x0002   SPACING   7:0      Axial spacing ``sz``
+                   15:8     Lateral spacing ``sx``
+0x0003   QUALITY   9:0      Quality threshold of the blend
+0x0004   SESSION   2:0      Session number in every request
+0x0005   MODE      0        Stress mode: every SRAM port busy each cycle
+0x0010   START     \-       Start a frame (any data); held while a frame
+                            runs
+=======  ========  =======  ============================================
+
+
+Output stream
+=============
+
+Each frame gives one displacement record a point and then a status record
+with ``m_axis_tlast``.
+
+Displacement record:
+
+=======  =========  ===========================================
+Bits     Field      Meaning
+=======  =========  ===========================================
+63:62    kind       0
+61:42    \-         0
+41:32    point      ``32c + r``
+31:20    dz         Axial displacement, signed, 6 fraction bits
+19:10    dx         Lateral displacement, signed, 6 fraction bits
+9:0      quality    Gated quality of the blend
+=======  =========  ===========================================
+
+Status record:
+
+=======  ============  ==============================================
+Bits     Field         Meaning
+=======  ============  ==============================================
+63:62    kind          1
+61:48    \-            0
+47:32    frame         Frames ended since ``rst_n``, this one included,
+                       modulo 2^16
+31:16    dropped       Drop count
+15:11    \-            0
+10:0     records       Displacement records of this frame
+=======  ============  ==============================================
+
+
+Partition ports
+===============
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Function
+=============  ===  =====  ==================================================
+core_clk       in   1      Core clock
+rst_n          in   1      Core reset, synchronized inside the partition
+treq_valid     out  1      Tile request valid
+treq_ready     in   1      Tile request ready
+treq_data      out  30     Request word bits 29:0
+tile_valid     in   1      Tile or configuration beat valid
+tile_ready     out  1      Beat ready
+tile_data      in   64     Header, data or configuration beat
+tile_last      in   1      Last beat of a tile; every configuration beat
+tile_config    in   1      Configuration beat
+tile_error     in   1      With ``tile_last``: the tile is bad, discard it
+disp_valid     out  1      Raw result valid
+disp_ready     in   1      Raw result ready (a one-cycle grant)
+disp_data      out  42     Raw result
+center_valid   in   1      Search center valid
+center_ready   out  1      Search center ready
+center_data    in   22     Search center
+frame_start    in   1      One-cycle pulse: the frame starts
+frame_done     out  1      One-cycle pulse: the partition's last result is
+                           handed over
+scan_en        in   1      Scan shift enable
+test_mode      in   1      Test mode
+scan_in        in   4      Scan chain inputs
+scan_out       out  4      Scan chain outputs
+=============  ===  =====  ==================================================
+
+Each receiver has a two-entry skid buffer, so every ready comes from a flop,
+except ``disp_ready``, which is the top's registered grant. Each output is a
+flop and each input feeds a flop or, for a ready, the load enable of an
+output register, so every crossing of the spine edge is one wire between
+flops.
+
+Field layouts:
+
+============  =======  =================================================
+Port          Bits     Field
+============  =======  =================================================
+disp_data     41:32    Point ``32c + r``
+              31:20    Raw dz
+              19:10    Raw dx
+              9:0      Quality
+center_data   21:17    Column ``c``
+              16:12    Row ``r``
+              11:5     ``oz``, two's complement
+              4:0      ``ox``, two's complement
+============  =======  =================================================
+
+A tile reaches the partition as its header beat followed by its data beats,
+the last with ``tile_last``. Configuration beats have ``tile_config`` and
+``tile_last`` set and carry a register index in ``tile_data[63:60]``:
+
+=====  =======  ========================================
+Index  Bits     Field
+=====  =======  ========================================
+0      1:0      Partition index ``k``
+       13:8     Columns ``C`` (1 to 32, or 0)
+       21:16    Rows ``R``
+       26:24    Session
+       28       Stress mode
+1      11:0     ``z0``
+       25:16    ``x0``
+       39:32    ``sz``
+       47:40    ``sx``
+=====  =======  ========================================
+
+At a frame start the top sends both beats to every partition and then pulses
+``frame_start``. A partition that owns no column pulses ``frame_done`` soon
+after.
+
+
+Resets
+======
+
+=================  ==============================================================
+Reset              Effect
+=================  ==============================================================
+rst_n alone        Every core flop of the top and the partitions is cleared at
+                   once: no request, no record, ``s_axis_tready`` low, registers
+                   and drop count 0, previous-valid clear, no packet open. The
+                   I/Q path runs on undisturbed. A frame in progress is lost,
+                   and its partial results are not sent.
+iq_rst_n alone     Both I/Q stages are cleared and ``iq_out_data`` is 0 until
+                   new data has passed. The core runs on undisturbed.
+Both               Each domain as above.
+=================  ==============================================================
+
+The minimum length of ``rst_n`` is 4 ``core_clk`` cycles and that of
+``iq_rst_n`` 4 ``iq_clk`` cycles, which clears each domain's two-flop
+synchronizer and every valid/ready pair behind it. Each reset is released
+through its synchronizer, so the domain leaves reset on the second rising
+edge after the port rises. No port accepts a transfer while the logic behind
+it is in reset: every ready is cleared by the reset and rises on the first
+edge after the release. A transfer offered in the first cycle after a reset
+ends is therefore held by its valid until the ready rises, and is not lost.
+The I/Q bus has no handshake: the first sample that stage 1 captures is the
+one present at the third rising edge of ``iq_clk`` after ``iq_rst_n`` rises,
+and it appears on ``iq_out_data`` after the next edge.
+No data crosses between the clocks, so there is no transfer between clocks
+for a reset to cut. SRAM contents are not cleared, and none is read before it
+is written.
+
+
+Where requests meet
+===================
+
+==========================================  ==================================================
+Resource                                    Outcome
+==========================================  ==================================================
+Four partitions' tile requests              Round robin from the partition after the last
+                                            winner; one request a cycle at most
+Four partitions' results at the regularizer ``disp_ready`` granted round robin, to one
+                                            partition at a time, only with an output FIFO
+                                            entry reserved
+Results and the status record in the FIFO   The status record enters after the frame's last
+                                            result, so it is always the frame's last beat
+Configuration beats and tiles on a          Configuration beats go only at frame start, when
+partition's tile port                       no request is outstanding
+Kernel strip port                           Sample window reads at fixed cycles; loader
+                                            writes wait for a free cycle
+Search tile                                 Port A writes only the free half, port B reads
+                                            only the half in use; never the same half
+Running-sum SRAM                            Write of a pass's sums first, then the normalizer's
+                                            reads of those lags
+Correlation map                             The peak finder's four reads of point p come
+                                            before the normalizer's first write of p+1
+Current track store                         Regularizer writes, one point each; two points of
+                                            a word are written apart with the bit mask
+Previous track store                        Prefetch reads only
+Swap against late writes                    The swap waits for the frame's last write
+START during a frame                        Held, and starts the next frame at the end of this
+                                            one; further STARTs are not counted
+Configuration write during a frame          Goes to the shadow copy, active at the next start
+==========================================  ==================================================

@@ -1,0 +1,493 @@
+=====================================
+Erdre-STE speckle-tracking engine
+=====================================
+
+Erdre-STE follows up to 1,024 myocardial points from one envelope frame of a
+cardiac ultrasound scan to the next. For each point it takes an 8x8 kernel of
+the previous frame at the point's grid position, correlates it with every
+position of a 25x9-lag search window in the current frame, refines the best
+normalized correlation to a sub-sample displacement by parabolic
+interpolation, and blends the result with the point's axial predecessor and
+its value from the previous frame. The displacements go to the strain block
+as a 64-bit AXI4-Stream.
+
+The engine runs on ``core_clk`` at 118 MHz in IHP SG13G2. Four identical
+hardened partitions (``ste_partition``, instances ``u_partition_0`` to
+``u_partition_3``) do the correlation, each for its own lateral columns. The
+top level (``ste_top``) parses the input stream, arbitrates the tile
+requests, regularizes the results, keeps the two track stores and streams the
+output. A 128-bit I/Q bus of the receive beamformer passes through the top on
+its own clock, ``iq_clk``.
+
+Ports, packet formats, registers and reset behaviour are in the interface
+specification (``doc/interface.rst``). The faults found in the plan and their
+tests are in the design review (``doc/design_review.rst``).
+
+
+Processing
+==========
+
+Grid and points
+---------------
+
+The host configures a grid of ``C`` columns and ``R`` rows (1 to 32 each),
+with an origin ``(z0, x0)`` and an axial and a lateral spacing ``(sz, sx)``.
+Point ``(c, r)`` has the index ``p = 32c + r`` and the grid position
+
+::
+
+   z(r) = z0 + r * sz        (axial, 12-bit two's complement, wraps)
+   x(c) = x0 + c * sx        (lateral, 10-bit two's complement, wraps)
+
+The host keeps every tile of the grid within these ranges. Partition ``k``
+owns the columns with ``c mod 4 = k``, so at most 8 columns and 256 points.
+
+A frame pair is processed when the host writes the START register. The
+kernels come from the previous envelope frame and the search tiles from the
+current one. The engine does not know the frame size. Tile coordinates are
+signed, and the tile source repeats the nearest edge sample for any sample
+outside the frame, so a tile near an edge is always complete.
+
+Tiles
+-----
+
+The kernel of point ``(c, r)`` is the 8x8 block ``K[u][v]`` of the previous
+frame whose first sample is at ``(z(r), x(c))``, with ``u`` axial and ``v``
+lateral.
+
+The search tile is the 32 axial by 16 lateral block ``S[a][b]`` of the current
+frame whose first sample is at ``(z(r) + oz - 12, x(c) + ox - 4)``, where
+``(oz, ox)`` is the integer center offset that the top sends for the point.
+Lag ``(i, j)`` with ``i`` in -12..12 and ``j`` in -4..4 compares the kernel
+with the block ``S[i+12+u][j+4+v]``. The lag index is
+``L = 25 (j + 4) + (i + 12)``, from 0 to 224.
+
+Samples are 8-bit unsigned.
+
+Correlation
+-----------
+
+All arithmetic below is exact integer arithmetic. The reference model and the
+RTL follow it bit for bit.
+
+For each lag::
+
+   P  = sum K[u][v] * S[i+12+u][j+4+v]       (< 2^22, lane sum)
+   Ss = sum S[i+12+u][j+4+v]                 (< 2^14)
+   Qs = sum S[i+12+u][j+4+v]^2               (< 2^22)
+   Sk = sum K[u][v],  Qk = sum K[u][v]^2     (once a point)
+
+   cov = 64 P - Sk Ss                        (signed, |cov| < 2^28)
+   vk  = 64 Qk - Sk^2                        (>= 0, < 2^28)
+   vs  = 64 Qs - Ss^2                        (>= 0, < 2^28)
+
+The correlation map holds the signed squared NCC ``cov |cov| / (vk vs)`` as a
+16-bit Q2.14 value ``r2``, so 1.0 is 16,384 and an exact match does not wrap.
+It keeps the order of the NCC without a square root. It is computed with
+16-bit mantissas:
+
+1. If ``vk = 0``, ``vs = 0`` or ``cov = 0``, then ``r2 = 0``. This covers a
+   flat kernel and a flat window.
+2. ``norm16(x)``: with ``e = max(0, bitlen(x) - 16)``, the pair
+   ``(x >> e, e)``. Take ``(ma, ea) = norm16(|cov|)``, ``(mk, ek) =
+   norm16(vk)`` and ``(ms, es) = norm16(vs)``.
+3. ``n = ma * ma`` and ``d = mk * ms``, both below 2^32 and above 0.
+4. ``top16(x)`` shifts ``x`` left or right until its leading one is bit 15 and
+   returns the 16-bit mantissa and the exponent, so that ``x`` is about
+   ``m * 2^f`` (exactly, when it shifts left). Take ``(mn, fn) = top16(n)``
+   and ``(md, fd) = top16(d)``.
+5. ``E = fn - fd + 2 ea - ek - es`` and ``X = floor(mn * 2^15 / md)``, which
+   lies in [2^14, 2^16).
+6. ``R = 16384`` if ``E >= 2``, otherwise ``R = min(16384, X >> (1 - E))``
+   (a shift of 17 or more gives 0).
+7. ``r2 = R`` if ``cov > 0``, else ``-R``.
+
+Step 6 is ``floor((mn / md) 2^(14 + E))``, the Q2.14 ratio of the mantissas,
+saturated at 1.0.
+
+Peak and interpolation
+----------------------
+
+The peak is the lag with the greatest ``r2``. Lags are compared in increasing
+``L``, and only a strictly greater value replaces the peak, so on a tie the
+lowest ``L`` wins. Let the peak be ``(ip, jp)`` with value ``rp``.
+
+In the axial direction, a peak at ``ip = -12`` or ``ip = 12`` lies on the
+border and gives ``fz = 0`` with the axis marked bad. Otherwise, with the
+neighbours ``rm = r2(ip-1, jp)`` and ``rq = r2(ip+1, jp)``::
+
+   c = 2 rp - rm - rq
+   c <= 0:  fz = 0, axis bad
+   c > 0:   fz = sign(rm - rq) * floor(32 |rm - rq| / c)
+
+Because ``rp`` is the maximum, ``|rm - rq| <= c`` and ``fz`` lies in
+-32..32, that is within half a sample in units of 1/64. The lateral direction
+is the same with ``jp = -4`` or ``4`` as the border and ``r2(ip, jp-1)``,
+``r2(ip, jp+1)`` as neighbours, giving ``fx``.
+
+The quality is ``min(rp >> 4, 1023)`` when ``rp > 0``, both axes are good and
+``vk > 0``, and 0 otherwise. A result with quality 0 carries no weight in the
+blend.
+
+The raw displacement, signed with 6 fraction bits, is::
+
+   dz = clamp(64 (oz + ip) + fz, -2048, 2047)     (12 bits)
+   dx = clamp(64 (ox + jp) + fx, -512, 511)       (10 bits)
+
+Regularization
+--------------
+
+The regularizer in the top blends each raw result with two neighbours: the
+regularized displacement of the axial predecessor ``(c, r-1)`` from this
+frame, which exists for ``r > 0``, and the point's own value from the
+previous frame, which exists while the previous-valid flag is set. Each axis
+is blended alone::
+
+   qe = q if q >= QUALITY.minimum else 0
+   nb = (a + p) >>> 1   with both neighbours
+        a  or  p        with one
+        0               with none
+   d  = (qe * raw + (1024 - qe) * nb + 512) >>> 10
+
+``>>>`` is an arithmetic shift (floor). The output record and the track store
+get ``d`` for both axes and ``qe`` as the quality.
+
+Prediction and search center
+----------------------------
+
+The center offset of point ``(c, r)`` comes from a prediction ``P`` per axis::
+
+   previous-valid clear:     P = 0
+   r = 0:                    P = prev(c, 0)
+   r > 0:                    P = (prev(c, r) + d(c, r-1)) >>> 1
+
+   oz = (Pz + 32) >>> 6      (-32..32)
+   ox = (Px + 32) >>> 6      (-8..8)
+
+``prev`` is the value in the previous-frame track store and ``d(c, r-1)`` the
+regularized predecessor. The top sends the center of ``(c, r+1)`` as soon as
+``(c, r)`` is regularized, the center of ``(c+8, 0)`` after the last row of
+column ``c``, and at frame start the centers of columns 0 to 7, row 0.
+
+Track stores
+------------
+
+Two stores of 512 words of 64 bits hold one frame of results each, two points
+a word: point ``p`` is in word ``p >> 1``, the low half (bits 31:0) for even
+``p``. A half holds dz (12 bits), dx (10 bits) and the quality (10 bits) as
+``{dz, dx, quality}``. One store is current (written by the regularizer) and
+the other previous (read for the prediction and the blend). They swap at the
+end of every frame, once the last result is written.
+
+The previous-valid flag is cleared by ``rst_n`` and at any frame start whose
+GRID, ORIGIN or SPACING differs from the previous frame's, and is set at
+every swap. While it is clear the prediction and the previous-frame weight
+are 0, so a word that was never written is never used.
+
+Frames
+------
+
+A frame starts when START is written and the engine is idle; a START written
+during a frame is held and starts the next frame as soon as this one ends.
+At the start the shadow registers become active, every partition gets its
+configuration, and the top sends the first centers. The frame ends when every
+point has been regularized and written. The top then puts a status record
+behind the frame's last displacement record, with ``m_axis_tlast``, and
+swaps the stores.
+
+Records of one column leave in row order. The order between columns, and
+between partitions, is free.
+
+
+Partition schedule
+==================
+
+Columns and slots
+-----------------
+
+Partition ``k`` numbers its columns ``c = k + 4j`` for ``j = 0, 1, ...``
+while ``c < C``. Slot A takes the even ``j`` and slot B the odd ``j``. The
+columns are processed in pairs ``(2q, 2q+1)``, row by row, strictly in the
+order A0, B0, A1, B1, and so on. The center of A(r+1) depends on the
+regularized A(r), which returns within 10 cycles, so while B(r) correlates,
+the loader fetches the search tile of A(r+1) into the free half of the search
+tile and the dependence costs nothing. A column without a partner (an odd
+column count) runs alone and waits for the round trip at every point.
+
+Passes
+------
+
+The lane array has ``LANES`` lanes, one lag each. A pass takes 64 cycles, one
+kernel sample a cycle, with the lateral kernel index ``v`` outer and the axial
+``u`` inner. Each lateral lag ``j`` takes ``ceil(25 / LANES)`` passes. In part
+``h`` of lag ``j``, lane ``n`` works the axial lag
+``i = -12 + h LANES + n`` if that is at most 12 and idles otherwise. The
+sample window holds one column segment of ``LANES + 7`` samples of the search
+tile and shifts it by one sample a cycle, so lane ``n`` always reads tap
+``n``. The kernel sample is broadcast to every lane. At a pass change each
+lane hands its sum to a holding register and starts the next lag at once, so
+a pass change costs no cycle.
+
+The running-sum unit computes the window sums of the same lags from the same
+column segments (box sums of 8 along the axis, accumulated over the 8
+columns), and the kernel sums during the first pass of a point. The
+normalizer takes one lag at least every 4 cycles, so the lags of a pass are
+normalized during the next pass and written to the correlation map. The peak
+finder tracks the maximum as the map fills, reads the four neighbours once
+the point's last lag is written, and interpolates both axes with one shared
+iterative divider while the next point runs.
+
+Lanes and throughput
+--------------------
+
+With 2 passes a lateral lag the schedule needs at least 13 lanes
+(``25 <= 2 LANES``). 12 lanes need 3 passes a lateral lag, 27 passes or 1,728
+cycles a point, and would miss the throughput target. We therefore build 13
+or 14 lanes, which both take 18 passes:
+
+===========================  ==================
+Passes a point               18
+Lane cycles a point          18 x 64 = 1,152
+Allowance for point change   198 cycles
+Point time target            1,350 cycles
+Frame, full grid             256 x 1,350 x 8.474 ns = 2.93 ms
+Frame rate, full grid        341 frames/s
+===========================  ==================
+
+``ste_pkg::LANES`` is 13. A partition with 14 lanes is no faster, and the
+first synthesis decides between the two by size.
+
+At frame start the four partitions share the input stream for their first
+kernels and search tiles, 4 x (9 + 65) = 296 beats. A partition writes a beat
+at most every other cycle, so the fill takes about 600 cycles, under 0.2% of
+a full-grid frame. The bench's point time excludes it: ``point_cycles`` is
+the mean number of core cycles a point per partition in steady state, counted
+from the cycle in which the last partition returns its first result.
+
+Memories and their owners
+-------------------------
+
+Every SRAM read is registered beside the macro before any logic, because the
+slow-corner access time is 4.9 to 5.4 ns for the 256-word macros and 6.5 ns
+for the track stores, of the 8.47 ns period.
+
+=================  ===================================  ===========================================
+Memory             Macro                                Owners
+=================  ===================================  ===========================================
+Kernel strip       RM_IHPSG13_1P_256x32_c2_bm_bist      16 kernels of 16 words. The sample window
+                                                        reads at fixed cycles, the loader writes in
+                                                        the others.
+Search tile        RM_IHPSG13_2P_256x32_c2_bm_bist      Two halves of 128 words. Port A: loader,
+                                                        free half only. Port B: sample window,
+                                                        current half only.
+Running sums       RM_IHPSG13_1P_256x48_c2_bm_bist      Ss (16 bits) and Qs (32 bits) of each lag.
+                                                        The running-sum unit writes a pass's lags,
+                                                        the normalizer reads them; the write wins.
+Correlation map    RM_IHPSG13_1P_256x16_c2_bm_bist      r2 of each lag. The normalizer writes; the
+                                                        peak finder reads the four neighbours of
+                                                        point p before the first write of p+1.
+Track stores A, B  RM_IHPSG13_1P_512x64_c2_bm_bist      Current: regularizer writes, one half with
+                                                        the bit mask. Previous: prefetch reads.
+=================  ===================================  ===========================================
+
+Word layouts: the kernel of ring slot ``s`` holds ``K[4h..4h+3][v]`` at
+address ``16s + 2v + h``; search half ``H`` holds ``S[4g..4g+3][b]`` at
+``128H + 8b + g``; the sample with the lowest index is in the low byte. The
+wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs inactive.
+
+In stress mode every SRAM port that has no access in a cycle reads, so every
+port is busy each cycle.
+
+Previous-frame values are prefetched: when the top sends the center of a
+point it reads the previous values of the next point of the same slot, so no
+memory read lies in the regularization loop.
+
+
+Regularization loop
+===================
+
+The loop is counted in ``core_clk`` edges from the ``disp`` handshake at a
+partition's pins to ``center_valid`` at its pins.
+
+The top grants ``disp_ready`` to one partition at a time, round robin, and
+only after it has reserved an entry of the 8-entry output FIFO for that
+result, counting results in flight as occupied. A result therefore waits at
+``disp_valid`` while the stream is blocked, never inside the loop, and the
+FIFO cannot overflow.
+
+==============================  ======
+Stage                           Edges
+==============================  ======
+Capture register at the spine   1
+Blend products                  1
+Sum and rounding                1
+Center offset                   1
+Center output register          1
+Total                           5
+==============================  ======
+
+The requirement allows 10. An assertion in ``ste_top`` checks every center
+that follows a result, in every bench run.
+
+
+Clocks, resets and modes
+========================
+
+=========  ==========  ==================  =========  ================================
+Clock      Port        func                shift      Uncertainty setup / hold
+=========  ==========  ==================  =========  ================================
+core_clk   core_clk    8.474 ns (118 MHz)  40 ns      250 / 50 ps
+iq_clk     iq_clk      10.0 ns (100 MHz)   40 ns      300 / 50 ps
+=========  ==========  ==================  =========  ================================
+
+``iq_clk`` is asynchronous to ``core_clk``. No data crosses between them, so
+the reset synchronizers are the only crossings. Timing is signed off at the
+slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for
+hold, with 5% OCV on cells and nets.
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). In shift the tester drives both clocks
+at 25 MHz.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each partition synchronizes its
+own ``rst_n``. In ``test_mode`` the synchronizers are bypassed by the reset
+ports. The minimum lengths and the behaviour of each reset alone are given
+in the interface specification.
+
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition is hardened once and placed four times. Its outline follows
+from 52% utilization, counted as standard cells and macros over the core.
+The four SRAMs take 244,733 um^2 (416.64 x 118.78, 702.83 x 136.97,
+596.48 x 118.78 and 236.8 x 118.78 um). The search tile and the running-sum
+SRAM sit side by side on the north edge (1,299 um with their keep-outs), so
+the core is about 1,390 um wide and the height follows from the area. The
+plan's first figure of 397,000 um^2 of cells gives 1,390 x 890 um; the
+outline is fixed from the first placement at RTL freeze.
+
+Inside the partition, drawn as ``u_partition_0`` (NW) with its pin edge
+south:
+
+* the search tile (east) and the running-sum SRAM (west) on the north edge,
+  R0, pins facing down;
+* the kernel strip and the correlation map on the south edge at the west end,
+  MX, pins facing up, which leaves the east 600 um of the south edge for the
+  pin window;
+* the sample window between the search tile's pins and the lanes, the
+  running-sum unit under its SRAM, the normalizer in the middle of the west
+  half, the peak finder beside the map, the loader and control beside the pin
+  window;
+* a 20 um keep-out round every macro.
+
+Signals route on Metal1 to Metal5. The partition's grid is on Metal5 and
+TopMetal1, and its LEF blocks every layer up to TopMetal1.
+
+Top
+---
+
+The partitions sit two by two about a west-east spine: NW (R0) and NE (MY)
+north of it, SW (MX) and SE (R180) south, so every pin window faces the spine
+beside the 60 um channel between west and east. The die is about
+2,900 x 2,240 um with a 30 um margin and a 400 um spine.
+
+The spine holds the track stores at its west and east ends, with their read
+registers beside them, and the top's logic spread over the rest, the
+interface logic under the partitions' pin windows. The I/Q bus runs along the
+spine's edge, stage 1 at the west end and stage 2 at the east end.
+
+=================  ========================  ===================================
+Edge               Ports                     Route to the spine
+=================  ========================  ===================================
+North              core_clk, rst_n, req_*,   within 160 um of the channel axis,
+                   s_axis_*, m_axis_*        through the north channel
+South              scan_en, test_mode,       through the south channel
+                   scan_in, scan_out
+West               iq_clk, iq_rst_n,         spine, west end
+                   iq_in_data
+East               iq_out_data               spine, east end
+=================  ========================  ===================================
+
+The top routes signals on Metal1 to TopMetal1, never over a partition, and
+uses TopMetal2 for power. Channels between partitions are plain and at most
+60 um wide.
+
+
+Power grid and IR drop
+======================
+
+A partition has Metal1 followpins, horizontal Metal5 straps that cross the
+SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply
+pins. The top has horizontal TopMetal2 straps over the whole die, dropping
+onto the partitions' TopMetal1 pins, vertical TopMetal1 straps in its own
+area, and Metal1 and Metal5 in the spine. Supply enters at six TopMetal2 taps
+a rail, three on the north edge near x = 480, 1,450 and 2,420 um and three
+on the south edge, and the top's power sources list exactly these.
+
+The requirement is 2% a rail on the full hierarchy at 1.25 times the virus
+power, which is 1.6% at the virus power since static drop scales with
+current. It is shared as 1.1% for the top (to the partition pins and its own
+cells) and 0.5% inside a partition. The taps are on the north and south
+edges and TopMetal2 runs east-west, so the north-south current runs in the
+partitions' TopMetal1 straps, which are sized as the feed. The hierarchy is
+checked by a flat solve of both levels' grids from the six taps as well as
+by the sum of the level figures.
+
+The lane array is the hot spot: under the virus nearly every lane flop
+toggles and its clock buffers cluster beside it, where Metal5 also carries
+the sample window's fanout. The partition grid puts its TopMetal1 straps
+closer over the lane array, keeps Metal5 straps to the pitch the fanout
+routing leaves, and spreads the lane array's clock buffers along the lanes.
+
+The power virus is the bench run ``+test=virus`` (at most 50,000 cycles):
+stress mode on, full-swing random tiles in every partition, and the I/Q bus
+toggling every cycle. Its power must exceed that of ``+test=workload``. The
+first estimate is 150 to 215 mW, of which the SRAMs take 80 to 95 mW.
+
+
+Test
+====
+
+The design is fully scanned with clock gating. Each partition has four chains
+and the top three core chains and one I/Q chain. ``scan_in[4k+j]`` and
+``scan_out[4k+j]`` serve chain ``j`` of partition ``k``, 16 to 18 the top's
+core chains and 19 the I/Q chain. No chain crosses a clock domain, so no
+lockup latch is needed, and none ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` behind ``ste_clock_gate``, with the test enable
+on ``scan_en``. SRAMs are not in the chains. The scan ports stand in the RTL,
+with the outputs tied low until the flow stitches the chains.
+
+
+Verification
+============
+
+The reference model (``model/``) implements this specification bit for bit
+at the level of frames, points and records. The self-checking top-level
+bench (``tb/``) acts as the host, the tile source and the strain block, and
+compares every record and status beat with the model. Its runs:
+
+=====================  ==========================================================
+Run                    Purpose
+=====================  ==========================================================
+test=workload          Sustained workload with all four partitions busy;
+                       prints ``FIGURE point_cycles`` and ``FIGURE lanes``;
+                       activity for power
+test=virus             Power virus, at most 50,000 cycles
+test=reset_core        rst_n alone in mid-tile and mid-configuration packet,
+                       stale response after reset, access in the first cycle
+test=reset_iq          iq_rst_n alone in mid-traffic, both resets together,
+                       minimum lengths, random start state
+test=backpressure      Random ready patterns on m_axis and req, the output
+                       FIFO filled, protocol assertions
+test=errors            Truncated and overlong tiles, unmatched tag, stray beats
+test=grid              Grid change between frames, one point, odd and fewer
+                       than four columns, tiles across every frame edge
+test=patterns          Flat and saturated tiles, whole-sample shifts, peaks on
+                       every border
+test=full              The full grid of 1,024 points
+=====================  ==========================================================
