@@ -73,7 +73,8 @@ Bits     Field       Meaning
 29       kind        0: kernel, 8x8 from the previous frame;
                      1: search tile, 32x16 from the current frame
 28:26    session     SESSION register at frame start
-25:22    tag         Per-partition count of requests, wraps at 16
+25:24    frame       Low two bits of the frame number
+23:22    tag         Per-partition count of requests, wraps at 4
 21:10    axial       First axial sample, two's complement
 9:0      lateral     First lateral sample, two's complement
 =======  ==========  ===================================================
@@ -84,9 +85,10 @@ partition, or until the parser ends the tile as bad.
 
 The source must answer every request once, with the requested block of the
 requested frame, in any order. Outside the frame it repeats the nearest edge
-sample. After ``rst_n`` the host must write a SESSION different from the one
-before the reset, so that a tile requested before the reset is never taken
-as the answer to a new request.
+sample. After ``rst_n`` the host must write a SESSION that no request still
+unanswered can carry (for example one not used since the last reset), so
+that a tile requested before the reset is never taken as the answer to a new
+request.
 
 
 Input stream
@@ -126,7 +128,8 @@ Input                                            Outcome
 Beat without tuser[1] while no packet is open    Starts a stray packet, dropped up to its tlast
                                                  or the next first beat; counted once
 Tile header that matches an outstanding request  Forwarded to that partition with its data beats;
-of the partition it names (all 32 bits equal)    the request is no longer outstanding
+of the partition it names (``tdata[31:0]``       the request is no longer outstanding
+equal to the request word)
 Tile header that matches no outstanding request  Packet dropped and counted
 Tile packet whose tlast comes early              The partition gets the beat that carries tlast
                                                  marked ``tile_last`` and ``tile_error``; counted
@@ -134,14 +137,17 @@ Tile packet whose expected last beat lacks       The partition gets that beat ma
 tlast                                            ``tile_last`` and ``tile_error``; the rest of the
                                                  packet is dropped; counted
 First beat while a packet is open                The open packet ends as if tlast had come early
-                                                 (a tile is ended with ``tile_error``; counted),
-                                                 then the new packet starts
+                                                 (a tile being forwarded is ended with
+                                                 ``tile_error`` and counted), then the new packet
+                                                 starts
 Configuration beat                               Written to its register; unknown addresses are
                                                  ignored
 ===============================================  ================================================
 
 After ``rst_n`` no packet is open, so the parser drops beats until the next
-first beat. A partition that receives ``tile_error`` discards the tile and
+first beat, and counts them as one stray packet. Every dropped packet counts
+once, when it is found bad; a configuration packet is never counted.
+``tdata[63:32]`` of a tile header is not compared. A partition that receives ``tile_error`` discards the tile and
 requests it again with a new tag. The drop count is a 16-bit counter,
 cleared by ``rst_n``, that stops at 65,535 and is reported in every status
 record.
@@ -202,8 +208,8 @@ Bits     Field         Meaning
 =======  ============  ==============================================
 63:62    kind          1
 61:48    \-            0
-47:32    frame         Frames ended since ``rst_n``, this one included,
-                       modulo 2^16
+47:32    frame         Frame number, 0 for the first frame after
+                       ``rst_n``, modulo 2^16
 31:16    dropped       Drop count
 15:11    \-            0
 10:0     records       Displacement records of this frame
@@ -275,15 +281,17 @@ Index  Bits     Field
        21:16    Rows ``R``
        26:24    Session
        28       Stress mode
+       31:30    Frame number, low two bits
 1      11:0     ``z0``
        25:16    ``x0``
        39:32    ``sz``
        47:40    ``sx``
 =====  =======  ========================================
 
-At a frame start the top sends both beats to every partition and then pulses
-``frame_start``. A partition that owns no column pulses ``frame_done`` soon
-after.
+At a frame start the top sends both beats to every partition and pulses
+``frame_start`` once both have transferred. A partition applies every
+configuration beat that it has accepted before it acts on ``frame_start``.
+A partition that owns no point pulses ``frame_done`` soon after.
 
 
 Resets
@@ -314,8 +322,9 @@ The I/Q bus has no handshake: the first sample that stage 1 captures is the
 one present at the third rising edge of ``iq_clk`` after ``iq_rst_n`` rises,
 and it appears on ``iq_out_data`` after the next edge.
 No data crosses between the clocks, so there is no transfer between clocks
-for a reset to cut. SRAM contents are not cleared, and none is read before it
-is written.
+for a reset to cut. SRAM contents are not cleared. A word that was never
+written is read only by a stress-mode read or a prefetch while previous-valid
+is clear, and that data is discarded.
 
 
 Where requests meet
@@ -325,12 +334,14 @@ Where requests meet
 Resource                                    Outcome
 ==========================================  ==================================================
 Four partitions' tile requests              Round robin from the partition after the last
-                                            winner; one request a cycle at most
+                                            winner; one request a cycle at most; a search
+                                            request waits until an output FIFO entry can be
+                                            reserved for its result
 Four partitions' results at the regularizer ``disp_ready`` granted round robin, to one
-                                            partition at a time, only with an output FIFO
-                                            entry reserved
+                                            partition a cycle; every result has its entry
 Results and the status record in the FIFO   The status record enters after the frame's last
-                                            result, so it is always the frame's last beat
+                                            result, and the next frame starts only after
+                                            it, so it is always the frame's last beat
 Configuration beats and tiles on a          Configuration beats go only at frame start, when
 partition's tile port                       no request is outstanding
 Kernel strip port                           Sample window reads at fixed cycles; loader

@@ -118,10 +118,14 @@ neighbours ``rm = r2(ip-1, jp)`` and ``rq = r2(ip+1, jp)``::
 
    c = 2 rp - rm - rq
    c <= 0:  fz = 0, axis bad
-   c > 0:   fz = sign(rm - rq) * floor(32 |rm - rq| / c)
+   c > 0:   fz = sign(rq - rm) * floor(32 |rq - rm| / c)
 
-Because ``rp`` is the maximum, ``|rm - rq| <= c`` and ``fz`` lies in
--32..32, that is within half a sample in units of 1/64. The lateral direction
+This is 64 times the vertex ``(rq - rm) / 2c`` of the parabola through the
+three values, truncated toward zero. For example ``rm = -0.69``,
+``rp = 0.91`` and ``rq = 0.51`` (a peak 0.3 samples above ``ip``) give
+``c = 2.0`` and ``fz = +19``. Because ``rp`` is the maximum,
+``|rq - rm| <= c`` and ``fz`` lies in -32..32, that is within half a sample
+in units of 1/64. The lateral direction
 is the same with ``jp = -4`` or ``4`` as the border and ``r2(ip, jp-1)``,
 ``r2(ip, jp+1)`` as neighbours, giving ``fx``.
 
@@ -147,25 +151,28 @@ is blended alone::
    nb = (a + p) >>> 1   with both neighbours
         a  or  p        with one
         0               with none
-   d  = (qe * raw + (1024 - qe) * nb + 512) >>> 10
+   d  = (qe * raw + (1024 - qe) * nb + 512) >>> 10    with a neighbour
+   d  = raw if qe > 0, else 0                          with none
 
 ``>>>`` is an arithmetic shift (floor). The output record and the track store
-get ``d`` for both axes and ``qe`` as the quality.
+get ``d`` for both axes and ``qe`` as the quality. Without a neighbour the
+raw value is taken as it is, so that the first row of the first frame is not
+pulled toward zero.
 
 Prediction and search center
 ----------------------------
 
-The center offset of point ``(c, r)`` comes from a prediction ``P`` per axis::
+The prediction of point ``(c, r)`` is the neighbour estimate ``nb`` of the
+blend above, formed from the same two neighbours: the point's previous-frame
+value ``prev(c, r)`` while previous-valid is set, and the regularized
+predecessor ``d(c, r-1)`` for ``r > 0``. Each axis gives the integer center
+offset::
 
-   previous-valid clear:     P = 0
-   r = 0:                    P = prev(c, 0)
-   r > 0:                    P = (prev(c, r) + d(c, r-1)) >>> 1
+   oz = (nbz + 32) >>> 6     (-32..32)
+   ox = (nbx + 32) >>> 6     (-8..8)
 
-   oz = (Pz + 32) >>> 6      (-32..32)
-   ox = (Px + 32) >>> 6      (-8..8)
-
-``prev`` is the value in the previous-frame track store and ``d(c, r-1)`` the
-regularized predecessor. The top sends the center of ``(c, r+1)`` as soon as
+So the first point of a column in the first frame is searched about its grid
+position, and every later point about its predecessor or its track. The top sends the center of ``(c, r+1)`` as soon as
 ``(c, r)`` is regularized, the center of ``(c+8, 0)`` after the last row of
 column ``c``, and at frame start the centers of columns 0 to 7, row 0.
 
@@ -190,10 +197,20 @@ Frames
 A frame starts when START is written and the engine is idle; a START written
 during a frame is held and starts the next frame as soon as this one ends.
 At the start the shadow registers become active, every partition gets its
-configuration, and the top sends the first centers. The frame ends when every
-point has been regularized and written. The top then puts a status record
-behind the frame's last displacement record, with ``m_axis_tlast``, and
-swaps the stores.
+configuration, and the top sends the first centers. Frames are numbered from
+0 after ``rst_n``, and every request carries the low two bits of the frame
+number, so the source can tell the frames apart even when a held START lets
+a frame begin before the previous one's records have left. When every point
+has been regularized and written, the top puts a status record behind the
+frame's last displacement record, with ``m_axis_tlast``. The frame ends once
+the status record is in the output FIFO: only then do the stores swap and a
+held START begin the next frame, so no record of the next frame can overtake
+the status record.
+
+A grid with no point (``C = 0`` or ``R = 0``) gives an empty frame: the
+partitions own no point, and only the status record is sent. Values of GRID
+above 32 act as 32, and the previous-valid rule compares these effective
+values.
 
 Records of one column leave in row order. The order between columns, and
 between partitions, is free.
@@ -224,7 +241,9 @@ kernel sample a cycle, with the lateral kernel index ``v`` outer and the axial
 ``i = -12 + h LANES + n`` if that is at most 12 and idles otherwise. The
 sample window holds one column segment of ``LANES + 7`` samples of the search
 tile and shifts it by one sample a cycle, so lane ``n`` always reads tap
-``n``. The kernel sample is broadcast to every lane. At a pass change each
+``n``. A segment that would run past axial sample 31 (part ``h = 1``) is cut
+there: only the column's own words are read, and the missing taps feed only
+idle lanes, so port B never touches the other half. The kernel sample is broadcast to every lane. At a pass change each
 lane hands its sum to a holding register and starts the next lag at once, so
 a pass change costs no cycle.
 
@@ -241,9 +260,11 @@ Lanes and throughput
 --------------------
 
 With 2 passes a lateral lag the schedule needs at least 13 lanes
-(``25 <= 2 LANES``). 12 lanes need 3 passes a lateral lag, 27 passes or 1,728
-cycles a point, and would miss the throughput target. We therefore build 13
-or 14 lanes, which both take 18 passes:
+(``25 <= 2 LANES``). Twelve lanes reach the target only with passes that
+straddle two lateral lags (19 passes, 1,216 cycles). Such a pass needs two
+column segments at once, and so a second sample window with its own port-B
+reads and a tap select in every lane. We build 13 or 14 lanes instead, which
+both take 18 uniform passes:
 
 ===========================  ==================
 Passes a point               18
@@ -256,6 +277,12 @@ Frame rate, full grid        341 frames/s
 
 ``ste_pkg::LANES`` is 13. A partition with 14 lanes is no faster, and the
 first synthesis decides between the two by size.
+
+The target assumes that the source answers a request within 500 cycles and
+then sends a beat whenever the engine is ready. With the four partitions in
+step, the search tile of A(r+1) is requested about 90 cycles into B(r) and
+has to share the stream with the other partitions' tiles, which leaves about
+700 cycles of source latency before the lane array waits.
 
 At frame start the four partitions share the input stream for their first
 kernels and search tiles, 4 x (9 + 65) = 296 beats. A partition writes a beat
@@ -296,7 +323,9 @@ address ``16s + 2v + h``; search half ``H`` holds ``S[4g..4g+3][b]`` at
 wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs inactive.
 
 In stress mode every SRAM port that has no access in a cycle reads, so every
-port is busy each cycle.
+port is busy each cycle. The data of such reads, and of a prefetch while
+previous-valid is clear, is discarded: it never reaches a register that
+logic uses, so an unwritten word does no harm even when it reads as unknown.
 
 Previous-frame values are prefetched: when the top sends the center of a
 point it reads the previous values of the next point of the same slot, so no
@@ -306,28 +335,39 @@ memory read lies in the regularization loop.
 Regularization loop
 ===================
 
-The loop is counted in ``core_clk`` edges from the ``disp`` handshake at a
-partition's pins to ``center_valid`` at its pins.
+The loop is counted in ``core_clk`` edges from the edge on which a
+partition raises ``disp_valid`` with a new result to the edge on which
+``center_valid`` of the next point of that slot rises at its pins.
 
-The top grants ``disp_ready`` to one partition at a time, round robin, and
-only after it has reserved an entry of the 8-entry output FIFO for that
-result, counting results in flight as occupied. A result therefore waits at
-``disp_valid`` while the stream is blocked, never inside the loop, and the
-FIFO cannot overflow.
+Back-pressure from the strain block must never hold a result inside the
+loop. Every search-tile request therefore reserves an entry of the 8-entry
+output FIFO before it passes the arbiter, counting occupied and reserved
+entries together, and a search tile that ends with ``tile_error`` gives its
+entry back before the partition asks again. Each slot of each partition has
+at most one point between its search request and its result, so eight
+entries cover every point in flight. While the stream is blocked, the FIFO
+fills and the partitions wait for search tiles, before any work starts on a
+point, and a result that appears always finds its entry.
+
+The top grants ``disp_ready`` round robin, as a registered one-cycle grant
+decided from the ``disp_valid`` pins, to one partition a cycle:
 
 ==============================  ======
 Stage                           Edges
 ==============================  ======
-Capture register at the spine   1
+Grant register                  1
+Handshake and capture register  1
 Blend products                  1
 Sum and rounding                1
 Center offset                   1
 Center output register          1
-Total                           5
+Round-robin wait, worst case    3
+Total                           6 to 9
 ==============================  ======
 
 The requirement allows 10. An assertion in ``ste_top`` checks every center
-that follows a result, in every bench run.
+that follows a result, in every bench run, including runs with
+``m_axis_tready`` held low.
 
 
 Clocks, resets and modes
@@ -388,6 +428,13 @@ south:
 Signals route on Metal1 to Metal5. The partition's grid is on Metal5 and
 TopMetal1, and its LEF blocks every layer up to TopMetal1.
 
+Each partition port has 5.0 ns outside the partition, in and out, counted
+from the mean clock arrival at the partition's registers. That covers the
+top's flop, the spine wire and its buffer, and leaves about 3.2 ns inside
+for the port buffer and the first flop. The top's clock tree is balanced to
+the insertion delay of the partitions' timing views, so the registers on
+both sides of the spine edge are clocked within the port-skew window.
+
 Top
 ---
 
@@ -423,7 +470,10 @@ Power grid and IR drop
 
 A partition has Metal1 followpins, horizontal Metal5 straps that cross the
 SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply
-pins. The top has horizontal TopMetal2 straps over the whole die, dropping
+pins. An SRAM's ``VDD!`` pins cover only the band along its pin edge (about
+39 um deep, 47 um on the two-port macro) and ``VDDARRAY!`` the rest, so every
+macro gets its own Metal5 straps, at least one in each band, and
+``VDDARRAY!`` is tied to VDD, in the partitions and for the track stores. The top has horizontal TopMetal2 straps over the whole die, dropping
 onto the partitions' TopMetal1 pins, vertical TopMetal1 straps in its own
 area, and Metal1 and Metal5 in the spine. Supply enters at six TopMetal2 taps
 a rail, three on the north edge near x = 480, 1,450 and 2,420 um and three

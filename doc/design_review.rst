@@ -1,0 +1,230 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits, errors, mode
+changes and the budgets. Each row below is a fault that a case showed, with
+the fix now in the specification and the test or run that covers it. Rows
+R1 to R7 come from the first review of the plan, S1 to S5 from a second
+reading of the plan and the requirements, and T1 to T11 from a review of the
+specification, made against the requirements alone after the pass schedule
+had changed (D1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - ``rst_n`` is asserted 20 beats into a 65-beat tile. The source is not
+       reset and resumes at beat 21, which an idle parser takes as a header,
+       so the stream blocks or foreign samples fill a search-tile half. A
+       truncated packet, a stale response and a configuration packet cut by
+       reset do the same.
+     - ``s_axis_tuser[1]`` marks a first beat; the request word carries a
+       tag; the parser keeps each partition's outstanding requests and drops
+       and counts a packet with no first beat, no matching request or the
+       wrong length. After ``rst_n`` it drops beats up to the next first beat.
+     - test=reset_core, test=errors
+   * - R2
+     - high
+     - The first frame after reset reads a previous track store that was
+       never written. Gate-level simulation fills it with random data or all
+       ones, so centers, requests and the blend differ from the model. A grid
+       change does the same with another grid's values.
+     - Previous-valid flag, cleared by reset and by a grid change, set at the
+       first swap. While it is clear the prediction and the previous-frame
+       weight are 0.
+     - Gate-level runs from random and all-ones starts; four-state run;
+       test=grid
+   * - R3
+     - high
+     - All four partitions finish together and ``m_axis_tready`` is low for
+       2 cycles. A single output register fills, the regularizer stalls and
+       the fourth center arrives after 11 cycles.
+     - 8-entry output FIFO, and the loop is counted from the ``disp``
+       handshake. S1 replaces the plan's rule of five free entries.
+     - Loop assertion in ``ste_top``; test=backpressure
+   * - R4
+     - high
+     - A rule that every port goes straight to or from a flop keeps
+       ``m_axis_tready`` and ``req_ready`` away from the output register's
+       load enable, so each record is sent twice and each tile requested
+       twice.
+     - A ready input drives the load enable of its output register. Two-entry
+       skid buffers at every receiver keep each ready on a flop.
+     - test=backpressure with protocol assertions on all three streams
+   * - R5
+     - high
+     - The plan let the lane count fall to 8 to meet the cell estimate, but
+       the throughput target needs at least 12 lanes.
+     - The lane count is chosen from the throughput first (see D1); the
+       planned size is corrected instead.
+     - Cell count at first synthesis and placement in runs/; FIGURE
+       point_cycles of test=workload
+   * - R6
+     - medium
+     - A flat kernel or window gives 0/0 at every lag; a plateau puts the
+       peak on a corner whose neighbours are unwritten; an exact match wraps
+       to -1.0 in Q1.15.
+     - Q2.14 with saturation; r2 = 0 where the variance product is 0; a
+       border peak or non-positive curvature gives offset 0 and quality 0.
+     - test=patterns
+   * - R7
+     - medium
+     - 12,000 top cells in the middle third of a 320 um spine are at 81%
+       density where the interface nets and the I/Q bus converge.
+     - 400 um spine, top logic spread over the whole spine, interface logic
+       under the pin windows.
+     - Top placement and global route, density map in runs/
+   * - S1
+     - high
+     - ``m_axis_tready`` stays low for over two point times. The partitions'
+       empty skid buffers still show ``disp_ready``, so results complete their
+       handshake and wait inside the loop; when five entries free up, eight
+       results arrive together, the last loop takes 12 cycles, and a second
+       stall loses three results.
+     - ``disp_ready`` is a registered grant to one partition at a time, given
+       only after an output FIFO entry is reserved, with results in flight
+       counted as occupied.
+     - Loop assertion in ``ste_top``; test=backpressure with
+       ``m_axis_tready`` held low and toggled at random
+   * - S2
+     - high
+     - A tile requested with tag 0 before a reset is delivered after it.
+       Tags restart after the reset, so the old tile matches the first new
+       request and is correlated as the answer.
+     - Session field in the request word, written by the host after every
+       reset; the header must match all 32 bits of an outstanding request.
+     - test=reset_core (stale response after reset)
+   * - S3
+     - high
+     - Taps are on the north and south edges and TopMetal2 runs east-west,
+       so the north-south current runs in the partitions' TopMetal1 straps.
+       The partition run sees them only as supply pins, so the sum of the
+       level figures can miss the drop along them.
+     - The partitions' TopMetal1 straps are sized as the north-south feed,
+       and the hierarchy is also checked by one flat solve of both grids
+       from the six taps.
+     - Not built yet: grid and IR analysis of both levels
+   * - S4
+     - high
+     - A search tile ends at beat 40. 39 beats have reached the partition,
+       nothing tells the loader, and the partition waits for ever.
+     - The parser ends a wrong-length tile at the partition with
+       ``tile_error``; the loader discards it and requests it again. A tile
+       is complete only when ``tlast`` comes on the expected beat.
+     - test=errors
+   * - S5
+     - medium
+     - A point at axial sample 5 needs a tile from sample -7. Tile
+       coordinates outside the frame were undefined, so a source could send
+       unrelated samples or a short packet.
+     - Signed tile coordinates in the request word; the source repeats the
+       nearest edge sample outside the frame.
+     - test=grid (tiles across every edge and a corner)
+   * - D1
+     - medium
+     - At 12 lanes, 18 passes of 12 axial lags leave axial lag 24 of all
+       nine lateral lags for a 19th pass, whose lanes need samples from nine
+       columns a cycle and so a second, lateral sample window.
+     - Passes hold consecutive axial lags only, two a lateral lag, which
+       needs at least 13 lanes: 18 passes, 1,152 cycles a point. LANES is 13
+       or 14, chosen by size.
+     - FIGURE point_cycles of test=workload
+   * - T1
+     - high
+     - The interpolation took ``sign(rm - rq)``, but the vertex of the
+       parabola through ``rm``, ``rp``, ``rq`` lies at ``(rq - rm) / 2c``.
+       A peak 0.3 samples above ``ip`` (``rm = -0.69``, ``rp = 0.91``,
+       ``rq = 0.51``) gave ``fz = -19``, so every sub-sample estimate was
+       mirrored. A model that follows the text cannot see it.
+     - ``fz = sign(rq - rm) floor(32 |rq - rm| / c)``, with the worked case in
+       the specification.
+     - test=patterns: half-sample shifts checked against the known shift,
+       not only against the model
+   * - T2
+     - medium
+     - With ``m_axis_tready`` low, the FIFO's last entry goes to the frame's
+       last result, the frame ends, a held START begins the next frame, and
+       one of its records enters the FIFO ahead of the status record.
+     - The frame ends only once its status record is in the FIFO; the swap
+       and a held START wait for that.
+     - test=backpressure with START held during a frame
+   * - T3
+     - medium
+     - With a held START the next frame's requests can begin before the
+       source has seen the end of the last frame, and with equal centers and
+       a wrapped tag a request word repeats exactly, so the source cannot
+       tell which frame to serve.
+     - The request word carries the low two bits of the frame number; the tag
+       shrinks to two bits, enough for two outstanding requests.
+     - Every run: the bench's source checks the frame bits
+   * - T4
+     - medium
+     - Counted from the handshake, the loop leaves out the grant and every
+       stall on a full FIFO: with ``m_axis_tready`` low for 100 cycles a
+       center arrives over 100 cycles after the displacement appears.
+     - Each search request reserves its result's FIFO entry before it passes
+       the arbiter, and a bad search tile gives it back. A result then never
+       waits on the stream, and the loop is counted from ``disp_valid``.
+     - Loop assertion in ``ste_top``, counted from ``disp_valid``;
+       test=backpressure
+   * - T5
+     - low
+     - In the first frame the prediction ignored the axial predecessor, and
+       a point with no neighbour was blended toward zero (raw 640 with
+       quality 512 gave 320).
+     - The prediction is the blend's neighbour estimate; a point with no
+       neighbour keeps its raw value when its quality is above 0.
+     - test=grid and test=workload (first frame)
+   * - T6
+     - low
+     - The reason given for 13 lanes was that 12 lanes miss the target, but
+       passes that straddle two lateral lags reach 1,216 cycles.
+     - The specification now gives the real reason: such passes need a
+       second column segment and window (D1).
+     - None needed
+   * - T7
+     - low
+     - In part ``h = 1`` a 20-sample segment from row 13 runs to row 32,
+       whose word lies in the other half (or wraps to word 0), so port B
+       would read the half that port A loads.
+     - The segment is cut at row 31; the missing taps feed only idle lanes.
+     - Assertion on the port-B address in the sample window; test=patterns
+   * - T8
+     - low
+     - An SRAM's ``VDD!`` covers only a band of about 39 um along its pin
+       edge (47 um on the two-port macro), and ``VDDARRAY!`` the rest, so a
+       coarse Metal5 pitch can miss ``VDD!``.
+     - Every macro gets Metal5 straps in both bands; ``VDDARRAY!`` is tied to
+       VDD.
+     - The flow's power-grid check at every level
+   * - T9
+     - low
+     - Stress-mode reads and prefetches while previous-valid is clear read
+       words that were never written, against a rule that none is.
+     - The rule now says these reads are discarded, and their data reaches
+       no register that logic uses.
+     - Gate-level runs from random and all-ones starts; four-state run
+   * - T10
+     - low
+     - A host that returns to an old session after a second reset can
+       repeat a stale request word exactly.
+     - The host must choose a session that no unanswered request can carry.
+     - test=reset_core (fresh session after every reset)
+   * - T11
+     - low
+     - Seven points where two implementations could differ: the source
+       latency behind the throughput target, the partition port budget and
+       clock balance, GRID above 32 in the previous-valid rule, ``R = 0``,
+       the drop count in corner cases, the unused header bits, and
+       configuration beats against ``frame_start``.
+     - Each is settled in the specification and the interface.
+     - test=errors, test=grid; the flow's partition constraints
