@@ -252,7 +252,9 @@ Each receiver has a two-entry skid buffer, so every ready comes from a flop,
 except ``disp_ready``, which is the top's registered grant. Each output is a
 flop and each input feeds a flop or, for a ready, the load enable of an
 output register, so every crossing of the spine edge is one wire between
-flops.
+flops. The one exception is ``disp_valid``, which reaches the top's grant
+register through the round-robin logic, to save a cycle of the
+regularization loop; the partition port budget leaves room for it.
 
 Field layouts:
 

@@ -1,0 +1,76 @@
+// Output record FIFO, eight entries in flops.
+// An entry is reserved for every search request that passes the arbiter and for the status record, and
+// the count of reserved and occupied entries never passes eight. A search tile that ends with an error
+// gives its entry back.
+module ste_output_fifo #(
+  parameter int WIDTH = 44
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             reserve,
+  input  logic             reserve_status,
+  input  logic             release_entry,
+  output logic             room,
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data,
+  input  logic             read_pop
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [2:0]                  write_pointer_q;
+  logic [2:0]                  read_pointer_q;
+  logic [3:0]                  count_q;
+  logic [3:0]                  reserved_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_q <= '0;
+    end else if (write_valid) begin
+      entry_q[write_pointer_q] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (write_valid) begin
+        write_pointer_q <= write_pointer_q + 3'd1;
+      end
+      if (read_pop) begin
+        read_pointer_q <= read_pointer_q + 3'd1;
+      end
+      count_q <= count_q + {3'd0, write_valid} - {3'd0, read_pop};
+    end
+  end
+
+  // reserved or occupied
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= reserved_q + {3'd0, reserve} + {3'd0, reserve_status} - {3'd0, release_entry} - {3'd0, read_pop};
+    end
+  end
+
+  assign room = ~reserved_q[3];
+
+  assign read_valid = count_q != 4'd0;
+  assign read_data = entry_q[read_pointer_q];
+
+  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> (count_q != 4'd8 || read_pop))
+    else $error("output FIFO overflow");
+  assert property (@(posedge clk) disable iff (!rst_n) (reserve || reserve_status) |-> room)
+    else $error("output FIFO reserved beyond its size");
+  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && reserve_status))
+    else $error("two reservations in one cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) read_pop |-> read_valid)
+    else $error("output FIFO underflow");
+
+endmodule
