@@ -1,0 +1,7 @@
+# Erdre-STE partition, scan shift mode
+
+set core_period 40.0
+set port_budget 10.0
+set test_value 1
+
+source [file join [file dirname [info script]] ste_partition_common.sdc]
