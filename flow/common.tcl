@@ -1,6 +1,7 @@
 # Setup common to the stages: views, constraints, saved stages
 
 set results $::env(RESULTS)
+set blocks {}
 source $::env(SETTINGS)
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -22,11 +23,24 @@ proc macro_view {name kind} {
   error "no $kind view of $name"
 }
 
+# A hardened block's views are written in its own level's build folder.
+proc block_view {name kind} {
+  set file [expr {$kind eq "lef" ? "$name.lef" : "${name}_$::corner.lib"}]
+  set path [file join [file dirname $::results] $name views $file]
+  if {![file exists $path]} {
+    error "no $kind view of $name, make views-$name first"
+  }
+  return $path
+}
+
 proc read_physical_views {} {
   read_lef $::platform/lef/sg13g2_tech.lef
   read_lef $::platform/lef/sg13g2_stdcell.lef
   foreach name $::macros {
     read_lef [macro_view $name lef]
+  }
+  foreach name $::blocks {
+    read_lef [block_view $name lef]
   }
 }
 
@@ -34,6 +48,9 @@ proc read_timing_views {} {
   read_liberty $::platform/lib/sg13g2_stdcell_$::corner.lib
   foreach name $::macros {
     read_liberty [macro_view $name lib]
+  }
+  foreach name $::blocks {
+    read_liberty [block_view $name lib]
   }
 }
 

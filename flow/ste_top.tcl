@@ -9,3 +9,89 @@ set macros {
 # synthesis
 # The partitions are hardened apart and placed as blocks.
 set black_boxes {ste_partition}
+set blocks {ste_partition}
+
+# floorplan
+# Four partitions two by two about the spine, with a 60 um channel between
+# west and east and a 30 um margin, on whole sites and rows: the margin is
+# 63 sites (30.24 um) and 8 rows, the channel 125 sites, the spine 106 rows
+# (400.68 um).
+set core_margin {30.24 30.24}
+set channel_width 60.00
+set spine_rows 106
+
+# Instance, quadrant and orientation. Each places its pin window beside the
+# channel and on the spine.
+set block_places {
+  {u_partition_0 north west R0}
+  {u_partition_1 north east MY}
+  {u_partition_2 south west MX}
+  {u_partition_3 south east R180}
+}
+# The spine's outer rows stay empty, so that its rails keep clear of the
+# partitions and the pin windows have room for their wires.
+set spine_clearance_rows 1
+
+# The track stores lie along the spine's north edge at its ends, pins down
+# toward the spine's logic.
+set macro_halo 20.0
+set store_places {
+  {u_track_store.u_store_a.u_macro west R0}
+  {u_track_store.u_store_b.u_macro east R0}
+}
+
+# Regions found by instance name, sized for their scan flops at the given
+# density. The I/Q bus runs along the spine's south edge, each stage at its
+# own end, and each store's read register lies under its pin edge.
+set place_regions {
+  {stage1 u_iq_passthrough.stage1_q* west}
+  {stage2 u_iq_passthrough.stage2_q* east}
+  {store_a_read u_track_store.u_store_a.read_data_q* u_track_store.u_store_a.u_macro}
+  {store_b_read u_track_store.u_store_b.read_data_q* u_track_store.u_store_b.u_macro}
+}
+set iq_region_rows 20
+set region_density 0.5
+
+set track_pitch {0.48 0.42}
+
+# Edge, ports, and the stretch of the edge in um about the channel's axis
+# (north and south) or above the spine's south edge (west and east).
+set pin_places {
+  {top {core_clk rst_n req_* s_axis_* m_axis_*} -150 150}
+  {bottom {scan_en test_mode scan_in* scan_out*} -150 150}
+  {left {iq_clk iq_rst_n iq_in_data*} 8 152}
+  {right {iq_out_data*} 8 152}
+}
+set pin_layers {Metal2 Metal3 Metal4}
+
+# Metal1 is left to the cells' pins and the rails, and TopMetal2 to the grid.
+set signal_layers {Metal2 TopMetal1}
+
+# scan
+# Chains 16 to 18 hold the core_clk flops and chain 19 the iq_clk flops,
+# each ordered along vertical bands from west to east.
+set scan_chain_ports {core_clk {16 17 18} iq_clk {19}}
+set scan_band_axis x
+set scan_band_width 40.0
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_exclude {*reset_sync.stage1_q*}
+
+# power grid
+set rail_width 0.44
+set strap_m5 {width 2.2 pitch 37.8 offset 8.0}
+set strap_tm1 {width 2.2 pitch 75.6 offset 13.6}
+set strap_tm2 {width 10.0 pitch 60.0 offset 10.0}
+# Supply taps on the north and south edges, at the specification's x of
+# 480, 1,450 and 2,420 um on a 2,900 um die, scaled to this die's width.
+set tap_fractions {0.16552 0.5 0.83448}
+set tap_size 10.0
+
+# placement
+set place_density 0.60
+set report_paths 20
+set near_critical 0.5

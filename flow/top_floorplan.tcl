@@ -1,0 +1,199 @@
+# Top floorplan: partitions about the spine, track stores, I/Q regions and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical_views
+read_timing_views
+read_verilog $results/1_synth.v
+link_design $design
+read_constraints
+check_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite CoreSite]] ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+proc instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+# outline
+# The partitions abut the core's edges, and the spine lies between their rows.
+set partition [[instance [lindex $block_places 0 0]] getMaster]
+set block_width [microns [$partition getWidth]]
+set block_height [microns [$partition getHeight]]
+lassign $core_margin margin_x margin_y
+set channel [expr {$site_width * round($channel_width / $site_width)}]
+set spine [expr {$spine_rows * $row_height}]
+set die_width [expr {2 * $margin_x + 2 * $block_width + $channel}]
+set die_height [expr {2 * $margin_y + 2 * $block_height + $spine}]
+set spine_bottom [expr {$margin_y + $block_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+set axis [expr {$margin_x + $block_width + $channel / 2}]
+
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, partitions %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width - 2 * $margin_x}] [expr {$die_height - 2 * $margin_y}] $block_width $block_height]
+puts [format "outline: spine %.2f um (y %.2f to %.2f), channel %.2f um about x = %.2f" \
+  $spine $spine_bottom $spine_top $channel $axis]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
+  -site CoreSite
+
+# tracks
+source $platform/make_tracks.tcl
+lassign $track_pitch pitch_x pitch_y
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
+}
+
+# Rows stay in the spine only, so that the channels and margins carry wires alone.
+set row_bottom [expr {$spine_bottom + $spine_clearance_rows * $row_height}]
+set row_top [expr {$spine_top - $spine_clearance_rows * $row_height}]
+set kept 0
+foreach row [$block getRows] {
+  set y [microns [lindex [$row getOrigin] 1]]
+  if {$y < $row_bottom - 1e-3 || $y + $row_height > $row_top + 1e-3} {
+    odb::dbRow_destroy $row
+  } else {
+    incr kept
+  }
+}
+puts [format "outline: %d rows from y = %.2f to %.2f" $kept $row_bottom $row_top]
+
+# track stores
+set core_box [$block getCoreArea]
+set core_llx [microns [$core_box xMin]]
+set core_lly [microns [$core_box yMin]]
+set core_urx [microns [$core_box xMax]]
+set stores {}
+foreach place $store_places {
+  lassign $place name end orientation
+  set inst [instance $name]
+  set master [$inst getMaster]
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  if {$end eq "west"} {
+    set x [expr {$core_llx + $site_width * ceil($macro_halo / $site_width - 1e-6)}]
+  } else {
+    set x [expr {$core_llx + $site_width * floor(($core_urx - $macro_halo - $width - $core_llx) / $site_width + 1e-6)}]
+  }
+  set y [expr {$core_lly + $row_height * floor(($spine_top - $macro_halo - $height - $core_lly) / $row_height + 1e-6)}]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  lappend stores $inst
+  puts [format "macro %s (%s): %s at %.2f %.2f" $name [$master getName] $orientation $x $y]
+}
+
+# keep-outs, which cut the rows before the partitions are placed
+set halo [dbu $macro_halo]
+foreach inst $stores {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core_box xMin])}] [expr {max([$box yMin] - $halo, [$core_box yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core_box xMax])}] [expr {min([$box yMax] + $halo, [$core_box yMax])}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# partitions
+foreach place $block_places {
+  lassign $place name side end orientation
+  set inst [instance $name]
+  if {[$inst getMaster] ne $partition} {
+    error "$name is not a [$partition getName]"
+  }
+  set x [expr {$end eq "west" ? $margin_x : $margin_x + $block_width + $channel}]
+  set y [expr {$side eq "south" ? $margin_y : $spine_top}]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  puts [format "block %s (%s %s): %s at %.2f %.2f" $name $side $end $orientation $x $y]
+}
+
+# regions
+foreach entry $place_regions {
+  lassign $entry name pattern anchor
+  set members [lmap inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set inst
+  }]
+  if {![llength $members]} {
+    error "no instance matches $pattern"
+  }
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    if {[dict exists $scan_flops [$master getName]]} {
+      set master [$db findMaster [dict get $scan_flops [$master getName]]]
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  if {$anchor in {west east}} {
+    # at an end of the spine's south edge
+    set height [expr {$iq_region_rows * $row_height}]
+    set width [expr {$site_width * ceil($area / ($region_density * $height * $site_width))}]
+    set x [expr {$anchor eq "west" ? $core_llx : $core_urx - $width}]
+    set y $row_bottom
+  } else {
+    # under a macro's keep-out, as wide as the macro
+    set box [[instance $anchor] getBBox]
+    set x [microns [$box xMin]]
+    set width [microns [$box dx]]
+    set top [expr {$core_lly + $row_height * floor(([microns [$box yMin]] - $macro_halo - $core_lly) / $row_height + 1e-6)}]
+    set height [expr {$row_height * ceil($area / ($region_density * $width * $row_height))}]
+    set y [expr {$top - $height}]
+  }
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [dbu $x] [dbu $y] [dbu [expr {$x + $width}]] [dbu [expr {$y + $height}]]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d cells, %.0f um2 as scan flops, %.2f x %.2f um at %.2f %.2f" \
+    $name [llength $members] $area $width $height $x $y]
+}
+
+# pins
+set counts 0
+foreach place $pin_places {
+  lassign $place edge patterns low high
+  set ports [get_ports $patterns]
+  if {$edge in {top bottom}} {
+    set start [expr {$axis + $low}]
+    set end [expr {$axis + $high}]
+  } else {
+    set start [expr {$spine_bottom + $low}]
+    set end [expr {$spine_bottom + $high}]
+  }
+  set_io_pin_constraint -pin_names $ports -region $edge:[format %.2f $start]-[format %.2f $end]
+  puts [format "pins: %d on the %s edge from %.2f to %.2f" [llength $ports] $edge $start $end]
+  incr counts [llength $ports]
+}
+if {[llength [get_ports *]] != $counts} {
+  error "[expr {[llength [get_ports *]] - $counts}] ports have no place"
+}
+set vertical {}
+set horizontal {}
+foreach name $pin_layers {
+  set layer [[$db getTech] findLayer $name]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    lappend vertical $name
+  } else {
+    lappend horizontal $name
+  }
+}
+place_pins -hor_layers $horizontal -ver_layers $vertical
+
+set_routing_layers -signal [join $signal_layers -]
+
+save_stage 2_floorplan

@@ -1,0 +1,78 @@
+# Top global placement, scan stitching by clock, buffer trees and the placed
+# timing estimate with the partitions' slow views
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] place_procs.tcl]
+
+load_stage 4_pdn
+set block [ord::get_db_block]
+
+# scan_en is timed against core_clk. Left free, as the flow times it, it
+# reaches the iq_clk flops as a crossing between unrelated clocks, which
+# only the shift mode times (both clocks at 40 ns), so the flow leaves it out.
+set_false_path -from [get_ports scan_en] -to [get_clocks iq_clk]
+set_routing_layers -signal [join $signal_layers -]
+
+# first placement
+global_placement -density $place_density
+
+# scan chains, one set for each clock
+set domains {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] $inst
+}
+foreach clock [dict keys $domains] {
+  if {![dict exists $scan_chain_ports $clock]} {
+    error "[llength [dict get $domains $clock]] scan flops on clock '$clock' have no chain"
+  }
+}
+set band [dbu $scan_band_width]
+dict for {clock ports} $scan_chain_ports {
+  puts "scan: [llength [dict get $domains $clock]] flops on $clock"
+  stitch_chains $block [serpentine $block [dict get $domains $clock] $scan_band_axis $band] $ports
+}
+
+# placement with the chains and buffer trees, not yet sized for timing
+global_placement -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+report_by_module buffered 0.0
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3
+
+# timing-driven placement
+global_placement -timing_driven -incremental -density $place_density
+
+# buffer trees on scan_en, the resets, the I/Q bus and other long nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing estimate, with scan_en free as the flow times it
+estimate_parasitics -placement
+check_constraints
+report_worst_slack -max
+report_worst_slack -min
+report_by_module flow $near_critical
+
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_by_module placed $near_critical
+
+save_stage 5_place
+
+# global routing, for its overflow only
+global_route -allow_congestion -congestion_report_file $results/5_place_congestion.rpt -verbose
