@@ -137,3 +137,19 @@ top-flow: place-ste_top image-ste_top check-ste_top
 
 clean-flow_scratch:
 	rm -rf $(BUILD)/flow_scratch
+
+# sign-off and the landing check
+SIGNOFF := signoff
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-early signoff-function-%
+signoff-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/$*
+
+ci-function: signoff-function-ste_partition signoff-function-ste_top
+
+ci-early: ci-flow synth-ste_top
+	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(THREADS) --out $(CI)/ste_partition.early
+	$(SIGNOFF) run signoff/ste_top.toml --early $(BUILD)/ste_top/1_synth.v -j $(THREADS) --out $(CI)/ste_top.early
+
+ci: ci-function ci-early

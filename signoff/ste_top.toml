@@ -1,0 +1,37 @@
+# Erdre-STE top level with its four hardened partitions
+include = "signoff/ste_top.limits.toml"
+design = "designs/ste_top.json"
+patience = 3
+
+[files]
+synth = "build/ste_top/1_synth.v"
+def = "build/ste_top/final.def"
+gds = "build/ste_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ste_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ste_top_shift.sdc"]
+
+# The scan ports have no locked budget in func, where they are held by case
+# analysis or unused; they get the envelope stream's.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's chains are stitched after global placement; the RTL ties scan_out[19:16] low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "iq_rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through a two-flop synchronizer in each domain"
