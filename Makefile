@@ -148,7 +148,7 @@ signoff-function-%:
 
 ci-function: signoff-function-ste_partition signoff-function-ste_top
 
-ci-early: ci-flow synth-ste_top
+ci-early: ci-flow views-ste_partition synth-ste_top
 	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(THREADS) --out $(CI)/ste_partition.early
 	$(SIGNOFF) run signoff/ste_top.toml --early $(BUILD)/ste_top/1_synth.v -j $(THREADS) --out $(CI)/ste_top.early
 

@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/ste_partition.tcl",
     "sdc": [
-      "constraints/ste_partition_func.sdc",
-      "constraints/ste_partition_shift.sdc"
+      "constraints/ste_partition_func.sdc"
     ]
   },
   "goal": {

@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/ste_top.tcl",
     "sdc": [
-      "constraints/ste_top_func.sdc",
-      "constraints/ste_top_shift.sdc"
+      "constraints/ste_top_func.sdc"
     ]
   },
   "goal": {

@@ -35,3 +35,9 @@ scheme = "reset"
 from = ["rst_n", "iq_rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through a two-flop synchronizer in each domain"
+
+[[macro]]
+name = "ste_partition"
+lef = "build/ste_partition/views/ste_partition.lef"
+gds = "build/ste_partition/final.gds"
+lib = { slow = "build/ste_partition/views/ste_partition_slow_1p08V_125C.lib", typical = "build/ste_partition/views/ste_partition_typ_1p20V_25C.lib", fast = "build/ste_partition/views/ste_partition_fast_1p32V_m40C.lib" }
