@@ -140,16 +140,18 @@ clean-flow_scratch:
 
 # sign-off and the landing check
 SIGNOFF := signoff
+SIGNOFF_CORES := 8
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-early signoff-function-%
-signoff-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI)/$*
-
-ci-function: signoff-function-ste_partition signoff-function-ste_top
+# The partition's RTL is mutated and covered inside the top, whose bench is
+# the partition's too, so the partition runs only its own design and bench.
+.PHONY: ci ci-function ci-early
+ci-function:
+	$(SIGNOFF) run signoff/ste_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition
+	$(SIGNOFF) run signoff/ste_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top
 
 ci-early: ci-flow views-ste_partition synth-ste_top
-	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(THREADS) --out $(CI)/ste_partition.early
-	$(SIGNOFF) run signoff/ste_top.toml --early $(BUILD)/ste_top/1_synth.v -j $(THREADS) --out $(CI)/ste_top.early
+	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition.early
+	$(SIGNOFF) run signoff/ste_top.toml --early $(BUILD)/ste_top/1_synth.v -j $(SIGNOFF_CORES) --out $(CI)/ste_top.early
 
 ci: ci-function ci-early
