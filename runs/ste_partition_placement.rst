@@ -93,7 +93,7 @@ the slow corner (for example ``u_running_sum.window_sum[8]`` to
 the clock tree.
 
 The placed design has 27,269 instances at 47.7% utilization. Repair could
-not meet the capacitance limit at 38 SRAM data outputs (RSZ-9601, such as
+not meet the capacitance limit at 38 SRAM data outputs (such as
 ``u_sums.u_macro/A_DOUT[21]``), whose Liberty gives ``max_capacitance :
 "6.4e-14"`` in a file whose unit is the picofarad, so the limit is zero.
 The sign-off will need these pins under ``[[timing.macro_pin]]``.

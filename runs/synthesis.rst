@@ -23,11 +23,10 @@ The locked plans are 36,000 cells for the partition and 24,000 for the top,
 so both have room for scan, the clock tree and repair.
 
 The synthesis estimate meets the 8.474 ns clock in both levels, with
-0.03 ns to spare in the partition and 0.09 ns in the top::
-
-  Note: [FLOW-040] 24343 cells, 4164 of them registers, area 640360.1; the clock of 8.47 ns is met with 0.03 ns to spare
-  Note: [FLOW-046] the latest path runs from u_control.partition[0]$_DFFE_PP0P_/Q to u_loader.entry_lateral_q[4]$_DFFE_PP0P_/D
-  Note: [FLOW-040] 13929 cells, 2919 of them registers, area 540244.4; the clock of 8.47 ns is met with 0.09 ns to spare
+0.03 ns to spare in the partition and 0.09 ns in the top. The partition's
+latest path runs from the control unit's partition index to the loader's
+lateral coordinate register. The synthesis log lines are kept in the tools'
+log excerpts.
 
 The partition keeps its 57 instantiated clock gates and the top its 5. Each
 run took about 5 s on 4 threads.
