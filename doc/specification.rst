@@ -247,9 +247,10 @@ idle lanes, so port B never touches the other half. The kernel sample is broadca
 lane hands its sum to a holding register and starts the next lag at once, so
 a pass change costs no cycle.
 
-The running-sum unit computes the window sums of the same lags from the same
-column segments (box sums of 8 along the axis, accumulated over the 8
-columns), and the kernel sums during the first pass of a point. The
+The running-sum unit accumulates the window sum and sum of squares of each
+lane's lag from the same taps, beside the lane, and the kernel sums during
+the first pass of a point. Each pass's sums are written to the running-sum
+SRAM, where the normalizer reads them. The
 normalizer takes one lag at least every 4 cycles, so the lags of a pass are
 normalized during the next pass and written to the correlation map. The peak
 finder tracks the maximum as the map fills, reads the four neighbours once
@@ -275,8 +276,13 @@ Frame, full grid             256 x 1,350 x 8.474 ns = 2.93 ms
 Frame rate, full grid        341 frames/s
 ===========================  ==================
 
-``ste_pkg::LANES`` is 13. A partition with 14 lanes is no faster, and the
-first synthesis decides between the two by size.
+``ste_pkg::LANES`` is 13. The first synthesis gave the partition 24,339
+cells and its placement 27,269 instances, so even the smallest lane count
+that meets the target lies above the plan's 18,000 cells. We keep 13 lanes,
+which is nearer 18,000 than 14, and correct the planned size of the
+partition to about 27,000 placed cells (the specification's limit is
+36,000). A point starts only at a pass boundary, so a column that runs alone
+can lose up to 63 cycles a point on top of its round trip.
 
 The target assumes that the source answers a request within 500 cycles and
 then sends a beat whenever the engine is ready. With the four partitions in
@@ -408,8 +414,11 @@ The four SRAMs take 244,733 um^2 (416.64 x 118.78, 702.83 x 136.97,
 596.48 x 118.78 and 236.8 x 118.78 um). The search tile and the running-sum
 SRAM sit side by side on the north edge (1,299 um with their keep-outs), so
 the core is about 1,390 um wide and the height follows from the area. The
-plan's first figure of 397,000 um^2 of cells gives 1,390 x 890 um; the
-outline is fixed from the first placement at RTL freeze.
+first synthesis gave 395,700 um^2 of cells. Scan adds 60,400 um^2 and we
+allow 20% of both for the clock tree and repair, 547,400 um^2 in all. With
+the SRAMs that needs a core of 1,390.08 x 1,096.20 um at 52% (a die of
+1,399.68 x 1,103.76 um), taller than the plan's first 890 um. The outline is
+fixed at RTL freeze.
 
 Inside the partition, drawn as ``u_partition_0`` (NW) with its pin edge
 south:
