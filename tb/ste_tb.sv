@@ -1,0 +1,1555 @@
+// Self-checking bench of ste_top: host, tile source and strain block
+module ste_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ste_pkg::*;
+  import ste_model_pkg::*;
+  import ste_tb_pkg::*;
+
+  // ports
+  logic core_clk;
+  logic rst_n;
+  logic req_valid;
+  logic req_ready;
+  logic [31:0] req_data;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [63:0] s_axis_tdata;
+  logic s_axis_tlast;
+  logic [1:0] s_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic iq_clk;
+  logic iq_rst_n;
+  logic [127:0] iq_in_data;
+  logic [127:0] iq_out_data;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  ste_top dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tlast(m_axis_tlast),
+    .iq_clk(iq_clk),
+    .iq_rst_n(iq_rst_n),
+    .iq_in_data(iq_in_data),
+    .iq_out_data(iq_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  longint cycle_limit;
+
+  ste_random rng;
+  ste_random ready_rng;
+  ste_random iq_rng;
+
+  // addresses that no register decodes, some aliasing a register under a partial decode
+  localparam int UNKNOWN_ADDRESS[8] = '{'h0006, 'h0007, 'h000F, 'h0011, 'h0110,
+                                        'h1000, 'h8004, 'hFFFF};
+
+  // a kernel whose variance vk = 716431 makes the mantissa ratio of an exact match at gain 5
+  // come out one above 1.0
+  localparam int GAIN_KERNEL[64] = '{7, 32, 28, 14, 24, 13, 49, 44, 43, 42, 34, 16, 12, 22, 7, 27,
+                                     16, 46, 43, 17, 5, 36, 38, 30, 25, 23, 30, 27, 37, 43, 35, 10,
+                                     49, 17, 16, 23, 27, 39, 5, 35, 1, 12, 33, 13, 38, 44, 17, 5,
+                                     22, 33, 34, 17, 50, 19, 31, 46, 21, 24, 15, 32, 23, 7, 34, 0};
+
+  // stimulus knobs
+  int req_ready_percent;
+  int m_ready_percent;
+  bit m_ready_forced_low;
+  int gap_percent;
+  int latency_low;
+  int latency_high;
+  bit random_order;
+  int error_percent;
+  bit junk_high_bits;
+  bit iq_toggle;
+  bit verbose;
+
+  // clocks
+  initial begin
+    core_clk = 1'b0;
+    period_ns = 8.474;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // iq_clk is asynchronous: 10 ns with an odd phase
+  initial begin
+    iq_clk = 1'b0;
+    #3.1;
+    forever begin
+      #5.0;
+      iq_clk = ~iq_clk;
+    end
+  end
+
+  // sampled at each core_clk edge
+  logic seen_rst_n;
+  logic seen_req_valid;
+  logic seen_req_ready;
+  logic [31:0] seen_req_data;
+  logic seen_s_valid;
+  logic seen_s_ready;
+  logic [63:0] seen_s_data;
+  logic seen_s_last;
+  logic [1:0] seen_s_user;
+  logic seen_m_valid;
+  logic seen_m_ready;
+  logic [63:0] seen_m_data;
+  logic seen_m_last;
+
+  always_ff @(posedge core_clk) begin
+    seen_rst_n <= rst_n;
+    seen_req_valid <= req_valid;
+    seen_req_ready <= req_ready;
+    seen_req_data <= req_data;
+    seen_s_valid <= s_axis_tvalid;
+    seen_s_ready <= s_axis_tready;
+    seen_s_data <= s_axis_tdata;
+    seen_s_last <= s_axis_tlast;
+    seen_s_user <= s_axis_tuser;
+    seen_m_valid <= m_axis_tvalid;
+    seen_m_ready <= m_axis_tready;
+    seen_m_data <= m_axis_tdata;
+    seen_m_last <= m_axis_tlast;
+  end
+
+  // state of the core side
+  longint cycle;
+  event stepped;
+  bit judging;
+  int reset_samples;
+  int edges_since_release;
+  int core_reset_left;
+  ste_packet packet_at_release;
+  bit release_packet;
+
+  logic last_req_valid;
+  logic last_req_ready;
+  logic [31:0] last_req_data;
+  logic last_m_valid;
+  logic last_m_ready;
+  logic [63:0] last_m_data;
+  logic last_m_last;
+  logic last_s_valid;
+  logic last_s_ready;
+  logic [63:0] last_s_data;
+  logic last_s_last;
+  logic [1:0] last_s_user;
+
+  ste_engine_model model;
+  ste_parser_model parser;
+  ste_config_t shadow;
+  ste_tb_frame frames[$];
+  ste_tb_frame completed[$];
+  int frames_started;
+  int frames_completed;
+  int records_seen;
+  int requests_seen;
+  int tag_next[PARTITIONS];
+  int request_frame[logic [31:0]];
+
+  // START pairs of envelope frames, one for each START write
+  ste_frame start_previous[$];
+  ste_frame start_current[$];
+
+  // tile source and host
+  ste_answer pending[$];
+  ste_packet stream_queue[$];
+  ste_packet host_queue[$];
+  ste_packet stale[$];
+  bit stale_armed;
+  ste_packet current_packet;
+  bit packet_open;
+  int beat_position;
+  int gap_left;
+  int hold_requests_of;
+  ste_answer held[$];
+  int reset_at_search_beat;
+  int reset_at_config_beat;
+  int stale_sent;
+  int injected[5];
+  longint last_activity;
+
+  // results
+  int errors;
+  bit finished;
+
+  function automatic void mismatch(string text);
+    errors++;
+    $display("MISMATCH at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endfunction
+
+  // I/Q reference: two stages behind a two-flop synchronizer
+  logic [1:0] iq_sync;
+  logic [127:0] iq_stage1;
+  logic [127:0] iq_stage2;
+  bit iq_judging;
+  longint iq_checked;
+
+  always_ff @(posedge iq_clk or negedge iq_rst_n) begin
+    if (!iq_rst_n) begin
+      iq_sync <= 2'b00;
+    end else begin
+      iq_sync <= {iq_sync[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge iq_clk or negedge iq_rst_n) begin
+    if (!iq_rst_n) begin
+      iq_stage1 <= '0;
+      iq_stage2 <= '0;
+    end else if (iq_sync[1]) begin
+      iq_stage1 <= iq_in_data;
+      iq_stage2 <= iq_stage1;
+    end
+  end
+
+  always @(negedge iq_clk) begin
+    if (iq_judging && !finished) begin
+      iq_checked++;
+      if (iq_out_data !== iq_stage2) begin
+        mismatch($sformatf("iq_out_data %032h, expected %032h", iq_out_data, iq_stage2));
+      end
+    end
+    if (iq_toggle) begin
+      iq_in_data = ~iq_in_data;
+    end else begin
+      iq_in_data = {iq_rng.next64(), iq_rng.next64()};
+    end
+  end
+
+  // setup
+
+  task automatic setup();
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    rng = new(longint'(seed));
+    ready_rng = new(longint'(seed) + 1000);
+    iq_rng = new(longint'(seed) + 2000);
+
+    req_ready_percent = 100;
+    m_ready_percent = 100;
+    m_ready_forced_low = 1'b0;
+    gap_percent = 0;
+    latency_low = 2;
+    latency_high = 6;
+    random_order = 1'b0;
+    error_percent = 0;
+    junk_high_bits = 1'b0;
+    iq_toggle = 1'b0;
+    cycle_limit = 200000;
+
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    judging = 1'b0;
+    reset_samples = 0;
+    edges_since_release = 0;
+    core_reset_left = 0;
+    packet_at_release = null;
+    release_packet = 1'b0;
+    model = new();
+    parser = new();
+    shadow = config_reset();
+    frames.delete();
+    completed.delete();
+    frames_started = 0;
+    frames_completed = 0;
+    records_seen = 0;
+    requests_seen = 0;
+    foreach (tag_next[partition]) begin
+      tag_next[partition] = 0;
+    end
+    request_frame.delete();
+    start_previous.delete();
+    start_current.delete();
+    pending.delete();
+    stream_queue.delete();
+    host_queue.delete();
+    stale.delete();
+    stale_armed = 1'b0;
+    current_packet = null;
+    packet_open = 1'b0;
+    beat_position = 0;
+    gap_left = 0;
+    hold_requests_of = -1;
+    held.delete();
+    reset_at_search_beat = -1;
+    reset_at_config_beat = -1;
+    stale_sent = 0;
+    foreach (injected[kind]) begin
+      injected[kind] = 0;
+    end
+    last_activity = 0;
+    iq_judging = 1'b0;
+    iq_checked = 0;
+
+    last_req_valid = 1'b0;
+    last_req_ready = 1'b0;
+    last_req_data = '0;
+    last_m_valid = 1'b0;
+    last_m_ready = 1'b0;
+    last_m_data = '0;
+    last_m_last = 1'b0;
+    last_s_valid = 1'b0;
+    last_s_ready = 1'b0;
+    last_s_data = '0;
+    last_s_last = 1'b0;
+    last_s_user = '0;
+
+    // every input driven from time 0
+    rst_n = 1'b1;
+    iq_rst_n = 1'b1;
+    req_ready = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = '0;
+    m_axis_tready = 1'b0;
+    iq_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+  endtask
+
+  // core reset: rst_n falls now and rises after the given number of edges
+  function automatic void core_reset(int edges);
+    rst_n = 1'b0;
+    core_reset_left = edges;
+    frames.delete();
+    parser.reset();
+    model.reset();
+    shadow = config_reset();
+    foreach (tag_next[partition]) begin
+      tag_next[partition] = 0;
+    end
+    request_frame.delete();
+    start_previous.delete();
+    start_current.delete();
+    host_queue.delete();
+
+    // answers not yet on the stream arrive after the reset, as stale responses
+    foreach (held[index]) begin
+      stale.push_back(tile_packet(held[index].word, held[index].previous, held[index].current));
+    end
+    held.delete();
+    foreach (pending[index]) begin
+      stale.push_back(tile_packet(pending[index].word, pending[index].previous,
+                                  pending[index].current));
+    end
+    pending.delete();
+    foreach (stream_queue[index]) begin
+      if (stream_queue[index].user[0][0] == 1'b0) begin
+        stale.push_back(stream_queue[index]);
+      end
+    end
+    stream_queue.delete();
+    stale_armed = 1'b0;
+    $display("info: rst_n asserted at cycle %0d for %0d cycles, %0d stale answers", cycle, edges,
+             stale.size());
+  endfunction
+
+  // one edge of core_clk, seen 1 ns after it
+
+  task automatic step();
+    bit in_reset_window;
+    cycle++;
+
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_n = 1'b1;
+        if (release_packet) begin
+          host_queue.push_back(packet_at_release);
+          release_packet = 1'b0;
+        end
+      end
+    end
+
+    // reset window: rst_n low at the edge or the synchronizer still releasing
+    if (!seen_rst_n) begin
+      reset_samples++;
+      edges_since_release = 0;
+      if (reset_samples >= 2) begin
+        judging = 1'b1;
+      end
+    end else if (edges_since_release < 1000) begin
+      edges_since_release++;
+    end
+    in_reset_window = !seen_rst_n || edges_since_release <= 3;
+
+    if (judging) begin
+      check_protocol(in_reset_window);
+      if (!in_reset_window) begin
+        if (seen_req_valid && seen_req_ready) begin
+          take_request(seen_req_data);
+          last_activity = cycle;
+        end
+        if (seen_s_valid && seen_s_ready) begin
+          take_beat(seen_s_data, seen_s_last, seen_s_user);
+          last_activity = cycle;
+        end
+        if (seen_m_valid && seen_m_ready) begin
+          take_output(seen_m_data, seen_m_last);
+          last_activity = cycle;
+        end
+      end
+    end
+
+    drive_source();
+    drive_readies();
+
+    if (cycle >= cycle_limit) begin
+      mismatch($sformatf("watchdog: cycle limit %0d reached", cycle_limit));
+      finish_run();
+    end
+    if (frames.size() > 0 && cycle - last_activity > 40000) begin
+      mismatch($sformatf("watchdog: no transfer for 40000 cycles, frame %0d open",
+                         frames[0].number));
+      finish_run();
+    end
+  endtask
+
+  // valid/ready rules on the three streams
+  function automatic void check_protocol(bit in_reset_window);
+    if (in_reset_window) begin
+      if (seen_s_ready) begin
+        mismatch("s_axis_tready high while the core is in reset");
+      end
+      if (seen_req_valid) begin
+        mismatch("req_valid high while the core is in reset");
+      end
+      if (seen_m_valid) begin
+        mismatch("m_axis_tvalid high while the core is in reset");
+      end
+    end else begin
+      if (edges_since_release == 4 && !seen_s_ready) begin
+        mismatch("s_axis_tready did not rise on the first edge after the reset release");
+      end
+      if (edges_since_release > 4) begin
+        if (last_req_valid && !last_req_ready) begin
+          assert (seen_req_valid && seen_req_data == last_req_data)
+          else mismatch($sformatf("req_valid dropped or req_data changed before the transfer (%08h -> %0b %08h)",
+                                  last_req_data, seen_req_valid, seen_req_data));
+        end
+        if (last_m_valid && !last_m_ready) begin
+          assert (seen_m_valid && seen_m_data == last_m_data && seen_m_last == last_m_last)
+          else mismatch($sformatf("m_axis_tvalid dropped or data changed before the transfer (%016h -> %0b %016h)",
+                                  last_m_data, seen_m_valid, seen_m_data));
+        end
+        if (last_s_valid && !last_s_ready) begin
+          assert (seen_s_valid && seen_s_data == last_s_data && seen_s_last == last_s_last &&
+                  seen_s_user == last_s_user)
+          else mismatch("bench: s_axis beat withdrawn before the transfer");
+        end
+      end
+    end
+    last_req_valid = seen_req_valid;
+    last_req_ready = seen_req_ready;
+    last_req_data = seen_req_data;
+    last_m_valid = seen_m_valid;
+    last_m_ready = seen_m_ready;
+    last_m_data = seen_m_data;
+    last_m_last = seen_m_last;
+    last_s_valid = seen_s_valid;
+    last_s_ready = seen_s_ready;
+    last_s_data = seen_s_data;
+    last_s_last = seen_s_last;
+    last_s_user = seen_s_user;
+  endfunction
+
+  // requests
+
+  function automatic string request_text(logic [31:0] word);
+    return $sformatf("%08h (partition %0d, %s, session %0d, frame %0d, tag %0d, axial %0d, lateral %0d)",
+                     word, word[31:30], word[29] ? "search" : "kernel", word[28:26], word[25:24],
+                     word[23:22],
+                     sign_extend(longint'(word[21:10]), AXIAL_W),
+                     sign_extend(longint'(word[9:0]), LATERAL_W));
+  endfunction
+
+  function automatic void take_request(logic [31:0] word);
+    int partition;
+    int matched;
+    ste_answer answer;
+    partition = int'(word[31:30]);
+    requests_seen++;
+    if (verbose) begin
+      $display("trace: cycle %0d request %s", cycle, request_text(word));
+    end
+
+    if (int'(word[23:22]) != tag_next[partition]) begin
+      mismatch($sformatf("request %s: tag %0d expected", request_text(word),
+                         tag_next[partition]));
+    end
+    tag_next[partition] = (int'(word[23:22]) + 1) % 4;
+
+    parser.request(word);
+    if (parser.outstanding_of(partition) > 2) begin
+      mismatch($sformatf("request %s: partition %0d has %0d requests outstanding",
+                         request_text(word), partition, parser.outstanding_of(partition)));
+    end
+
+    matched = -1;
+    foreach (frames[index]) begin
+      if (matched < 0 && frames[index].take_request(word)) begin
+        matched = index;
+      end
+    end
+    if (matched < 0) begin
+      if (frames.size() == 0) begin
+        mismatch($sformatf("request %s while no frame runs", request_text(word)));
+      end else begin
+        mismatch($sformatf("request %s matches no tile of frame %0d (session %0d, frame bits %0d); open:%s",
+                           request_text(word), frames[0].number, frames[0].result.cfg.session,
+                           frames[0].result.number % 4, frames[0].expected_requests(partition, 6)));
+        answer = new();
+        answer.word = word;
+        answer.previous = frames[0].previous;
+        answer.current = frames[0].current;
+        answer.due = cycle + latency_low;
+        pending.push_back(answer);
+      end
+      return;
+    end
+
+    // a request of the next frame: the frame before has ended inside
+    for (int index = 0; index < matched; index++) begin
+      if (frames[index].missing_requests() > 0) begin
+        mismatch($sformatf("request %s of frame %0d while frame %0d still lacks %0d tiles",
+                           request_text(word), frames[matched].number, frames[index].number,
+                           frames[index].missing_requests()));
+      end
+      if (!frames[index].drops_fixed) begin
+        frames[index].drops_fixed = 1'b1;
+        frames[index].drops = parser.dropped;
+      end
+    end
+
+    if (!frames[matched].requested && stale.size() > 0) begin
+      stale_armed = 1'b1;
+    end
+    frames[matched].requested = 1'b1;
+    request_frame[word] = frames[matched].number;
+
+    answer = new();
+    answer.word = word;
+    answer.previous = frames[matched].previous;
+    answer.current = frames[matched].current;
+    answer.due = cycle + rng.range(latency_low, latency_high);
+    if (hold_requests_of == partition) begin
+      held.push_back(answer);
+      hold_requests_of = -1;
+    end else begin
+      pending.push_back(answer);
+    end
+  endfunction
+
+  // input stream beats as the parser sees them
+
+  function automatic void take_beat(logic [63:0] data, bit last, logic [1:0] user);
+    logic [31:0] key;
+    if (verbose) begin
+      $display("trace: cycle %0d beat %016h last %0b user %02b (%s, beat %0d of %0d)", cycle, data, last, user,
+               packet_open ? current_packet.label : "none", beat_position,
+               packet_open ? current_packet.length() : 0);
+    end
+    parser.beat(data, last, user);
+
+    foreach (parser.ended_word[index]) begin
+      key = parser.ended_word[index] & ~32'h00C0_0000;
+      if (request_frame.exists(parser.ended_word[index])) begin
+        if (!parser.ended_good[index]) begin
+          foreach (frames[number]) begin
+            if (frames[number].number == request_frame[parser.ended_word[index]]) begin
+              frames[number].credits.push_back(key);
+            end
+          end
+        end
+        request_frame.delete(parser.ended_word[index]);
+      end
+    end
+
+    if (parser.beat_event == BEAT_WRITE) begin
+      if (config_write(shadow, parser.write_address, parser.write_data)) begin
+        start_written();
+      end
+    end
+
+    // source side: the beat has gone
+    if (packet_open) begin
+      beat_position++;
+      if (current_packet.label.substr(0, 3) == "tile" && current_packet.data[0][29] &&
+          beat_position == reset_at_search_beat) begin
+        reset_at_search_beat = -1;
+        core_reset(4);
+      end else if (current_packet.user[0][0] && beat_position == reset_at_config_beat) begin
+        reset_at_config_beat = -1;
+        core_reset(4);
+      end
+      if (beat_position >= current_packet.length()) begin
+        packet_open = 1'b0;
+        if (ready_rng.chance(gap_percent)) begin
+          gap_left = ready_rng.range(1, 4);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void start_written();
+    ste_tb_frame frame;
+    ste_frame previous;
+    ste_frame current;
+    if (start_previous.size() == 0) begin
+      mismatch("bench: START without envelope frames");
+      return;
+    end
+    previous = start_previous.pop_front();
+    current = start_current.pop_front();
+    if (frames.size() >= 2) begin
+      $display("info: START at cycle %0d while a frame is held, not counted", cycle);
+      return;
+    end
+    frame = new(frames_started, model.run(shadow, previous, current), previous, current);
+    frames_started++;
+    frames.push_back(frame);
+    $display("info: frame %0d started at cycle %0d: %0d x %0d points, session %0d, previous-valid %0b",
+             frame.number, cycle, frame.result.columns, frame.result.rows, shadow.session,
+             frame.result.previous_valid);
+  endfunction
+
+  // output stream
+
+  function automatic string point_text(ste_tb_frame frame, int index);
+    ste_point_t point;
+    point = frame.result.point[index];
+    return $sformatf("center (%0d, %0d), peak (%0d, %0d) r2 %0d, fraction (%0d, %0d), quality %0d, raw (%0d, %0d), previous-valid %0b",
+                     point.oz, point.ox, point.ip, point.jp, point.rp, point.fz, point.fx,
+                     point.quality, point.raw_dz, point.raw_dx, frame.result.previous_valid);
+  endfunction
+
+  function automatic void take_output(logic [63:0] data, bit last);
+    ste_tb_frame frame;
+    logic [63:0] expected;
+    int index;
+    int column;
+    int row;
+    int drops;
+
+    if (frames.size() == 0) begin
+      mismatch($sformatf("record %016h while no frame runs", data));
+      return;
+    end
+    frame = frames[0];
+    if (verbose) begin
+      $display("trace: cycle %0d record %016h last %0b", cycle, data, last);
+    end
+
+    if (data[63:62] == 2'd0) begin
+      if (last) begin
+        mismatch($sformatf("frame %0d: tlast on displacement record %016h", frame.number, data));
+      end
+      index = int'(data[41:32]);
+      column = index / MAX_ROWS;
+      row = index % MAX_ROWS;
+      if (!frame.result.in_grid(index)) begin
+        mismatch($sformatf("frame %0d: record %016h for point (%0d, %0d) outside the grid",
+                           frame.number, data, column, row));
+        return;
+      end
+      if (frame.received[index]) begin
+        mismatch($sformatf("frame %0d: second record for point (%0d, %0d)", frame.number,
+                           column, row));
+        return;
+      end
+      if (row != frame.next_row[column]) begin
+        mismatch($sformatf("frame %0d: point (%0d, %0d) arrived before row %0d of its column",
+                           frame.number, column, row, frame.next_row[column]));
+      end
+      if (verbose) begin
+        $display("trace: frame %0d point (%0d, %0d): %s", frame.number, column, row,
+                 point_text(frame, index));
+      end
+      frame.next_row[column] = row + 1;
+      frame.received[index] = 1'b1;
+      frame.records++;
+      records_seen++;
+      expected = frame.result.record(index);
+      if (data !== expected) begin
+        mismatch($sformatf("frame %0d point (%0d, %0d): dz %0d dx %0d quality %0d, expected dz %0d dx %0d quality %0d (%016h vs %016h); model: %s",
+                           frame.number, column, row, sign_extend(longint'(data[31:20]), DZ_W),
+                           sign_extend(longint'(data[19:10]), DX_W), data[9:0],
+                           frame.result.point[index].dz, frame.result.point[index].dx,
+                           frame.result.point[index].qe, data, expected,
+                           point_text(frame, index)));
+      end
+      if (frame.first_result[column % PARTITIONS] < 0) begin
+        frame.first_result[column % PARTITIONS] = cycle;
+      end
+      frame.record_cycle.push_back(cycle);
+    end else if (data[63:62] == 2'd1) begin
+      if (!last) begin
+        mismatch($sformatf("frame %0d: status record without tlast", frame.number));
+      end
+      if (frame.records != frame.result.count()) begin
+        mismatch($sformatf("frame %0d: status record after %0d of %0d records", frame.number,
+                           frame.records, frame.result.count()));
+      end
+      if (frame.missing_requests() > 0) begin
+        mismatch($sformatf("frame %0d: %0d points lack a kernel or search request",
+                           frame.number, frame.missing_requests()));
+      end
+      drops = frame.drops_fixed ? frame.drops : parser.dropped;
+      expected = status_word(frame.result.number, drops, frame.result.count());
+      if (data !== expected) begin
+        mismatch($sformatf("frame %0d: status %016h (frame %0d, dropped %0d, records %0d), expected %016h (frame %0d, dropped %0d, records %0d)",
+                           frame.number, data, data[47:32], data[31:16], data[10:0], expected,
+                           frame.result.number, drops, frame.result.count()));
+      end
+      $display("info: frame %0d ended at cycle %0d: %0d records, dropped %0d", frame.number, cycle,
+               frame.records, drops);
+      completed.push_back(frame);
+      void'(frames.pop_front());
+      frames_completed++;
+    end else begin
+      mismatch($sformatf("frame %0d: record %016h of unknown kind", frame.number, data));
+    end
+  endfunction
+
+  // tile source
+
+  // the packets of one answer, with an error now and then in the error run
+  function automatic void queue_answer(ste_answer answer);
+    ste_packet good;
+    ste_packet packet;
+    logic [31:0] junk;
+    int position;
+    int expected_last;
+    int kind;
+    int length;
+
+    good = tile_packet(answer.word, answer.previous, answer.current);
+    if (junk_high_bits) begin
+      good.data[0][63:32] = 32'(rng.next64());
+      for (int beat = 1; beat < good.length(); beat++) begin
+        good.user[beat][0] = rng.chance(50);
+      end
+    end
+    expected_last = answer.word[29] ? SEARCH_BEATS : KERNEL_BEATS;
+    if (!rng.chance(error_percent)) begin
+      stream_queue.push_back(good);
+      return;
+    end
+
+    kind = rng.range(0, 4);
+    injected[kind]++;
+    case (kind)
+      // tlast early
+      0: begin
+        packet = new({good.label, " truncated"});
+        length = rng.chance(30) ? 1 : rng.range(2, expected_last);
+        for (int beat = 0; beat < length; beat++) begin
+          packet.add(good.data[beat], beat == length - 1, good.user[beat]);
+        end
+        stream_queue.push_back(packet);
+      end
+      // the expected last beat lacks tlast
+      1: begin
+        packet = new({good.label, " overlong"});
+        length = expected_last + 1 + rng.range(1, 3);
+        for (int beat = 0; beat < length; beat++) begin
+          packet.add((beat <= expected_last) ? good.data[beat] : 64'(rng.next64()),
+                     beat == length - 1, (beat == 0) ? 2'b10 : 2'b00);
+        end
+        stream_queue.push_back(packet);
+      end
+      // wrong session or tag, then the real answer
+      2: begin
+        junk = answer.word;
+        do begin
+          case (rng.range(0, 2))
+            0: junk[28:26] = junk[28:26] ^ 3'(rng.range(1, 7));
+            1: junk[25:24] = junk[25:24] ^ 2'(rng.range(1, 3));
+            default: junk[23:22] = junk[23:22] ^ 2'(rng.range(1, 3));
+          endcase
+        end while (parser.find_outstanding(junk, position));
+        packet = tile_packet(junk, answer.previous, answer.current);
+        packet.label = {packet.label, " unmatched"};
+        stream_queue.push_back(packet);
+        stream_queue.push_back(good);
+      end
+      // beats without a first beat, then the real answer
+      3: begin
+        packet = new("stray");
+        length = rng.range(1, 3);
+        for (int beat = 0; beat < length; beat++) begin
+          packet.add(64'(rng.next64()), beat == length - 1 && rng.chance(60), 2'b00);
+        end
+        stream_queue.push_back(packet);
+        stream_queue.push_back(good);
+      end
+      // a first beat inside the open tile: a write to an unknown address
+      default: begin
+        packet = new({good.label, " interrupted"});
+        length = rng.range(1, expected_last);
+        for (int beat = 0; beat < length; beat++) begin
+          packet.add(good.data[beat], 1'b0, good.user[beat]);
+        end
+        stream_queue.push_back(packet);
+        packet = new("configuration");
+        packet.add(config_beat(UNKNOWN_ADDRESS[rng.range(0, 7)], 32'(rng.next64())), 1'b1,
+                   2'b11);
+        stream_queue.push_back(packet);
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_source();
+    int choice;
+    int due_count;
+
+    // stale answers go out once the new frame has asked for its first tile
+    if (stale_armed) begin
+      foreach (stale[index]) begin
+        stream_queue.push_front(stale[stale.size() - 1 - index]);
+      end
+      stale_sent += stale.size();
+      stale.delete();
+      stale_armed = 1'b0;
+    end
+
+    // answers whose latency has passed
+    due_count = 0;
+    foreach (pending[index]) begin
+      if (pending[index].due <= cycle) begin
+        due_count++;
+      end
+    end
+    if (due_count > 0 && stream_queue.size() == 0) begin
+      choice = random_order ? rng.range(0, due_count - 1) : 0;
+      foreach (pending[index]) begin
+        if (pending[index].due <= cycle) begin
+          if (choice == 0) begin
+            queue_answer(pending[index]);
+            pending.delete(index);
+            break;
+          end
+          choice--;
+        end
+      end
+    end
+
+    // next packet: the host first
+    if (!packet_open && gap_left == 0) begin
+      if (host_queue.size() > 0) begin
+        current_packet = host_queue.pop_front();
+        packet_open = 1'b1;
+        beat_position = 0;
+      end else if (stream_queue.size() > 0) begin
+        current_packet = stream_queue.pop_front();
+        packet_open = 1'b1;
+        beat_position = 0;
+      end
+    end
+    if (gap_left > 0) begin
+      gap_left--;
+    end
+
+    if (packet_open) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = current_packet.data[beat_position];
+      s_axis_tlast = current_packet.last[beat_position];
+      s_axis_tuser = current_packet.user[beat_position];
+    end else begin
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = '0;
+      s_axis_tlast = 1'b0;
+      s_axis_tuser = '0;
+    end
+  endfunction
+
+  function automatic void drive_readies();
+    if (ready_rng.chance(25)) begin
+      req_ready = ready_rng.chance(req_ready_percent);
+    end
+    if (req_ready_percent >= 100) begin
+      req_ready = 1'b1;
+    end
+    if (m_ready_forced_low) begin
+      m_axis_tready = 1'b0;
+    end else if (m_ready_percent >= 100) begin
+      m_axis_tready = 1'b1;
+    end else if (ready_rng.chance(25)) begin
+      m_axis_tready = ready_rng.chance(m_ready_percent);
+    end
+  endfunction
+
+  // host
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  function automatic void host_write(int address[$], logic [31:0] value[$]);
+    host_queue.push_back(config_packet(address, value, rng, junk_high_bits));
+  endfunction
+
+  function automatic ste_packet configure_packet(ste_config_t cfg);
+    int address[$];
+    logic [31:0] value[$];
+    address.push_back(REG_GRID);
+    address.push_back(REG_ORIGIN);
+    address.push_back(REG_SPACING);
+    address.push_back(REG_QUALITY);
+    address.push_back(REG_SESSION);
+    address.push_back(REG_MODE);
+    value.push_back({18'h0, 6'(cfg.grid_rows), 2'b00, 6'(cfg.grid_columns)});
+    value.push_back({6'h0, 10'(cfg.x0), 4'h0, 12'(cfg.z0)});
+    value.push_back({16'h0, 8'(cfg.sx), 8'(cfg.sz)});
+    value.push_back(32'(cfg.quality_min));
+    value.push_back(32'(cfg.session));
+    value.push_back(32'(cfg.stress));
+    return config_packet(address, value, rng, junk_high_bits);
+  endfunction
+
+  function automatic void host_configure(ste_config_t cfg);
+    host_queue.push_back(configure_packet(cfg));
+  endfunction
+
+  function automatic void host_start(ste_frame previous, ste_frame current);
+    int address[$];
+    logic [31:0] value[$];
+    start_previous.push_back(previous);
+    start_current.push_back(current);
+    address.push_back(REG_START);
+    value.push_back(32'(rng.next64()));
+    host_write(address, value);
+  endfunction
+
+  task automatic wait_requested();
+    while (frames.size() == 0 || !frames[frames.size() - 1].requested) begin
+      @(stepped);
+    end
+  endtask
+
+  task automatic wait_completed(int count);
+    while (frames_completed < count) begin
+      @(stepped);
+    end
+  endtask
+
+  task automatic wait_released();
+    while (!rst_n || edges_since_release < 4) begin
+      @(stepped);
+    end
+  endtask
+
+  task automatic iq_reset(int iq_cycles);
+    @(posedge iq_clk);
+    #1;
+    iq_rst_n = 1'b0;
+    repeat (iq_cycles) @(posedge iq_clk);
+    #1;
+    iq_rst_n = 1'b1;
+    $display("info: iq_rst_n pulsed for %0d iq_clk cycles, released at %0.3f ns", iq_cycles,
+             $realtime);
+  endtask
+
+  function automatic ste_config_t geometry(int columns, int rows, int z0, int x0, int sz, int sx,
+                                           int quality_min, int session, bit stress);
+    ste_config_t cfg;
+    cfg = config_reset();
+    cfg.grid_columns = columns;
+    cfg.grid_rows = rows;
+    cfg.z0 = z0;
+    cfg.x0 = x0;
+    cfg.sz = sz;
+    cfg.sx = sx;
+    cfg.quality_min = quality_min;
+    cfg.session = session;
+    cfg.stress = stress;
+    return cfg;
+  endfunction
+
+  // the mean point time of a partition in steady state
+  function automatic void report_point_cycles();
+    longint span;
+    longint first;
+    longint last;
+    longint spans;
+    longint counted;
+    int records;
+    spans = 0;
+    counted = 0;
+    foreach (completed[index]) begin
+      first = -1;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        if (completed[index].first_result[partition] > first) begin
+          first = completed[index].first_result[partition];
+        end
+      end
+      if (completed[index].record_cycle.size() == 0) begin
+        continue;
+      end
+      last = completed[index].record_cycle[completed[index].record_cycle.size() - 1];
+      records = 0;
+      for (int position = 0; position < completed[index].record_cycle.size(); position++) begin
+        if (completed[index].record_cycle[position] > first) begin
+          records++;
+        end
+      end
+      if (records > 0) begin
+        span = last - first;
+        $display("info: frame %0d: %0d records in %0d cycles after the last first result, %0d cycles a point",
+                 completed[index].number, records, span, 4 * span / records);
+        spans += 4 * span;
+        counted += records;
+      end
+    end
+    if (counted > 0) begin
+      $display("FIGURE point_cycles %0d", (spans + counted / 2) / counted);
+    end else begin
+      mismatch("no steady-state records for point_cycles");
+    end
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    ste_frame envelope[3];
+    ste_motion motion;
+    ste_config_t cfg;
+    envelope[0] = speckle_frame(160, 112, rng);
+    motion = new(102, -45, 90, 40, 70, 50);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+    motion = new(-70, 30, -60, 30, 70, 50);
+    envelope[2] = moved_frame(envelope[1], motion, 3, rng);
+    cfg = geometry(8, 8, 24, 12, 12, 10, 96, 5, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_requested();
+    host_start(envelope[1], envelope[2]);
+    wait_completed(2);
+    report_point_cycles();
+    $display("FIGURE lanes %0d", LANES);
+  endtask
+
+  task automatic run_virus();
+    ste_frame envelope[6];
+    ste_config_t cfg;
+    int frame;
+    iq_toggle = 1'b1;
+    foreach (envelope[index]) begin
+      envelope[index] = uniform_frame(150, 100, rng);
+    end
+    cfg = geometry(8, 12, 16, 8, 10, 9, 0, 2, 1'b1);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    frame = 1;
+    while (cycle < 49900) begin
+      if (frames.size() == 1 && frames[0].requested && frame < 5 && host_queue.size() == 0 &&
+          start_previous.size() == 0) begin
+        host_start(envelope[frame], envelope[frame + 1]);
+        frame++;
+      end
+      @(stepped);
+    end
+    $display("info: virus ended at cycle %0d with %0d records", cycle, records_seen);
+  endtask
+
+  task automatic run_reset_core();
+    int records;
+    ste_frame envelope[7];
+    ste_motion motion;
+    ste_config_t cfg;
+    int address[$];
+    logic [31:0] value[$];
+    envelope[0] = speckle_frame(90, 120, rng);
+    for (int index = 1; index < 7; index++) begin
+      motion = new(rng.range(-90, 90), rng.range(-40, 40), rng.range(-60, 60), 0, 45, 60);
+      envelope[index] = moved_frame(envelope[index - 1], motion, 3, rng);
+    end
+    latency_low = 1;
+    latency_high = 30;
+    random_order = 1'b1;
+
+    // mid search tile: the source keeps its beats and sends the rest after the reset
+    cfg = geometry(8, 3, 20, 10, 14, 12, 32, 3, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_requested();
+    while (records_seen < 3) begin
+      @(stepped);
+    end
+    hold_requests_of = 1;
+    while (held.size() == 0) begin
+      @(stepped);
+    end
+    reset_at_search_beat = 30;
+    while (reset_at_search_beat >= 0) begin
+      @(stepped);
+    end
+    wait_released();
+    cfg.session = 4;
+    host_configure(cfg);
+    host_start(envelope[1], envelope[2]);
+    wait_completed(frames_completed + 1);
+
+    // mid configuration packet
+    host_start(envelope[2], envelope[3]);
+    wait_requested();
+    records = records_seen;
+    while (records_seen < records + 3) begin
+      @(stepped);
+    end
+    address = {REG_QUALITY, REG_MODE, REG_SPACING, REG_ORIGIN, REG_SESSION, REG_GRID};
+    value = {32'd100, 32'd1, 32'h0000_0C0C, 32'h0000_0000, 32'd7, 32'h0000_0505};
+    host_write(address, value);
+    reset_at_config_beat = 3;
+    while (reset_at_config_beat >= 0) begin
+      @(stepped);
+    end
+    wait_released();
+    cfg.session = 6;
+    host_configure(cfg);
+    host_start(envelope[3], envelope[4]);
+    wait_completed(frames_completed + 1);
+
+    // idle, with a configuration beat offered in the first cycle after the reset
+    wait_cycles(50);
+    core_reset(4);
+    cfg = geometry(5, 3, 18, 14, 16, 15, 0, 1, 1'b0);
+    packet_at_release = configure_packet(cfg);
+    release_packet = 1'b1;
+    start_previous.push_back(envelope[4]);
+    start_current.push_back(envelope[5]);
+    packet_at_release.add(config_beat(REG_START, 32'h0), 1'b1, 2'b01);
+    packet_at_release.last[packet_at_release.length() - 2] = 1'b0;
+    records = frames_completed;
+    wait_released();
+    wait_completed(records + 1);
+    $display("info: %0d stale answers sent", stale_sent);
+  endtask
+
+  task automatic run_reset_iq();
+    ste_frame envelope[4];
+    ste_motion motion;
+    ste_config_t cfg;
+    envelope[0] = speckle_frame(100, 120, rng);
+    for (int index = 1; index < 4; index++) begin
+      motion = new(rng.range(-90, 90), rng.range(-40, 40), 0, 0, 0, 0);
+      envelope[index] = moved_frame(envelope[index - 1], motion, 4, rng);
+    end
+    latency_low = 1;
+    latency_high = 20;
+    random_order = 1'b1;
+    cfg = geometry(8, 3, 22, 16, 15, 12, 48, 2, 1'b0);
+
+    // iq_rst_n alone, three times in a frame
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_requested();
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      wait_cycles(rng.range(100, 1200));
+      iq_reset(4);
+    end
+    wait_completed(1);
+
+    // both resets together at a random point of the next frame
+    host_start(envelope[1], envelope[2]);
+    wait_requested();
+    wait_cycles(rng.range(300, 4000));
+    fork
+      core_reset(4);
+      iq_reset(4);
+    join
+    wait_released();
+    cfg.session = 5;
+    host_configure(cfg);
+    host_start(envelope[2], envelope[3]);
+    wait_completed(frames_completed + 1);
+  endtask
+
+  task automatic run_backpressure();
+    int requests;
+    int records;
+    ste_frame envelope[3];
+    ste_motion motion;
+    ste_config_t cfg;
+    envelope[0] = speckle_frame(120, 112, rng);
+    motion = new(40, 20, 30, -20, 60, 50);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+    envelope[2] = moved_frame(envelope[1], motion, 3, rng);
+    req_ready_percent = 50;
+    m_ready_percent = 40;
+    gap_percent = 20;
+    latency_low = 0;
+    latency_high = 60;
+    random_order = 1'b1;
+    cfg = geometry(8, 4, 20, 10, 14, 11, 64, 6, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_requested();
+    host_start(envelope[1], envelope[2]);
+    while (records_seen < 6) begin
+      @(stepped);
+    end
+
+    // long enough for the FIFO to fill and the partitions to wait
+    m_ready_forced_low = 1'b1;
+    requests = requests_seen;
+    wait_cycles(9000);
+    $display("info: %0d requests while m_axis_tready was held low for 9000 cycles",
+             requests_seen - requests);
+    m_ready_forced_low = 1'b0;
+    m_ready_percent = 100;
+    records = records_seen;
+    wait_cycles(100);
+    $display("info: %0d records in the first 100 cycles after the release", records_seen - records);
+    m_ready_percent = 40;
+    wait_completed(2);
+  endtask
+
+  task automatic run_errors();
+    ste_frame envelope[3];
+    ste_motion motion;
+    ste_config_t cfg;
+    envelope[0] = speckle_frame(100, 112, rng);
+    motion = new(-50, 25, 0, 0, 0, 0);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+    envelope[2] = moved_frame(envelope[1], motion, 3, rng);
+    error_percent = 35;
+    gap_percent = 10;
+    latency_low = 0;
+    latency_high = 40;
+    random_order = 1'b1;
+    junk_high_bits = 1'b1;
+    cfg = geometry(8, 3, 20, 10, 16, 11, 0, 3, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_requested();
+    host_start(envelope[1], envelope[2]);
+    wait_completed(2);
+    $display("info: injected %0d truncated, %0d overlong, %0d unmatched, %0d stray, %0d interrupted; dropped %0d",
+             injected[0], injected[1], injected[2], injected[3], injected[4], parser.dropped);
+  endtask
+
+  task automatic run_grid();
+    ste_frame envelope[8];
+    ste_motion motion;
+    ste_config_t cfg;
+    int address[$];
+    logic [31:0] value[$];
+    envelope[0] = speckle_frame(48, 40, rng);
+    for (int index = 1; index < 8; index++) begin
+      motion = new(rng.range(-80, 80), rng.range(-50, 50), 0, 0, 0, 0);
+      envelope[index] = moved_frame(envelope[index - 1], motion, 2, rng);
+    end
+    latency_low = 1;
+    latency_high = 12;
+
+    // three columns of five rows across every edge of a 48 x 40 frame, corners included
+    cfg = geometry(3, 5, -6, -5, 12, 20, 16, 1, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_requested();
+
+    // two STARTs during the frame: one more frame
+    host_start(envelope[1], envelope[2]);
+    host_start(envelope[1], envelope[2]);
+    wait_completed(2);
+
+    // grid change: previous-valid clear
+    cfg = geometry(5, 3, 30, -3, 9, 8, 16, 2, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[2], envelope[3]);
+    wait_completed(3);
+
+    // one point
+    address = {REG_GRID};
+    value = {32'h0000_0101};
+    host_write(address, value);
+    host_start(envelope[3], envelope[4]);
+    wait_completed(4);
+
+    // empty frames: no column with 40 rows, then no row
+    value = {32'h0000_2800};
+    host_write(address, value);
+    host_start(envelope[4], envelope[5]);
+    wait_completed(5);
+    value = {32'h0000_0005};
+    host_write(address, value);
+    host_start(envelope[4], envelope[5]);
+    wait_completed(6);
+
+    // 37 columns act as 32
+    cfg = geometry(37, 1, 10, -3, 0, 1, 0, 3, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[5], envelope[6]);
+    wait_completed(7);
+  endtask
+
+  task automatic run_patterns();
+    ste_frame base;
+    ste_frame previous;
+    ste_frame current;
+    ste_frame periodic;
+    ste_frame binary;
+    ste_config_t cfg;
+    int low;
+    int shift_z[8];
+    int shift_x[8];
+
+    // first set: flat, saturated and shifted to every border
+    base = speckle_frame(72, 208, rng);
+    binary = new(72, 208);
+    foreach (binary.sample[index]) begin
+      binary.sample[index] = rng.chance(50) ? 8'd255 : 8'd0;
+    end
+    previous = new(72, 208);
+    current = new(72, 208);
+    shift_z = '{0, 2, 0, 5, 12, -12, 0, 0};
+    shift_x = '{0, 1, 0, -3, 0, 0, 4, -4};
+    for (int column = 0; column < 8; column++) begin
+      low = 8 + 24 * column - 8;
+      case (column)
+        0: begin
+          fill_band(previous, low, low + 24, 90);
+          fill_band(current, low, low + 24, 90);
+        end
+        1: begin
+          copy_band(previous, binary, low, low + 24, 0, 0);
+          copy_band(current, binary, low, low + 24, shift_z[column], shift_x[column]);
+        end
+        2: begin
+          fill_band(previous, low, low + 24, 255);
+          copy_band(current, base, low, low + 24, 0, 0);
+        end
+        default: begin
+          copy_band(previous, base, low, low + 24, 0, 0);
+          copy_band(current, base, low, low + 24, shift_z[column], shift_x[column]);
+        end
+      endcase
+    end
+    cfg = geometry(8, 3, 12, 8, 16, 24, 0, 4, 1'b0);
+    host_configure(cfg);
+    host_start(previous, current);
+    wait_completed(1);
+
+    // second set: corners, beyond the window, flat window, a periodic tie, half samples
+    periodic = new(8, 3);
+    foreach (periodic.sample[index]) begin
+      periodic.sample[index] = byte'(rng.range(0, 255));
+    end
+    previous = new(72, 208);
+    current = new(72, 208);
+    shift_z = '{12, -12, 12, -12, 15, 0, 0, 0};
+    shift_x = '{4, -4, -4, 4, 6, 0, 0, 0};
+    for (int column = 0; column < 8; column++) begin
+      low = 4 + 24 * column - 8;
+      case (column)
+        5: begin
+          copy_band(previous, base, low, low + 24, 0, 0);
+          fill_band(current, low, low + 24, 200);
+        end
+        6: begin
+          for (int z = 0; z < 72; z++) begin
+            for (int x = low; x < low + 24; x++) begin
+              previous.set(z, x, periodic.at(z % 8, x % 3));
+              current.set(z, x, periodic.at(z % 8, x % 3));
+            end
+          end
+        end
+        7: begin
+          copy_band(previous, base, low, low + 24, 0, 0);
+          for (int z = 0; z < 72; z++) begin
+            for (int x = low; x < low + 24; x++) begin
+              current.set(z, x, (base.at(z, x) + base.at(z - 1, x - 1) + 1) / 2);
+            end
+          end
+        end
+        default: begin
+          copy_band(previous, base, low, low + 24, 0, 0);
+          copy_band(current, base, low, low + 24, shift_z[column], shift_x[column]);
+        end
+      endcase
+    end
+    cfg = geometry(8, 3, 14, 4, 15, 24, 200, 5, 1'b0);
+    host_configure(cfg);
+    host_start(previous, current);
+    wait_completed(2);
+
+    // third set: motion growing row by row to the clamps, and a gain of 5 whose
+    // mantissas give 16385 before the saturation
+    previous = speckle_frame(172, 204, rng);
+    current = new(172, 204);
+    for (int z = 0; z < 172; z++) begin
+      for (int x = 160; x < 204; x++) begin
+        previous.set(z, x, previous.at(z, x) / 5);
+      end
+    end
+    for (int index = 0; index < 64; index++) begin
+      previous.set(58 + index % 8, 174 + index / 8, GAIN_KERNEL[index]);
+    end
+    for (int z = 0; z < 172; z++) begin
+      for (int x = 0; x < 204; x++) begin
+        current.set(z, x, previous.at(z, x));
+      end
+    end
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        int center;
+        int shift_axial;
+        int shift_lateral;
+        shift_axial = (column == 0) ? 11 * (row + 1) : ((column == 1) ? -11 * (row + 1) : 0);
+        shift_lateral = (column == 2) ? 3 * (row + 1) : ((column == 3) ? -3 * (row + 1) : 0);
+        center = 10 + 48 * row + ((column == 0) ? 11 * row : ((column == 1) ? -11 * row : 0));
+        for (int z = center - 14; z < center + 22; z++) begin
+          for (int x = 40 * column; x < 40 * column + 40; x++) begin
+            current.set(z, x, previous.at(z - shift_axial, x - shift_lateral));
+          end
+        end
+      end
+    end
+    for (int z = 0; z < 172; z++) begin
+      for (int x = 160; x < 204; x++) begin
+        current.set(z, x, 5 * previous.at(z - 2, x - 1));
+      end
+    end
+    cfg = geometry(5, 3, 10, 14, 48, 40, 0, 6, 1'b0);
+    host_configure(cfg);
+    host_start(previous, current);
+    wait_completed(3);
+  endtask
+
+  task automatic run_full();
+    ste_frame envelope[2];
+    ste_motion motion;
+    ste_config_t cfg;
+    envelope[0] = speckle_frame(300, 168, rng);
+    motion = new(80, -30, 70, 50, 150, 80);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+    cfg = geometry(32, 32, 12, 10, 8, 4, 80, 7, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_completed(1);
+  endtask
+
+  // end of a run
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    $display("info: test %s seed %0d: %0d cycles, %0d frames, %0d records, %0d I/Q cycles checked",
+             test_name, seed, cycle, frames_completed, records_seen, iq_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic scenario();
+    // reset from time 0, released on a clean edge
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_released();
+    wait_cycles(4);
+
+    case (test_name)
+      "workload": run_workload();
+      "virus": run_virus();
+      "reset_core": run_reset_core();
+      "reset_iq": run_reset_iq();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "grid": run_grid();
+      "patterns": run_patterns();
+      "full": run_full();
+      default: mismatch($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (test_name != "virus") begin
+      if (frames.size() > 0 || host_queue.size() > 0 || start_previous.size() > 0) begin
+        mismatch($sformatf("%0d frames open and %0d host packets unsent at the end", frames.size(),
+                           host_queue.size()));
+      end
+    end
+    wait_cycles(20);
+    finish_run();
+  endtask
+
+  initial begin
+    setup();
+    case (test_name)
+      "virus": cycle_limit = 50000;
+      "full": cycle_limit = 600000;
+      default: cycle_limit = 200000;
+    endcase
+
+    #1;
+    rst_n = 1'b0;
+    iq_rst_n = 1'b0;
+    fork
+      scenario();
+      begin
+        repeat (6) @(posedge iq_clk);
+        #1;
+        iq_rst_n = 1'b1;
+      end
+      begin
+        @(negedge iq_clk);
+        iq_judging = 1'b1;
+      end
+    join_none
+
+    forever begin
+      @(posedge core_clk);
+      #1;
+      step();
+      ->stepped;
+    end
+  end
+
+endmodule
