@@ -40,6 +40,10 @@ set store_places {
   {u_track_store.u_store_b.u_macro east R0}
 }
 
+# The rows under each channel's mouth, 120 um wide about the axis and
+# 5 rows deep, are left to the wires that fan out of the channel.
+set channel_mouth {120.0 5}
+
 # Regions found by instance name, sized for their scan flops at the given
 # density. The I/Q bus runs along the spine's south edge, each stage at its
 # own end, and each store's read register lies under its pin edge.
@@ -84,6 +88,7 @@ set scan_exclude {*reset_sync.stage1_q*}
 # power grid
 set rail_width 0.44
 set strap_m5 {width 2.2 pitch 37.8 offset 8.0}
+set rail_strap_cuts 4
 set strap_tm1 {width 2.2 pitch 75.6 offset 13.6}
 set strap_tm2 {width 10.0 pitch 60.0 offset 10.0}
 # Supply taps on the north and south edges, at the specification's x of
@@ -95,3 +100,9 @@ set tap_size 10.0
 set place_density 0.60
 set report_paths 20
 set near_critical 0.5
+
+# global route
+# The same share of every layer is held back. The north channel's 60 um
+# carry the 172 north ports, and its mouth is the first place to overflow
+# as the share grows.
+set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

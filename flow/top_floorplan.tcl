@@ -50,9 +50,13 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site CoreSite
 
 # tracks
+# make_tracks adds to a layer's tracks, so the platform's grids on Metal1 to
+# Metal5 are removed before the cells' grid is laid. Left in, they interleave
+# with it (0.42 and 0.48 um on Metal2) and the router sees a 0.24 um pitch.
 source $platform/make_tracks.tcl
 lassign $track_pitch pitch_x pitch_y
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbTrackGrid_destroy [$block findTrackGrid [[$db getTech] findLayer $layer]]
   make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
 }
 
@@ -104,6 +108,19 @@ foreach inst $stores {
     [expr {min([$box xMax] + $halo, [$core_box xMax])}] [expr {min([$box yMax] + $halo, [$core_box yMax])}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# channel mouths
+# The ports' wires leave the channels into the spine here and fan out. Soft
+# blockages keep the placer's cells out of the rows beneath each mouth, while
+# repair may still put buffers there.
+lassign $channel_mouth mouth_width mouth_rows
+set mouth_depth [expr {$mouth_rows * $row_height}]
+foreach {low high} [list $row_bottom [expr {$row_bottom + $mouth_depth}] [expr {$row_top - $mouth_depth}] $row_top] {
+  set left [expr {$axis - $mouth_width / 2}]
+  set right [expr {$axis + $mouth_width / 2}]
+  [odb::dbBlockage_create $block [dbu $left] [dbu $low] [dbu $right] [dbu $high]] setSoft
+  puts [format "mouth: soft blockage from x = %.2f to %.2f, y = %.2f to %.2f" $left $right $low $high]
+}
 
 # partitions
 foreach place $block_places {

@@ -28,9 +28,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $strap_tm1 width] \
 add_pdn_stripe -grid core -layer TopMetal2 -width [dict get $strap_tm2 width] \
   -pitch [dict get $strap_tm2 pitch] -offset [dict get $strap_tm2 offset] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-# Metal5 runs beside the rails. Without this pair the grid leaves the rails
-# between two Metal5 straps unjoined and stops (PDN-0179).
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# Metal5 runs along the rails. Without this pair the grid leaves the rails
+# between two Metal5 straps unjoined and stops (PDN-0179). A full via array
+# over each overlap is a bar across the spine on Metal2 to Metal4 that no
+# vertical wire can cross, so each overlap gets one short stack. The rails
+# are fed through the TopMetal1 stacks.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns $rail_strap_cuts
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -73,6 +73,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_by_module placed $near_critical
 
 save_stage 5_place
-
-# global routing, for its overflow only
-global_route -allow_congestion -congestion_report_file $results/5_place_congestion.rpt -verbose

@@ -74,6 +74,9 @@ The north ports (172) lie within 150 um of the axis, the scan ports (42) on
 the south edge likewise, and the I/Q ports on the west (130) and east (128)
 edges beside the spine's south strip. Signals may use Metal2 to TopMetal1
 (Metal1 is left to the cells and rails), and TopMetal2 carries power only.
+Metal1 to Metal5 have one track grid each, 0.48 um in x and 0.42 um in y.
+Soft blockages keep cells out of the 5 rows under each channel's mouth,
+120 um wide about the axis, where the ports' wires fan out.
 
 Power grid
 ==========
@@ -85,7 +88,10 @@ the Metal1 rails fill the spine. Each store has its own Metal5 straps,
 which cross its VDD! band (0 to 38.8 um from the pin edge), its VDDARRAY!
 band (45.5 to 191.3 um) and VSS!, with VDDARRAY! tied to VDD. Without a
 Metal1 to Metal5 connection the grid generator left the rails between the
-spine's Metal5 straps unjoined (PDN-0179). Twelve Metal5 ends of store B's
+spine's Metal5 straps unjoined (PDN-0179). That connection takes one stack
+of 4 cuts an overlap, because a full via array along each rail cut every
+vertical track of the spine (see the record Top global-route overflow).
+Twelve Metal5 ends of store B's
 straps overlap a TopMetal1 strap too little for a via (PDN-0110); they are
 joined elsewhere.
 
@@ -138,7 +144,11 @@ Buffered, not sized         -2.312    -669.0    -0.545
 Timing-driven placement     -0.008    -0.008    -0.506
 ==========================  ========  ========  ========
 
-The target of -0.42 ns is met. Before sizing, by module::
+The target of -0.42 ns is met. The figures in this section were taken
+with views of the placed partition and the first grid. With the views of
+the routed partition and the grid and tracks of the global-route record,
+the placed top has a worst setup slack of +0.234 ns (WNS and TNS 0) and a
+hold WNS of -0.474 ns, again on store A's inputs. Before sizing, by module::
 
   module                                   endpoints failing    worst       TNS
   u_request_arbiter -> u_output_fifo             363     363   -2.312  -528.197
@@ -161,19 +171,17 @@ and are left to hold repair after the clock tree.
 Global routing
 ==============
 
-Global routing of the placed top takes 4 s, and ends with overflow:
-18,882 gcell edges short, 7,799 on Metal2 and 10,026 on Metal4, in 2.7% of
-the die, worst at the NE partition's pin window (1,613, 1,526 um, 188%).
-The spine's middle is short of vertical tracks, where the four pin windows
-meet the interface logic. The report is ``5_place_congestion.rpt``. A lower
-placement density in the spine, routability-driven placement, or a wider
-spine are the first things to try.
+The first trial route left 18,882 gcell edges short of tracks, because the
+grid's Metal1 to Metal5 vias made bars across the spine. With the grid and
+tracks mended it leaves none, with a reserve of 0.15 on every layer. The
+trial now runs as a stage of its own (``flow/top_groute.tcl``), and the
+record Top global-route overflow gives the figures.
 
 Checks
 ======
 
 ``scripts/check_layout.tcl`` holds the placed top to its floorplan and scan
-targets, and all 28 items passed, among them::
+targets, and all 30 items passed, among them::
 
   check pass channel_north: 60.00 um between the north partitions, at most 60 um wanted
   check pass block_obstructions: ste_partition open on {} below TopMetal1, 0 columns of TopMetal1 open away from supply pins
@@ -200,7 +208,7 @@ views      3
 floorplan  1
 scan       1
 pdn        1
-place      25
+place      3
 image      2
 check      1
 =========  ======

@@ -145,6 +145,38 @@ if {[llength $blocks]} {
     [format "%.2f um from y = %.2f to %.2f, %d rows wanted" [um [expr {$spine_top - $spine_bottom}]] \
       [um $spine_bottom] [um $spine_top] $spine_rows]
 
+  # The spine's vertical tracks must cross it. A supply shape on Metal2 or
+  # Metal4 that runs along the spine (a via array over a rail) cuts them all.
+  set bars 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {"Metal2" ni $layers && "Metal4" ni $layers} continue
+        if {[$box yMax] > $spine_bottom && [$box yMin] < $spine_top && [$box getDX] > round(10.0 * $unit)} {
+          incr bars
+        }
+      }
+    }
+  }
+  result spine_crossings [expr {!$bars}] "$bars supply shapes on Metal2 or Metal4 over 10 um along the spine, none wanted"
+
+  # one track pattern a direction on each layer up to Metal5
+  set doubled {}
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [$tech findLayer $name]]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+      lappend doubled $name
+    }
+  }
+  result tracks [expr {![llength $doubled]}] "layers without exactly one pattern in x and in y: {$doubled}"
+
   # Each partition's pins lie on its edge at the spine and in the 660 um
   # either side of the channel's axis that the two pin windows take.
   dict for {name inst} $placed_blocks {
