@@ -14,7 +14,7 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(ROUTER) -versi
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(THREADS) "$(4)" > $(5) 2>&1
 
 # $(call route,SCRIPT,LOG): a stage script in the router, with the variables of the stage in the environment
-route = $(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+route = TOOL_OPTIONS=tools/router.tcl $(ROUTER) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # $(call draw,SCRIPT,LOG): OpenROAD draws the pictures, since the router has no GUI
 draw = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
@@ -24,3 +24,10 @@ inspect = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(
 
 # $(call prove,LEVEL,NETLIST,RTL FILES,LOG)
 prove = tools/equiv.sh $(1) $(2) $(THREADS) "$(3)" > $(4) 2>&1
+
+# $(call stream,SCRIPT,-rd NAME=VALUE ...,LOG): KLayout writes the GDS
+KLAYOUT := klayout
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+stream = $(KLAYOUT) -zz -r $(1) $(2) > $(3) 2>&1
