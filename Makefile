@@ -15,12 +15,22 @@ ste_partition_scan := flow/scan.tcl
 ste_partition_pdn := flow/pdn.tcl
 ste_partition_place := flow/place.tcl flow/place_procs.tcl
 ste_partition_image := flow/image.tcl
+ste_partition_cts := flow/cts.tcl flow/route_procs.tcl tools/router.tcl
+ste_partition_grt := flow/global_route.tcl flow/route_procs.tcl tools/router.tcl
+ste_partition_route := flow/detail_route.tcl flow/route_procs.tcl tools/router.tcl
+ste_partition_finish := flow/finish.tcl flow/route_procs.tcl tools/router.tcl
+ste_partition_eco := flow/eco.tcl flow/route_procs.tcl tools/router.tcl
 ste_top_BLOCKS := ste_partition
 ste_top_floorplan := flow/top_floorplan.tcl
 ste_top_scan := flow/scan.tcl
 ste_top_pdn := flow/top_pdn.tcl
 ste_top_place := flow/top_place.tcl flow/place_procs.tcl
 ste_top_image := flow/image.tcl
+ste_top_cts := flow/cts.tcl flow/route_procs.tcl tools/router.tcl
+ste_top_grt := flow/global_route.tcl flow/route_procs.tcl tools/router.tcl
+ste_top_route := flow/detail_route.tcl flow/route_procs.tcl tools/router.tcl
+ste_top_finish := flow/finish.tcl flow/route_procs.tcl tools/router.tcl
+ste_top_eco := flow/eco.tcl flow/route_procs.tcl tools/router.tcl
 
 digest = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 
@@ -28,6 +38,10 @@ digest = $(firstword $(shell cat $(1) /dev/null | sha256sum))
 keep_key = $(shell mkdir -p $(BUILD)/$(1)/keys $(BUILD)/$(1)/logs; \
   test "`cat $(BUILD)/$(1)/keys/$(2) 2>/dev/null`" = "$(3)" || echo "$(3)" > $(BUILD)/$(1)/keys/$(2))
 
+# A level counts as routed once the engineering change stage has run on its
+# present final database, which then takes the place of the placed one
+# for the views and the equivalence check.
+#
 # A stage is rebuilt when the content of its inputs changes, since the
 # checkout is laid anew every session and file dates mean nothing. Each stage
 # has a key made of the digests of its files and of the key before it, and
@@ -39,7 +53,16 @@ $(1)_KEY_floorplan := $$(call digest_text,$$($(1)_KEY_synth) $$(foreach block,$$
 $(1)_KEY_scan := $$(call digest_text,$$($(1)_KEY_floorplan) $$(call digest,$$($(1)_scan)))
 $(1)_KEY_pdn := $$(call digest_text,$$($(1)_KEY_scan) $$(call digest,$$($(1)_pdn)))
 $(1)_KEY_place := $$(call digest_text,$$($(1)_KEY_pdn) $$(call digest,$$($(1)_place)))
-$(1)_KEY_views := $$(call digest_text,$$($(1)_KEY_place) $$(call digest,flow/views.tcl))
+$(1)_KEY_cts := $$(call digest_text,$$($(1)_KEY_place) $$(call digest,$$($(1)_cts)))
+$(1)_KEY_grt := $$(call digest_text,$$($(1)_KEY_cts) $$(call digest,$$($(1)_grt)))
+$(1)_KEY_route := $$(call digest_text,$$($(1)_KEY_grt) $$(call digest,$$($(1)_route)))
+$(1)_KEY_finish := $$(call digest_text,$$($(1)_KEY_route) $$(call digest,$$($(1)_finish)))
+$(1)_KEY_eco := $$(call digest_text,$$($(1)_KEY_finish) $$(call digest,$$($(1)_eco)))
+$(1)_KEY_gds := $$(call digest_text,$$($(1)_KEY_eco) $$(call digest,flow/gds.py))
+$(1)_KEY_final_image := $$(call digest_text,$$($(1)_KEY_eco) $$(call digest,flow/final_image.tcl))
+$(1)_ROUTED := $$(filter $$($(1)_KEY_eco),$$(shell cat $(BUILD)/$(1)/final.key 2>/dev/null))
+$(1)_KEY_views := $$(if $$($(1)_ROUTED),$$(call digest_text,$$($(1)_KEY_eco) $$(call digest,flow/final_views.tcl flow/route_procs.tcl tools/router.tcl)),\
+  $$(call digest_text,$$($(1)_KEY_place) $$(call digest,flow/views.tcl)))
 $(1)_KEY_image := $$(call digest_text,$$($(1)_KEY_place) $$(call digest,$$($(1)_image)))
 $(1)_KEY_check := $$(call digest_text,$$($(1)_KEY_place) $$(call digest,scripts/check_layout.tcl flow/place_procs.tcl))
 endef
@@ -60,7 +83,7 @@ stage_env = RESULTS=$(BUILD)/$(1) SETTINGS=flow/$(1).tcl SDC=$($(1)_SDC) NUM_COR
 timed = start=`date +%s`; $(3) || { echo "$(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
   echo "$(2) `expr \`date +%s\` - $$start` s" >> $(BUILD)/$(1)/logs/times.txt
 
-.PHONY: all ci-flow top-flow clean-flow_scratch
+.PHONY: all ci-flow top-flow backend-flow clean-flow_scratch clean-flow_scratch_backend
 all: place-ste_partition synth-ste_top
 
 .SECONDEXPANSION:
@@ -96,12 +119,73 @@ $(BUILD)/%/5_place.odb: $$(call key_file,$$*,place) | $(BUILD)/%/4_pdn.odb
 	@$(call timed,$*,place,$(call stage_env,$*) $(call route,$(firstword $($*_place)),$(BUILD)/$*/logs/place.log))
 	@grep "^buffered:\|^placed:" $(BUILD)/$*/logs/place.log
 
-# abstract and timing views of a placed block, each corner in a session of its own
+# clock tree, routing and finish
+cts-%: $(BUILD)/%/6_cts.odb ;
+$(BUILD)/%/6_cts.odb: $$(call key_file,$$*,cts) | $(BUILD)/%/5_place.odb
+	@echo "clock tree of $*"
+	@$(call timed,$*,cts,$(call stage_env,$*) $(call route,$(firstword $($*_cts)),$(BUILD)/$*/logs/cts.log))
+	@grep "^cts:\|^clock spread\|^port tree" $(BUILD)/$*/logs/cts.log
+
+grt-%: $(BUILD)/%/7_grt.odb ;
+$(BUILD)/%/7_grt.odb: $$(call key_file,$$*,grt) | $(BUILD)/%/6_cts.odb
+	@echo "global route of $*"
+	@$(call timed,$*,grt,$(call stage_env,$*) $(call route,$(firstword $($*_grt)),$(BUILD)/$*/logs/grt.log))
+	@grep "^grt:" $(BUILD)/$*/logs/grt.log
+
+route-%: $(BUILD)/%/8_route.odb ;
+$(BUILD)/%/8_route.odb: $$(call key_file,$$*,route) | $(BUILD)/%/7_grt.odb
+	@echo "detailed route of $*"
+	@$(call timed,$*,route,$(call stage_env,$*) $(call route,$(firstword $($*_route)),$(BUILD)/$*/logs/route.log))
+	@grep "^route:" $(BUILD)/$*/logs/route.log
+
+finish-%: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.odb: $$(call key_file,$$*,finish) | $(BUILD)/%/8_route.odb
+	@echo "fill and final files of $*"
+	@$(call timed,$*,finish,$(call stage_env,$*) $(call route,$(firstword $($*_finish)),$(BUILD)/$*/logs/finish.log))
+	@grep "^finish:" $(BUILD)/$*/logs/finish.log
+
+# The change stage repairs only what the routed design still misses, and
+# then writes the final files again. Its key file marks the level routed.
+eco-%: $(BUILD)/%/final.key ;
+$(BUILD)/%/final.key: $$(call key_file,$$*,eco) | $(BUILD)/%/final.odb
+	@echo "engineering change of $*"
+	@$(call timed,$*,eco,$(call stage_env,$*) $(call route,$(firstword $($*_eco)),$(BUILD)/$*/logs/eco.log))
+	@grep "^eco" $(BUILD)/$*/logs/eco.log
+	@echo $($*_KEY_eco) > $@
+
+gds-%: $(BUILD)/%/final.gds ;
+$(BUILD)/%/final.gds: $$(call key_file,$$*,gds) | $(BUILD)/%/final.key
+	@echo "GDS of $*"
+	@$(call timed,$*,gds,$(call stream,flow/gds.py,-rd def_file=$(BUILD)/$*/final.def -rd out=$@ -rd top=$* \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef" \
+	  -rd layouts="$(CELL_LAYOUTS) $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/final.gds)" \
+	  -rd lef_dirs="$(PLATFORM)/lef $(SRAM_VIEWS)/lef $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/views)" \
+	  -rd gds_dirs="$(SRAM_VIEWS)/gds",$(BUILD)/$*/logs/gds.log))
+	@grep "^gds:" $(BUILD)/$*/logs/gds.log
+
+final-image-%: $(BUILD)/%/final.png ;
+$(BUILD)/%/final.png: $$(call key_file,$$*,final_image) | $(BUILD)/%/final.key
+	@echo "picture of routed $*"
+	@$(call timed,$*,final_image,$(call stage_env,$*) $(call draw,flow/final_image.tcl,$(BUILD)/$*/logs/final_image.log))
+
+# Views follow once the level is routed, so they are made by a second make.
+backend-%: gds-% final-image-%
+	@$(MAKE) --no-print-directory views-$*
+
+backend-flow: backend-ste_partition
+
+clean-flow_scratch_backend:
+	rm -rf $(BUILD)/flow_scratch_backend
+
+# abstract and timing views of a placed or routed block, each corner in a
+# session of its own
+views_script = $(if $($(1)_ROUTED),flow/final_views.tcl,flow/views.tcl)
+views_from = $(if $($(1)_ROUTED),$(BUILD)/$(1)/final.key,$(BUILD)/$(1)/5_place.odb)
 views-%: $(BUILD)/%/views/views.txt ;
-$(BUILD)/%/views/views.txt: $$(call key_file,$$*,views) | $(BUILD)/%/5_place.odb
-	@echo "abstract and timing views of $*"
+$(BUILD)/%/views/views.txt: $$(call key_file,$$*,views) | $$(call views_from,$$*)
+	@echo "abstract and timing views of $*, from $(notdir $(call views_script,$*))"
 	@$(call timed,$*,views,for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(call stage_env,$*) $(call route,flow/views.tcl,$(BUILD)/$*/logs/views_$$corner.log) || exit 1; done)
+	  VIEW_CORNER=$$corner $(call stage_env,$*) $(call route,$(call views_script,$*),$(BUILD)/$*/logs/views_$$corner.log) || exit 1; done)
 	@grep -h "^views:" $(BUILD)/$*/logs/views_slow.log $(BUILD)/$*/logs/views_typ.log $(BUILD)/$*/logs/views_fast.log | tee $@
 
 $(BUILD)/ste_top/2_floorplan.odb: | $(foreach block,$(ste_top_BLOCKS),$(BUILD)/$(block)/views/views.txt)
@@ -121,7 +205,8 @@ $(BUILD)/%/5_place.checked: $$(call key_file,$$*,check) | $(BUILD)/%/5_place.odb
 	@touch $@
 
 # equivalence of the last stage's netlist with the RTL
-last_netlist = $(lastword $(wildcard $(BUILD)/$(1)/1_synth.v $(foreach stage,2_floorplan 3_scan 4_pdn 5_place,$(BUILD)/$(1)/$(stage).v)))
+last_netlist = $(lastword $(wildcard $(BUILD)/$(1)/1_synth.v $(foreach stage,2_floorplan 3_scan 4_pdn 5_place,$(BUILD)/$(1)/$(stage).v)) \
+  $(if $($(1)_ROUTED),$(BUILD)/$(1)/final.v))
 equiv_key = $(call keep_key,$(1),equiv,$(call digest,$(call last_netlist,$(1)) $(RTL) tools/equiv.sh tools/tools.mk))
 equiv-%: $(BUILD)/%/equiv.passed ;
 $(BUILD)/%/equiv.passed: $$(call equiv_key,$$*) $(BUILD)/%/keys/equiv
@@ -155,3 +240,40 @@ ci-early: ci-flow views-ste_partition synth-ste_top
 	$(SIGNOFF) run signoff/ste_top.toml --early $(BUILD)/ste_top/1_synth.v -j $(SIGNOFF_CORES) --out $(CI)/ste_top.early
 
 ci: ci-function ci-early
+
+# scan shift through every chain, and four-state runs from X after the resets
+OWN_CHECKS := $(BUILD)/own_checks
+SIMULATE := tools/simulate.sh
+CHECK_PARTITION_NETLIST ?= $(BUILD)/ste_partition/5_place.v
+CHECK_TOP_NETLIST ?= $(BUILD)/ste_top/5_place.v
+FOUR_STATE_CYCLES := 5000
+
+.PHONY: scan-shift four-state scan-shift-rejects four-state-rejects
+scan-shift: place-ste_partition place-ste_top
+	python3 scripts/scan_shift.py ste_partition --netlist $(CHECK_PARTITION_NETLIST) \
+	  --simulator $(SIMULATE) --out $(OWN_CHECKS)/scan_shift
+	python3 scripts/scan_shift.py ste_top --netlist $(CHECK_TOP_NETLIST) --block-netlist $(CHECK_PARTITION_NETLIST) \
+	  --simulator $(SIMULATE) --out $(OWN_CHECKS)/scan_shift
+
+four-state: synth-ste_partition synth-ste_top place-ste_partition place-ste_top
+	python3 scripts/four_state.py --simulator $(SIMULATE) --cycles $(FOUR_STATE_CYCLES) --out $(OWN_CHECKS)/four_state \
+	  "rtl=$(RTL)" "1_synth=$(BUILD)/ste_partition/1_synth.v $(BUILD)/ste_top/1_synth.v" \
+	  "$(basename $(notdir $(CHECK_TOP_NETLIST)))=$(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)"
+
+# Each check must reject its bad input, with the reason expected of it.
+expect_rejected = $(2) > $(1).txt; status=$$?; cat $(1).txt; \
+  test $$status = 1 && grep -q "$(3)" $(1).txt || { echo "not rejected as expected: $(3)"; exit 1; }
+
+scan-shift-rejects: place-ste_partition
+	@mkdir -p $(OWN_CHECKS)
+	@$(call expect_rejected,$(OWN_CHECKS)/scan_cut,python3 scripts/scan_shift.py ste_partition --cut 2:500 \
+	  --simulator $(SIMULATE) --out $(OWN_CHECKS)/scan_cut,^scan: chain 2: reaches an open pin)
+	@$(call expect_rejected,$(OWN_CHECKS)/scan_bypass,python3 scripts/scan_shift.py ste_partition --bypass 1:700 \
+	  --simulator $(SIMULATE) --out $(OWN_CHECKS)/scan_bypass,^scan: 1 scan flops of .* on no chain)
+
+four-state-rejects:
+	@mkdir -p $(OWN_CHECKS)
+	@$(call expect_rejected,$(OWN_CHECKS)/four_state_fifo,python3 scripts/four_state.py --simulator $(SIMULATE) \
+	  --case tests/cases/fifo_count_without_reset.txt --out $(OWN_CHECKS)/four_state_fifo "rtl=$(RTL)",m_axis_tvalid is X)
+	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
+	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)

@@ -74,3 +74,39 @@ set lane_array_under RM_IHPSG13_2P_256x32_c2_bm_bist
 set place_density 0.60
 set report_paths 20
 set near_critical 0.5
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too. Small clusters
+# keep each leaf buffer beside its registers, so that the lane array's
+# buffers are spread along the lanes and not gathered in one place.
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+# The bound takes in what routing may add. At 0.15 ns the tree came out with
+# 201 ps of skew, at 0.10 ns with 113 ps for 0.3% more cell area.
+set cts_max_skew 0.10
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The leaf drivers of these groups are counted by 50 um square after the
+# tree, to show that they stay spread along their registers.
+set cts_spread_groups {lanes u_lanes.* sums u_running_sum.*}
+set cts_spread_bin 50
+
+# timing repair after the tree
+# The SRAMs ask the longest hold of any endpoint and get their own margin
+# on top of the SDC's 0.05 ns.
+set setup_margin 0.10
+set hold_uncertainty 0.05
+set hold_margin 0.03
+set sram_hold_margin 0.10
+
+# global route
+# Capacity held back for the detailed router by layer. A crowded Metal2
+# slows detailed routing most, so it keeps the largest share.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# finish
+# Decap cells break rule M1.b next to some cells, so the rows get plain
+# fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
