@@ -277,3 +277,51 @@ four-state-rejects:
 	  --case tests/cases/fifo_count_without_reset.txt --out $(OWN_CHECKS)/four_state_fifo "rtl=$(RTL)",m_axis_tvalid is X)
 	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
 	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)
+
+# checks across the hierarchy: flat timing, the summed IR drop, and the
+# virus run's power against the workload's
+include tools/checks.mk
+HIER_CHECKS := $(BUILD)/hier_checks
+IR_TOP_RUN ?= $(BUILD)/signoff/ste_top
+IR_PARTITION_RUN ?= $(BUILD)/signoff/ste_partition
+
+# Until the top is routed, a stage of its own with parasitics estimated from
+# the placement. Before the clock tree the clocks are taken as ideal.
+HIER_TOP_STAGE ?= 6_cts
+ESTIMATED_TOP := --top-netlist $(BUILD)/ste_top/$(HIER_TOP_STAGE).v --top-def $(BUILD)/ste_top/$(HIER_TOP_STAGE).def \
+  $(if $(filter 5_place,$(HIER_TOP_STAGE)),--ideal-clocks)
+ESTIMATED_TOP_POWER := --top-netlist $(BUILD)/ste_top/$(HIER_TOP_STAGE).v \
+  --top-spef $(HIER_CHECKS)/flat_timing_$(HIER_TOP_STAGE)/ste_top_estimated.spef
+
+.PHONY: flat-timing ir-hierarchy virus-power flat-timing-estimated virus-power-estimated hierarchy-rejects
+flat-timing:
+	python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" --out $(HIER_CHECKS)/flat_timing
+
+ir-hierarchy:
+	python3 scripts/ir_hierarchy.py --top-run $(IR_TOP_RUN) --partition-run $(IR_PARTITION_RUN)
+
+virus-power:
+	python3 scripts/virus_power.py --compiler "$(CHECK_BENCH_COMPILER)" --timer "$(CHECK_TIMER)" --out $(HIER_CHECKS)/virus_power
+
+flat-timing-estimated:
+	python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" $(ESTIMATED_TOP) --out $(HIER_CHECKS)/flat_timing_$(HIER_TOP_STAGE)
+
+# The estimated top's parasitics come from the flat timing run.
+virus-power-estimated:
+	test -f $(HIER_CHECKS)/flat_timing_$(HIER_TOP_STAGE)/ste_top_estimated.spef || $(MAKE) --no-print-directory -k flat-timing-estimated; \
+	python3 scripts/virus_power.py --compiler "$(CHECK_BENCH_COMPILER)" --timer "$(CHECK_TIMER)" $(ESTIMATED_TOP_POWER) \
+	  --out $(HIER_CHECKS)/virus_power_$(HIER_TOP_STAGE)
+
+# Each check must reject a bad input.
+hierarchy-rejects:
+	@mkdir -p $(HIER_CHECKS)/rejects
+	@sed 's/^set core_period 8.474/set core_period 6.0/' constraints/ste_top_func.sdc > $(HIER_CHECKS)/rejects/ste_top_func.sdc
+	@cp constraints/ste_top_common.sdc $(HIER_CHECKS)/rejects/
+	@$(call expect_rejected,$(HIER_CHECKS)/rejects/flat_period,python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" \
+	  $(ESTIMATED_TOP) --mode func=$(HIER_CHECKS)/rejects/ste_top_func.sdc --corners slow \
+	  --out $(HIER_CHECKS)/rejects/flat_period,^flat timing: FAIL: setup -)
+	@$(call expect_rejected,$(HIER_CHECKS)/rejects/ir_missing,python3 scripts/ir_hierarchy.py \
+	  --top-run $(HIER_CHECKS)/rejects/no_run --partition-run $(IR_PARTITION_RUN),^ir hierarchy: FAIL: .* is missing)
+	@$(call expect_rejected,$(HIER_CHECKS)/rejects/power_order,python3 scripts/virus_power.py \
+	  --compiler "$(CHECK_BENCH_COMPILER)" --timer "$(CHECK_TIMER)" $(ESTIMATED_TOP_POWER) --tests workload virus \
+	  --out $(HIER_CHECKS)/rejects/power_order,^virus power: FAIL: workload draws)
