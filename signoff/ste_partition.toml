@@ -45,3 +45,15 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through the partition's own two-flop synchronizer"
+
+# The bench tests the partition where it stands, inside the top, whose
+# track stores are these.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The partition follows its own point order and checks the column and row of
+# each center only by an assertion, so these bits reach no logic.
+[[allow]]
+what = "unread_input"
+names = ["center_data[12]", "center_data[13]", "center_data[14]", "center_data[15]", "center_data[16]", "center_data[18]", "center_data[20]", "center_data[21]", "center_data[17]"]
+reason = "column and row of a center are checked by an assertion only; the partition keeps its own point order"
