@@ -90,6 +90,8 @@ module ste_tb;
   bit junk_high_bits;
   bit iq_toggle;
   bit verbose;
+  int slow_partition;
+  int slow_latency;
 
   // clocks
   initial begin
@@ -197,7 +199,7 @@ module ste_tb;
   int reset_at_search_beat;
   int reset_at_config_beat;
   int stale_sent;
-  int injected[5];
+  int injected[6];
   longint last_activity;
 
   // results
@@ -231,7 +233,7 @@ module ste_tb;
     if (!iq_rst_n) begin
       iq_stage1 <= '0;
       iq_stage2 <= '0;
-    end else if (iq_sync[1]) begin
+    end else if (iq_sync[1] || test_mode) begin
       iq_stage1 <= iq_in_data;
       iq_stage2 <= iq_stage1;
     end
@@ -273,6 +275,8 @@ module ste_tb;
     error_percent = 0;
     junk_high_bits = 1'b0;
     iq_toggle = 1'b0;
+    slow_partition = -1;
+    slow_latency = 0;
     cycle_limit = 200000;
 
     errors = 0;
@@ -412,7 +416,7 @@ module ste_tb;
     end else if (edges_since_release < 1000) begin
       edges_since_release++;
     end
-    in_reset_window = !seen_rst_n || edges_since_release <= 3;
+    in_reset_window = !seen_rst_n || edges_since_release <= release_edges();
 
     if (judging) begin
       check_protocol(in_reset_window);
@@ -446,6 +450,11 @@ module ste_tb;
     end
   endtask
 
+  // edges from the rst_n rise to the core's release; test_mode bypasses the synchronizers
+  function automatic int release_edges();
+    return test_mode ? 1 : 3;
+  endfunction
+
   // valid/ready rules on the three streams
   function automatic void check_protocol(bit in_reset_window);
     if (in_reset_window) begin
@@ -459,10 +468,10 @@ module ste_tb;
         mismatch("m_axis_tvalid high while the core is in reset");
       end
     end else begin
-      if (edges_since_release == 4 && !seen_s_ready) begin
+      if (edges_since_release == release_edges() + 1 && !seen_s_ready) begin
         mismatch("s_axis_tready did not rise on the first edge after the reset release");
       end
-      if (edges_since_release > 4) begin
+      if (edges_since_release > release_edges() + 1) begin
         if (last_req_valid && !last_req_ready) begin
           assert (seen_req_valid && seen_req_data == last_req_data)
           else mismatch($sformatf("req_valid dropped or req_data changed before the transfer (%08h -> %0b %08h)",
@@ -573,6 +582,9 @@ module ste_tb;
     answer.previous = frames[matched].previous;
     answer.current = frames[matched].current;
     answer.due = cycle + rng.range(latency_low, latency_high);
+    if (partition == slow_partition) begin
+      answer.due += slow_latency;
+    end
     if (hold_requests_of == partition) begin
       held.push_back(answer);
       hold_requests_of = -1;
@@ -763,6 +775,7 @@ module ste_tb;
     int expected_last;
     int kind;
     int length;
+    bit cut;
 
     good = tile_packet(answer.word, answer.previous, answer.current);
     if (junk_high_bits) begin
@@ -789,13 +802,18 @@ module ste_tb;
         end
         stream_queue.push_back(packet);
       end
-      // the expected last beat lacks tlast
+      // the expected last beat lacks tlast; half of these never send tlast, so the
+      // next packet's first beat ends them
       1: begin
-        packet = new({good.label, " overlong"});
+        cut = rng.chance(50);
+        if (cut) begin
+          injected[5]++;
+        end
+        packet = new({good.label, cut ? " overlong, cut" : " overlong"});
         length = expected_last + 1 + rng.range(1, 3);
         for (int beat = 0; beat < length; beat++) begin
           packet.add((beat <= expected_last) ? good.data[beat] : 64'(rng.next64()),
-                     beat == length - 1, (beat == 0) ? 2'b10 : 2'b00);
+                     beat == length - 1 && !cut, (beat == 0) ? 2'b10 : 2'b00);
         end
         stream_queue.push_back(packet);
       end
@@ -991,6 +1009,20 @@ module ste_tb;
              $realtime);
   endtask
 
+  // both resets are low while test_mode changes, so no reset net can glitch
+  task automatic change_test_mode(bit value);
+    core_reset(8);
+    iq_rst_n = 1'b0;
+    wait_cycles(3);
+    test_mode = value;
+    $display("info: test_mode %0b at cycle %0d", value, cycle);
+    wait_cycles(3);
+    @(posedge iq_clk);
+    #1;
+    iq_rst_n = 1'b1;
+    wait_released();
+  endtask
+
   function automatic ste_config_t geometry(int columns, int rows, int z0, int x0, int sz, int sx,
                                            int quality_min, int session, bit stress);
     ste_config_t cfg;
@@ -1168,11 +1200,11 @@ module ste_tb;
   endtask
 
   task automatic run_reset_iq();
-    ste_frame envelope[4];
+    ste_frame envelope[7];
     ste_motion motion;
     ste_config_t cfg;
     envelope[0] = speckle_frame(100, 120, rng);
-    for (int index = 1; index < 4; index++) begin
+    for (int index = 1; index < 7; index++) begin
       motion = new(rng.range(-90, 90), rng.range(-40, 40), 0, 0, 0, 0);
       envelope[index] = moved_frame(envelope[index - 1], motion, 4, rng);
     end
@@ -1203,6 +1235,32 @@ module ste_tb;
     cfg.session = 5;
     host_configure(cfg);
     host_start(envelope[2], envelope[3]);
+    wait_completed(frames_completed + 1);
+
+    // test mode: a frame with iq_rst_n alone, then rst_n alone in mid-frame
+    change_test_mode(1'b1);
+    cfg.session = 6;
+    host_configure(cfg);
+    host_start(envelope[3], envelope[4]);
+    wait_requested();
+    wait_cycles(rng.range(100, 1200));
+    iq_reset(4);
+    wait_completed(frames_completed + 1);
+    host_start(envelope[4], envelope[5]);
+    wait_requested();
+    wait_cycles(rng.range(300, 3000));
+    core_reset(4);
+    wait_released();
+    cfg.session = 7;
+    host_configure(cfg);
+    host_start(envelope[4], envelope[5]);
+    wait_completed(frames_completed + 1);
+
+    // back to func
+    change_test_mode(1'b0);
+    cfg.session = 1;
+    host_configure(cfg);
+    host_start(envelope[5], envelope[6]);
     wait_completed(frames_completed + 1);
   endtask
 
@@ -1248,8 +1306,40 @@ module ste_tb;
 
   task automatic run_errors();
     ste_frame envelope[3];
+    ste_frame lookalike[2];
     ste_motion motion;
     ste_config_t cfg;
+    ste_packet flood;
+    logic [31:0] word;
+    int address[$];
+    logic [31:0] value[$];
+
+    // tile data that equals the words of another partition's outstanding requests
+    lookalike[0] = speckle_frame(64, 48, rng);
+    motion = new(30, -20, 0, 0, 0, 0);
+    lookalike[1] = moved_frame(lookalike[0], motion, 3, rng);
+    cfg = geometry(2, 1, 20, 8, 10, 16, 0, 5, 1'b0);
+    for (int tag = 0; tag < 4; tag++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == KIND_KERNEL) begin
+          word = request_word(1, kind, cfg.session, frames_started, tag, cfg.z0, cfg.x0 + cfg.sx);
+        end else begin
+          word = request_word(1, kind, cfg.session, frames_started, tag, cfg.z0 - 12,
+                              cfg.x0 + cfg.sx - 4);
+        end
+        // low half of beat 33 + 8 tag + 4 kind of column 0's search tile
+        for (int n = 0; n < 4; n++) begin
+          lookalike[1].set(cfg.z0 - 12 + n, cfg.x0 - 4 + 8 + 2 * tag + kind, int'(word[8 * n +: 8]));
+        end
+      end
+    end
+    slow_partition = 1;
+    slow_latency = 1500;
+    host_configure(cfg);
+    host_start(lookalike[0], lookalike[1]);
+    wait_completed(1);
+    slow_partition = -1;
+
     envelope[0] = speckle_frame(100, 112, rng);
     motion = new(-50, 25, 0, 0, 0, 0);
     envelope[1] = moved_frame(envelope[0], motion, 3, rng);
@@ -1265,9 +1355,35 @@ module ste_tb;
     host_start(envelope[0], envelope[1]);
     wait_requested();
     host_start(envelope[1], envelope[2]);
-    wait_completed(2);
-    $display("info: injected %0d truncated, %0d overlong, %0d unmatched, %0d stray, %0d interrupted; dropped %0d",
-             injected[0], injected[1], injected[2], injected[3], injected[4], parser.dropped);
+    wait_completed(3);
+    $display("info: injected %0d truncated, %0d overlong (%0d cut by a first beat), %0d unmatched, %0d stray, %0d interrupted; dropped %0d",
+             injected[0], injected[1], injected[5], injected[2], injected[3], injected[4],
+             parser.dropped);
+
+    // the drop count stops at 65,535: single-beat stray packets between frames
+    error_percent = 0;
+    flood = new("stray flood");
+    for (int beat = 0; beat < 65600; beat++) begin
+      flood.add(64'(beat), 1'b1, 2'b00);
+    end
+    stream_queue.push_back(flood);
+    while (stream_queue.size() > 0 || packet_open) begin
+      @(stepped);
+    end
+    $display("info: %0d dropped after the stray packets", parser.dropped);
+    address = {REG_GRID};
+    value = {32'h0000_0104};
+    host_write(address, value);
+    host_start(envelope[1], envelope[2]);
+    wait_completed(4);
+
+    // and stays there: an unmatched header
+    word = request_word(2, KIND_SEARCH, 0, 3, 1, 0, 0);
+    flood = tile_packet(word, envelope[1], envelope[2]);
+    flood.label = {flood.label, " unmatched"};
+    stream_queue.push_back(flood);
+    host_start(envelope[1], envelope[2]);
+    wait_completed(5);
   endtask
 
   task automatic run_grid();
