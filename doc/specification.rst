@@ -398,8 +398,12 @@ at 25 MHz.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each partition synchronizes its
 own ``rst_n``. In ``test_mode`` the synchronizers are bypassed by the reset
-ports. The minimum lengths and the behaviour of each reset alone are given
-in the interface specification.
+ports, so a domain leaves reset as soon as its port rises and its readies
+rise on the next clock edge. The release is then asynchronous, and the
+tester must raise a reset port away from that clock's rising edge, as for
+any asynchronous input of a scan test. ``test_mode`` may change only while
+both resets are asserted. The minimum lengths and the behaviour of each
+reset alone are given in the interface specification.
 
 
 Floorplan
@@ -540,13 +544,21 @@ test=virus             Power virus, at most 50,000 cycles
 test=reset_core        rst_n alone in mid-tile and mid-configuration packet,
                        stale response after reset, access in the first cycle
 test=reset_iq          iq_rst_n alone in mid-traffic, both resets together,
-                       minimum lengths, random start state
+                       minimum lengths, random start state, and frames run
+                       with test_mode high and the reset bypass in use
 test=backpressure      Random ready patterns on m_axis and req, the output
                        FIFO filled, protocol assertions
-test=errors            Truncated and overlong tiles, unmatched tag, stray beats
+test=errors            Truncated and overlong tiles (some cut by a first
+                       beat), unmatched tag, stray beats, tile data equal to
+                       outstanding request words, drop-count saturation
 test=grid              Grid change between frames, one point, odd and fewer
                        than four columns, tiles across every frame edge
 test=patterns          Flat and saturated tiles, whole-sample shifts, peaks on
                        every border
 test=full              The full grid of 1,024 points
 =====================  ==========================================================
+
+The whole bench runs in about 21 seconds in the RTL simulation that the
+sign-off uses. The frame number's wrap at 65,536 frames is not tested,
+because it would take about 1.4 million more cycles. The mutants that the
+bench cannot catch, and why, are recorded with the mutant runs in runs/.
