@@ -26,7 +26,13 @@ for macro in $(grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' flow/$level.tcl | sort -u); do
   lib_list="$lib_list, '$lib'"
 done
 
-gatesyn ref --top "$level" $libs --remove-port scan_out --threads "$threads" \
+# hardened blocks stay boxes on both sides, as the level's settings name them
+boxes=""
+for box in $(sed -n 's/^set black_boxes {\(.*\)}/\1/p' flow/$level.tcl); do
+  boxes="$boxes --blackbox $box"
+done
+
+gatesyn ref --top "$level" $libs $boxes --remove-port scan_out --threads "$threads" \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
 
 # the netlist without its scan outputs, which become plain wires
@@ -42,6 +48,9 @@ EDIT
 
 cp -r "$(dirname "$netlist")/1_synth_stages" "$work/in/st"
 
+# every clock of the level's constraints
+clocks=$(sed -n 's/^create_clock -name \([A-Za-z_0-9]*\) .*/'"'"'\1'"'"'/p' constraints/${level}_common.sdc | paste -sd, | sed 's/,/, /g')
+
 # Two jobs: the functional mode with every rule, and test_mode free with the
 # control rule off, since the reset bypass mux can glitch a clear when
 # test_mode and rst_n switch together, which the tester never does.
@@ -56,7 +65,7 @@ liberty_files: [$lib_list]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: [$clocks]
 hints: ['in/st']
 budget_wall_s: 1200
 threads: $threads
@@ -66,6 +75,11 @@ JOB
 
 write_job functional
 echo "constants: {scan_en: 0, test_mode: 0}" >> "$work/functional.yaml"
+# eqcheck's control rule takes one clock. With more, glitches on clocks and
+# resets go unchecked, and the reset crossings are left to the sign-off.
+case "$clocks" in
+  *,*) echo "control_rule: off" >> "$work/functional.yaml" ;;
+esac
 write_job bypass
 echo "constants: {scan_en: 0}" >> "$work/bypass.yaml"
 echo "control_rule: off" >> "$work/bypass.yaml"
