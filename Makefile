@@ -168,9 +168,11 @@ $(BUILD)/%/final.png: $$(call key_file,$$*,final_image) | $(BUILD)/%/final.key
 	@echo "picture of routed $*"
 	@$(call timed,$*,final_image,$(call stage_env,$*) $(call draw,flow/final_image.tcl,$(BUILD)/$*/logs/final_image.log))
 
-# Views follow once the level is routed, so they are made by a second make.
+# Views follow once a block is routed, so they are made by a second make.
+# The top is placed in no other level and needs none.
+BLOCK_LEVELS := $(sort $(foreach level,$(LEVELS),$($(level)_BLOCKS)))
 backend-%: gds-% final-image-%
-	@$(MAKE) --no-print-directory views-$*
+	@$(if $(filter $*,$(BLOCK_LEVELS)),$(MAKE) --no-print-directory views-$*,true)
 
 backend-flow: backend-ste_partition
 

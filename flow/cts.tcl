@@ -10,17 +10,6 @@ read_flow_constraints
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
-# tracks and pins on the cells' grid
-realign_tracks
-realign_pins
-
-# port buffers
-# Every port that switches gets its own buffer, which the sign-off asks for
-# and the port budgets allow for.
-buffer_ports -inputs -outputs
-detailed_placement
-estimate_parasitics -placement
-
 # clock tree
 # Non-default rules on the trunk can stop repair_timing later (ODB-0445), so
 # the tree is built with the default rule.
@@ -37,7 +26,8 @@ set ::clock_tree_built 1
 read_constraints
 read_flow_constraints
 estimate_parasitics -placement
-report_clock_skew -digits 3
+report_clock_skew -digits 3 -include_internal_latency
+report_tree_latency tree
 report_figures tree
 
 # repair at the slow and fast corners
@@ -56,6 +46,7 @@ foreach {label pattern} $cts_spread_groups {
   report_clock_spread $label $pattern $cts_spread_bin
 }
 report_port_tree scan_en
+report_tree_latency cts
 report_figures cts
 
 save_stage 6_cts

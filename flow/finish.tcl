@@ -16,6 +16,7 @@ extract_routed final
 check_built_constraints
 report_paths
 report_sram_hold finish
+report_tree_latency finish
 report_figures finish drc [count_violations $results/reports/8_route_drc.rpt] \
   antennas [check_antennas -report_file $results/reports/final_antennas.rpt]
 

@@ -65,9 +65,13 @@ puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
 # tracks
+# make_tracks adds to a layer's tracks, so the platform's grids on Metal1 to
+# Metal5 are removed before the cells' grid is laid. Left in, the pin placer
+# uses both and puts pins of two ports 60 nm apart.
 source $platform/make_tracks.tcl
 lassign $track_pitch pitch_x pitch_y
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbTrackGrid_destroy [$block findTrackGrid [[$db getTech] findLayer $layer]]
   make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
 }
 

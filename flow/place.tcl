@@ -30,6 +30,12 @@ estimate_parasitics -placement
 report_by_module buffered 0.0
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 3
 
+# port buffers
+# Every port that switches gets its own buffer, which the sign-off asks for
+# and the port budgets allow for. They go in ahead of timing-driven
+# placement, so that it places them with their paths.
+buffer_ports -inputs -outputs
+
 # timing-driven placement
 global_placement -timing_driven -incremental -density $place_density
 

@@ -202,6 +202,26 @@ proc report_clock_spread {label pattern bin} {
     [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $crowded $bin]
 }
 
+# Clock latency of each clock at each corner, with the insertion delay that
+# the models of blocks and macros give for their clock pins. Without it a
+# block's clock pin counts as a register at its pin, and the tree's own
+# report shows the block's whole insertion delay as skew.
+proc report_tree_latency {stage} {
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    foreach corner [dict keys $::timing_corners] {
+      with_output_to_variable report {
+        report_clock_latency -clock $name -corner $corner -include_internal_latency -digits 3
+      }
+      if {![regexp -line {^\s*([-\d.]+)\s+([-\d.]+) latency$} $report -> low high]} {
+        error "no latency of $name at $corner"
+      }
+      puts [format "%s: clock latency %s %s %.3f to %.3f ns, skew %.3f ns" $stage $name $corner \
+        $low $high [expr {$high - $low}]]
+    }
+  }
+}
+
 # The buffer tree behind an input port: cells and the largest fanout.
 proc report_port_tree {port} {
   set block [ord::get_db_block]
@@ -263,76 +283,6 @@ proc count_violations {report} {
   set count [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   return $count
-}
-
-# The floorplan makes its own tracks beside the platform's, and pins placed
-# on both grids can overlap by a fraction of a track. The routing layers
-# keep only the floorplan's pitches, and each pin moves to the nearest free
-# track of its layer, two tracks from the next.
-proc realign_tracks {} {
-  set block [ord::get_db_block]
-  foreach grid [$block getTrackGrids] {
-    odb::dbTrackGrid_destroy $grid
-  }
-  source $::platform/make_tracks.tcl
-  set routing {Metal1 Metal2 Metal3 Metal4 Metal5}
-  foreach grid [$block getTrackGrids] {
-    if {[[$grid getTechLayer] getName] in $routing} {
-      odb::dbTrackGrid_destroy $grid
-    }
-  }
-  lassign $::track_pitch pitch_x pitch_y
-  foreach layer $routing {
-    make_tracks $layer -x_offset 0 -x_pitch $pitch_x -y_offset 0 -y_pitch $pitch_y
-  }
-}
-
-proc realign_pins {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-        set center [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-        set edge [expr {$vertical ? ([$box yMin] == [$die yMin] ? "low" : "high") : ([$box xMin] == [$die xMin] ? "low" : "high")}]
-        lappend pins [list "[$layer getName] $edge" $center [$bterm getName] $box $vertical]
-      }
-    }
-  }
-  set moved 0
-  foreach group [lsort -unique [lmap pin $pins { lindex $pin 0 }]] {
-    lassign $group name
-    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $name]]
-    set members [lsort -integer -index 1 [lmap pin $pins { if {[lindex $pin 0] ne $group} continue; set pin }]]
-    set vertical [lindex $members 0 4]
-    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
-    set last -2
-    foreach pin $members {
-      lassign $pin - center port box
-      set index [lsearch -sorted -integer -bisect $tracks $center]
-      if {$index < 0 || ($index + 1 < [llength $tracks] && [lindex $tracks $index+1] - $center < $center - [lindex $tracks $index])} {
-        incr index
-      }
-      set index [expr {max($index, $last + 2)}]
-      set last $index
-      set track [lindex $tracks $index]
-      if {$track == $center} continue
-      set width [microns [expr {[$box xMax] - [$box xMin]}]]
-      set height [microns [expr {[$box yMax] - [$box yMin]}]]
-      if {$vertical} {
-        set location [list [microns $track] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      } else {
-        set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns $track]]
-      }
-      place_pin -pin_name $port -layer $name -location $location -pin_size [list $width $height]
-      incr moved
-    }
-  }
-  puts "pins: $moved of [llength $pins] moved onto the routing tracks"
 }
 
 # Setup and hold misses by corner, and slew, load and fanout misses. An

@@ -36,9 +36,11 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
     continue
   }
-  # The twin has two more pins, so the flop is made anew under its own name.
+  # The twin has two more pins, so the flop is made anew under its own name
+  # and joins the placement group of the old one.
   set twin [$db findMaster [dict get $scan_flops [$master getName]]]
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -51,6 +53,9 @@ foreach inst [$block getInsts] {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   incr swapped
 }
 

@@ -40,9 +40,11 @@ set store_places {
   {u_track_store.u_store_b.u_macro east R0}
 }
 
-# The rows under each channel's mouth, 120 um wide about the axis and
-# 5 rows deep, are left to the wires that fan out of the channel.
-set channel_mouth {120.0 5}
+# The rows under each channel's mouth, 5 rows deep and as wide as the
+# ports' stretch on the die's edge, are left to the wires that fan out of the
+# channel. At 120 um the global route overflowed beside the mouth, where
+# these wires meet those of the nearest partition pins.
+set channel_mouth {300.0 5}
 
 # Regions found by instance name, sized for their scan flops at the given
 # density. The I/Q bus runs along the spine's south edge, each stage at its
@@ -101,8 +103,44 @@ set place_density 0.60
 set report_paths 20
 set near_critical 0.5
 
+# clock tree
+# core_clk reaches the top's registers, the track stores and the four
+# partitions' clock pins, whose models carry the partitions' own insertion
+# delay. iq_clk runs along the spine's south edge from the west stage to the
+# east one.
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+# Most of the top's spread lies inside the partitions, between their
+# minimum and maximum clock paths. A bound of 0.10 ns cut the tree's own
+# skew from 96 to 80 ps, left that spread as it was and cost 0.13 ns of setup.
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_spread_groups {stage1 u_iq_passthrough.stage1_q* stage2 u_iq_passthrough.stage2_q*}
+set cts_spread_bin 50
+
+# timing repair after the tree
+# The sign-off read the worst hold (a reset removal at the fast corner)
+# 10 ps below the flow's figure, so the top keeps 0.05 ns where the
+# partition keeps 0.03 ns.
+set setup_margin 0.10
+set hold_uncertainty 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.10
+
+# The flow leaves scan_en free, and it then reaches the iq_clk flops as a
+# crossing that only the shift mode times, with both clocks at 40 ns.
+set flow_constraints {
+  set_false_path -from [get_ports scan_en] -to [get_clocks iq_clk]
+}
+
 # global route
 # The same share of every layer is held back. The north channel's 60 um
 # carry the 172 north ports, and its mouth is the first place to overflow
 # as the share grows.
 set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

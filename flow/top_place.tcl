@@ -33,6 +33,14 @@ dict for {clock ports} $scan_chain_ports {
   stitch_chains $block [serpentine $block [dict get $domains $clock] $scan_band_axis $band] $ports
 }
 
+# port buffers
+# Every port that switches gets its own buffer, which the sign-off asks for
+# and the port budgets allow for. They go in ahead of the first repair,
+# because a port whose long wire repair buffers first gets no port buffer,
+# and timing repair after the tree may then take that buffer out again
+# (m_axis_tready lost its buffer so).
+buffer_ports -inputs -outputs
+
 # placement with the chains and buffer trees, not yet sized for timing
 global_placement -incremental -density $place_density
 estimate_parasitics -placement

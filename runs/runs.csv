@@ -20,3 +20,17 @@ eco,ste_partition 7.6 ns trial after,0.049,0.000,0.092,,0,500722
 cts,ste_top trial,0.328,0.000,0.119,,,312157
 grt,ste_top trial,0.400,0.000,0.117,1,,315795
 route,ste_top trial,0.234,0.000,0.114,,0,315941
+cts,ste_partition one track pattern,0.597,0.000,0.050,,,494400
+grt,ste_partition one track pattern,0.710,0.000,0.095,0,,496436
+route,ste_partition one track pattern,0.584,0.000,0.064,,0,496436
+finish,ste_partition one track pattern,0.584,0.000,0.064,,0,496436
+grt,ste_top mouth 120 um,,,,1,,
+cts,ste_top back end hold margin 0.03,0.265,0.000,0.030,,,315753
+grt,ste_top back end hold margin 0.03,0.190,0.000,0.030,0,,320396
+route,ste_top back end hold margin 0.03,0.272,0.000,0.035,,0,320412
+signoff,ste_top back end hold margin 0.03,0.279,0.000,0.025,,,
+cts,ste_top back end,0.265,0.000,0.050,,,316203
+grt,ste_top back end,0.187,0.000,0.050,0,,321093
+route,ste_top back end,0.274,0.000,0.045,,0,321120
+finish,ste_top back end,0.274,0.000,0.045,,0,321120
+signoff,ste_top back end,0.282,0.000,0.033,,,

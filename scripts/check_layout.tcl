@@ -99,6 +99,53 @@ proc trace_chain {block chain limit} {
   return [list $length $end $excluded $inverted $flops]
 }
 
+# one track pattern a direction on each layer up to Metal5
+proc check_tracks {} {
+  set doubled {}
+  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$::block findTrackGrid [$::tech findLayer $name]]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+      lappend doubled $name
+    }
+  }
+  result tracks [expr {![llength $doubled]}] "layers without exactly one pattern in x and in y: {$doubled}"
+}
+
+# Two signal pins on one layer must keep the layer's spacing. Pins placed on
+# two interleaved track patterns can overlap, which shorts two ports.
+proc check_pin_spacing {} {
+  set shapes {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend shapes [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getName]]
+      }
+    }
+  }
+  set close 0
+  set examples {}
+  dict for {layer boxes} $shapes {
+    set spacing [[$::tech findLayer $layer] getSpacing]
+    set boxes [lsort -integer -index 0 $boxes]
+    set count [llength $boxes]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] x1 y1 x2 y2 name
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $boxes $j] u1 v1 u2 v2 other
+        if {$u1 >= $x2 + $spacing} break
+        if {$other eq $name || $v1 >= $y2 + $spacing || $y1 >= $v2 + $spacing} continue
+        incr close
+        if {[llength $examples] < 3} {
+          lappend examples [format "%s and %s on %s at %.3f um" $name $other $layer [um $x1]]
+        }
+      }
+    }
+  }
+  result pin_spacing [expr {!$close}] "$close pairs of port pins closer than their layer's spacing {[join $examples {, }]}"
+}
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
@@ -167,15 +214,8 @@ if {[llength $blocks]} {
   }
   result spine_crossings [expr {!$bars}] "$bars supply shapes on Metal2 or Metal4 over 10 um along the spine, none wanted"
 
-  # one track pattern a direction on each layer up to Metal5
-  set doubled {}
-  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    set grid [$block findTrackGrid [$tech findLayer $name]]
-    if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
-      lappend doubled $name
-    }
-  }
-  result tracks [expr {![llength $doubled]}] "layers without exactly one pattern in x and in y: {$doubled}"
+  check_tracks
+  check_pin_spacing
 
   # Each partition's pins lie on its edge at the spine and in the 660 um
   # either side of the channel's axis that the two pin windows take.
@@ -371,6 +411,35 @@ if {[llength $blocks]} {
       "[join [lmap band $bands { format "%s %.1f-%.1f um" [lindex $band 0] [um [lindex $band 2]] [um [lindex $band 3]] }] {, }] from the pin edge, unfed: {$unfed}"
   }
 
+  # placement regions: every member inside its box
+  foreach entry $place_regions {
+    lassign $entry name pattern
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      result region_$name 0 "missing"
+      continue
+    }
+    set boxes [$region getBoundaries]
+    set members 0
+    set outside 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      incr members
+      set cell [$inst getBBox]
+      set inside 0
+      foreach box $boxes {
+        if {[$cell xMin] >= [$box xMin] && [$cell yMin] >= [$box yMin]
+            && [$cell xMax] <= [$box xMax] && [$cell yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        incr outside
+      }
+    }
+    result region_$name [expr {$members && !$outside}] "$outside of $members cells matching $pattern outside the region"
+  }
+
   # Top chains: each from its scan input to its output, on one clock, with no
   # synchronizer first stage, and all of them holding every top scan flop.
   set scan_total 0
@@ -544,6 +613,9 @@ dict for {interface span} $spans {
 }
 result pin_groups [expr {!$interleaved && [dict size $spans] == [llength $pin_groups] / 2}] \
   "[dict size $spans] interfaces, [expr {$interleaved / 2}] pairs interleaved"
+
+check_tracks
+check_pin_spacing
 
 # supply pins and signal layers
 set supply_pins 0
