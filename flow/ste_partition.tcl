@@ -15,7 +15,10 @@ set macros {
 set core_width 1390.08
 set core_margin {4.80 3.78}
 set utilization 0.52
-set tree_and_repair_allowance 0.20
+# The routed partition grew 9% over the synthesized and scan-swapped cells
+# (496,436 um2 against 456,187), so the allowance is that measured growth
+# and the routed design lands on the planned utilization.
+set tree_and_repair_allowance 0.09
 set macro_halo 20.0
 
 # Macros on one edge are packed from the named end in the order given.

@@ -36,6 +36,17 @@ from = ["rst_n", "iq_rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through a two-flop synchronizer in each domain"
 
+# Supply enters only at the six TopMetal2 taps a rail on the north and south
+# edges, as the chip grid feeds it; the flow prints these points.
+[power]
+sources.VDD = [["TopMetal2", 483.29, 70.24], ["TopMetal2", 1459.92, 70.24], ["TopMetal2", 2436.55, 70.24], ["TopMetal2", 483.29, 2470.24], ["TopMetal2", 1459.92, 2470.24], ["TopMetal2", 2436.55, 2470.24]]
+sources.VSS = [["TopMetal2", 483.29, 40.24], ["TopMetal2", 1459.92, 40.24], ["TopMetal2", 2436.55, 40.24], ["TopMetal2", 483.29, 2500.24], ["TopMetal2", 1459.92, 2500.24], ["TopMetal2", 2436.55, 2500.24]]
+
+# The extra rules take over an hour on a die of this size and a release of
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "ste_partition"
 lef = "build/ste_partition/views/ste_partition.lef"
