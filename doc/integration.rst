@@ -54,7 +54,7 @@ status record that carries the drop count.
 Floorplan and pins
 ==================
 
-The macro is 2,919.84 x 2,668.68 um. Requests and both streams use the north
+The macro is 2,919.84 x 2,532.60 um. Requests and both streams use the north
 edge within 160 um of the centre line, scan the south edge, the I/Q input the
 west edge and the I/Q output the east edge. Signals use Metal1 to TopMetal1,
 and TopMetal2 carries the supply. Supply enters at six TopMetal2 taps a rail,

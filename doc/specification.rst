@@ -416,13 +416,24 @@ The partition is hardened once and placed four times. Its outline follows
 from 52% utilization, counted as standard cells and macros over the core.
 The four SRAMs take 244,733 um^2 (416.64 x 118.78, 702.83 x 136.97,
 596.48 x 118.78 and 236.8 x 118.78 um). The search tile and the running-sum
-SRAM sit side by side on the north edge (1,299 um with their keep-outs), so
-the core is about 1,390 um wide and the height follows from the area. The
-first synthesis gave 395,700 um^2 of cells. Scan adds 60,400 um^2 and we
-allow 20% of both for the clock tree and repair, 547,400 um^2 in all. With
-the SRAMs that needs a core of 1,390.08 x 1,096.20 um at 52% (a die of
-1,399.68 x 1,103.76 um), taller than the plan's first 890 um. The outline is
-fixed at RTL freeze.
+SRAM sit side by side on the north edge (1,379 um with three 20 um
+keep-outs), so the core is 1,390.08 um wide, on whole sites, and the height
+follows from the area:
+
+================================================  =============
+Item                                              um^2
+================================================  =============
+Cells after synthesis                             394,600
+Growth of the scan flops                          60,700
+Clock tree and repair, 9% of both                 41,000
+Four SRAMs                                        244,700
+Total at 52%: core 1,390.08 x 1,028.16 um         1,429,200
+================================================  =============
+
+The 9% is the growth measured on the first routed partition (496,400 um^2
+of cells against 456,200 synthesized and swapped). The first pass allowed
+20% and ended at 49% utilization on a core 1,096 um tall. The partition's die
+is 1,399.68 x 1,035.72 um. This outline is fixed at RTL freeze.
 
 Inside the partition, drawn as ``u_partition_0`` (NW) with its pin edge
 south:
@@ -453,8 +464,10 @@ Top
 
 The partitions sit two by two about a west-east spine: NW (R0) and NE (MY)
 north of it, SW (MX) and SE (R180) south, so every pin window faces the spine
-beside the 60 um channel between west and east. The die is about
-2,900 x 2,240 um with a 30 um margin and a 400 um spine.
+beside the 60 um channel between west and east. The die is
+2,919.84 x 2,532.60 um: two partitions of 1,399.68 um and the 60 um channel
+across, with 30.24 um margins (63 sites), and two partitions of 1,035.72 um
+and the 400.68 um spine (106 rows) up.
 
 The spine holds the track stores at its west and east ends, with their read
 registers beside them, and the top's logic spread over the rest, the

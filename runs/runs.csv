@@ -1,7 +1,7 @@
 stage,run,WNS,TNS,hold,overflow,DRC count,area
 cts,ste_partition tracks doubled,0.688,0.000,0.036,,,497781
 grt,ste_partition tracks doubled,0.872,0.000,0.046,20,,500486
-route,ste_partition tracks doubled,,,,,stopped (DRT-0073),
+route,ste_partition tracks doubled,,,,,stopped on shorted pin pairs,
 cts,ste_partition tracks realigned,0.767,0.000,0.036,,,497314
 grt,ste_partition tracks realigned,1.159,0.000,0.051,0,,499885
 route,ste_partition tracks realigned,0.713,0.000,0.027,,0,499902
@@ -34,3 +34,9 @@ grt,ste_top back end,0.187,0.000,0.050,0,,321093
 route,ste_top back end,0.274,0.000,0.045,,0,321120
 finish,ste_top back end,0.274,0.000,0.045,,0,321120
 signoff,ste_top back end,0.282,0.000,0.033,,,
+cts,ste_partition outline at 52%,0.777,0.000,0.045,,,496694
+grt,ste_partition outline at 52%,0.925,0.000,0.082,0,,498820
+route,ste_partition outline at 52%,0.803,0.000,0.069,,0,498842
+cts,ste_top outline at 52%,0.397,0.000,0.050,,,313904
+grt,ste_top outline at 52%,0.538,0.000,0.050,0,,317197
+route,ste_top outline at 52%,0.425,0.000,0.050,,0,317219

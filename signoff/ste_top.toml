@@ -3,6 +3,10 @@ include = "signoff/ste_top.limits.toml"
 design = "designs/ste_top.json"
 patience = 3
 
+# the partition's own sign-off run, which the levels check reads
+[vars]
+partition_run = "build/signoff/ste_partition"
+
 [files]
 synth = "build/ste_top/1_synth.v"
 def = "build/ste_top/final.def"
@@ -51,4 +55,5 @@ extra_rules = false
 name = "ste_partition"
 lef = "build/ste_partition/views/ste_partition.lef"
 gds = "build/ste_partition/final.gds"
+report = "$partition_run/report.json"
 lib = { slow = "build/ste_partition/views/ste_partition_slow_1p08V_125C.lib", typical = "build/ste_partition/views/ste_partition_typ_1p20V_25C.lib", fast = "build/ste_partition/views/ste_partition_fast_1p32V_m40C.lib" }
