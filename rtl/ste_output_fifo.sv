@@ -7,6 +7,8 @@ module ste_output_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  // the top's reset port, read only by the assertions
+  input  logic             reset_port_n,
   input  logic             reserve,
   input  logic             reserve_status,
   input  logic             release_entry,
@@ -64,13 +66,13 @@ module ste_output_fifo #(
   assign read_valid = count_q != 4'd0;
   assign read_data = entry_q[read_pointer_q];
 
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> (count_q != 4'd8 || read_pop))
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) write_valid |-> (count_q != 4'd8 || read_pop))
     else $error("output FIFO overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) (reserve || reserve_status) |-> room)
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) (reserve || reserve_status) |-> room)
     else $error("output FIFO reserved beyond its size");
-  assert property (@(posedge clk) disable iff (!rst_n) !(reserve && reserve_status))
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) !(reserve && reserve_status))
     else $error("two reservations in one cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) read_pop |-> read_valid)
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) read_pop |-> read_valid)
     else $error("output FIFO underflow");
 
 endmodule

@@ -215,6 +215,7 @@ module ste_partition
   ste_tile_loader u_loader (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .reset_port_n(rst_n),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
@@ -284,6 +285,7 @@ module ste_partition
   ste_sample_window u_window (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .reset_port_n(rst_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .fetch_run(fetch_run),
@@ -386,6 +388,7 @@ module ste_partition
   ste_peak_finder u_peak (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .reset_port_n(rst_n),
     .scan_en(scan_en),
     .lag_valid(lag_valid),
     .lag_r2(lag_r2),

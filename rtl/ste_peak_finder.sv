@@ -8,6 +8,8 @@ module ste_peak_finder
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  // the partition's reset port, read only by the assertions
+  input  logic                  reset_port_n,
   input  logic                  scan_en,
   input  logic                  lag_valid,
   input  logic [15:0]           lag_r2,
@@ -109,16 +111,12 @@ module ste_peak_finder
   );
 
   // the schedule leaves room for the reads and the hand-over
-  always_ff @(posedge clk) begin
-    if (lag_valid && lag_last) begin
-      assert (state_q == IDLE)
-        else $error("point ends while the peak finder is busy");
-    end
-    if (lag_valid && lag_first) begin
-      assert (state_q != READ)
-        else $error("next point writes the map before the neighbours are read");
-    end
-  end
+  // The assertions are held off by the reset port itself, because the
+  // synchronized reset is unknown until the first clock edge.
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) lag_valid && lag_last |-> state_q == IDLE)
+    else $error("point ends while the peak finder is busy");
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) lag_valid && lag_first |-> state_q != READ)
+    else $error("next point writes the map before the neighbours are read");
 
   // running maximum
   assign greater = lag_first | ($signed(lag_r2) > best_q);

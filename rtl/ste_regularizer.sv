@@ -11,6 +11,8 @@
 module ste_regularizer (
   input  logic             clk,
   input  logic             rst_n,
+  // the top's reset port, read only by the assertions
+  input  logic             reset_port_n,
   // active settings
   input  logic [5:0]       columns,
   input  logic [5:0]       rows,
@@ -352,7 +354,7 @@ module ste_regularizer (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n)
         offset_valid_q && offset_context_q[2:1] == 2'(k) |-> !center_valid_q[k] || center_ready[k])
       else $error("center overwritten at partition %0d", k);
   end

@@ -12,6 +12,8 @@ module ste_sample_window
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  // the partition's reset port, read only by the assertions
+  input  logic                   reset_port_n,
   input  logic                   scan_en,
   input  logic [5:0]             slot_cycle,
   input  logic                   fetch_run,
@@ -63,12 +65,9 @@ module ste_sample_window
   assign search_addr = {fetch_half, word_addr};
 
   // port B stays in the half in use and in the column of the segment
-  always_ff @(posedge clk) begin
-    if (search_read) begin
-      assert (search_addr[7] == fetch_half && search_addr[6:3] == fetch_column + {1'b0, fetch_cycle[5:3]})
-        else $error("segment read at %h leaves its column", search_addr);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n)
+      search_read |-> search_addr[7] == fetch_half && search_addr[6:3] == fetch_column + {1'b0, fetch_cycle[5:3]})
+    else $error("segment read at %h leaves its column", search_addr);
 
   // kernel word reads
   assign kernel_read = fetch_run & (fetch_cycle[1:0] == 2'd2);

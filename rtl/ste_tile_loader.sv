@@ -8,6 +8,8 @@ module ste_tile_loader
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  // the partition's reset port, read only by the assertions
+  input  logic                  reset_port_n,
   input  logic                  beat_valid,
   output logic                  beat_ready,
   input  logic [63:0]           beat_data,
@@ -170,13 +172,12 @@ module ste_tile_loader
   assign request_lateral = search_lateral + LATERAL_W'($signed(center[4:0])) - LATERAL_W'(4);
 
   // the expected point of the slot
-  always_ff @(posedge clk) begin
-    if (allocate_search) begin
-      assert (center[21:17] == search_column && center[16:12] == search_row)
-        else $error("center (%0d, %0d) where (%0d, %0d) was expected",
-                    center[21:17], center[16:12], search_column, search_row);
-    end
-  end
+  // The assertions are held off by the reset port itself, because the
+  // synchronized reset is unknown until the first clock edge.
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n)
+      allocate_search |-> center[21:17] == search_column && center[16:12] == search_row)
+    else $error("center (%0d, %0d) where (%0d, %0d) was expected",
+                center[21:17], center[16:12], search_column, search_row);
 
   // issue of a pending entry into the request register
   assign issue_entry = (entry_state_q[0] != PENDING);
@@ -217,12 +218,8 @@ module ste_tile_loader
   end
   assign header_entry = ~header_match[0];
 
-  always_ff @(posedge clk) begin
-    if (header) begin
-      assert (header_match != 2'b00)
-        else $error("tile header %h matches no outstanding request", beat_data[29:0]);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) header |-> header_match != 2'b00)
+    else $error("tile header %h matches no outstanding request", beat_data[29:0]);
 
   assign word = word_q ? beat_data[63:32] : beat_data[31:0];
   assign search_write = write_ok & current_kind;

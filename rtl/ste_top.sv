@@ -183,6 +183,7 @@ module ste_top (
   ste_regularizer u_regularizer (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .reset_port_n(rst_n),
     .columns(columns),
     .rows(rows),
     .quality_minimum(quality_minimum),
@@ -231,6 +232,7 @@ module ste_top (
   ) u_output_fifo (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .reset_port_n(rst_n),
     .reserve(reserve),
     .reserve_status(status_done),
     .release_entry(release_entry),
@@ -400,7 +402,7 @@ module ste_top (
   end
 
   property loop_closes(logic start, logic held, logic [9:0] point, logic valid, logic [9:0] center);
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!rst_n || !core_rst_n)
       $past(start, 10) && !$past(held, 11) && $past(core_rst_n, 1) && $past(core_rst_n, 2)
       && $past(core_rst_n, 3) && $past(core_rst_n, 4) && $past(core_rst_n, 5) && $past(core_rst_n, 6)
       && $past(core_rst_n, 7) && $past(core_rst_n, 8) && $past(core_rst_n, 9) && $past(core_rst_n, 10)
