@@ -433,7 +433,12 @@ Total at 52%: core 1,390.08 x 1,028.16 um         1,429,200
 The 9% is the growth measured on the first routed partition (496,400 um^2
 of cells against 456,200 synthesized and swapped). The first pass allowed
 20% and ended at 49% utilization on a core 1,096 um tall. The partition's die
-is 1,399.68 x 1,035.72 um. This outline is fixed at RTL freeze.
+is 1,399.68 x 1,035.72 um and the top's 2,919.84 x 2,532.60 um (run record
+"Partition outline at 52%").
+
+The RTL is frozen, and this outline with it. A later change of the RTL needs
+a reason from a report, a review or a failing test, and the frozen design's
+RTL and scripts stay as they are, so that make rebuilds its database.
 
 Inside the partition, drawn as ``u_partition_0`` (NW) with its pin edge
 south:

@@ -78,6 +78,9 @@ module ste_tb;
                                      49, 17, 16, 23, 27, 39, 5, 35, 1, 12, 33, 13, 38, 44, 17, 5,
                                      22, 33, 34, 17, 50, 19, 31, 46, 21, 24, 15, 32, 23, 7, 34, 0};
 
+  // zero-sum texture for a single row
+  localparam int TEXTURE_ROW[8] = '{5, -3, 9, -7, 2, -6, 4, -4};
+
   // stimulus knobs
   int req_ready_percent;
   int m_ready_percent;
@@ -1439,6 +1442,12 @@ module ste_tb;
     host_configure(cfg);
     host_start(envelope[5], envelope[6]);
     wait_completed(7);
+
+    // 18 columns in two rows: partition 0 ends on a column pair with one column
+    cfg = geometry(18, 2, 12, 2, 14, 2, 0, 4, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[6], envelope[7]);
+    wait_completed(8);
   endtask
 
   task automatic run_patterns();
@@ -1447,6 +1456,10 @@ module ste_tb;
     ste_frame current;
     ste_frame periodic;
     ste_frame binary;
+    ste_frame fine;
+    ste_frame faint;
+    ste_frame faint_moved;
+    ste_motion motion;
     ste_config_t cfg;
     int low;
     int shift_z[8];
@@ -1572,6 +1585,51 @@ module ste_tb;
     host_configure(cfg);
     host_start(previous, current);
     wait_completed(3);
+
+    // fourth set: speckle of a few grey levels, and a flat band with one textured row
+    fine = speckle_frame(90, 208, rng);
+    faint = new(90, 208);
+    for (int z = 0; z < 90; z++) begin
+      for (int x = 0; x < 208; x++) begin
+        faint.set(z, x, 128 + (fine.at(z, x) - 128) / ((z < 30) ? 48 : ((z < 50) ? 20 : 6)));
+      end
+    end
+    motion = new(40, -25, 0, 0, 0, 0);
+    faint_moved = moved_frame(faint, motion, 1, rng);
+    previous = new(90, 208);
+    current = new(90, 208);
+    shift_z = '{0, 0, 2, -3, 0, 0, 5, 1};
+    shift_x = '{0, 0, 1, 2, 0, 0, -1, 0};
+    for (int column = 0; column < 8; column++) begin
+      low = 8 + 24 * column - 8;
+      case (column)
+        0, 1, 5: begin
+          copy_band(previous, faint, low, low + 24, 0, 0);
+          copy_band(current, faint_moved, low, low + 24, 0, 0);
+        end
+        4: begin
+          fill_band(previous, low, low + 24, 128);
+          fill_band(current, low, low + 24, 128);
+        end
+        default: begin
+          copy_band(previous, fine, low, low + 24, 0, 0);
+          copy_band(current, fine, low, low + 24, shift_z[column], shift_x[column]);
+        end
+      endcase
+    end
+
+    // The textured row is the kernel's last, so the window one axial lag above the
+    // match is flat. It sums to zero, so no other row offset correlates.
+    for (int row = 0; row < 3; row++) begin
+      for (int v = 0; v < 8; v++) begin
+        previous.set(16 + 20 * row + 7, 104 + v, 128 + TEXTURE_ROW[v]);
+        current.set(16 + 20 * row + 10, 105 + v, 128 + TEXTURE_ROW[v]);
+      end
+    end
+    cfg = geometry(8, 3, 16, 8, 20, 24, 0, 2, 1'b0);
+    host_configure(cfg);
+    host_start(previous, current);
+    wait_completed(4);
   endtask
 
   task automatic run_full();
