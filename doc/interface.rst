@@ -290,7 +290,8 @@ Index  Bits     Field
        47:40    ``sx``
 =====  =======  ========================================
 
-At a frame start the top sends both beats to every partition and pulses
+A configuration beat with any other index is accepted and ignored. At a
+frame start the top sends both beats to every partition and pulses
 ``frame_start`` once both have transferred. A partition applies every
 configuration beat that it has accepted before it acts on ``frame_start``.
 A partition that owns no point pulses ``frame_done`` soon after.
