@@ -4,7 +4,7 @@ Erdre-STE interface
 
 This is what the host, the tile source and the strain block see of Erdre-STE,
 and what a partition sees of the top. The processing behind it is in the
-specification (``doc/specification.rst``).
+specification, "Erdre-STE speckle-tracking engine".
 
 All core interfaces are valid/ready. A transfer happens on a rising edge of
 ``core_clk`` where valid and ready are both high. Valid never depends on

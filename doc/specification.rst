@@ -19,9 +19,9 @@ requests, regularizes the results, keeps the two track stores and streams the
 output. A 128-bit I/Q bus of the receive beamformer passes through the top on
 its own clock, ``iq_clk``.
 
-Ports, packet formats, registers and reset behaviour are in the interface
-specification (``doc/interface.rst``). The faults found in the plan and their
-tests are in the design review (``doc/design_review.rst``).
+Ports, packet formats, registers and reset behaviour are in the document
+"Erdre-STE interface". The faults found in the plan and their tests are in
+the "Design review".
 
 
 Processing
