@@ -134,3 +134,54 @@ with the same survivors as before. Coverage reaches 99.7% of lines and 97.6%
 of branches (``signoff run signoff/ste_top.toml --only mutants,coverage``, 14
 minutes on 3 cores). The new cases were run in Verilator only, not in the
 simulator.
+
+Partition bench
+===============
+
+Mutants 30 and 34 need inputs that only the partition's own ports can
+take, so we added a second bench of the partition, ``ste_partition_tb``,
+which the partition's sign-off lists as an extra bench with seeds 1 and 2.
+It acts as the top toward one partition. It sends the configuration beats of
+index 0 and 1 with beats of other indexes around them (an odd number after
+the second beat), pulses ``frame_start``, and sends the centers in the
+partition's order. It answers every request with tiles cut from the model's
+frames, in random order. ``disp_ready`` is granted as a one-cycle grant, and
+``treq_ready`` is held low for long stretches, always over the first 64
+cycles of a frame. Each run has three frames: 8 by 2 points with partition
+index 0, 10 to 14 columns with another index (so one column runs alone), and
+a frame in which the partition owns no point. It checks every request word
+(tag sequence, session, frame bits, coordinates, each kernel and search tile
+once and in point order, at most two outstanding), every raw result against
+the model, and ``frame_done``. A run takes about 13,500 cycles, 0.06 s in
+Verilator.
+
+====  ==========================================  ======================================================
+No.   Mutant                                      Outcome
+====  ==========================================  ======================================================
+30    ``~treq_valid`` stuck at 0 in the loader's  Caught by ``ste_partition_tb``, seed 1. With
+      request load enable                         ``treq_ready`` low at frame start the first kernel
+                                                  request never shows, where it is due within 24 cycles
+34    ``spacing_x[3]`` inverted on the hold path  Caught by ``ste_partition_tb``, seed 1. The beat of
+      of the configuration register               another index after the second beat changes the
+                                                  lateral spacing, so the kernel request of column 4
+                                                  asks for lateral 65 where 33 is due
+====  ==========================================  ======================================================
+
+Every other caught mutant is caught first by a run of ``ste_tb``. The
+survivors are 6, 16 and 35 over all modules and 101 in control logic, as
+argued above. The draw now stands as follows (``signoff run
+signoff/ste_partition.toml --only mutants,coverage``, 16 minutes on 4 cores):
+
+===============  ========  ==============  ========================
+Draw             Bar       ``ste_tb``      With the partition bench
+===============  ========  ==============  ========================
+All modules      26 of 30  25              27
+Control logic    14 of 20  19              19
+===============  ========  ==============  ========================
+
+Coverage still passes, at 99.5% of lines and 97.1% of branches from
+``ste_tb`` alone. The sign-off notes that an extra bench does not count at a
+release, where the draw over all modules stands at 25 of 30 (83.3%) and still
+fails its bar. The partition bench also passes with seeds 3 to 40. It was run
+in Verilator only, and its stress-mode frames (30% of frames) were not drawn by
+seeds 1 and 2.

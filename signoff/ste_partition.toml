@@ -57,3 +57,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 what = "unread_input"
 names = ["center_data[12]", "center_data[13]", "center_data[14]", "center_data[15]", "center_data[16]", "center_data[18]", "center_data[20]", "center_data[21]", "center_data[17]"]
 reason = "column and row of a center are checked by an assertion only; the partition keeps its own point order"
+
+# The partition on its own, driven as the top drives it, with the inputs that
+# the top never presents: treq_ready low while no request waits, and
+# configuration beats of other indexes.
+[[extra_bench]]
+top = "ste_partition_tb"
+files = ["model/ste_model_pkg.sv", "tb/ste_tb_pkg.sv", "tb/ste_partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
