@@ -20,8 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cells
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+# The straps reach the outline, so that the top's straps in the spine can
+# meet them end to end.
 add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $strap_tm1 width] \
-  -pitch [dict get $strap_tm1 pitch] -offset [dict get $strap_tm1 offset]
+  -pitch [dict get $strap_tm1 pitch] -offset [dict get $strap_tm1 offset] -extend_to_boundary
 
 # Over the lane array a second set of TopMetal1 straps falls a quarter pitch
 # from the first, so that a strap of either net comes every quarter pitch
@@ -39,7 +41,7 @@ set first [expr {[dict get $strap_tm1 offset] + $pitch / 4}]
 set first [expr {$first + $pitch * ceil(($lane_start - $first) / $pitch)}]
 set count [expr {int(($lane_end - $first) / $pitch) + 1}]
 add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $strap_tm1 width] \
-  -pitch $pitch -offset $first -number_of_straps $count
+  -pitch $pitch -offset $first -number_of_straps $count -extend_to_boundary
 puts [format "grid: %d extra TopMetal1 pairs from %.2f um over the lane array" $count [expr {$core_llx + $first}]]
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -90,9 +90,11 @@ set scan_exclude {*reset_sync.stage1_q*}
 # power grid
 set rail_width 0.44
 set strap_m5 {width 2.2 pitch 37.8 offset 8.0}
-set rail_strap_cuts 4
+# The spine's Metal5 is centred between a rail of each net, 0.57 um clear of both.
+set strap_m5_spine {width 2.2 pitch 37.8 offset 9.45}
 set strap_tm1 {width 2.2 pitch 75.6 offset 13.6}
 set strap_tm2 {width 10.0 pitch 60.0 offset 10.0}
+set channel_tm1 {width 2.2 spacing 35.6}
 # Supply taps on the north and south edges, at the specification's x of
 # 480, 1,450 and 2,420 um on a 2,900 um die, scaled to this die's width.
 set tap_fractions {0.16552 0.5 0.83448}

@@ -55,6 +55,45 @@ global_placement -timing_driven -incremental -density $place_density
 # buffer trees on scan_en, the resets, the I/Q bus and other long nets
 estimate_parasitics -placement
 repair_design
+
+# diodes at the partitions' edges
+# A block's abstract has no antenna values, so the router's repair never
+# sees a net that ends on a partition's input or starts at its output. Each
+# such input, and each gate that a partition's output drives, gets a diode
+# beside it.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_diode]
+set targets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    switch [[$iterm getMTerm] getIoType] {
+      INPUT {
+        lappend targets $iterm
+      }
+      OUTPUT {
+        foreach sink [$net getITerms] {
+          if {[$sink getInst] ne $inst && [$sink isInputSignal]} {
+            lappend targets $sink
+          }
+        }
+      }
+    }
+  }
+}
+set count 0
+foreach iterm [lsort -unique $targets] {
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $diode partition_antenna_$count]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+  incr count
+}
+puts "antennas: $count diodes beside the partitions' inputs and the gates they drive"
+
 detailed_placement
 check_placement -verbose
 global_connect

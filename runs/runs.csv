@@ -40,3 +40,6 @@ route,ste_partition outline at 52%,0.803,0.000,0.069,,0,498842
 cts,ste_top outline at 52%,0.397,0.000,0.050,,,313904
 grt,ste_top outline at 52%,0.538,0.000,0.050,0,,317197
 route,ste_top outline at 52%,0.425,0.000,0.050,,0,317219
+grt,ste_top grid fed from the partitions' straps,0.467,0.000,0.060,0,,322083
+route,ste_top grid fed from the partitions' straps,0.450,0.000,0.088,,0,322089
+route,ste_partition straps to the outline,0.803,0.000,0.069,,0,498842

@@ -34,6 +34,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after global placement; the RTL ties scan_out[19:16] low"
 
+# The partitions take the raw rst_n and synchronize it themselves; their own
+# sign-off checks those synchronizers, which the top sees only as pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_partition_0.rst_n", "u_partition_1.rst_n", "u_partition_2.rst_n", "u_partition_3.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own two-flop synchronizer, checked by the partition's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "iq_rst_n"]
@@ -57,3 +66,9 @@ lef = "build/ste_partition/views/ste_partition.lef"
 gds = "build/ste_partition/final.gds"
 report = "$partition_run/report.json"
 lib = { slow = "build/ste_partition/views/ste_partition_slow_1p08V_125C.lib", typical = "build/ste_partition/views/ste_partition_typ_1p20V_25C.lib", fast = "build/ste_partition/views/ste_partition_fast_1p32V_m40C.lib" }
+
+# Bits 61:48 and 63 of every record are 0 by the record formats.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[63]"]
+reason = "reserved record bits, 0 in both record formats of the output stream"
