@@ -66,17 +66,29 @@ did not change, and the top meets its share without wider straps.
 Results
 -------
 
-========================================  ==================  ==================
-Figure                                    Before              After
-========================================  ==================  ==================
-Top, VDD                                  11.331% (136 mV)    see below
-Top, VSS                                  8.5763% (103 mV)    see below
-Partition, worst rail                     0.0626% (0.751 mV)  0.0626% (0.751 mV)
-Top routing, detailed                     0 violations        0 violations
-Top worst setup, slow (route)             +0.274 ns           +0.450 ns
-Top worst hold, slow / fast (route)       0.045 ns            0.299 / 0.088 ns
-Partition worst setup / hold fast         +0.803 / 0.069 ns   +0.803 / 0.069 ns
-========================================  ==================  ==================
+Both levels were checked with ``--only grid,power,ir``, the top with the
+partition's new run (50.2 mW a partition, 243.4 mW in all). The sum is
+that of ``scripts/ir_hierarchy.py`` over the two runs.
+
+==========================================  ==================  ==================
+Figure                                      Before              After
+==========================================  ==================  ==================
+Top, VDD                                    11.331% (136 mV)    0.602% (7.23 mV)
+Top, VSS                                    8.576% (103 mV)     0.619% (7.43 mV)
+Partition, VDD                              0.063% (0.751 mV)   0.063% (0.751 mV)
+Partition, VSS                              0.056% (0.669 mV)   0.056% (0.669 mV)
+Levels summed, times 1.25                   14.2%               0.85%
+Worst at a partition's pins, times 1.25     not summed          0.553% (VDD)
+Top detailed route                          0 violations        0 violations
+Top worst setup, slow (route)               +0.274 ns           +0.450 ns
+Top worst hold, fast (route)                0.045 ns            0.088 ns
+Partition worst setup / hold fast (route)   +0.803 / 0.069 ns   +0.803 / 0.069 ns
+==========================================  ==================  ==================
+
+The worst points are now a buffer at the west end of the spine
+(``load_slew894``, 584.7, 1,137.5) for VDD and an output buffer at its east
+end (``output321``, 2,887.6, 1,156.5) for VSS. The partition's routing
+check passes with its straps at the outline.
 
 Antenna
 =======
@@ -97,5 +109,31 @@ centre to the manufacturing grid (5 nm). The taps print as 483.290,
 1,459.920 and 2,436.550 um, so the power sources of the sign-off
 configuration, already given to 10 nm, stay as they were.
 
+Sign-off
+========
+
+======================================  =======================================
+Run                                     Result
+======================================  =======================================
+partition grid, power, ir, drc,         all pass, 13 min 20 s on a loaded
+routing                                 machine
+top grid, power, ir, antenna,           all pass but drc, 22 min 42 s (power
+routing, drc                            alone 1,308 s)
+======================================  =======================================
+
+The top's DRC no longer reports the tap pins. It now fails on 6,144
+``metal1_pin_Offgrid`` markers, 1,536 in each partition, inside the kit's
+SRAMs of the partitions (for example at 2,845.72, 2,392.32 in
+``u_partition_1``). The top treats a partition as a black box only when an
+earlier run passed both drc and lvs on the same GDS, and the partition's
+new run had no lvs, so the top's deck read the kit's SRAM layouts, which
+the partition's own run sets aside as the kit's.
+
 Not checked
 ===========
+
+* The partition's lvs on its new GDS, and with it the top's DRC with the
+  partitions as black boxes.
+* The flat solve of both levels' grids from the six taps.
+* The rest of the sign-off (timing, equivalence, LVS, gate-level
+  simulation) after these changes.
