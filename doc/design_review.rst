@@ -109,10 +109,13 @@ had changed (D1).
        so the north-south current runs in the partitions' TopMetal1 straps.
        The partition run sees them only as supply pins, so the sum of the
        level figures can miss the drop along them.
-     - The partitions' TopMetal1 straps are sized as the north-south feed,
-       and the hierarchy is also checked by one flat solve of both grids
-       from the six taps.
-     - Not built yet: grid and IR analysis of both levels
+     - The spine's TopMetal1 straps continue the partitions' straps, which
+       reach their outline. The top's analysis models the partitions' pins
+       as wires, so its figure includes the drop along them, and a script of
+       the project's own sums the levels at the partitions' pins. The flat
+       solve of both grids from the six taps is not built.
+     - IR check of the top (0.62% worst rail) and the summed check (0.85%
+       of the 2%); the flat solve is listed as open
    * - S4
      - high
      - A search tile ends at beat 40. 39 beats have reached the partition,

@@ -504,9 +504,15 @@ SRAMs' Metal4 supply pins, and vertical TopMetal1 straps that are its supply
 pins. An SRAM's ``VDD!`` pins cover only the band along its pin edge (about
 39 um deep, 47 um on the two-port macro) and ``VDDARRAY!`` the rest, so every
 macro gets its own Metal5 straps, at least one in each band, and
-``VDDARRAY!`` is tied to VDD, in the partitions and for the track stores. The top has horizontal TopMetal2 straps over the whole die, dropping
-onto the partitions' TopMetal1 pins, vertical TopMetal1 straps in its own
-area, and Metal1 and Metal5 in the spine. Supply enters at six TopMetal2 taps
+``VDDARRAY!`` is tied to VDD, in the partitions and for the track stores.
+The partitions' TopMetal1 straps run to their outline.
+
+The top has horizontal TopMetal2 straps over the whole die, dropping onto the
+partitions' TopMetal1 pins, and vertical TopMetal1 straps in the spine that
+continue the partitions' straps end to end, column for column, with one pair
+in the channel. Metal1 rails and Metal5 straps fill the spine, with the
+Metal5 straps laid between rails so that every rail gets its own stacks up to
+TopMetal1. Supply enters at six TopMetal2 taps
 a rail, three on the north edge near x = 480, 1,450 and 2,420 um and three
 on the south edge, and the top's power sources list exactly these.
 
@@ -515,9 +521,13 @@ power, which is 1.6% at the virus power since static drop scales with
 current. It is shared as 1.1% for the top (to the partition pins and its own
 cells) and 0.5% inside a partition. The taps are on the north and south
 edges and TopMetal2 runs east-west, so the north-south current runs in the
-partitions' TopMetal1 straps, which are sized as the feed. The hierarchy is
-checked by a flat solve of both levels' grids from the six taps as well as
-by the sum of the level figures.
+partitions' TopMetal1 straps and the spine's straps that continue them. The
+top's analysis models the partitions' pins as wires (54 um of pin between
+two TopMetal2 straps is 0.52 ohm) and draws each partition's current at its
+pins, so the top's figure includes the drop along those straps. The
+hierarchy is checked by the sum of the level figures at the partitions' pins
+(a script of the project's own). One flat solve of both levels' grids is not
+built: no command merges a routed partition's grid into the top's database.
 
 The lane array is the hot spot: under the virus nearly every lane flop
 toggles and its clock buffers cluster beside it, where Metal5 also carries
