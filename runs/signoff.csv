@@ -1,0 +1,16 @@
+name,figure,value
+ste_partition,bench_lanes,13
+ste_partition,bench_point_cycles,1152
+ste_partition,cell_area_um2,498842
+ste_partition,core_area_um2,1.42922e+06
+ste_partition,die_area_um2,1.44968e+06
+ste_partition,excepted_endpoints,8370
+ste_partition,exceptions,4
+ste_partition,hold_slack_ns,0.069289
+ste_partition,max_delays_ns,48.474
+ste_partition,period_ns,8.474
+ste_partition,power_mw,50.2028
+ste_partition,setup_slack_ns,0.908486
+ste_partition,synth_cells,24267
+ste_partition,timed_endpoints,25675
+ste_partition,wire_length_um,1.33469e+06
