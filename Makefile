@@ -327,3 +327,24 @@ hierarchy-rejects:
 	@$(call expect_rejected,$(HIER_CHECKS)/rejects/power_order,python3 scripts/virus_power.py \
 	  --compiler "$(CHECK_BENCH_COMPILER)" --timer "$(CHECK_TIMER)" $(ESTIMATED_TOP_POWER) --tests workload virus \
 	  --out $(HIER_CHECKS)/rejects/power_order,^virus power: FAIL: workload draws)
+
+# IR maps of both levels from their sign-off runs
+IR_MAPS := $(BUILD)/ir_maps
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAPS)
+	@for level in ste_partition ste_top; do for net in VDD VSS; do \
+	  python3 scripts/ir_map.py $(BUILD)/signoff/$$level $$net $(IR_MAPS)/$${level}_$$net.png --title "$$level," || exit 1; \
+	done; done
+
+# Both levels from a clean checkout to GDS, the sign-off command on each, the
+# partition first since the top reads its run, and the project's own checks.
+FINAL_NETLISTS := CHECK_PARTITION_NETLIST=$(BUILD)/ste_partition/final.v CHECK_TOP_NETLIST=$(BUILD)/ste_top/final.v
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory backend-ste_partition
+	$(MAKE) --no-print-directory backend-ste_top
+	$(SIGNOFF) run signoff/ste_partition.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ste_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
+	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-maps

@@ -41,6 +41,20 @@ dict for {clock ports} $scan_chain_ports {
 # (m_axis_tready lost its buffer so).
 buffer_ports -inputs -outputs
 
+# Timing repair after the tree still took out the buffer of m_axis_tready,
+# so the buffer of every port but the clocks is held from here on.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "sg13g2_buf*" [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # placement with the chains and buffer trees, not yet sized for timing
 global_placement -incremental -density $place_density
 estimate_parasitics -placement
