@@ -586,6 +586,12 @@ test=patterns          Flat and saturated tiles, whole-sample shifts, peaks on
 test=full              The full grid of 1,024 points
 =====================  ==========================================================
 
+A second, short bench (``ste_partition_tb``) drives one partition as the top
+does, with the inputs that the top never presents: ``treq_ready`` low while
+no request waits and configuration beats of other indexes. It checks every
+request word and raw result against the model, and the partition's sign-off
+counts it as an extra bench, which a release does not.
+
 The whole bench runs in about 21 seconds in the RTL simulation that the
 sign-off uses. The frame number's wrap at 65,536 frames is not tested,
 because it would take about 1.4 million more cycles. The mutants that the

@@ -43,3 +43,8 @@ route,ste_top outline at 52%,0.425,0.000,0.050,,0,317219
 grt,ste_top grid fed from the partitions' straps,0.467,0.000,0.060,0,,322083
 route,ste_top grid fed from the partitions' straps,0.450,0.000,0.088,,0,322089
 route,ste_partition straps to the outline,0.803,0.000,0.069,,0,498842
+cts,ste_top port buffers held,0.260,0.000,0.050,,,320477
+grt,ste_top port buffers held,0.370,0.000,0.066,0,,323460
+route,ste_top port buffers held,0.085,0.000,0.084,,0,
+signoff,ste_partition final,0.908,0.000,0.069,,0,498842
+signoff,ste_top first final (port_buffers failed),0.465,0.000,0.085,,0,322090
