@@ -42,11 +42,13 @@ dict for {clock ports} $scan_chain_ports {
 buffer_ports -inputs -outputs
 
 # Timing repair after the tree still took out the buffer of m_axis_tready,
-# so the buffer of every port but the clocks is held from here on.
+# so the buffer of every input but the clocks is held from here on. Output
+# buffers stay free, since repair must size them for their long wires.
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  if {[$bterm getName] in $clock_ports} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match "sg13g2_buf*" [[$inst getMaster] getName]]} {
