@@ -411,6 +411,8 @@ signoff:
 # are built one make after the other, as for the sign-off, since the top's
 # keys take in the partition's routed views.
 include tools/handoff.mk
+include eco/gated_count/eco.mk
+-include eco/gated_count/checks.mk
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 VIRUS_ACTIVITY := $(HIER_CHECKS)/virus_activity

@@ -1,0 +1,34 @@
+diff -ru a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -207,7 +207,9 @@
+ Bits     Field         Meaning
+ =======  ============  ==============================================
+ 63:62    kind          1
+-61:48    \-            0
++61:59    \-            0
++58:48    gated         Displacement records of this frame whose
++                       gated quality ``qe`` is 0
+ 47:32    frame         Frame number, 0 for the first frame after
+                        ``rst_n``, modulo 2^16
+ 31:16    dropped       Drop count
+diff -ru a/doc/specification.rst b/doc/specification.rst
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -207,6 +207,16 @@
+ held START begin the next frame, so no record of the next frame can overtake
+ the status record.
+ 
++The status record also tells the strain block how much of the frame it can
++trust. Its field ``gated`` counts the frame's displacement records whose
++gated quality ``qe`` is 0, from 0 to 1,024 (0 in an empty frame). The count
++is cleared at every frame start and by ``rst_n``, so a frame cut by a reset
++is never counted into the next one. A held START lets the next frame begin
++while this frame's status record still waits in the output FIFO, so each
++FIFO entry keeps the count that was current when it was written, beside its
++record, and the status record leaves with its own frame's count. Two empty
++frames in a row under back-pressure therefore each report 0.
++
+ A grid with no point (``C = 0`` or ``R = 0``) gives an empty frame: the
+ partitions own no point, and only the status record is sent. Values of GRID
+ above 32 act as 32, and the previous-valid rule compares these effective
