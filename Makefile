@@ -302,17 +302,16 @@ flat-timing:
 ir-hierarchy:
 	python3 scripts/ir_hierarchy.py --top-run $(IR_TOP_RUN) --partition-run $(IR_PARTITION_RUN)
 
-# Flat solve of both levels' grids from the taps. The virus power is the
-# gate-level virus run's (run record "Virus power"), and the run also gives
-# its spread over the cells.
-IR_VIRUS_MW ?= 246.4
+# Flat solve of both levels' grids from the taps. The gate-level virus run
+# of the virus power check gives both the total and its spread over the cells.
+IR_VIRUS_POWER ?= $(HIER_CHECKS)/virus_power/virus_power.json
 IR_ACTIVITY ?= $(HIER_CHECKS)/virus_power/virus.activity
-IR_FLAT := --timer "$(IR_POWER_TIMER)" --solver "$(IR_SOLVER)" --threads $(THREADS) --virus-mw $(IR_VIRUS_MW) \
-  --activity $(IR_ACTIVITY) --top-run $(IR_TOP_RUN) --partition-run $(IR_PARTITION_RUN) \
-  --top $(BUILD)/ste_top --partition $(BUILD)/ste_partition
+IR_FLAT := --timer "$(IR_POWER_TIMER)" --solver "$(IR_SOLVER)" --threads $(THREADS) \
+  --virus-power-report $(IR_VIRUS_POWER) --activity $(IR_ACTIVITY) --top-run $(IR_TOP_RUN) \
+  --partition-run $(IR_PARTITION_RUN) --top $(BUILD)/ste_top --partition $(BUILD)/ste_partition
 .PHONY: ir-flat
 ir-flat:
-	test -f $(IR_ACTIVITY) || $(MAKE) --no-print-directory virus-power; \
+	test -f $(IR_VIRUS_POWER) && test -f $(IR_ACTIVITY) || $(MAKE) --no-print-directory virus-power; \
 	python3 scripts/ir_flat.py $(IR_FLAT) --out $(HIER_CHECKS)/ir_flat
 
 # Power runs in OpenSTA, as the sign-off's does. The router's own power
@@ -451,7 +450,7 @@ handoff-virus: virus-activity
 # The manifest lists what is built and fails on anything missing.
 handoff-manifest:
 	@python3 scripts/handoff.py manifest --out $(HANDOFF) --committed handoff \
-	  $(foreach part,$(LEVELS) virus,--part $(part)) $(HANDOFF_VERSIONS)
+	  $(foreach part,$(LEVELS) $(HANDOFF_CHANGES) virus,--part $(part)) $(HANDOFF_CHANGED) $(HANDOFF_VERSIONS)
 
 # handoff/ takes the committed files of the last hand-off, for a commit.
 handoff-update:

@@ -77,10 +77,13 @@ def copy(source, target):
     shutil.copyfile(source, target)
 
 
-def final_stage(build, level):
+def final_stage(results, level, change):
     """The finish stage writes the final database, and the change stage
-    writes it again only when it repairs something."""
-    log = build / level / "logs" / "eco.log"
+    writes it again only when it repairs something. A functional change
+    writes its own."""
+    if change:
+        return change
+    log = results / "logs" / "eco.log"
     if not log.is_file():
         fail(f"{log} is missing, so the stage of the final database is unknown")
     if re.search(r"^eco: nothing to repair", log.read_text(), re.M):
@@ -98,14 +101,15 @@ def level_files(args):
     build = Path(args.build)
     out = Path(args.out)
     level = args.level
-    folder = out / level
-    results = build / level
+    part = args.part or level
+    folder = out / part
+    results = Path(args.results) if args.results else build / level
     database = f"{results}/final.odb"
     entries = []
 
     def add(name, source, stage, committed, note=None, writer=None):
         """A copy unless a writer is named, whose file is already there."""
-        entry = {"path": f"{level}/{name}", "source": str(source), "stage": stage, "committed": committed}
+        entry = {"path": f"{part}/{name}", "source": str(source), "stage": stage, "committed": committed}
         if note:
             entry["note"] = note
         if writer is None:
@@ -119,14 +123,14 @@ def level_files(args):
         entries.append(entry)
 
     # layout, netlist and extraction from the final database
-    from_final = final_stage(build, level)
+    from_final = final_stage(results, level, args.change)
     add(f"{level}.gds", results / "final.gds", f"gds-{level} (flow/gds.py)", False)
     add(f"{level}.def", results / "final.def", from_final, False)
     add(f"{level}.v", results / "final.v", from_final, False, "final netlist without supply pins or fill cells")
     add(f"{level}_pg.v", database, f"handoff-{level} (flow/handoff_netlist.tcl)", False,
         "final netlist with supply pins, without fill cells", "flow/handoff_netlist.tcl")
     for corner, _, spef, unit in CORNERS:
-        add(f"{level}_{corner}.spef", results / spef, f"eco-{level} (flow/eco.tcl)", False,
+        add(f"{level}_{corner}.spef", results / spef, args.change or f"eco-{level} (flow/eco.tcl)", False,
             f"nominal extraction with {unit}")
 
     # timing views and abstract
@@ -154,8 +158,8 @@ def level_files(args):
             f"handoff-{level} (flow/handoff_sdc.tcl)", True,
             "port budgets resolved against the final clock tree at the slow and fast corners", "flow/handoff_sdc.tcl")
 
-    write_part(out, level, entries)
-    print(f"handoff: {level}: {len(entries)} files in {folder}")
+    write_part(out, part, entries)
+    print(f"handoff: {part}: {len(entries)} files in {folder}")
 
 
 def virus_files(args):
@@ -209,6 +213,20 @@ def manifest(args):
             entry["sha256"] = digest(path)
             files.append(entry)
 
+    # A changed part says, file by file, whether it differs from the part
+    # that it replaces.
+    by_path = {entry["path"]: entry for entry in files}
+    for pair in args.changed:
+        part, start = pair.split("=", 1)
+        for entry in files:
+            if not entry["path"].startswith(f"{part}/"):
+                continue
+            before = by_path.get(start + entry["path"][len(part):])
+            if before is None:
+                missing.append(f"{start}{entry['path'][len(part):]} (to compare with {entry['path']})")
+                continue
+            entry["changed"] = before["sha256"] != entry["sha256"]
+
     commit = git("rev-parse", "HEAD").strip()
     changed = sorted(line[3:] for line in git("status", "--porcelain").splitlines())
 
@@ -228,7 +246,7 @@ def manifest(args):
     lines += [f"{step} = {toml_string(version)}" for step, version in versions.items()]
     for entry in files:
         lines += ["", "[[file]]"]
-        for key in ("path", "bytes", "sha256", "stage", "source", "committed", "note"):
+        for key in ("path", "bytes", "sha256", "stage", "source", "committed", "changed", "note"):
             if key not in entry:
                 continue
             value = entry[key]
@@ -284,6 +302,9 @@ def main():
     level.add_argument("--build", default="build")
     level.add_argument("--out", required=True)
     level.add_argument("--block", action="store_true", help="a hardened block, whose views are copied")
+    level.add_argument("--results", help="folder of the level's final files (default BUILD/LEVEL)")
+    level.add_argument("--part", help="folder and name of the part in the hand-off (default LEVEL)")
+    level.add_argument("--change", help="stage of a functional change that wrote the final files")
     level.add_argument("--forbid", nargs="*", default=[], help="names that no committed file may hold")
     level.set_defaults(run=level_files)
 
@@ -298,6 +319,8 @@ def main():
     listing.add_argument("--committed", default="handoff")
     listing.add_argument("--part", action="append", required=True)
     listing.add_argument("--version", action="append", default=[], help="STEP=VERSION")
+    listing.add_argument("--changed", action="append", default=[], metavar="PART=START",
+                         help="mark each file of PART that differs from the same file of START")
     listing.set_defaults(run=manifest)
 
     refresh = commands.add_parser("update", help="copy the committed files to the committed folder")

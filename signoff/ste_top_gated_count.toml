@@ -83,10 +83,11 @@ what = "constant_output"
 names = ["m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[63]"]
 reason = "reserved record bits, 0 in both record formats of the output stream"
 
-# Targets of the change, derived in the change's plan: no start cell moves or
-# goes, the cells added are the 654 taken from the patched synthesis and at
-# most one repair buffer for every four of them, and the nets rerouted are at
-# most twice the changed nets.
+# Targets of the change, derived in the change's plan: no start cell moves,
+# goes or changes its size, the cells added are the 654 taken from the
+# patched synthesis and at most one repair buffer for every four of them, and
+# the nets rerouted are at most twice the nets of the change (the 818 new
+# cells' outputs and up to 300 start nets that gain or lose a pin).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -96,9 +97,27 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "cells_added"
-max = 820
+max = 818
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1900
+max = 2236
+
+# Hand-off views of the changed top, committed under handoff/ and rebuilt by
+# make handoff
+[[rebuilt]]
+committed = "handoff/ste_top_gated_count/*.lef"
+built = "build/handoff/ste_top_gated_count/*.lef"
+
+[[rebuilt]]
+committed = "handoff/ste_top_gated_count/*.lib"
+built = "build/handoff/ste_top_gated_count/*.lib"
+
+[[rebuilt]]
+committed = "handoff/ste_top_gated_count/*.sdc"
+built = "build/handoff/ste_top_gated_count/*.sdc"

@@ -63,3 +63,23 @@ $(GATED_BUILD)/final.png: $$(call key_file,eco_gated_count,final_image) | $(GATE
 	@$(gated_env) $(call draw,flow/final_image.tcl,$(GATED_BUILD)/logs/final_image.log)
 
 eco-gated-backend: eco-gated-gds eco-gated-image
+
+# Hand-off of the changed top beside the release 1.0 levels. The manifest
+# marks each of its files that differs from release 1.0's top.
+HANDOFF_CHANGES += ste_top_gated_count
+HANDOFF_CHANGED += --changed ste_top_gated_count=ste_top
+gated_handoff_env = $(gated_env) HANDOFF_DIR=$(HANDOFF)/ste_top_gated_count HANDOFF_WORK=$(HANDOFF)/work
+
+.PHONY: handoff-gated
+handoff: handoff-gated
+handoff-gated: handoff-levels eco-gated-backend
+	@echo "hand-off files of the changed top"
+	@rm -rf $(HANDOFF)/ste_top_gated_count $(HANDOFF)/work/ste_top_gated_count.json && mkdir -p $(HANDOFF)/ste_top_gated_count $(HANDOFF_LOGS)
+	@$(gated_handoff_env) $(call route,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/ste_top_gated_count_netlist.log) \
+	  || { echo "hand-off of the changed top failed"; exit 1; }
+	@for mode in func shift; do MODE=$$mode $(gated_handoff_env) \
+	  $(call route,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/ste_top_gated_count_sdc_$$mode.log) || exit 1; done
+	@for corner in slow typ fast; do VIEW_CORNER=$$corner $(gated_handoff_env) \
+	  $(call route,flow/handoff_views.tcl,$(HANDOFF_LOGS)/ste_top_gated_count_views_$$corner.log) || exit 1; done
+	@python3 scripts/handoff.py level ste_top --build $(BUILD) --out $(HANDOFF) --results $(GATED_BUILD) \
+	  --part ste_top_gated_count --change "eco-gated ($(GATED)/eco.tcl)" --forbid $(HANDOFF_TOOL_NAMES)

@@ -134,7 +134,8 @@ foreach cell [dict get $patch cells] {
   if {[dict get $cell register]} {
     set master [dict get $scan_flops $master]
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] [dict get $cell name]]
+  # the database keeps the brackets of a register's name escaped, as read
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} [dict get $cell name]]]
   if {$inst eq "NULL"} {
     error "cannot create [dict get $cell name]"
   }
@@ -386,13 +387,13 @@ dict for {root loads} $readers {
   }
 }
 
-# New flops take the nearest core_clk leaf drivers, at most three each, so
-# that no leaf net grows much past its present load.
+# New flops take the nearest core_clk leaf nets, at most two each, so that
+# no leaf net grows much past its present load. Only leaves reached from the
+# port through buffers count, so no new flop sits behind a clock gate.
 set leaves {}
 foreach net [buffered_copies [[$block findBTerm core_clk] getNet]] {
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend leaves $net
       break
     }
@@ -403,7 +404,7 @@ foreach load [dict get $readers clock] {
   lassign $load inst pin
   set free {}
   foreach net $leaves {
-    if {![dict exists $added [$net getName]] || [dict get $added [$net getName]] < 3} {
+    if {![dict exists $added [$net getName]] || [dict get $added [$net getName]] < 2} {
       lappend free $net
     }
   }
@@ -412,7 +413,7 @@ foreach load [dict get $readers clock] {
   dict incr added [$net getName]
   dict set changed [$net getName] $net
 }
-puts "eco: [llength [dict get $readers clock]] clock pins on [dict size $added] leaf nets of [llength $leaves]"
+puts "eco: [llength [dict get $readers clock]] clock pins on [dict size $added] ungated leaf nets of [llength $leaves]"
 
 # scan enable from the nearest net of its buffer tree
 set enables [buffered_copies [[$block findBTerm scan_en] getNet]]
@@ -503,7 +504,7 @@ dict for {port load} $port_loads {
 }
 
 estimate_parasitics -placement
-repair_changed repair_design "repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin"
+repair_changed repair_design "repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin" repair_hold
 place_new
 route_changed 1
 
@@ -519,6 +520,9 @@ if {[llength $misses]} {
 
 set channel [open $results/reports/eco_nets.txt w]
 puts $channel [join [lsort [dict keys [changed_nets]]] \n]
+close $channel
+set channel [open $results/reports/eco_cells.txt w]
+puts $channel [join [lsort [lmap inst [new_instances] { $inst getName }]] \n]
 close $channel
 
 # Fillers that no new cell covers come back under their own names, and the
@@ -555,6 +559,12 @@ extract_routed final
 check_built_constraints
 report_paths
 report_sram_hold eco
+
+# clock arrival at the new flops, against the tree's spread
+report_tree_latency eco
+set arrivals [lmap inst $new_flops { get_property [get_pins [$inst getName]/CLK] arrival_max_rise }]
+puts [format "eco: clock arrival at the %d new flops %.3f to %.3f ns, latest corner" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 set misses [timing_misses]
 foreach miss $misses {
   puts "eco: left $miss"
