@@ -233,9 +233,10 @@ CI := $(BUILD)/ci
 # The partition's RTL is mutated and covered inside the top, whose bench is
 # the partition's too, so the partition runs only its own design and bench.
 .PHONY: ci ci-function ci-early
-ci-function:
+ci-function: eco-gated-sources
 	$(SIGNOFF) run signoff/ste_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition
 	$(SIGNOFF) run signoff/ste_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top
+	$(SIGNOFF) run signoff/ste_top_gated_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_top_gated_count
 
 ci-early: ci-flow views-ste_partition synth-ste_top
 	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition.early
@@ -401,10 +402,23 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory backend-ste_partition
 	$(MAKE) --no-print-directory backend-ste_top
+	$(MAKE) --no-print-directory eco-gated-backend
 	$(SIGNOFF) run signoff/ste_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/ste_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-gated
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
+	$(MAKE) --no-print-directory eco-gated-checks
+
+# The top and the changed top both read the partition's run, and run side by
+# side on half the cores each.
+.PHONY: signoff-top signoff-gated
+signoff-top:
+	$(SIGNOFF) run signoff/ste_top.toml -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_ste_top.log 2>&1; \
+	  status=$$?; cat $(BUILD)/signoff_ste_top.log; exit $$status
+
+signoff-gated:
+	$(SIGNOFF) run signoff/ste_top_gated_count.toml -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff_ste_top_gated_count.log 2>&1; status=$$?; cat $(BUILD)/signoff_ste_top_gated_count.log; exit $$status
 
 # Hand-off of both levels and of the virus run, with a manifest. The levels
 # are built one make after the other, as for the sign-off, since the top's

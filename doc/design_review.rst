@@ -11,7 +11,9 @@ reading of the plan and the requirements, and T1 to T11 from a review of the
 specification, made against the requirements alone after the pass schedule
 had changed (D1). Rows C1 to C6 were found while closing both levels for
 release, by the flat IR solve, the power comparison, the virus figures and
-the release bars.
+the release bars. Rows G1 to G10 come from a review of the plan of the
+gated-count change, made against the requirements, the patched
+specification and that plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +286,86 @@ the release bars.
      - None needed while it stays non-negative; each path has 3.5 ns of
        setup slack for a delay cell if it ever goes negative.
      - Sign-off ``slack``; run record "Timing after the last grid change"
+   * - G1
+     - high
+     - A new flop on a leaf behind a clock gate misses its loads. With the
+       counter on a leaf that opens only while a record is in the blend,
+       an empty frame that follows a frame with 5 gated records gets no
+       clock at ``frame_begin`` and reports 5. Shift mode opens every gate,
+       so neither the scan shift nor the four-state run would see it.
+     - Only leaves reached from the clock port through buffers and
+       inverter pairs are taken, never one behind ``sg13g2_slgcp_1``.
+     - The change stage's clock hookup; test=gated (two empty frames after
+       frames with gated records) on the changed netlist, sign-off
+       ``gatesim``
+   * - G2
+     - medium
+     - The plan named the new flops' reset only as "the nearest copy of the
+       core reset". The raw ``rst_n`` on its way to the partitions is such
+       a copy, and would release the new flops asynchronously to
+       ``core_clk``, two edges before the FIFO's pointers.
+     - The reset comes from the patched synthesis: the synchronized core
+       reset with its ``test_mode`` bypass, whose gate is copied with the
+       cone.
+     - Sign-off ``crossings``, ``equiv`` and ``rtl``; test=reset_core and
+       test=gated on the changed netlist
+   * - G3
+     - medium
+     - The plan repaired setup, slew and load but not hold. The new scan
+       link from chain 18's last flop to the first new flop has no logic,
+       and the two sit on different leaves.
+     - Hold is repaired with setup before routing, and again after
+       extraction if a miss is left.
+     - Sign-off ``slack`` (hold at the fast corner in func and shift);
+       ``make eco-gated-flat-timing``
+   * - G4
+     - medium
+     - Three new sinks a leaf stretched the leaves' arrival: with a port
+       register's leaves preferred, the tree's spread at the slow corner
+       grew from 0.361 to 0.602 ns.
+     - At most two new sinks a leaf, nearest first. The spread is 0.454 ns
+       and the new flops' arrival lies within it.
+     - The stage's clock report; sign-off ``clocks`` and ``slack``
+   * - G5
+     - medium
+     - The plan's bound on rerouted nets left out the nets of the repair
+       buffers, so a legal repair could exceed it.
+     - Both bounds follow from their maxima: 818 cells and 2 x (818 + 300)
+       nets.
+     - Sign-off ``goals`` of the change's configuration
+   * - G6
+     - medium
+     - Two empty frames under back-pressure both report 0 whether the count
+       travels with its record or is read live at the output, so that case
+       alone cannot tell a right design from a wrong one.
+     - Two frames with 1 and 2 gated records whose status records wait in
+       the FIFO together under back-pressure, and must leave within a few
+       cycles of ``m_axis_tready`` rising.
+     - test=gated
+   * - G7
+     - low
+     - The frozen check leaves out the netlist and the clock tree, so a
+       resized start cell would pass.
+     - ``cells_resized`` is bounded at 0 beside ``cells_moved`` and
+       ``cells_removed``.
+     - Sign-off ``frozen`` and ``goals``
+   * - G8
+     - low
+     - The router may move a neighbouring wire of an ``iq_in_data`` net, so
+       "the I/Q input hold paths are untouched" did not follow from the
+       change having no ``iq_clk`` cell.
+     - The I/Q input hold is reported again on the changed top.
+     - ``make eco-gated-flat-timing``
+   * - G9
+     - low
+     - The interface did not say that ``rst_n`` also discards records that
+       wait in the output FIFO, a finished frame's status record included.
+     - The interface's reset table says so.
+     - test=reset_core, test=gated (a frame cut after 3 records)
+   * - G10
+     - low
+     - The plan said a status record can wait behind the next frame's
+       records, which is the wrong way round.
+     - Reworded: the next frame's records queue behind it.
+     - None needed
+

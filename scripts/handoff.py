@@ -124,10 +124,12 @@ def level_files(args):
 
     # layout, netlist and extraction from the final database
     from_final = final_stage(results, level, args.change)
-    add(f"{level}.gds", results / "final.gds", f"gds-{level} (flow/gds.py)", False)
+    stream_stage = f"eco-{args.target}-gds (flow/gds.py)" if args.target else f"gds-{level} (flow/gds.py)"
+    handoff_stage = f"handoff-{args.target or level}"
+    add(f"{level}.gds", results / "final.gds", stream_stage, False)
     add(f"{level}.def", results / "final.def", from_final, False)
     add(f"{level}.v", results / "final.v", from_final, False, "final netlist without supply pins or fill cells")
-    add(f"{level}_pg.v", database, f"handoff-{level} (flow/handoff_netlist.tcl)", False,
+    add(f"{level}_pg.v", database, f"{handoff_stage} (flow/handoff_netlist.tcl)", False,
         "final netlist with supply pins, without fill cells", "flow/handoff_netlist.tcl")
     for corner, _, spef, unit in CORNERS:
         add(f"{level}_{corner}.spef", results / spef, args.change or f"eco-{level} (flow/eco.tcl)", False,
@@ -143,9 +145,9 @@ def level_files(args):
             "copy of the view that the top is built and signed off with")
     else:
         for _, name, spef, _ in CORNERS:
-            add(f"{level}_{name}.lib", f"{database} and {results}/{spef}", f"handoff-{level} (flow/handoff_views.tcl)",
+            add(f"{level}_{name}.lib", f"{database} and {results}/{spef}", f"{handoff_stage} (flow/handoff_views.tcl)",
                 True, f"timed alone at {name}, with the blocks' views of that corner", "flow/handoff_views.tcl")
-        add(f"{level}.lef", database, f"handoff-{level} (flow/handoff_views.tcl)", True,
+        add(f"{level}.lef", database, f"{handoff_stage} (flow/handoff_views.tcl)", True,
             "abstract with every layer in use closed over the outline", "flow/handoff_views.tcl")
 
     # constraints of each mode, as written and as resolved on the layout
@@ -155,7 +157,7 @@ def level_files(args):
             "sources the sign-off command's SDC helper by its installed path")
     for mode in MODES:
         add(f"{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc on {database}",
-            f"handoff-{level} (flow/handoff_sdc.tcl)", True,
+            f"{handoff_stage} (flow/handoff_sdc.tcl)", True,
             "port budgets resolved against the final clock tree at the slow and fast corners", "flow/handoff_sdc.tcl")
 
     write_part(out, part, entries)
@@ -305,6 +307,7 @@ def main():
     level.add_argument("--results", help="folder of the level's final files (default BUILD/LEVEL)")
     level.add_argument("--part", help="folder and name of the part in the hand-off (default LEVEL)")
     level.add_argument("--change", help="stage of a functional change that wrote the final files")
+    level.add_argument("--target", help="make's name of a functional change, for the stages of its files")
     level.add_argument("--forbid", nargs="*", default=[], help="names that no committed file may hold")
     level.set_defaults(run=level_files)
 

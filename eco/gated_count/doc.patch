@@ -43,3 +43,30 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  A grid with no point (``C = 0`` or ``R = 0``) gives an empty frame: the
  partitions own no point, and only the status record is sent. Values of GRID
  above 32 act as 32, and the previous-valid rule compares these effective
+@@ -593,7 +603,9 @@
+ The reference model (``model/``) implements this specification bit for bit
+ at the level of frames, points and records. The self-checking top-level
+ bench (``tb/``) acts as the host, the tile source and the strain block, and
+-compares every record and status beat with the model. Its runs:
++compares every record and status beat with the model, the status
++record's ``gated`` field included, which it also checks against its own
++tally of the frame's records with quality 0. Its runs:
+ 
+ =====================  ==========================================================
+ Run                    Purpose
+@@ -617,7 +629,14 @@
+ test=patterns          Flat and saturated tiles, whole-sample shifts, peaks on
+                        every border, faint speckle, a textured row, and a
+                        match at a point's last lag beside a noisy interior one
+-test=full              The full grid of 1,024 points
++test=full              The full grid of 1,024 points, then a second frame
++                       after a held START, with QUALITY raised during the
++                       first, in which all 1,024 records are gated
++test=gated             The ``gated`` count with no, some and all records
++                       gated, two status records waiting in the FIFO
++                       together, QUALITY, GRID and START written during a
++                       frame, two empty frames under back-pressure, and a
++                       reset in mid-frame
+ =====================  ==========================================================
+ 
+ The partition has a bench of its own (``ste_partition_tb``), which is the

@@ -82,4 +82,12 @@ handoff-gated: handoff-levels eco-gated-backend
 	@for corner in slow typ fast; do VIEW_CORNER=$$corner $(gated_handoff_env) \
 	  $(call route,flow/handoff_views.tcl,$(HANDOFF_LOGS)/ste_top_gated_count_views_$$corner.log) || exit 1; done
 	@python3 scripts/handoff.py level ste_top --build $(BUILD) --out $(HANDOFF) --results $(GATED_BUILD) \
-	  --part ste_top_gated_count --change "eco-gated ($(GATED)/eco.tcl)" --forbid $(HANDOFF_TOOL_NAMES)
+	  --part ste_top_gated_count --change "eco-gated ($(GATED)/eco.tcl)" --target gated --forbid $(HANDOFF_TOOL_NAMES)
+
+# Picture of where the change's cells went, for the run record. Highlights
+# need OpenROAD's GUI, which draws offscreen here.
+.PHONY: eco-gated-cells-image
+eco-gated-cells-image: eco-gated
+	@$(gated_env) ECO_CELLS=$(GATED_BUILD)/reports/eco_cells.txt QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit \
+	  -no_init -no_splash -threads $(THREADS) -log $(GATED_BUILD)/logs/cells_image.log $(GATED)/image.tcl > /dev/null
+	@grep "^image:" $(GATED_BUILD)/logs/cells_image.log

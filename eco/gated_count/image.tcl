@@ -16,12 +16,14 @@ foreach name $names {
   if {$inst eq "NULL"} {
     error "no cell $name in the changed top"
   }
-  gui::highlight_inst $inst 0
+  select -type Inst -name [string map {[ \\[ ] \\] * \\* ? \\?} [$inst getName]] -highlight 0
   incr found
 }
 puts "image: $found cells highlighted"
 
-# spine around the output FIFO, and the whole die
-set core [$block getCoreArea]
-save_image -width 2400 $results/eco_cells.png
-save_image -area [list 800 950 2300 1560] -width 2400 $results/eco_cells_spine.png
+# cells alone, without wires or the grid
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+
+# the spine, west store to east store
+save_image -area [list 800 1000 2300 1530] -width 1600 $results/eco_cells_spine.png

@@ -81,7 +81,8 @@
       "+test=errors",
       "+test=grid",
       "+test=patterns",
-      "+test=full"
+      "+test=full",
+      "+test=gated"
     ]
   },
   "macros": [
