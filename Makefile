@@ -425,7 +425,7 @@ signoff-gated:
 # keys take in the partition's routed views.
 include tools/handoff.mk
 include eco/gated_count/eco.mk
--include eco/gated_count/checks.mk
+include eco/gated_count/checks.mk
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 VIRUS_ACTIVITY := $(HIER_CHECKS)/virus_activity

@@ -94,6 +94,7 @@ def main():
 
     rows = []
     crossings = []
+    iq_holds = {}
     for mode, sdc in modes.items():
         for corner in args.corners:
             log = out / f"{mode}_{corner}.log"
@@ -117,6 +118,11 @@ def main():
                 fail(f"{mode} {corner}: {instances.group(1)} partitions linked, not 4")
             if int(unannotated.group(1)):
                 fail(f"{mode} {corner}: {unannotated.group(1)} loaded nets without parasitics, see {log}")
+            iq_hold = re.search(r"^flat: iq_in hold (\S+) (\d+) (\S+) (\S+)$", text, re.M)
+            if not iq_hold:
+                fail(f"{mode} {corner}: no hold path from iq_in_data in {log}")
+            iq_holds[(mode, corner)] = (float(iq_hold.group(1)), int(iq_hold.group(2)), iq_hold.group(3),
+                                        iq_hold.group(4))
             rows.append((mode, corner, figures))
             for kind, slack, start, end in re.findall(r"^flat: crossing (\S+) (\S+) (\S+) (\S+)$", text, re.M):
                 crossings.append((mode, corner, kind, float(slack), start, end))
@@ -135,6 +141,9 @@ def main():
             worst = sorted((row for row in crossings if row[:3] == (mode, corner, kind)), key=lambda row: row[3])
             for row in worst[:3]:
                 print(f"crossing {mode} {corner} {kind} {row[3]:.3f} ns: {row[4]} -> {row[5]}")
+    for (mode, corner), (slack, endpoints, start, end) in iq_holds.items():
+        if corner == "fast":
+            print(f"iq_in_data hold {mode} {corner} {slack:+.3f} ns, worst of {endpoints} endpoints: {start} -> {end}")
     if args.ideal_clocks:
         print("flat timing: clocks ideal, the partitions' and the top's trees are not in these figures")
     if failed:

@@ -87,6 +87,17 @@ proc tns_of {kind} {
 puts "flat: setup wns [slack_of max] tns [tns_of max]"
 puts "flat: hold wns [slack_of min] tns [tns_of min]"
 
+# I/Q input hold into stage 1
+set iq_paths [find_timing_paths -path_delay min -from [get_ports iq_in_data*] -group_path_count 1000 \
+  -endpoint_path_count 1 -sort_by_slack]
+if {[llength $iq_paths]} {
+  set worst [lindex $iq_paths 0]
+  puts [format "flat: iq_in hold %.3f %d %s %s" [get_property $worst slack] [llength $iq_paths] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+} else {
+  puts "flat: iq_in hold none"
+}
+
 # paths across a partition's edge
 set boundary {}
 foreach inst $instances {

@@ -125,6 +125,28 @@ def scale_power(raw, scaled, target_w):
     return len(rows), total, factor
 
 
+def virus_power(report, activity, activity_digest):
+    """Total of the virus run in mW, from the summary of a passing virus power run with this activity."""
+    path = Path(report)
+    if not path.is_file():
+        fail(f"{report} is missing; run the virus power check first")
+    try:
+        summary = json.loads(path.read_text())
+        run = summary["runs"]["virus"]
+        total_mw = float(run["total_mw"])
+        digest = run["activity_sha256"]
+        result = summary["result"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{report} gives no virus power ({type(error).__name__}: {error})")
+    if result != "PASS":
+        fail(f"{report} is of a virus power run that did not pass")
+    if not 0 < total_mw < 1e4:
+        fail(f"{report} gives a virus power of {total_mw} mW")
+    if digest != activity_digest:
+        fail(f"{activity} is not the activity of the virus run in {report}")
+    return total_mw
+
+
 def worst_node(path, net, supply):
     if not path.is_file():
         fail(f"{path} is missing")
@@ -158,7 +180,8 @@ def main():
     parser.add_argument("--solver", default="openroad -exit -no_init -no_splash",
                         help="OpenROAD session for the merge (in Python) and the solve")
     parser.add_argument("--threads", type=int, default=4, help="threads of both solves together")
-    parser.add_argument("--virus-mw", type=float, required=True, help="virus power of the whole chip in mW")
+    parser.add_argument("--virus-power-report", default="build/hier_checks/virus_power/virus_power.json",
+                        help="summary of the virus power run whose activity is scaled")
     parser.add_argument("--scale", type=float, default=1.25, help="current over the virus run's")
     parser.add_argument("--activity", default="build/hier_checks/virus_power/virus.activity")
     parser.add_argument("--top", default="build/ste_top", help="folder of the top's final files")
@@ -189,9 +212,12 @@ def main():
 
     activity = Path(args.activity).read_bytes()
     nets = len(activity.splitlines())
-    print(f"ir flat: activity {args.activity}, {nets} nets, sha256 {hashlib.sha256(activity).hexdigest()[:12]}")
-    target_w = args.virus_mw * args.scale / 1e3
-    print(f"ir flat: virus power {args.virus_mw:.1f} mW (IR_VIRUS_MW), times {args.scale}: {1e3 * target_w:.1f} mW")
+    digest = hashlib.sha256(activity).hexdigest()
+    print(f"ir flat: activity {args.activity}, {nets} nets, sha256 {digest[:12]}")
+    virus_mw = virus_power(args.virus_power_report, args.activity, digest)
+    target_w = virus_mw * args.scale / 1e3
+    print(f"ir flat: virus power {virus_mw:.2f} mW ({args.virus_power_report}), times {args.scale}: "
+          f"{1e3 * target_w:.1f} mW")
     report = Path(args.top_run) / "report.json"
     try:
         signoff_mw = float(json.loads(report.read_text())["figures"]["power_mw"])
@@ -282,7 +308,8 @@ def main():
               f"{(flat['instance'] + ' (%.1f, %.1f)' % (flat['x'], flat['y']))[:46]:46} "
               f"{sum_place['pct']:9.3f} {sum_place['place'][:30]:30}")
     (out / "flat.json").write_text(json.dumps(dict(
-        virus_mw=args.virus_mw, scale=args.scale, total_mw=1e3 * target_w, limit_pct=args.limit_pct,
+        virus_mw=virus_mw, virus_power_report=args.virus_power_report, scale=args.scale, total_mw=1e3 * target_w,
+        limit_pct=args.limit_pct,
         database_mb=round(size_mb), cells=int(held.group(1)), rails=results,
         summed={net: dict(place=place["place"], pct=place["pct"]) for net, place in summed.items()}), indent=1))
     if failed:

@@ -10,7 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_models import ModelError, write_models  # noqa: E402
-from virus_power import CELL_LIBERTY, MACROS, PERIOD_NS, SRAM_CORES, SRAM_MODELS, fail as power_fail, run  # noqa: E402
+from virus_power import (CELL_LIBERTY, DESIGN, MACROS, PERIOD_NS, SRAM_CORES, SRAM_MODELS,  # noqa: E402
+                         fail as power_fail, include_options, run)
 
 LABEL = "virus figures"
 
@@ -34,7 +35,7 @@ BOUNDS = {
 COMPILE_OPTIONS = [
     "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
     "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
-    "-j", "4", "--top-module", "virus_monitor", "-o", "bench", "-Irtl", "-Imodel", "-Itb",
+    "-j", "4", "--top-module", "virus_monitor", "-o", "bench",
 ]
 
 
@@ -56,6 +57,7 @@ def main():
     parser.add_argument("--test", default="virus", help="the bench run that is checked")
     parser.add_argument("--bound", type=bound, action="append", default=[], metavar="NAME=VALUE",
                         help="a bound in place of its default")
+    parser.add_argument("--design", default=DESIGN, help="design file that lists the RTL and the bench")
     parser.add_argument("--out", default="build/hier_checks/virus_figures")
     args = parser.parse_args()
 
@@ -67,20 +69,24 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads(Path("designs/ste_top.json").read_text())
+    try:
+        design = json.loads(Path(args.design).read_text())
+        sources = list(design["files"]) + list(design["bench"]["files"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{args.design} gives no design and bench files ({error})")
     try:
         write_models(CELL_LIBERTY, out / "cells.sv", design["files"])
     except ModelError as error:
         fail(str(error))
     srams = [SRAM_MODELS / name for name in SRAM_CORES] + [SRAM_MODELS / f"{name}.v" for name in MACROS]
-    files = [str(out / "cells.sv")] + [str(path) for path in srams] + design["files"] + design["bench"]["files"]
+    files = [str(out / "cells.sv")] + [str(path) for path in srams] + sources
     files.append("tests/virus_monitor.sv")
     for name in files:
         if not Path(name).is_file():
             fail(f"{name} is missing")
     (out / "files.f").write_text("\n".join(files) + "\n")
-    run(shlex.split(args.compiler) + COMPILE_OPTIONS + ["--Mdir", str(out / "obj"), "-f", str(out / "files.f")],
-        out / "build.log", 1800, LABEL)
+    run(shlex.split(args.compiler) + COMPILE_OPTIONS + include_options(sources)
+        + ["--Mdir", str(out / "obj"), "-f", str(out / "files.f")], out / "build.log", 1800, LABEL)
     bench = out / "obj" / "bench"
     if not bench.is_file():
         fail(f"the bench was not built, see {out / 'build.log'}")

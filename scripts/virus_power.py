@@ -2,6 +2,7 @@
 """Power of the virus run against the sustained workload, from gate-level runs of the final netlists."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -43,9 +44,9 @@ COMPILE_OPTIONS = [
     "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
     "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
     "--trace-saif", "--trace-underscore", "-j", "4", "--top-module", "power_tb", "-o", "bench",
-    "-Imodel", "-Itb",
 ]
 PERIOD_NS = "8.474"
+DESIGN = "designs/ste_top.json"
 
 
 def fail(message, label="virus power"):
@@ -85,17 +86,35 @@ def run_together(jobs, timeout, label="virus power"):
     return [Path(log).read_text() for _, log, _ in jobs]
 
 
-def bench_sources():
+def bench_sources(design_file, label="virus power"):
     """The design's package and the bench files, as the design file lists them."""
-    design = json.loads(Path("designs/ste_top.json").read_text())
-    return [name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]
+    try:
+        design = json.loads(Path(design_file).read_text())
+        packages = [name for name in design["files"] if name.endswith("_pkg.sv")]
+        bench = list(design["bench"]["files"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{design_file} gives no design and bench files ({error})", label)
+    for name in packages + bench:
+        if not Path(name).is_file():
+            fail(f"{name} is missing", label)
+    return packages, bench
 
 
-def build_bench(compiler, out, netlists, label="virus power"):
+def include_options(files):
+    folders = []
+    for name in files:
+        folder = str(Path(name).parent)
+        if folder not in folders:
+            folders.append(folder)
+    return [f"-I{folder}" for folder in folders]
+
+
+def build_bench(compiler, out, netlists, label="virus power", design=DESIGN):
     """The bench around the netlists, with the cells modelled from the typical Liberty."""
     for name in netlists:
         if not Path(name).is_file():
             fail(f"{name} is missing", label)
+    packages, bench_files = bench_sources(design, label)
     models = out / "cells.sv"
     try:
         count = write_models(CELL_LIBERTY, models, netlists)
@@ -107,9 +126,10 @@ def build_bench(compiler, out, netlists, label="virus power"):
     for path in srams:
         if not path.is_file():
             fail(f"no model {path}", label)
-    files = [str(models)] + [str(path) for path in srams] + list(netlists) + bench_sources() + [str(wrapper)]
+    files = [str(models)] + [str(path) for path in srams] + list(netlists) + packages + bench_files + [str(wrapper)]
     (out / "files.f").write_text("\n".join(files) + "\n")
-    command = shlex.split(compiler) + COMPILE_OPTIONS + ["--Mdir", str(out / "obj"), "-f", str(out / "files.f")]
+    command = shlex.split(compiler) + COMPILE_OPTIONS + include_options(bench_files)
+    command += ["--Mdir", str(out / "obj"), "-f", str(out / "files.f")]
     run(command, out / "build.log", 1800, label)
     bench = out / "obj" / "bench"
     if not bench.is_file():
@@ -233,15 +253,19 @@ def main():
     add_netlist_arguments(parser)
     parser.add_argument("--tests", nargs=2, default=["virus", "workload"], metavar=("HIGH", "LOW"),
                         help="the run that must draw more, then the other")
+    parser.add_argument("--design", default=DESIGN, help="design file that lists the RTL package and the bench")
     parser.add_argument("--out", default="build/hier_checks/virus_power")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    # Only a passing run writes the summary, so that the IR solve cannot take a stale figure.
+    summary = out / "virus_power.json"
+    summary.unlink(missing_ok=True)
     for name in (args.top_spef, args.partition_spef, args.sdc):
         if not Path(name).is_file():
             fail(f"{name} is missing")
-    bench, _, _ = build_bench(args.compiler, out, [args.partition_netlist, args.top_netlist])
+    bench, _, _ = build_bench(args.compiler, out, [args.partition_netlist, args.top_netlist], design=args.design)
 
     # both runs side by side, then both power sessions
     logs = run_together([(bench_command(bench, test, out / f"{test}.saif"), out / f"{test}.log", None)
@@ -258,10 +282,16 @@ def main():
     reports = run_together(sessions, 1800)
 
     powers = {}
+    runs = {}
     for test, report, (_, log, _) in zip(args.tests, reports, sessions):
         result = parse_power(report, log)
         watts = result["watts"]
         powers[test] = watts[0]
+        activity = out / f"{test}.activity"
+        runs[test] = dict(total_mw=1e3 * watts[0], internal_mw=1e3 * watts[1], switching_mw=1e3 * watts[2],
+                          leakage_mw=1e3 * watts[3], activity=str(activity),
+                          activity_sha256=hashlib.sha256(activity.read_bytes()).hexdigest(),
+                          pins=list(result["pins"]))
         covered, pins = result["pins"]
         share = covered / max(pins, 1)
         groups = ", ".join(f"{name} {1e3 * value:.2f}" for name, value in result["groups"].items())
@@ -278,6 +308,10 @@ def main():
     ratio = powers[high] / powers[low] if powers[low] > 0 else float("inf")
     if powers[high] <= powers[low]:
         fail(f"{high} draws {1e3 * powers[high]:.2f} mW, not more than {low} at {1e3 * powers[low]:.2f} mW")
+    summary.write_text(json.dumps(dict(
+        result="PASS", high=high, low=low, ratio=ratio, design=args.design,
+        netlists=[args.top_netlist, args.partition_netlist], spefs=[args.top_spef, args.partition_spef],
+        runs=runs), indent=1) + "\n")
     print(f"virus power: PASS: {high} {1e3 * powers[high]:.2f} mW, {low} {1e3 * powers[low]:.2f} mW, ratio {ratio:.2f}")
 
 
