@@ -31,3 +31,21 @@ ste_top,setup_slack_ns,0.463426
 ste_top,synth_cells,13923
 ste_top,timed_endpoints,19272
 ste_top,wire_length_um,1.86454e+06
+ste_top-gated_count,bench_lanes,13
+ste_top-gated_count,bench_point_cycles,1152
+ste_top-gated_count,bench_virus_end_ns,422849
+ste_top-gated_count,bench_virus_iq_toggle,1
+ste_top-gated_count,cell_area_um2,334218
+ste_top-gated_count,core_area_um2,1.12407e+06
+ste_top-gated_count,die_area_um2,7.39479e+06
+ste_top-gated_count,excepted_endpoints,6126
+ste_top-gated_count,exceptions,6
+ste_top-gated_count,frames_per_s,400.119
+ste_top-gated_count,hold_slack_ns,0.035528
+ste_top-gated_count,max_delays_ns,58.474
+ste_top-gated_count,period_ns,8.474
+ste_top-gated_count,power_mw,247.005
+ste_top-gated_count,setup_slack_ns,0.46356
+ste_top-gated_count,synth_cells,14470
+ste_top-gated_count,timed_endpoints,20021
+ste_top-gated_count,wire_length_um,1.98579e+06
