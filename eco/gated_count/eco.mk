@@ -70,9 +70,13 @@ HANDOFF_CHANGES += ste_top_gated_count
 HANDOFF_CHANGED += --changed ste_top_gated_count=ste_top
 gated_handoff_env = $(gated_env) HANDOFF_DIR=$(HANDOFF)/ste_top_gated_count HANDOFF_WORK=$(HANDOFF)/work
 
+# The change is built by a make of its own, as the levels are, since this
+# make's keys were taken before the partition was routed and would build the
+# top again against the partition's placed views.
 .PHONY: handoff-gated
 handoff: handoff-gated
-handoff-gated: handoff-levels eco-gated-backend
+handoff-gated: handoff-levels
+	@$(MAKE) --no-print-directory eco-gated-backend
 	@echo "hand-off files of the changed top"
 	@rm -rf $(HANDOFF)/ste_top_gated_count $(HANDOFF)/work/ste_top_gated_count.json && mkdir -p $(HANDOFF)/ste_top_gated_count $(HANDOFF_LOGS)
 	@$(gated_handoff_env) $(call route,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/ste_top_gated_count_netlist.log) \
