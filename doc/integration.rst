@@ -56,6 +56,36 @@ The partition's Liberty and LEF are copies of the views that the top is
 built and signed off with. ``make handoff-update`` copies the committed
 files of the last ``make handoff`` to ``handoff/``.
 
+Release 1.1
+===========
+
+Release 1.1 adds the field ``gated`` to the status record, the count of the
+frame's displacement records with gated quality 0 (bits 58:48, interface
+specification as patched by ``eco/gated_count/doc.patch``). It was made as
+an ECO on release 1.0's routed top, and the partitions do not change. For
+the chip:
+
+* The pins, their shapes, layers and places are those of release 1.0, and
+  so is the LEF abstract apart from its header line.
+* ``m_axis_tdata[58:48]`` are no longer held at 0. They carry the count in
+  a status record and 0 in a displacement record, and the top's Liberty
+  views now have their timing arcs. Bits 61:59 and 63 stay 0.
+* Scan chain 18 (``scan_in[18]`` to ``scan_out[18]``) holds 1,007 flops
+  instead of 886, so its patterns must be generated again. The partitions'
+  chains of 1,046 flops are still the longest, and a full load still takes
+  41.8 us at 25 MHz.
+* The mean ``core_clk`` arrival at the port registers moves to 2.274 ns at
+  slow, 1.410 ns at typical and 0.922 ns at fast, from 2.306, 1.440 and
+  0.949 ns, and the worst offset from that mean is 105 ps (334 port
+  registers, 22 of them new). The ``iq_clk`` figures do not change.
+
+``make handoff`` writes release 1.1's top to
+``build/handoff/ste_top_gated_count/``, beside release 1.0's
+``ste_top/`` and the partition's ``ste_partition/``, and its text views are
+committed under ``handoff/ste_top_gated_count/``. Every file of that folder
+has a ``changed`` field in the manifest, true where it differs from the
+same file of release 1.0's top.
+
 Clocks and resets
 =================
 

@@ -203,3 +203,29 @@ The top's part of the CI target (``--only lock,design,bench,mutants,coverage``,
 ``build/h_bench/top_ci``) passes in 810 seconds on 4 cores, with coverage at
 99.7% of lines and 97.6% of branches. CI gives the sign-off 8 cores, where
 it was not timed.
+
+The gated-count change (release 1.1)
+====================================
+
+The changed top's configuration draws its mutants from the patched RTL and
+runs the patched bench, whose ten runs include ``test=gated`` and a second
+full-grid frame that counts 1,024 gated records. In the release 1.1 record
+run (``build/signoff/ste_top-gated_count``) it caught 29 of 30 and 16 of 20
+in control logic, with 99.7% of lines and 97.6% of branches covered. The
+survivors are those of release 1.0's top (1, 93, 95, 99 and 103, in the
+sample window, the loader and the normalizer), and none lies in the new
+logic. The draw placed mutants 9, 15, 23 and 94 in the regularizer, the
+output FIFO and the output word, and the bench caught all four. No mutant
+of this draw landed on the counter itself.
+
+A second draw of the changed top with another seed, made while the bench
+was written, caught 25 of 30 (83%, under the 85% that the sign-off asks)
+and 18 of 20. Its five survivors lie outside the change: a center skid
+buffer, the sample window's reset, the tile loader, the track store's read
+flag and the request arbiter's last grant. They are listed here as a
+weakness of the bench, not tested further in this release. The bench
+cannot see a lost clear of the counter at ``rst_n``, since every frame
+start clears it too.
+
+All ten runs of the patched bench take 23.5 seconds of simulation together
+(14.5 seconds in ``test=full``, which now runs two frames of 1,024 points).

@@ -15,12 +15,25 @@ through on its own clock. The target is IHP SG13G2 at 118 MHz.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** with `--release` from the sign-off
-command, on one build made from an empty `build/`, and every check of the
-project's own passes on that build (scan shift through all 20 chains,
+This is release 1.1 of the block (run record `runs/release_1.1.rst`). It
+adds the field `gated` to the status record (bits 58:48, the frame's count
+of displacement records with gated quality 0), made as an ECO on release
+1.0's routed top as the requirements prescribe: the change lives in
+`eco/gated_count/` (patches of the RTL, model, bench and documents, the
+change stage, its plan and its own checks), and make applies it to a copy
+of the sources and to release 1.0's routed top in `build/`. The partition,
+the top of release 1.0 and the changed top (`signoff/ste_top_gated_count.toml`)
+each give **SIGNOFF PASS** with `--release` from the sign-off command, on
+one build made from an empty `build/`, and every check of the project's own
+passes on that build for both tops (scan shift through all 20 chains,
 four-state simulation, flat timing, the summed and the flat IR drop of the
-hierarchy, virus power and the virus figures). This is release 1.0 of the
-block (run record `runs/release_1.0.rst`).
+hierarchy, virus power and the virus figures).
+
+Release 1.0 is still built exactly as before: its RTL, scripts and make
+targets are unchanged, `make backend-ste_top` rebuilds its routed top, and
+its hand-off files keep the checksums of its manifest. The RTL of the
+checkout is release 1.0's; release 1.1's sources are
+`build/eco_gated_count/src/` after `make eco-gated-sources`.
 
 The RTL is frozen, with the partition's core of 1,390.08 x 1,028.16 um
 (52% utilization) and the top's die of 2,919.84 x 2,532.60 um.
