@@ -100,13 +100,28 @@ Figure                              Release 1.0     Release 1.1
 ==================================  ==============  ==============
 Setup, top sign-off (slow)          +0.463 ns       +0.464 ns
 Hold, top sign-off (fast)           +0.035 ns       +0.036 ns
-Setup, flat hierarchy (slow)        +0.456 ns       see release run
-Hold, flat hierarchy (fast)         +0.039 ns       see release run
-I/Q input hold, flat (fast)         +0.039 ns       see release run
+Setup, flat hierarchy (slow)        +0.456 ns       +0.444 ns
+Hold, flat hierarchy (fast)         +0.039 ns       +0.039 ns
+I/Q input hold, flat (fast)         +0.039 ns       +0.039 ns
 Cells of the top, placed            18,621          19,397
 Top power at sign-off (virus)       246.24 mW       247.01 mW
+Virus power, gate level             246.57 mW       247.34 mW
+Workload power, gate level          172.67 mW       173.50 mW
 IR drop, top sign-off (worst rail)  0.544%          0.546%
+IR, summed levels, VDD / VSS        0.571 / 0.680%  0.573 / 0.683%
+IR, flat solve at 1.25 x virus      0.961 / 1.272%  0.964 / 1.277%
 ==================================  ==============  ==============
+
+Release 1.0's flat solve took 1.25 times 246.4 mW, typed into the make
+file; both flat solves now take their power from the virus-power run that
+they scale (309.2 mW for release 1.1). The I/Q input hold path is the same
+in both (``iq_in_data[60]`` into ``u_iq_passthrough.stage1_q[60]``), and
+the worst setup path of the flat hierarchy is now the counter's carry
+(``u_regularizer.gated_count_q[0]`` to ``gated_count_q[10]``, +0.444 ns),
+12 ps ahead of release 1.0's worst, a track store's read register
+(+0.456 ns).
+IR maps of the changed top, both levels and the flat solve, are in
+``doc/images/ir/`` (``gated_*``).
 
 Setup and hold of the top's own sign-off barely move, because the worst
 paths of release 1.0 are untouched and the new logic closed with margin.

@@ -219,3 +219,8 @@ of both levels' own runs after the change:
 .. image:: ../doc/images/ir/ste_top_straps44_VSS.png
 .. image:: ../doc/images/ir/ste_partition_straps44_VDD.png
 .. image:: ../doc/images/ir/ste_partition_straps44_VSS.png
+
+Since release 1.1 the solve takes its power from the virus-power run that it
+scales (``IR_VIRUS_POWER``, the run's ``virus_power.json``) instead of a
+figure typed into the make file, and fails if that run is missing or did
+not pass.

@@ -50,3 +50,6 @@ signoff,ste_partition final,0.908,0.000,0.069,,0,498842
 signoff,ste_top first final (port_buffers failed),0.465,0.000,0.085,,0,322090
 signoff,ste_partition release 1.0 (own bench first),0.885,0.000,0.077,,0,498407
 signoff,ste_top release 1.0,0.463,0.000,0.035,,0,320864
+eco,ste_top gated count round 1 (three sinks a leaf),0.284,0.000,0.035,,0,334104
+eco,ste_top gated count (two sinks a leaf),0.444,0.000,0.038,,0,334218
+signoff,ste_top-gated_count release 1.1,0.464,0.000,0.036,,0,334218

@@ -40,34 +40,37 @@ The RTL is frozen, with the partition's core of 1,390.08 x 1,028.16 um
 
 ## Targets and results
 
-Every figure comes from the runs of record "Release 1.0"
-(`runs/release_1.0.rst`), on one build made from an empty `build/` at
-commit 1bf3971: `make signoff SIGNOFF_FLAGS=--record`, which runs the
-sign-off command on both levels and the project's own checks after it, and
-then `signoff run --release` on both levels.
+Every figure comes from the runs of record "Release 1.1"
+(`runs/release_1.1.rst`), on one build made from an empty `build/`:
+`make signoff SIGNOFF_FLAGS=--record`, which builds both levels and the
+change, runs the sign-off command on the partition, the top and the changed
+top and the project's own checks after it, and then `signoff run --release`
+on all three. Where release 1.0's top differs, its figure is given in
+brackets; the partition did not change.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV | partition +0.885 ns, top +0.463 ns, flat hierarchy +0.456 ns | sign-off `slack`; `make flat-timing` |
-| Hold, slow and fast | closed | partition +0.077 ns, top +0.035 ns, flat hierarchy +0.039 ns (all at fast) | sign-off `slack`; `make flat-timing` |
-| Modes | func and shift, full scan, clock gating | both modes timed at slow, typical and fast; 20 chains shift clean | sign-off `slack`, `corners`; `make scan-shift` |
+| Core clock, setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV | partition +0.885 ns, top +0.464 ns (+0.463), flat hierarchy +0.444 ns (+0.456) | sign-off `slack`; `make eco-gated-flat-timing` |
+| Hold, slow and fast | closed | partition +0.077 ns, top +0.036 ns (+0.035), flat hierarchy +0.039 ns (+0.039), all at fast | sign-off `slack`; `make eco-gated-flat-timing` |
+| Modes | func and shift, full scan, clock gating | both modes timed at slow, typical and fast; 20 chains shift clean, chain 18 now 1,007 flops | sign-off `slack`, `corners`; `make eco-gated-scan-shift` |
 | Point time | at most 1,350 cycles | 1,152 cycles | sign-off goal `bench_point_cycles` |
 | Frame rate, full grid | about 340 frames/s | 400.1 frames/s | sign-off goal `frames_per_s` |
 | Lanes per partition | 8 to 14, planned 12 | 13 | bench `FIGURE lanes` |
 | Partition size | 18,000 cells planned, 36,000 limit | 24,267 synthesized, 28,991 placed | sign-off `size`; run record *Partition backend* |
-| Top size | 12,000 cells planned, 24,000 limit | 13,923 synthesized, 18,621 placed | sign-off `size` |
+| Top size | 12,000 cells planned, 24,000 limit | 14,470 synthesized (13,923), 19,397 placed (18,621) | sign-off `size`; change stage |
 | SRAMs | 18 | 18 (four a partition, two track stores) | `designs/*.json` |
 | Partition outline | 52% utilization; die 1,440,000 to 1,450,000 um2 | 52.0%; 1,449,677 um2 | sign-off goal `die_area_um2` |
 | Top outline | die at most 7,400,000 um2 | 7,394,787 um2 | sign-off goal `die_area_um2` |
 | Channels between partitions | at most 60 um | 60.00 um | `make check-ste_top` |
 | Regularization loop | at most 10 cycles | 6, 9 at worst; asserted in every bench run | specification, Regularization loop |
-| Power virus | at most 50,000 cycles, above the workload's power | 49,900 cycles; 246.6 mW against 172.7 mW for the workload (gate level, typical) | `make virus-power` |
-| Virus activity | every SRAM accessed and the I/Q bus toggling each cycle | every SRAM class and the I/Q bus in 100% of the 49,206-cycle steady window; lane registers 0.385 of bits a cycle | `make virus-figures` |
-| Virus power at sign-off | | partition 50.9 mW (own virus run), top with its partitions 246.2 mW | sign-off `power` |
-| Static IR drop, each level | budgets: top 1.1%, partition 0.5% | top 0.544% (VSS), partition 0.040% (VDD) | sign-off `ir` |
-| Static IR drop, hierarchy | 2% a rail at 1.25 x virus power | flat solve from the six taps a rail: VDD 0.961%, VSS 1.271%; summed levels, worst node: VDD 0.571%, VSS 0.680% | `make ir-flat`; `make ir-hierarchy` |
-| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants 29/30 and 16/20 (top), 27/30 and 19/20 (partition, its own bench alone); lines 99.7% and 99.5%, branches 97.6% and 98.4% | sign-off `bench`, `gatesim`, `mutants`, `coverage` |
+| Power virus | at most 50,000 cycles, above the workload's power | 49,900 cycles; 247.3 mW against 173.5 mW for the workload (246.6 against 172.7), gate level, typical | `make eco-gated-virus-power` |
+| Virus activity | every SRAM accessed and the I/Q bus toggling each cycle | every SRAM class and the I/Q bus in 100% of the 49,206-cycle steady window; lane registers 0.385 of bits a cycle | `make eco-gated-virus-figures` |
+| Virus power at sign-off | | partition 50.9 mW (own virus run), top with its partitions 247.0 mW (246.2) | sign-off `power` |
+| Static IR drop, each level | budgets: top 1.1%, partition 0.5% | top 0.546% (0.544%), partition 0.040% | sign-off `ir` |
+| Static IR drop, hierarchy | 2% a rail at 1.25 x virus power | flat solve from the six taps a rail at 309.2 mW: VDD 0.964%, VSS 1.277% (0.961%, 1.271%); summed levels, worst node: VDD 0.573%, VSS 0.683% | `make eco-gated-ir-flat`; `make eco-gated-ir-hierarchy` |
+| DRC, LVS | clean | clean at both levels and on the changed top | sign-off `drc`, `lvs` |
+| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants 29/30 and 16/20 (changed top), 27/30 and 19/20 (partition, its own bench alone); lines 99.7% and 99.5%, branches 97.6% and 98.4% | sign-off `bench`, `gatesim`, `mutants`, `coverage` |
+| The change (frozen check) | no start cell moved or removed; added cells and rerouted nets within the plan's bounds | 0 moved, 0 removed, 0 resized; 776 cells added (bound 818), 1,511 nets rerouted (bound 2,236) | sign-off `frozen`, `goals` of `signoff/ste_top_gated_count.toml` |
 
 IR maps before and after each grid repair, and the flat map of the whole
 hierarchy, are in `doc/images/ir/`.
@@ -82,13 +85,20 @@ written down instead:
 * Mutants 6, 16, 35 and 101 of the partition's draw and 1, 95 and 103 of
   the top's are argued to change no port and not proved; 93 and 99 of the
   top's were simulated with the inputs that should show them and not
-  caught (`runs/mutants.rst`).
+  caught (`runs/mutants.rst`). The changed top's draw has the same five
+  survivors. A second draw of the changed top with another seed caught 25
+  of 30, under the 85% bar, with five survivors outside the change.
+* The bench cannot see a lost clear of the `gated` counter at `rst_n`,
+  since every frame start clears it too.
 * The equivalence check of the partition proves all but 248 of its 13,393
-  compare points (lane products), which rest on 20,000 random cycles.
+  compare points (lane products), which rest on 20,000 random cycles; that
+  of the changed top against its RTL leaves 55 of 10,324.
+* One build of the change, made from a top that had been built against the
+  partition's placed views, gave different wires (`runs/release_1.1.rst`).
+  The cause was removed; builds of the change from the routed partition's
+  top have matched since.
 * The sign-off's DRC takes the SRAMs as black boxes and does not check
   density.
-* The flat IR solve scales the cells' power to 1.25 times 246.4 mW, 0.07%
-  below the gate-level virus figure of 246.57 mW.
 * The SRAMs' fast Liberty is at -55 C where the cells' is at -40 C.
 * The partition bench does not measure its own virus run's SRAM accesses;
   `make virus-figures` measures them for the top's virus run, which sets
@@ -103,27 +113,32 @@ The test command, which CI runs (`.ci/run`), is
 It runs the sign-off command's function checks (design, bench, mutants and
 coverage), the partition's flow through global placement with its layout
 checks and an equivalence proof of the placed netlist against the RTL, and
-the early constraint checks of both levels, in about 15 minutes.
+the early constraint checks of both levels, and the changed top's design
+and bench checks, in about 17 minutes.
 
-`make signoff` builds both levels to GDS and runs the sign-off command on
-each, then the project's own checks (`scan-shift`, `four-state`,
+`make signoff` builds both levels to GDS and the gated-count change on the
+routed top (`make eco-gated-backend`), runs the sign-off command on the
+partition and then on the top and the changed top side by side, then the
+project's own checks on release 1.0's top (`scan-shift`, `four-state`,
 `flat-timing`, `ir-hierarchy`, `virus-power`, `ir-flat`, `virus-figures`,
-`ir-maps`) and `make handoff`. Build results go to `build/`, which is best
+`ir-maps`) and on the changed top (`eco-gated-checks`), and `make handoff`. Build results go to `build/`, which is best
 made a link to a scratch folder. `make signoff SIGNOFF_FLAGS=--record`
 writes the sign-off figures to `runs/signoff.csv`, and a release then runs
 
     make signoff SIGNOFF_FLAGS=--release
 
 which compares every figure with that record (the sign-off command refuses
-both flags at once). From an empty `build/` the whole run took about two
-hours on this machine's 15 cores. To build the layouts alone, run
+both flags at once). From an empty `build/` the whole run took
+66 minutes on this machine's 15 cores. To build the layouts alone, run
 `make backend-ste_partition` and then `make backend-ste_top` as two
 separate commands: in one command the top would be built against the
 partition's views from before its route.
 
-`make handoff` writes the hand-off views of both levels (GDS, DEF, netlists,
-LEF, Liberty at three corners, SPEF, SDC by mode) and the virus run's
-activity to `build/handoff/`, with a manifest. The text views are committed
+`make handoff` writes the hand-off views of both levels and of the changed
+top (GDS, DEF, netlists, LEF, Liberty at three corners, SPEF, SDC by mode)
+and release 1.0's virus run with its activity to `build/handoff/`, with a
+manifest that marks each file of the changed top that differs from release
+1.0's. The text views are committed
 under `handoff/`, and the integration notes (`doc/integration.rst`) say how
 to place the block.
 
@@ -149,5 +164,6 @@ The project needs:
 | `designs/` | Design descriptions read by the sign-off command |
 | `scripts/`, `tests/` | Checks of the project's own and their inputs |
 | `handoff/` | Committed hand-off views and the manifest of all of them |
+| `eco/` | The gated-count change of release 1.1: patches, change stage, plan and checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table, sign-off figures and records of the runs that decided something |
