@@ -121,6 +121,18 @@ flat solves now take their power from the virus-power run that they scale,
 so release 1.0's is at 308.2 mW where release 1.0's record used a typed
 246.4 mW (308.0 mW); its VSS figure moves from 1.271% to 1.272%.
 
+Fresh clone
+===========
+
+The test command was run as a new user would, from a fresh clone of commit
+c824da8 in ``/tmp``, by ``.ci/run`` under ``env -i`` with only ``PATH``,
+``PDK_ROOT`` and ``FLOW_HOME`` passed and an empty home folder. It ran to
+its end in 713 s with no error: the function checks of the partition, the
+top (with mutants and coverage) and the changed top, the partition's flow
+through global placement with its layout checks, the equivalence of the
+placed netlist with the RTL, and the early checks of both levels. The lock
+check had no lock beside the clone, as expected.
+
 Not run
 =======
 

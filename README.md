@@ -114,7 +114,7 @@ It runs the sign-off command's function checks (design, bench, mutants and
 coverage), the partition's flow through global placement with its layout
 checks and an equivalence proof of the placed netlist against the RTL, and
 the early constraint checks of both levels, and the changed top's design
-and bench checks, in about 17 minutes.
+and bench checks, in about 12 minutes (713 s from a fresh clone).
 
 `make signoff` builds both levels to GDS and the gated-count change on the
 routed top (`make eco-gated-backend`), runs the sign-off command on the
