@@ -14,3 +14,15 @@ IR_SOLVER := $(OPENROAD) -exit -no_init -no_splash
 # The cells' power of the flat IR solve comes from OpenSTA, as the
 # sign-off's power does.
 IR_POWER_TIMER := sta -no_init -no_splash -threads 2 -exit
+
+# Long bench runs of our own are built with the options of the sign-off's
+# bench build. A run reports errors with %Error and ends with report lines of
+# the simulator's, which begin with "- ", after the bench's last line.
+BENCH_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS)
+BENCH_RUN_OPTIONS := +verilator+seed+1
+BENCH_ERROR := %Error
+BENCH_REPORT := ^-[[:space:]]
+
+# $(call build_bench,TOP,FILE LIST,FOLDER,LOG): the bench binary FOLDER/bench
+build_bench = $(CHECK_BENCH_COMPILER) $(BENCH_OPTIONS) --top-module $(1) -f $(2) --Mdir $(3) -o bench > $(4) 2>&1
