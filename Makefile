@@ -237,6 +237,7 @@ ci-function: eco-gated-sources
 	$(SIGNOFF) run signoff/ste_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition
 	$(SIGNOFF) run signoff/ste_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top
 	$(SIGNOFF) run signoff/ste_top_gated_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_top_gated_count
+	$(MAKE) --no-print-directory bench-wrap
 
 ci-early: ci-flow views-ste_partition synth-ste_top
 	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition.early
@@ -280,6 +281,58 @@ four-state-rejects:
 	  --case tests/cases/fifo_count_without_reset.txt --out $(OWN_CHECKS)/four_state_fifo "rtl=$(RTL)",m_axis_tvalid is X)
 	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
 	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)
+
+# The frame number's wrap at 65,536 frames, on release 1.0's top and on the
+# changed top. The run takes over a million cycles, more than the sign-off's
+# bench budget has room for, so it is one of our own checks. Each bench is
+# built from its design file's lists, with the kit's SRAM models and a model of
+# the clock gate cell.
+BENCH_WRAP := $(BUILD)/bench_wrap
+BENCH_CELLS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+design_list = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+BENCH_SRAMS = $(patsubst %,$(SRAM_MODELS)/%.v,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+  $(filter RM_%,$(call design_list,designs/ste_top.json,design["macros"])))
+
+# $(call bench_wrap_run,NAME,RTL FILES,BENCH FILES) builds the bench in its own
+# folder and runs test=wrap. It exits 1 unless the bench's last line is
+# BENCH PASS and nothing failed before it.
+bench_wrap_run = ( folder=$(BENCH_WRAP)/$(1); mkdir -p $$folder && \
+  python3 scripts/liberty_models.py $(BENCH_CELLS) $$folder/cells.sv --cells $(2) > /dev/null && \
+  printf '%s\n' $$folder/cells.sv $(BENCH_SRAMS) $(2) $(3) > $$folder/files.f || exit 1; \
+  echo "bench wrap: $(1): building the bench"; \
+  $(call build_bench,ste_tb,$$folder/files.f,$$folder/obj,$$folder/build.log) || \
+    { echo "bench wrap: $(1): FAIL: the bench was not built, see $$folder/build.log"; exit 1; }; \
+  start=`date +%s.%N`; $$folder/obj/bench $(BENCH_RUN_OPTIONS) +test=wrap > $$folder/wrap.log 2>&1; status=$$?; \
+  wall=`awk -v start=$$start -v end=\`date +%s.%N\` 'BEGIN { printf "%.1f", end - start }'`; \
+  last=`grep -v '$(BENCH_REPORT)' $$folder/wrap.log | tail -1`; \
+  cycles=`sed -n 's/^info: test wrap seed [0-9]*: \([0-9]*\) cycles.*/\1/p' $$folder/wrap.log`; \
+  grep "^info: status record" $$folder/wrap.log; \
+  echo "bench wrap: $(1): $${cycles:-no} cycles, wall time $$wall s"; \
+  if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|$(BENCH_ERROR)' $$folder/wrap.log; then \
+    echo "bench wrap: $(1): PASS"; \
+  else \
+    grep -m 5 "^MISMATCH" $$folder/wrap.log; echo "bench wrap: $(1): FAIL, see $$folder/wrap.log"; exit 1; \
+  fi )
+
+.PHONY: bench-wrap bench-wrap-rejects
+bench-wrap: eco-gated-sources
+	@$(call bench_wrap_run,ste_top,$(call design_list,designs/ste_top.json,design["files"]),\
+	  $(call design_list,designs/ste_top.json,design["bench"]["files"]))
+	@$(call bench_wrap_run,ste_top_gated_count,$(call design_list,$(GATED)/ste_top.json,design["files"]),\
+	  $(call design_list,$(GATED)/ste_top.json,design["bench"]["files"]))
+
+# A frame counter that stops at 65,535 instead of wrapping, in a copy of the RTL
+WRAP_REJECTS := $(BENCH_WRAP)/rejects
+WRAP_STOPPED := ^MISMATCH .*: frame 65536: status 4000ffff00000000 .frame 65535. dropped 0. records 0.. expected 4000000000000000 .frame 0.
+bench-wrap-rejects:
+	@rm -rf $(WRAP_REJECTS) && mkdir -p $(WRAP_REJECTS) && cp -r rtl $(WRAP_REJECTS)/
+	@sed -i "s/frame_number_q <= frame_number_q + 16'd1;/frame_number_q <= frame_number_q + 16'(frame_number_q != 16'hFFFF);/" \
+	  $(WRAP_REJECTS)/rtl/ste_config.sv
+	@! cmp -s rtl/ste_config.sv $(WRAP_REJECTS)/rtl/ste_config.sv || { echo "bench wrap: the frame counter was not changed"; exit 1; }
+	@$(call expect_rejected,$(WRAP_REJECTS)/frame_stops,$(call bench_wrap_run,rejects/frame_stops,\
+	  $(patsubst rtl/%,$(WRAP_REJECTS)/rtl/%,$(call design_list,designs/ste_top.json,design["files"])),\
+	  $(call design_list,designs/ste_top.json,design["bench"]["files"])),$(WRAP_STOPPED))
 
 # checks across the hierarchy: flat timing, the summed IR drop, and the
 # virus run's power against the workload's
@@ -419,6 +472,32 @@ signoff-top:
 signoff-gated:
 	$(SIGNOFF) run signoff/ste_top_gated_count.toml -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) \
 	  > $(BUILD)/signoff_ste_top_gated_count.log 2>&1; status=$$?; cat $(BUILD)/signoff_ste_top_gated_count.log; exit $$status
+
+# Mutants at three fixed draws (the default, seed 2 and seed 3) for every
+# configuration, the three configurations of a draw side by side. The
+# partition is drawn with its own bench alone, as a release counts it, from
+# a copy of its configuration without the extra bench.
+DRAWS := $(BUILD)/draws
+DRAW_SEEDS := default 2 3
+DRAW_CONFIGS := $(DRAWS)/ste_partition_own.toml signoff/ste_top.toml signoff/ste_top_gated_count.toml
+.PHONY: mutant-draws
+mutant-draws: eco-gated-sources
+	@mkdir -p $(DRAWS)
+	@sed '/^# The partition where it stands/,/^# Hand-off views/{/^# Hand-off views/!d}' \
+	  signoff/ste_partition.toml > $(DRAWS)/ste_partition_own.toml
+	@! grep -q extra_bench $(DRAWS)/ste_partition_own.toml
+	@for seed in $(DRAW_SEEDS); do \
+	  for config in $(DRAW_CONFIGS); do \
+	    name=$$(basename $$config .toml)_$$seed; \
+	    option=$$(test $$seed = default || echo "--seed $$seed"); \
+	    $(SIGNOFF) run $$config --only mutants -v $$option -j $(shell expr $(SIGNOFF_CORES) / 3) \
+	      --out $(DRAWS)/$$name > $(DRAWS)/$$name.log 2>&1 & \
+	  done; wait; done
+	@status=0; for seed in $(DRAW_SEEDS); do for config in $(DRAW_CONFIGS); do \
+	  name=$$(basename $$config .toml)_$$seed; \
+	  grep -E '^(PASS|FAIL) +mutants|^ +(pass|fail) (all|control):' $(DRAWS)/$$name.log | sed "s|^|$$name: |"; \
+	  grep -q '^PASS  *mutants' $(DRAWS)/$$name.log || status=1; \
+	done; done; exit $$status
 
 # Hand-off of both levels and of the virus run, with a manifest. The levels
 # are built one make after the other, as for the sign-off, since the top's

@@ -612,6 +612,10 @@ test=backpressure      Random ready patterns on m_axis and req, the output
 test=errors            Truncated and overlong tiles (some cut by a first
                        beat), unmatched tag, stray beats, tile data equal to
                        outstanding request words, drop-count saturation
+test=wrap              The frame number's wrap from 65,535 to 0 in empty
+                       frames back to back, then the first frame with points.
+                       A run of our own (``make bench-wrap``), not of the
+                       sign-off
 test=grid              Grid change between frames, one point, odd and fewer
                        than four columns, tiles across every frame edge
 test=patterns          Flat and saturated tiles, whole-sample shifts, peaks on
@@ -657,6 +661,14 @@ where it stands, as an extra bench. A release counts the partition's own
 bench alone.
 
 The whole bench runs in about 21 seconds in the RTL simulation that the
-sign-off uses. The frame number's wrap at 65,536 frames is not tested,
-because it would take about 1.4 million more cycles. The mutants that the
-bench cannot catch, and why, are recorded with the mutant runs in runs/.
+sign-off uses. The run test=wrap is left out of the sign-off, because it
+takes 1,119,618 cycles (65,539 frames, about 17 cycles an empty frame).
+``make bench-wrap`` builds the bench of release 1.0's top and of the changed
+top and runs it on each, in about 57 seconds a top. As in every run, each
+status record is compared with the model, those with the frame numbers
+65,535, 0 and 1 included, and so are the requests, the displacement records
+and the status record of frame number 2, the first with points (16).
+``make bench-wrap-rejects`` runs it on a copy of the RTL whose frame number
+stops at 65,535, and the run fails at the status record of frame 0. The
+mutants that the bench cannot catch, and why, are recorded with the mutant
+runs in runs/.

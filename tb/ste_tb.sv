@@ -1420,6 +1420,66 @@ module ste_tb;
     wait_completed(5);
   endtask
 
+  task automatic run_wrap();
+    ste_frame blank;
+    ste_frame envelope[2];
+    ste_motion motion;
+    ste_config_t cfg;
+    int address[$];
+    logic [31:0] value[$];
+    int empty_frames;
+
+    // 65,539 frames take about 1.12 million cycles
+    cycle_limit = 1300000;
+
+    // frame numbers 0 to 65,535, then 0 and 1 again
+    empty_frames = 65538;
+    blank = flat_frame(8, 8, 0);
+    envelope[0] = speckle_frame(100, 120, rng);
+    motion = new(60, -25, 50, 30, 50, 60);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+
+    // status records from frame 65,534 on
+    fork
+      forever begin
+        @(stepped);
+        if (seen_m_valid && seen_m_ready && seen_m_last && frames_completed > 65534) begin
+          $display("info: status record %016h of frame %0d: frame field %0d, records %0d",
+                   seen_m_data, frames_completed - 1, seen_m_data[47:32], seen_m_data[10:0]);
+        end
+      end
+    join_none
+
+    // Empty frames back to back: each START is written while the frame before runs, so
+    // it is held. Finished frames are dropped to bound the memory, since the bench
+    // keeps every one.
+    address = {REG_GRID};
+    value = {32'h0000_0800};
+    host_write(address, value);
+    while (frames_started < empty_frames) begin
+      if (frames.size() < 2 && host_queue.size() == 0 && start_previous.size() == 0) begin
+        host_start(blank, blank);
+      end
+      if (completed.size() > 4) begin
+        void'(completed.pop_front());
+      end
+      @(stepped);
+    end
+
+    // the first frame with points after the wrap
+    while (frames.size() >= 2 || start_previous.size() > 0) begin
+      @(stepped);
+    end
+    cfg = geometry(8, 2, 20, 10, 14, 12, 32, 3, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_completed(empty_frames + 1);
+    if (completed[$].result.number != 2 || completed[$].records != 16) begin
+      mismatch($sformatf("bench: last frame is number %0d with %0d records, 2 with 16 intended",
+                         completed[$].result.number, completed[$].records));
+    end
+  endtask
+
   task automatic run_grid();
     ste_frame envelope[8];
     ste_motion motion;
@@ -1729,6 +1789,7 @@ module ste_tb;
       "reset_iq": run_reset_iq();
       "backpressure": run_backpressure();
       "errors": run_errors();
+      "wrap": run_wrap();
       "grid": run_grid();
       "patterns": run_patterns();
       "full": run_full();
