@@ -58,7 +58,8 @@
       "+test=patterns",
       "+test=grid",
       "+test=reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=centers"
     ]
   },
   "macros": [

@@ -645,15 +645,22 @@ test=virus             Power virus of one partition, 49,900 cycles in stress
                        mode on one 8 x 24 point frame of full-swing random tiles
 test=patterns          The top-level bench's pattern sets on each partition
                        index, then peaks swept over the lags in bands of falling
-                       contrast, and centers at the displacement limits
+                       contrast, centers at the displacement limits, a
+                       curvature of 1 in each axis, and bright speckle that
+                       takes Qs past 2^21 with peaks near axial lags -8 and 5
 test=grid              Tiles across every frame edge, odd column counts, one
-                       point, no column, empty grids, 18 and 37 columns
+                       point, no column, empty grids, 18 and 37 columns,
+                       negative positions past the origin, and rows and
+                       columns that wrap
 test=reset             ``rst_n`` at its minimum length in mid-tile, in
                        mid-configuration and with the lanes busy, a beat in the
                        first cycle after release, frames with one configuration
                        beat, and ``test_mode`` high with a reset in mid-frame
 test=errors            Tiles that end early with ``tile_error``, a withheld
                        grant, and random values on idle inputs
+test=centers           Every center of a frame offered at its start, so each
+                       is taken as soon as the slot's previous search tile is
+                       asked for, well ahead of that point's result
 =====================  ==========================================================
 
 The partition's sign-off also runs the top-level bench, with the partition

@@ -106,6 +106,7 @@ module ste_partition_tb;
   int error_percent;
   bit idle_junk;
   bit predict_offsets;
+  bit centers_ahead;
   bit [1:0] config_beats;
   int plan_oz[int];
   int plan_ox[int];
@@ -464,7 +465,7 @@ module ste_partition_tb;
     if (next < 0) begin
       next = point_of(point.column + 8, 0);
     end
-    if (next >= 0) begin
+    if (next >= 0 && !centers_ahead) begin
       delay = rng.chance(center_slow_percent) ? rng.range(30, 200) : rng.range(center_low, center_high);
       queue_center(next, cycle + delay);
     end
@@ -822,9 +823,9 @@ module ste_partition_tb;
     wait_cycles(1);
     frame_start = 1'b0;
 
-    // the first centers of the column pair
+    // the first centers of the column pair, or every center of the frame in point order
     foreach (points[index]) begin
-      if (points[index].row == 0 && points[index].column < 8) begin
+      if (centers_ahead || (points[index].row == 0 && points[index].column < 8)) begin
         queue_center(index, cycle + rng.range(2, 8));
       end
     end
@@ -1240,6 +1241,8 @@ module ste_partition_tb;
     end
 
     run_sweep(number);
+    run_curvature(number + 4);
+    run_bright(number + 5);
   endtask
 
   // Whole-sample shifts with centers chosen so that the peak walks over every axial and
@@ -1298,6 +1301,183 @@ module ste_partition_tb;
     plan_ox.delete();
   endtask
 
+  // r2 of lag (i, j) alone, by the model's arithmetic
+  function automatic int lag_r2(ste_frame previous, ste_frame current, int kernel_z, int kernel_x,
+                                int search_z, int search_x, int i, int j);
+    longint kernel;
+    longint sample;
+    longint sk;
+    longint qk;
+    longint lane;
+    longint window;
+    longint squares;
+    sk = 0;
+    qk = 0;
+    lane = 0;
+    window = 0;
+    squares = 0;
+    for (int u = 0; u < KERNEL_SIZE; u++) begin
+      for (int v = 0; v < KERNEL_SIZE; v++) begin
+        kernel = previous.at(kernel_z + u, kernel_x + v);
+        sample = current.at(search_z + i + 12 + u, search_x + j + 4 + v);
+        sk += kernel;
+        qk += kernel * kernel;
+        lane += kernel * sample;
+        window += sample;
+        squares += sample * sample;
+      end
+    end
+    return squared_ncc(64 * lane - sk * window, 64 * qk - sk * sk, 64 * squares - window * window);
+  endfunction
+
+  // A kernel that varies along one axis only is matched exactly at lag (ip, jp) and at every
+  // later lag along the other axis, so r2 saturates there. The lag before (ip, jp) on that axis
+  // differs in one sample, which is moved until r2 there is 16383: the curvature of the axis is
+  // then 1, the smallest that still interpolates, and the fraction is +32.
+  function automatic bit flat_curvature(ste_frame previous, ste_frame current, int kernel_z,
+                                        int kernel_x, int oz, int ox, int ip, int jp,
+                                        bit lateral);
+    int search_z;
+    int search_x;
+    int profile[KERNEL_SIZE];
+    int line[TILE_AXIAL];
+    int start;
+    int first;
+    int along;
+    int across;
+    int value;
+    int r2[LAGS];
+    int lag_before;
+    int lag_after;
+    ste_point_t point;
+    search_z = kernel_z + oz - 12;
+    search_x = kernel_x + ox - 4;
+    start = lateral ? ip + 12 : jp + 4;
+    first = lateral ? jp + 4 : ip + 12;
+    lag_before = lateral ? lag_index(ip, jp - 1) : lag_index(ip - 1, jp);
+    lag_after = lateral ? lag_index(ip, jp + 1) : lag_index(ip + 1, jp);
+
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      foreach (profile[k]) begin
+        profile[k] = rng.range(20, 235);
+      end
+      foreach (line[t]) begin
+        line[t] = (t >= start && t < start + KERNEL_SIZE) ? profile[t - start] : rng.range(20, 235);
+      end
+      for (int u = 0; u < KERNEL_SIZE; u++) begin
+        for (int v = 0; v < KERNEL_SIZE; v++) begin
+          previous.set(kernel_z + u, kernel_x + v, profile[lateral ? u : v]);
+        end
+      end
+      for (int a = 0; a < TILE_AXIAL; a++) begin
+        for (int b = 0; b < TILE_LATERAL; b++) begin
+          along = lateral ? a : b;
+          across = lateral ? b : a;
+          value = (across >= first - 1) ? line[along] : rng.range(20, 235);
+          current.set(search_z + a, search_x + b, value);
+        end
+      end
+
+      // one sample of the line before the match
+      for (int delta = 1; delta <= 30; delta++) begin
+        for (int w = 0; w < KERNEL_SIZE; w++) begin
+          for (int sign = -1; sign <= 1; sign += 2) begin
+            value = profile[w] + sign * delta;
+            if (lateral) begin
+              current.set(search_z + start + w, search_x + first - 1, value);
+            end else begin
+              current.set(search_z + first - 1, search_x + start + w, value);
+            end
+            if (value >= 0 && value <= 255 &&
+                lag_r2(previous, current, kernel_z, kernel_x, search_z, search_x,
+                       lateral ? ip : ip - 1, lateral ? jp - 1 : jp) == 16383) begin
+              point.oz = oz;
+              point.ox = ox;
+              point.vk = correlation_map(previous, current, kernel_z, kernel_x, search_z,
+                                         search_x, r2);
+              peak_and_interpolation(r2, point.vk, point);
+              if (point.ip == ip && point.jp == jp && point.quality > 0 &&
+                  2 * r2[lag_index(ip, jp)] - r2[lag_before] - r2[lag_after] == 1) begin
+                return 1'b1;
+              end
+            end
+            if (lateral) begin
+              current.set(search_z + start + w, search_x + first - 1, profile[w]);
+            end else begin
+              current.set(search_z + first - 1, search_x + start + w, profile[w]);
+            end
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a curvature of 1 in each axis, lateral in column 2 and axial in column 6
+  task automatic run_curvature(int number);
+    ste_frame previous;
+    ste_frame current;
+    int peak_z[4];
+    int peak_x[4];
+    int column;
+    int row;
+    previous = speckle_frame(120, 200, rng);
+    current = speckle_frame(120, 200, rng);
+    peak_z = '{-2, 5, 3, -10};
+    peak_x = '{1, -3, -1, 2};
+    plan_oz.delete();
+    plan_ox.delete();
+    for (int index = 0; index < 4; index++) begin
+      column = (index < 2) ? 2 : 6;
+      row = index % 2;
+      plan_oz[MAX_ROWS * column + row] = 3 * row - 1;
+      plan_ox[MAX_ROWS * column + row] = 1 - row;
+      if (!flat_curvature(previous, current, 30 + 40 * row, 10 + 25 * column, 3 * row - 1,
+                          1 - row, peak_z[index], peak_x[index], index < 2)) begin
+        mismatch($sformatf("no tile with a curvature of 1 for point (%0d, %0d)", column, row));
+      end
+    end
+    given_job(2, geometry(7, 2, 30, 10, 40, 25, 0, 6, 1'b0), previous, current, number);
+    wait_frames();
+    plan_oz.delete();
+    plan_ox.delete();
+  endtask
+
+  // Speckle near full scale, so the window sum of squares Qs passes 2^21, with the peak on the
+  // axial lags -9 to -7 and 4 to 6.
+  task automatic run_bright(int number);
+    ste_frame fine;
+    ste_frame previous;
+    ste_frame current;
+    int lag_z[8];
+    int lag_x[8];
+    int index;
+    fine = speckle_frame(160, 160, rng);
+    previous = new(160, 160);
+    current = new(160, 160);
+    for (int z = 0; z < 160; z++) begin
+      for (int x = 0; x < 160; x++) begin
+        previous.set(z, x, 200 + (fine.at(z, x) - 128) / 3);
+        current.set(z, x, 200 + (fine.at(z - 5, x - 1) - 128) / 3);
+      end
+    end
+    lag_z = '{-8, 5, -9, 6, -7, 4, -8, 5};
+    lag_x = '{-3, 0, 2, 3, -2, 1, 0, -1};
+    plan_oz.delete();
+    plan_ox.delete();
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int row = 0; row < 4; row++) begin
+        index = MAX_ROWS * (1 + 4 * slot) + row;
+        plan_oz[index] = 5 - lag_z[4 * slot + row];
+        plan_ox[index] = 1 - lag_x[4 * slot + row];
+      end
+    end
+    given_job(1, geometry(6, 4, 20, 10, 30, 20, 0, 1, 1'b0), previous, current, number);
+    wait_frames();
+    plan_oz.delete();
+    plan_ox.delete();
+  endtask
+
   // geometry: tiles across every frame edge, odd and fewer than four columns, one point,
   // empty grids, more than 32 columns, and three column pairs
   task automatic run_grid();
@@ -1346,6 +1526,22 @@ module ste_partition_tb;
     wait_frames();
     given_job(1, geometry(18, 2, 12, 2, 14, 2, 0, 4, 1'b1), envelope[6], envelope[7], number++);
     wait_frames();
+
+    // negative positions past the origin row and column
+    given_job(1, geometry(6, 4, -40, -30, 14, 6, 16, 5, 1'b0), envelope[7], envelope[0], number++);
+    wait_frames();
+
+    // rows past 2047 and columns past 511 wrap to negative positions
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 9; column += 4) begin
+        plan_oz[MAX_ROWS * column + row] = rng.range(-6, 6);
+        plan_ox[MAX_ROWS * column + row] = rng.range(-3, 3);
+      end
+    end
+    given_job(0, geometry(9, 3, 1990, 480, 80, 11, 0, 6, 1'b0), envelope[0], envelope[1], number++);
+    wait_frames();
+    plan_oz.delete();
+    plan_ox.delete();
   endtask
 
   task automatic wait_results(int count);
@@ -1439,6 +1635,17 @@ module ste_partition_tb;
     $display("info: %0d tiles ended with tile_error", errors_sent);
   endtask
 
+  // Every center is offered at frame start in point order, so each is taken as soon as the
+  // partition has asked for the search tile of the slot's previous point, ahead of its result.
+  task automatic run_centers();
+    centers_ahead = 1'b1;
+    answer_slow_percent = 30;
+    random_job(1, 10, 3, 0);
+    wait_frames();
+    random_job(3, 8, 2, 1);
+    wait_frames();
+  endtask
+
   // scenario
   initial begin
     test_name = "random";
@@ -1466,6 +1673,7 @@ module ste_partition_tb;
     error_percent = 0;
     idle_junk = 1'b0;
     predict_offsets = 1'b0;
+    centers_ahead = 1'b0;
     config_beats = 2'b11;
     cycle = 0;
     running = 1'b0;
@@ -1524,6 +1732,7 @@ module ste_partition_tb;
       "grid": run_grid();
       "reset": run_reset();
       "errors": run_errors();
+      "centers": run_centers();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
