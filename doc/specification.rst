@@ -608,16 +608,32 @@ test=reset_iq          iq_rst_n alone in mid-traffic, both resets together,
                        minimum lengths, random start state, and frames run
                        with test_mode high and the reset bypass in use
 test=backpressure      Random ready patterns on m_axis and req, the output
-                       FIFO filled, protocol assertions
+                       FIFO filled, protocol assertions, then req_ready held
+                       low over four frame starts, after which the queued
+                       requests must leave in round-robin order, with each
+                       partition in turn answered last, and a frame with
+                       every tile answered 500 cycles after its request, at
+                       which the lane array must never wait (1,152 cycles a
+                       point)
 test=errors            Truncated and overlong tiles (some cut by a first
                        beat), unmatched tag, stray beats, tile data equal to
                        outstanding request words, drop-count saturation
+test=exact             Exact matches placed so that the lags of a point's
+                       first pass, on an idle lane array, are neighbours of
+                       the peak (lateral lag -3, axial lags -11 to 0), and
+                       blends that land exactly half-way, with an odd and an
+                       even raw dz
 test=wrap              The frame number's wrap from 65,535 to 0 in empty
                        frames back to back, then the first frame with points.
                        A run of our own (``make bench-wrap``), not of the
                        sign-off
 test=grid              Grid change between frames, one point, odd and fewer
-                       than four columns, tiles across every frame edge
+                       than four columns, tiles across every frame edge, then
+                       three frames of one 12 x 1 grid, each column's band
+                       moved by whole samples of its own: centers and blends
+                       from both track stores, the jump from column c to
+                       c + 8, slot B's search tiles answered 3,000 cycles
+                       late, and all records gated
 test=patterns          Flat and saturated tiles, whole-sample shifts, peaks on
                        every border, faint speckle, a textured row, and a
                        match at a point's last lag beside a noisy interior one

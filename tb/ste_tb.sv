@@ -95,6 +95,8 @@ module ste_tb;
   bit verbose;
   int slow_partition;
   int slow_latency;
+  int slot_b_latency;
+  bit req_ready_forced_low;
 
   // clocks
   initial begin
@@ -199,6 +201,9 @@ module ste_tb;
   int gap_left;
   int hold_requests_of;
   ste_answer held[$];
+  bit burst_open;
+  longint burst_cycle;
+  logic [31:0] burst[$];
   int reset_at_search_beat;
   int reset_at_config_beat;
   int stale_sent;
@@ -280,6 +285,8 @@ module ste_tb;
     iq_toggle = 1'b0;
     slow_partition = -1;
     slow_latency = 0;
+    slot_b_latency = 0;
+    req_ready_forced_low = 1'b0;
     cycle_limit = 200000;
 
     errors = 0;
@@ -317,6 +324,9 @@ module ste_tb;
     gap_left = 0;
     hold_requests_of = -1;
     held.delete();
+    burst_open = 1'b0;
+    burst_cycle = 0;
+    burst.delete();
     reset_at_search_beat = -1;
     reset_at_config_beat = -1;
     stale_sent = 0;
@@ -522,6 +532,14 @@ module ste_tb;
     ste_answer answer;
     partition = int'(word[31:30]);
     requests_seen++;
+    if (burst_open) begin
+      if (burst.size() == 0 || cycle == burst_cycle + 1) begin
+        burst.push_back(word);
+        burst_cycle = cycle;
+      end else begin
+        burst_open = 1'b0;
+      end
+    end
     if (verbose) begin
       $display("trace: cycle %0d request %s", cycle, request_text(word));
     end
@@ -587,6 +605,10 @@ module ste_tb;
     answer.due = cycle + rng.range(latency_low, latency_high);
     if (partition == slow_partition) begin
       answer.due += slow_latency;
+    end
+    if (word[29] && frames[matched].asked_point >= 0 &&
+        (frames[matched].asked_point / MAX_ROWS / PARTITIONS) % 2 == 1) begin
+      answer.due += slot_b_latency;
     end
     if (hold_requests_of == partition) begin
       held.push_back(answer);
@@ -932,6 +954,9 @@ module ste_tb;
     if (req_ready_percent >= 100) begin
       req_ready = 1'b1;
     end
+    if (req_ready_forced_low) begin
+      req_ready = 1'b0;
+    end
     if (m_ready_forced_low) begin
       m_axis_tready = 1'b0;
     end else if (m_ready_percent >= 100) begin
@@ -1042,8 +1067,8 @@ module ste_tb;
     return cfg;
   endfunction
 
-  // the mean point time of a partition in steady state
-  function automatic void report_point_cycles();
+  // the mean point time of a partition in steady state, -1 without records
+  function automatic longint point_cycles();
     longint span;
     longint first;
     longint last;
@@ -1077,8 +1102,14 @@ module ste_tb;
         counted += records;
       end
     end
-    if (counted > 0) begin
-      $display("FIGURE point_cycles %0d", (spans + counted / 2) / counted);
+    return (counted > 0) ? (spans + counted / 2) / counted : -1;
+  endfunction
+
+  function automatic void report_point_cycles();
+    longint cycles;
+    cycles = point_cycles();
+    if (cycles >= 0) begin
+      $display("FIGURE point_cycles %0d", cycles);
     end else begin
       mismatch("no steady-state records for point_cycles");
     end
@@ -1336,6 +1367,9 @@ module ste_tb;
     $display("info: %0d records in the first 100 cycles after the release", records_seen - records);
     m_ready_percent = 40;
     wait_completed(2);
+
+    held_starts();
+    tile_latency();
   endtask
 
   task automatic run_errors();
@@ -1480,6 +1514,289 @@ module ste_tb;
     end
   endtask
 
+  // Round robin from the partition after the last winner. The first two words of a burst
+  // were taken into the output register while req_ready was low, before every partition had
+  // asked, so the order is checked from the third word on, and a partition counts as waiting
+  // while it has a word later in the burst.
+  function automatic void check_round_robin(string label);
+    bit waiting[PARTITIONS];
+    int count[PARTITIONS];
+    int expected;
+    string order;
+    order = "";
+    foreach (count[partition]) begin
+      count[partition] = 0;
+    end
+    foreach (burst[index]) begin
+      count[int'(burst[index][31:30])]++;
+      order = {order, $sformatf(" %0d%s", burst[index][31:30], burst[index][29] ? "S" : "K")};
+    end
+    $display("info: %s: burst of %0d requests:%s", label, burst.size(), order);
+    foreach (count[partition]) begin
+      if (count[partition] != 2) begin
+        mismatch($sformatf("%s: partition %0d asked for %0d tiles while req_ready was low, its first kernel and search tile expected",
+                           label, partition, count[partition]));
+      end
+    end
+    for (int position = 2; position < burst.size(); position++) begin
+      foreach (waiting[partition]) begin
+        waiting[partition] = 1'b0;
+      end
+      for (int later = position; later < burst.size(); later++) begin
+        waiting[int'(burst[later][31:30])] = 1'b1;
+      end
+      expected = -1;
+      for (int offset = 1; offset <= PARTITIONS && expected < 0; offset++) begin
+        if (waiting[(int'(burst[position - 1][31:30]) + offset) % PARTITIONS]) begin
+          expected = (int'(burst[position - 1][31:30]) + offset) % PARTITIONS;
+        end
+      end
+      if (int'(burst[position][31:30]) != expected) begin
+        mismatch($sformatf("%s: request %0d of the burst from partition %0d, expected partition %0d after partition %0d",
+                           label, position, burst[position][31:30], expected,
+                           burst[position - 1][31:30]));
+      end
+    end
+  endfunction
+
+  // req_ready low from before START until every partition has asked for its first kernel
+  // and search tile, then the burst after the release
+  task automatic held_start(string label, ste_frame previous, ste_frame current);
+    int started;
+    started = frames_started;
+    req_ready_forced_low = 1'b1;
+    host_start(previous, current);
+    while (frames_started == started) begin
+      @(stepped);
+    end
+    wait_cycles(300);
+    burst.delete();
+    burst_open = 1'b1;
+    req_ready_forced_low = 1'b0;
+    while (burst.size() == 0 || cycle <= burst_cycle + 1) begin
+      @(stepped);
+    end
+    burst_open = 1'b0;
+    check_round_robin(label);
+  endtask
+
+  // four frames of one point a partition, each partition in turn answered last
+  task automatic held_starts();
+    ste_frame envelope[5];
+    ste_motion motion;
+    ste_config_t cfg;
+    envelope[0] = speckle_frame(48, 64, rng);
+    for (int index = 1; index < 5; index++) begin
+      motion = new(rng.range(-90, 90), rng.range(-60, 60), 0, 0, 0, 0);
+      envelope[index] = moved_frame(envelope[index - 1], motion, 3, rng);
+    end
+    req_ready_percent = 100;
+    m_ready_percent = 100;
+    gap_percent = 0;
+    latency_low = 12;
+    latency_high = 40;
+    random_order = 1'b0;
+    slow_latency = 800;
+    cfg = geometry(4, 1, 16, 10, 8, 12, 0, 2, 1'b0);
+    host_configure(cfg);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      slow_partition = partition;
+      held_start($sformatf("start %0d", partition), envelope[partition], envelope[partition + 1]);
+      wait_completed(frames_completed + 1);
+    end
+    slow_partition = -1;
+  endtask
+
+  task automatic track_frames();
+    int shift_z[12];
+    int shift_x[12];
+    ste_frame envelope[4];
+    ste_config_t cfg;
+    int address[$];
+    logic [31:0] value[$];
+
+    // whole-sample motion of each column's band, chosen so that columns 8 apart differ by
+    // 4 or more laterally and the two slots of a partition differ axially
+    shift_z = '{4, -3, 6, -5, -4, 5, -6, 2, 6, -4, 3, -2};
+    shift_x = '{3, 3, -3, 3, -2, 2, -3, 1, -3, -3, 1, -3};
+    envelope[0] = speckle_frame(64, 288, rng);
+    for (int index = 1; index < 4; index++) begin
+      envelope[index] = new(64, 288);
+      for (int column = 0; column < 12; column++) begin
+        copy_band(envelope[index], envelope[index - 1], 24 * column, 24 * column + 24,
+                  shift_z[column], shift_x[column]);
+      end
+      for (int z = 0; z < 64; z++) begin
+        for (int x = 0; x < 288; x++) begin
+          envelope[index].set(z, x, envelope[index].at(z, x) + rng.range(-6, 6));
+        end
+      end
+    end
+    latency_low = 2;
+    latency_high = 10;
+
+    // three frames of one grid, read from both stores
+    cfg = geometry(12, 1, 24, 8, 16, 24, 0, 3, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_completed(frames_completed + 1);
+
+    // The search tiles of slot B come late, so each partition's third column gets its
+    // center, and asks for its tile, before the point of slot B starts.
+    slot_b_latency = 3000;
+    host_start(envelope[1], envelope[2]);
+    expect_previous_valid();
+    wait_completed(frames_completed + 1);
+    slot_b_latency = 0;
+
+    // every record gated: the blend gives the previous-frame values themselves
+    address = {REG_QUALITY};
+    value = {32'd1023};
+    host_write(address, value);
+    host_start(envelope[2], envelope[3]);
+    expect_previous_valid();
+    wait_completed(frames_completed + 1);
+  endtask
+
+  // The frame just written to START must use the previous frame's values, as its case
+  // intends. Nothing else waits in the host queue.
+  task automatic expect_previous_valid();
+    int started;
+    started = frames_started;
+    while (frames_started == started) begin
+      @(stepped);
+    end
+    if (!frames[frames.size() - 1].result.previous_valid) begin
+      mismatch($sformatf("bench: frame %0d without previous-valid", frames_started - 1));
+    end
+  endtask
+
+  // Every tile is answered 500 cycles after its request, the source latency that the
+  // point-time target assumes. The lane array then never waits for a tile.
+  task automatic tile_latency();
+    ste_frame envelope[2];
+    ste_motion motion;
+    ste_config_t cfg;
+    longint cycles;
+    envelope[0] = speckle_frame(120, 112, rng);
+    motion = new(60, -30, 50, 30, 50, 50);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+    latency_low = 500;
+    latency_high = 500;
+    cfg = geometry(8, 4, 24, 12, 12, 10, 96, 5, 1'b0);
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    completed.delete();
+    wait_completed(frames_completed + 1);
+    cycles = point_cycles();
+    $display("info: %0d cycles a point with a source latency of 500 cycles", cycles);
+    if (cycles != PASSES * 64) begin
+      mismatch($sformatf("%0d cycles a point with a source latency of 500 cycles, %0d expected",
+                         cycles, PASSES * 64));
+    end
+  endtask
+
+  // The first pass of a point works lateral lag -4, and an exact match at lateral lag -3
+  // takes it as the neighbour of its interpolation. The texture is smooth laterally, so
+  // that neighbour moves the fraction. One frame a lane, each with a new origin, so the
+  // point of every partition starts on an idle lane array and is searched about its grid
+  // position. Lane 0 is left out: its lag lies on the axial border, where a match has
+  // quality 0 and shows nothing.
+  task automatic lane_frames();
+    ste_frame smooth;
+    ste_frame previous;
+    ste_frame current;
+    ste_config_t cfg;
+    int value;
+    smooth = uniform_frame(64, 160, rng);
+    previous = new(64, 160);
+    for (int z = 0; z < 64; z++) begin
+      for (int x = 0; x < 160; x++) begin
+        value = 0;
+        for (int k = 0; k < 4; k++) begin
+          value += smooth.at(z, x + k);
+        end
+        previous.set(z, x, value / 4);
+      end
+    end
+    for (int lane = 1; lane < LANES; lane++) begin
+      int started;
+      current = new(64, 160);
+      for (int z = 0; z < 64; z++) begin
+        for (int x = 0; x < 160; x++) begin
+          current.set(z, x, previous.at(z + 12 - lane, x + 3));
+        end
+      end
+      cfg = geometry(4, 1, 20 + lane, 16, 8, 32, 0, 1, 1'b0);
+      started = frames_started;
+      host_configure(cfg);
+      host_start(previous, current);
+      while (frames_started == started) begin
+        @(stepped);
+      end
+      for (int column = 0; column < PARTITIONS; column++) begin
+        ste_point_t point;
+        point = frames[frames.size() - 1].result.point[MAX_ROWS * column];
+        if (point.ip != lane - 12 || point.jp != -3 || point.quality == 0) begin
+          mismatch($sformatf("bench: lane %0d: point (%0d, 0) peaks at (%0d, %0d) with quality %0d",
+                             lane, column, point.ip, point.jp, point.quality));
+        end
+      end
+      wait_completed(frames_completed + 1);
+    end
+  endtask
+
+  // Blends that land exactly half-way. Both rows of a column show the same texture, moved
+  // axially by whole samples 8 apart, so both match exactly with quality 1023 and the same
+  // fraction. Row 1 then blends raw0 + 512 with raw0 at weight 1023, and
+  // 1023 (raw0 + 512) + raw0 + 512 is a multiple of 1024. The textures are drawn until
+  // column 0's raw dz is odd and column 1's even.
+  task automatic half_way_blends();
+    ste_frame previous;
+    ste_frame current;
+    ste_config_t cfg;
+    cfg = geometry(2, 2, 20, 16, 40, 40, 0, 1, 1'b0);
+    previous = uniform_frame(96, 96, rng);
+    current = uniform_frame(96, 96, rng);
+    for (int column = 0; column < 2; column++) begin
+      ste_engine_model probe;
+      ste_frame_result result;
+      ste_frame texture;
+      int raw;
+      bit found;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+        texture = speckle_frame(16, 16, rng);
+        for (int row = 0; row < 2; row++) begin
+          for (int z = 0; z < 16; z++) begin
+            for (int x = 0; x < 16; x++) begin
+              previous.set(16 + 40 * row + z, 12 + 40 * column + x, texture.at(z, x));
+              current.set(13 + 48 * row + z, 13 + 40 * column + x, texture.at(z, x));
+            end
+          end
+        end
+        probe = new();
+        result = probe.run(cfg, previous, current);
+        raw = result.point[MAX_ROWS * column + 1].raw_dz;
+        found = result.point[MAX_ROWS * column].qe == 1023 &&
+                result.point[MAX_ROWS * column + 1].qe == 1023 &&
+                raw == result.point[MAX_ROWS * column].raw_dz + 512 &&
+                (raw & 1) == ((column == 0) ? 1 : 0);
+      end
+      if (!found) begin
+        mismatch($sformatf("bench: no texture for the half-way blend of column %0d", column));
+      end
+    end
+    host_configure(cfg);
+    host_start(previous, current);
+    wait_completed(frames_completed + 1);
+  endtask
+
+  task automatic run_exact();
+    lane_frames();
+    half_way_blends();
+  endtask
+
   task automatic run_grid();
     ste_frame envelope[8];
     ste_motion motion;
@@ -1539,6 +1856,8 @@ module ste_tb;
     host_configure(cfg);
     host_start(envelope[6], envelope[7]);
     wait_completed(8);
+
+    track_frames();
   endtask
 
   task automatic run_patterns();
@@ -1741,6 +2060,7 @@ module ste_tb;
     host_configure(cfg);
     host_start(previous, current);
     wait_completed(5);
+
   endtask
 
   task automatic run_full();
@@ -1789,6 +2109,7 @@ module ste_tb;
       "reset_iq": run_reset_iq();
       "backpressure": run_backpressure();
       "errors": run_errors();
+      "exact": run_exact();
       "wrap": run_wrap();
       "grid": run_grid();
       "patterns": run_patterns();

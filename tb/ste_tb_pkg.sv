@@ -215,6 +215,7 @@ package ste_tb_pkg;
     ste_frame current;
     bit kernel_asked[POINTS];
     bit search_asked[POINTS];
+    int asked_point;
     logic [31:0] credits[$];
     bit requested;
     bit received[POINTS];
@@ -245,20 +246,25 @@ package ste_tb_pkg;
       foreach (first_result[partition]) begin
         first_result[partition] = -1;
       end
+      asked_point = -1;
     endfunction
 
-    // marks the point whose kernel or search tile this word asks for; tags are left out
+    // marks the point whose kernel or search tile this word asks for, and keeps it in
+    // asked_point (-1 for a tile asked for again); tags are left out
     function bit take_request(logic [31:0] word);
       logic [31:0] key;
       key = word & ~32'h00C0_0000;
+      asked_point = -1;
       for (int index = 0; index < POINTS; index++) begin
         if (result.in_grid(index) && (index / MAX_ROWS) % PARTITIONS == int'(word[31:30])) begin
           if (!word[29] && !kernel_asked[index] && result.kernel_request(index, 0) == key) begin
             kernel_asked[index] = 1'b1;
+            asked_point = index;
             return 1'b1;
           end
           if (word[29] && !search_asked[index] && result.search_request(index, 0) == key) begin
             search_asked[index] = 1'b1;
+            asked_point = index;
             return 1'b1;
           end
         end

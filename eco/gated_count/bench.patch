@@ -36,7 +36,7 @@ diff -ru a/model/ste_model_pkg.sv b/model/ste_model_pkg.sv
 diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
 --- a/tb/ste_tb.sv
 +++ b/tb/ste_tb.sv
-@@ -664,9 +664,9 @@
+@@ -686,9 +686,9 @@
      frame = new(frames_started, model.run(shadow, previous, current), previous, current);
      frames_started++;
      frames.push_back(frame);
@@ -48,7 +48,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
    endfunction
  
    // output stream
-@@ -724,6 +724,9 @@
+@@ -746,6 +746,9 @@
        frame.next_row[column] = row + 1;
        frame.received[index] = 1'b1;
        frame.records++;
@@ -58,7 +58,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
        records_seen++;
        expected = frame.result.record(index);
        if (data !== expected) begin
-@@ -751,14 +754,20 @@
+@@ -773,14 +776,20 @@
                             frame.number, frame.missing_requests()));
        end
        drops = frame.drops_fixed ? frame.drops : parser.dropped;
@@ -85,7 +85,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
        completed.push_back(frame);
        void'(frames.pop_front());
        frames_completed++;
-@@ -995,6 +1004,52 @@
+@@ -1020,6 +1029,52 @@
      end
    endtask
  
@@ -138,7 +138,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
    task automatic wait_released();
      while (!rst_n || edges_since_release < 4) begin
        @(stepped);
-@@ -1684,16 +1739,124 @@
+@@ -2064,16 +2119,124 @@
    endtask
  
    task automatic run_full();
@@ -265,7 +265,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
    endtask
  
    // end of a run
-@@ -1732,6 +1895,7 @@
+@@ -2114,6 +2277,7 @@
        "grid": run_grid();
        "patterns": run_patterns();
        "full": run_full();
@@ -273,7 +273,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
        default: mismatch($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1749,7 +1913,7 @@
+@@ -2131,7 +2295,7 @@
      setup();
      case (test_name)
        "virus": cycle_limit = 50000;
@@ -285,7 +285,7 @@ diff -ru a/tb/ste_tb.sv b/tb/ste_tb.sv
 diff -ru a/tb/ste_tb_pkg.sv b/tb/ste_tb_pkg.sv
 --- a/tb/ste_tb_pkg.sv
 +++ b/tb/ste_tb_pkg.sv
-@@ -220,6 +220,7 @@
+@@ -221,6 +221,7 @@
      bit received[POINTS];
      int next_row[MAX_COLUMNS];
      int records;
@@ -293,7 +293,7 @@ diff -ru a/tb/ste_tb_pkg.sv b/tb/ste_tb_pkg.sv
      bit drops_fixed;
      int drops;
      longint first_result[PARTITIONS];
-@@ -232,6 +233,7 @@
+@@ -233,6 +234,7 @@
        this.current = current;
        requested = 1'b0;
        records = 0;

@@ -79,6 +79,7 @@
       "+test=reset_iq",
       "+test=backpressure",
       "+test=errors",
+      "+test=exact",
       "+test=grid",
       "+test=patterns",
       "+test=full",
