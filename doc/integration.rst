@@ -368,14 +368,11 @@ Known limits
   25 MHz only.
 * The top's hold slack is +0.039 ns at the fast corner, on ``iq_in_data``
   into stage 1 (section "I/Q bus").
-* The flat IR solve of both levels' grids from the six taps is not built;
-  the summed check stands in for it. Supply fed at the straps' ends was not
-  analysed.
 * The SRAMs' fast Liberty is at -55 C against the cells' -40 C (section
   "Corners").
-* The frame number wraps at 65,536 frames, which was not simulated.
-* Five mutants of the top's draw and three of the partition's survive, each
-  argued in the run record "Mutants and coverage" to change no port under
-  legal input.
-* Both levels were signed off run by run on the same build. One ``make
-  signoff`` from a clean checkout has not been run.
+* Mutants that no bench test reaches survive in the three fixed draws of
+  each level, each argued in the run record "Mutants and coverage" to
+  change no port under legal input. Every draw meets the sign-off's bars.
+* The frame number's wrap from 65,535 to 0 is simulated by a run of our own
+  (``make bench-wrap``), not by the sign-off's bench, whose time budget it
+  would exceed.

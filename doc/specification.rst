@@ -683,8 +683,9 @@ The partition's sign-off also runs the top-level bench, with the partition
 where it stands, as an extra bench. A release counts the partition's own
 bench alone.
 
-The whole bench runs in about 21 seconds in the RTL simulation that the
-sign-off uses. The run test=wrap is left out of the sign-off, because it
+The ten runs of the top-level bench take about 20 seconds together in the
+RTL simulation that the sign-off uses, and the partition bench's eight
+about 2 seconds. The run test=wrap is left out of the sign-off, because it
 takes 1,119,618 cycles (65,539 frames, about 17 cycles an empty frame).
 ``make bench-wrap`` builds the bench of release 1.0's top and of the changed
 top and runs it on each, in about 57 seconds a top. As in every run, each

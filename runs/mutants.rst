@@ -21,8 +21,162 @@ The tables say what remains argued from the RTL. None of the survivors was
 proved equivalent by the sign-off's proof, which gives up after about a
 minute on these modules.
 
-Figures
-=======
+Three draws (release 1.2)
+=========================
+
+A single draw says little about a bench, so from release 1.2 every
+configuration is drawn three times: at the default draw, with ``--seed 2``
+and with ``--seed 3``. These seeds are fixed and no other is used. The
+partition is drawn with its own bench alone, as a release counts it, from a
+copy of its configuration without the extra bench. ``make mutant-draws``
+runs all nine, each with an output folder of its own under
+``build/draws/``, and fails if any of them misses a bar.
+
+The first draws, with the benches of release 1.1, were made at commit
+077730a. Seed 2 missed the 26 of 30 bar for all three configurations.
+The benches then gained the tests below, and ``make mutant-draws`` was run
+again at commit 65a92fd, where all nine reach both bars.
+
+========================  ========  ======================  ======================
+Draw                      Bar       Release 1.1 benches     Release 1.2 benches
+========================  ========  ======================  ======================
+Partition, default        26 / 14   27 / 19                 27 / 19
+Partition, seed 2         26 / 14   **25** / 18             27 / 18
+Partition, seed 3         26 / 14   26 / 19                 27 / 19
+Top, default              26 / 14   29 / 16                 29 / 16
+Top, seed 2               26 / 14   **24** / 17             26 / 19
+Top, seed 3               26 / 14   26 / 17                 28 / 19
+Changed top, default      26 / 14   29 / 16                 29 / 16
+Changed top, seed 2       26 / 14   **25** / 18             26 / 19
+Changed top, seed 3       26 / 14   26 / 16                 28 / 18
+========================  ========  ======================  ======================
+
+Each cell gives the mutants caught of the 30 drawn over all modules and of
+the 20 drawn in control logic. The default draws did not move: their
+survivors are the argued ones of the sections below. Every new test checks
+an output against the model or against a rule of the specification.
+
+Caught by the new tests
+-----------------------
+
+=============  ================================================  ==================================================
+Draw, No.      Mutant                                            Test that catches it
+=============  ================================================  ==================================================
+Part. s2 20    Bit 1 of the ``release_point`` mask stuck at 0    ``ste_partition_tb`` ``test=centers``: every center
+               in the loader's search-half release               of a frame is offered at its start, so the
+                                                                 partition takes each one as soon as it has asked
+                                                                 for the slot's previous search tile. A half is
+                                                                 then released late and the raw results come out
+                                                                 of order (point 161 where 160 is due)
+Part. s2 24    Bit 11 (sign) of the kernel cursor's axial        ``ste_partition_tb`` ``test=grid``: a frame with
+               position stuck at 0                               negative positions (z0 = -40, x0 = -30) and one
+                                                                 whose rows and columns wrap. The kernel request
+                                                                 word differs
+Part. s3 27    Bit 21 of lane 4's sum of squares stuck at 0      ``ste_partition_tb`` ``test=patterns``: bright
+                                                                 speckle that takes the sums of squares past 2^21,
+                                                                 with peaks near axial lags -8 and 5
+Top s2 20,     The request arbiter's last grant, bit 0 stuck at  ``ste_tb`` ``test=backpressure``: ``req_ready`` is
+top s3 14      0 and stuck at 1                                  held low over four frame starts, each partition in
+                                                                 turn answered last, and the queued requests must
+                                                                 then leave in round-robin order
+Top s2 30,     The regularizer's prefetch of the previous-frame  ``ste_tb`` ``test=grid``: three frames of a 12 x 1
+top s2 94      values of column c + 8: its constant, and its     grid whose column bands move differently, so that
+               column bound                                      a wrong previous-frame value gives a wrong center
+                                                                 and a request that matches no tile
+Top s2 110     The loader loads ``half_offset_z`` in every       ``ste_tb`` ``test=grid``: in the second of those
+               cycle                                             frames slot B's search tiles are answered 3,000
+                                                                 cycles late (dz 189 where -384 is due)
+Top s3 3       Bit 0 of the regularizer's raw dz product         ``ste_tb`` ``test=exact``: blends that land
+               inverted                                          exactly half-way, with an odd and an even raw dz
+Top s3 101     Lane 10's clock-gate enable with ``mac_enable``   ``ste_tb`` ``test=exact``: one frame a lane, each
+               inverted (partition 0)                            with an exact match at lateral lag -3 on an idle
+                                                                 lane array, which the first pass reads as the
+                                                                 peak's neighbour
+Top s3 103     The loader's request entry 1 taken as issued in   ``ste_tb`` ``test=backpressure``: at each held
+               every request load (partition 2)                  start partition 2 asks for one tile, not for its
+                                                                 first kernel and search tile, and with every tile
+                                                                 answered 500 cycles late a point takes 1,189
+                                                                 cycles, where the specification's latency margin
+                                                                 requires 1,152
+=============  ================================================  ==================================================
+
+The top's seed-2 and seed-3 draws put these mutants in both tops, and the
+same tests catch them in both, since the new runs are in ``tb/`` and in the
+changed top's bench patch. Seed-2 mutants 30 and 94 had already been caught
+in the changed top by its ``test=full``, which runs two full-grid frames.
+
+Survivors of seeds 2 and 3
+--------------------------
+
+No test reaches these, and none was proved equivalent by the sign-off's
+proof. Each was run against every run of its bench, the new ones included.
+What is written below is argued from the RTL and the specification, not
+proved.
+
+=============  ================================================  ==================================================
+Draw, No.      Mutant                                            Why it is thought to change no output
+=============  ================================================  ==================================================
+Part. s2 21    ``normalize_first`` inverted in the partition's   The register then toggles every cycle and is right
+               control                                           in the odd slot cycles, the only ones in which it
+                                                                 is read
+Part. s2 26    Bit 0 of the constant in ``curvature <= 0``       The constant becomes -1, so the test is c <= -1. A
+               inverted, for the lateral fraction                peak off the border always has c >= 1, since ties
+                                                                 go to the lower lag. A case with c = 1 in each
+                                                                 axis was added to ``test=patterns``; it passes on
+                                                                 the mutant too
+Part. s2 29,   ``search_eligible`` stuck at 1, and the order     These change only the order of kernel and search
+top s3 9       test of kernel and search counts stuck at 0, in   requests, which the specification leaves free. The
+               the loader's kernel allocation                    results came at the same cycles in a comparison,
+                                                                 and the point time at 500 cycles of latency is
+                                                                 unchanged
+Part. s2       The sample window's staging condition inverted    It touches only staging word 5, which feeds lane
+100                                                              12 in the second pass, where that lane is idle
+Part. s2       The kernel strip's read flag never reset          The flag takes 0 at the first clock edge inside
+104                                                              the reset, which is longer than one edge
+Part. s3 2     Bit 7 of ``peak_index_q`` stuck at 0 on a         It changes the index only while the peak finder is
+               point's last lag                                  idle, and the index is loaded again before the
+                                                                 neighbours are read
+Part. s3 9     The tile skid buffer's data never reset           The data is used only with its valid, which is
+                                                                 reset
+Part. s3 22    Bit 9 of the normalizer's stage valids inverted   It keeps the normalizer's clock on. That bit is
+               in its busy signal                                set only while a pass runs, and every use of
+                                                                 ``product_q`` follows a busy cycle
+Part. s3       ``slot_cycle == 63`` inverted as the load         The early loads carry the same value, and the
+104            condition of ``compute_offset_x_q``               offset is read only on a point's first lag
+Top s2 4,      A center skid buffer's held data (bit 4 stuck at  The skid entry fills only when the loader refuses a
+top s3 7       0) and its drain condition (partition 3)          center. In ``ste_top`` it never does, because a
+                                                                 slot's next center is sent only after the slot's
+                                                                 previous point has been searched.
+                                                                 ``ste_partition_tb`` ``test=centers`` fills it, but
+                                                                 these mutants are drawn only in the top
+Top s2 6       The sample window's ``window_q`` never reset      The window is loaded in full twice before the lanes
+               (partition 2)                                     read it
+Top s2 7       ``~treq_valid | treq_ready`` stuck at 1 in the    As mutant 99 of the default draw: it needs a
+               loader's request load (partition 0)               request pending while the arbiter's skid buffer
+                                                                 holds two requests of the partition, which uses up
+                                                                 both of its entries
+Top s2 15      Track store A's read flag never reset             The flag keeps clocking during reset with its input
+                                                                 at 0, so it clears within the reset's minimum of
+                                                                 four edges
+Top s2 95      The peak finder's ``SETUP`` match inverted for    The same condition is applied one cycle earlier
+               ``good_z_q`` (partition 1)                        with the same neighbour values, so the result is
+                                                                 equal
+Top s3 99      A configuration beat's index test stuck at 1 for  Beat 1 then clears partition 2's stress mode.
+               the stress bit (partition 2)                      Stress reads are discarded, so only the SRAMs'
+                                                                 activity in the virus run changes, which no port
+                                                                 shows
+Changed top    Bit 6 of the parser's partition index while a     The corrupted index is not read while a header
+s3 100         header waits                                      waits
+=============  ================================================  ==================================================
+
+Probes outside the kept benches also ran the partition's survivors through
+30 frames over every partition index with 20 resets 100 to 4,000 cycles
+into a frame, 4 to 6 cycles long, with the next frame's traffic right after
+each release, with and without 40% of the results held for 1,500 to 3,000
+cycles. Every one of them passed. Those probes were not kept.
+
+Release 1.0 figures
+===================
 
 Until this round ``ste_tb`` was the partition's first bench and the
 partition bench an extra one. The partition's draw then stood at 25 of 30
@@ -69,8 +223,8 @@ Partition, control,        14 of 20  19                      19
 release
 =========================  ========  ======================  ======================
 
-Top draw
-========
+Top, default draw
+=================
 
 The draw at the start of this round had a new survivor, mutant 7, which no
 run of the nine showed.
@@ -115,8 +269,8 @@ Mutants 20 and 111 of the first draw were caught by the cases then added to
 ``test=reset_iq`` (frames with ``test_mode`` high) and ``test=errors`` (tile
 data that equals outstanding request words).
 
-Partition draw
-==============
+Partition, default draw
+=======================
 
 The mutated module stands in every partition that the bench drives. With
 ``ste_partition_tb`` as the first bench, the survivors of ``ste_tb`` alone
@@ -181,8 +335,8 @@ answer every request with tiles cut from the model's frames, in random
 order, with ``treq_ready`` held low for long stretches. Every run checks
 every request word, every raw result against the model, ``frame_done``,
 the outputs during and after reset, and that data outputs hold while their
-valid is low. All seven runs together take 2.3 seconds of RTL simulation
-(419,000 cycles, most of them in ``test=patterns``).
+valid is low. The eight runs of release 1.2 together take 1.8 seconds of
+RTL simulation (run record "Release 1.2").
 
 Its weaknesses: the bench does not measure the SRAM accesses or the lanes'
 activity of its virus run (``make virus-figures`` measures them for the
@@ -193,16 +347,16 @@ thousands of cycles), which the chip will not exercise.
 Bench time and coverage
 =======================
 
-The nine runs of ``ste_tb`` pass (``signoff run signoff/ste_top.toml
---only design,bench``, ``build/h_bench/top_bench``), with 17.1 seconds of
-simulation for all runs together. The fifth patterns frame adds about 1,600
-cycles, under 0.1 seconds. The partition's bench check, with the extra bench,
-also passes (``build/h_bench/part_bench``).
+In release 1.2 the ten runs of ``ste_tb`` take 20.2 seconds together on
+release 1.0's top and its eleven runs 31.9 seconds on the changed top, run
+one after another on an idle machine (run record "Release 1.2"). The
+longest run is ``test=full``, 10.5 s on release 1.0's top and 15.5 to
+17.1 s on the changed top, where it runs two full-grid frames. The new
+tests add about 2 seconds to each. Coverage stays at 99.7% of lines and
+97.6% of branches for both tops and 99.5% and 98.4% for the partition.
 
-The top's part of the CI target (``--only lock,design,bench,mutants,coverage``,
-``build/h_bench/top_ci``) passes in 810 seconds on 4 cores, with coverage at
-99.7% of lines and 97.6% of branches. CI gives the sign-off 8 cores, where
-it was not timed.
+The top's part of the CI target (``--only lock,design,bench,mutants,coverage``)
+ran in 810 seconds on 4 cores in release 1.0. CI gives the sign-off 8 cores.
 
 The gated-count change (release 1.1)
 ====================================
@@ -220,12 +374,9 @@ of this draw landed on the counter itself.
 
 A second draw of the changed top with another seed, made while the bench
 was written, caught 25 of 30 (83%, under the 85% that the sign-off asks)
-and 18 of 20. Its five survivors lie outside the change: a center skid
-buffer, the sample window's reset, the tile loader, the track store's read
-flag and the request arbiter's last grant. They are listed here as a
-weakness of the bench, not tested further in this release. The bench
-cannot see a lost clear of the counter at ``rst_n``, since every frame
-start clears it too.
+and 18 of 20, with five survivors outside the change. Release 1.2 answers
+them (section "Three draws"). The bench cannot see a lost clear of the
+counter at ``rst_n``, since every frame start clears it too.
 
 All ten runs of the patched bench take 23.5 seconds of simulation together
 (14.5 seconds in ``test=full``, which now runs two frames of 1,024 points).

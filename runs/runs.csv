@@ -53,3 +53,6 @@ signoff,ste_top release 1.0,0.463,0.000,0.035,,0,320864
 eco,ste_top gated count round 1 (three sinks a leaf),0.284,0.000,0.035,,0,334104
 eco,ste_top gated count (two sinks a leaf),0.444,0.000,0.038,,0,334218
 signoff,ste_top-gated_count release 1.1,0.464,0.000,0.036,,0,334218
+signoff,ste_partition release 1.2 (layout of 1.1; new benches),0.885,0.000,0.077,,0,498407
+signoff,ste_top release 1.2 (layout of 1.0; new benches),0.463,0.000,0.035,,0,320864
+signoff,ste_top-gated_count release 1.2 (layout of 1.1; new benches),0.464,0.000,0.036,,0,334218

@@ -15,19 +15,25 @@ through on its own clock. The target is IHP SG13G2 at 118 MHz.
 
 ## Status
 
-This is release 1.1 of the block (run record `runs/release_1.1.rst`). It
-adds the field `gated` to the status record (bits 58:48, the frame's count
-of displacement records with gated quality 0), made as an ECO on release
-1.0's routed top as the requirements prescribe: the change lives in
-`eco/gated_count/` (patches of the RTL, model, bench and documents, the
+This is release 1.2 of the block (run record `runs/release_1.2.rst`). It
+changes no layout: every hand-off file keeps the checksum of release 1.1's
+manifest. What changed are the benches. The mutant check is now run at
+three fixed draws for every configuration (`make mutant-draws`), and the
+benches gained tests that catch the survivors of those draws where an input
+allowed by the specification shows them (`runs/mutants.rst`). A run of the
+project's own, `make bench-wrap`, takes the frame number through its wrap.
+The partition, the top of release 1.0 and the changed top each give
+**SIGNOFF PASS** with `--release` from the sign-off command, on one build
+made from an empty `build/` at commit 65a92fd, and every check of the
+project's own passes on that build for both tops.
+
+Release 1.1 added the field `gated` to the status record (bits 58:48, the
+frame's count of displacement records with gated quality 0), made as an ECO
+on release 1.0's routed top as the requirements prescribe: the change lives
+in `eco/gated_count/` (patches of the RTL, model, bench and documents, the
 change stage, its plan and its own checks), and make applies it to a copy
-of the sources and to release 1.0's routed top in `build/`. The partition,
-the top of release 1.0 and the changed top (`signoff/ste_top_gated_count.toml`)
-each give **SIGNOFF PASS** with `--release` from the sign-off command, on
-one build made from an empty `build/`, and every check of the project's own
-passes on that build for both tops (scan shift through all 20 chains,
-four-state simulation, flat timing, the summed and the flat IR drop of the
-hierarchy, virus power and the virus figures).
+of the sources and to release 1.0's routed top in `build/`
+(`signoff/ste_top_gated_count.toml`).
 
 Release 1.0 is still built exactly as before: its RTL, scripts and make
 targets are unchanged, `make backend-ste_top` rebuilds its routed top, and
@@ -40,13 +46,15 @@ The RTL is frozen, with the partition's core of 1,390.08 x 1,028.16 um
 
 ## Targets and results
 
-Every figure comes from the runs of record "Release 1.1"
-(`runs/release_1.1.rst`), on one build made from an empty `build/`:
-`make signoff SIGNOFF_FLAGS=--record`, which builds both levels and the
-change, runs the sign-off command on the partition, the top and the changed
-top and the project's own checks after it, and then `signoff run --release`
-on all three. Where release 1.0's top differs, its figure is given in
-brackets; the partition did not change.
+Every figure comes from the runs of record "Release 1.2"
+(`runs/release_1.2.rst`), on one build made from an empty `build/` at
+commit 65a92fd: `make signoff SIGNOFF_FLAGS=--record`, which builds both
+levels and the change, runs the sign-off command on the partition, the top
+and the changed top and the project's own checks after it, and then
+`signoff run --release` on all three, with `make mutant-draws` for the
+three draws. The layouts are release 1.1's, and so are every layout,
+timing, power and IR figure. Where release 1.0's top differs, its figure is
+given in brackets; the partition did not change.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -69,7 +77,8 @@ brackets; the partition did not change.
 | Static IR drop, each level | budgets: top 1.1%, partition 0.5% | top 0.546% (0.544%), partition 0.040% | sign-off `ir` |
 | Static IR drop, hierarchy | 2% a rail at 1.25 x virus power | flat solve from the six taps a rail at 309.2 mW: VDD 0.964%, VSS 1.277% (0.961%, 1.271%); summed levels, worst node: VDD 0.573%, VSS 0.683% | `make eco-gated-ir-flat`; `make eco-gated-ir-hierarchy` |
 | DRC, LVS | clean | clean at both levels and on the changed top | sign-off `drc`, `lvs` |
-| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants 29/30 and 16/20 (changed top), 27/30 and 19/20 (partition, its own bench alone); lines 99.7% and 99.5%, branches 97.6% and 98.4% | sign-off `bench`, `gatesim`, `mutants`, `coverage` |
+| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants at the default draw, seed 2 and seed 3: partition 27/30 at each and 19, 18, 19 of 20 (its own bench alone), top 29, 26, 28 of 30 and 16, 19, 19 of 20, changed top 29, 26, 28 and 16, 19, 18; lines 99.7% and 99.5%, branches 97.6% and 98.4% | sign-off `bench`, `gatesim`, `mutants`, `coverage`; `make mutant-draws` |
+| Frame-number wrap | frame number modulo 2^16 in the status record | 65,535 to 0 simulated on both tops, with the first frame with points after it (1,119,618 cycles) | `make bench-wrap` |
 | The change (frozen check) | no start cell moved or removed; added cells and rerouted nets within the plan's bounds | 0 moved, 0 removed, 0 resized; 776 cells added (bound 818), 1,511 nets rerouted (bound 2,236) | sign-off `frozen`, `goals` of `signoff/ste_top_gated_count.toml` |
 
 IR maps before and after each grid repair, and the flat map of the whole
@@ -80,25 +89,21 @@ hierarchy, are in `doc/images/ir/`.
 Nothing is listed in `signoff/pending`. These limits of the work are
 written down instead:
 
-* The frame number's wrap at 65,536 frames is not simulated (about 1.4
-  million cycles).
-* Mutants 6, 16, 35 and 101 of the partition's draw and 1, 95 and 103 of
-  the top's are argued to change no port and not proved; 93 and 99 of the
-  top's were simulated with the inputs that should show them and not
-  caught (`runs/mutants.rst`). The changed top's draw has the same five
-  survivors. A second draw of the changed top with another seed caught 25
-  of 30, under the 85% bar, with five survivors outside the change.
+* Mutants that no test reaches, argued to change no output and not proved
+  (`runs/mutants.rst`): of the partition's draws 6, 16, 35 and 101
+  (default), 21, 26, 29, 100 and 104 (seed 2), 2, 9, 22 and 104 (seed 3);
+  of the top's 1, 95 and 103 (default), 4, 6, 7, 15 and 95 (seed 2), 7, 9
+  and 99 (seed 3), and 100 of the changed top's seed 3. Mutants 93 and 99 of
+  the top's default draw were simulated with the inputs that should show
+  them and not caught. Every one of the nine draws reaches both bars, the
+  top's seed 2 with no margin (26 of 30).
 * The bench cannot see a lost clear of the `gated` counter at `rst_n`,
   since every frame start clears it too.
 * The equivalence check of the partition proves all but 248 of its 13,393
   compare points (lane products), which rest on 20,000 random cycles; that
   of the changed top against its RTL leaves 55 of 10,324.
-* One build of the change, made from a top that had been built against the
-  partition's placed views, gave different wires (`runs/release_1.1.rst`).
-  The cause was removed; builds of the change from the routed partition's
-  top have matched since.
 * The sign-off's DRC takes the SRAMs as black boxes and does not check
-  density.
+  density. The kit's stricter antenna deck was not run on either top's GDS.
 * The SRAMs' fast Liberty is at -55 C where the cells' is at -40 C.
 * The partition bench does not measure its own virus run's SRAM accesses;
   `make virus-figures` measures them for the top's virus run, which sets
@@ -112,9 +117,16 @@ The test command, which CI runs (`.ci/run`), is
 
 It runs the sign-off command's function checks (design, bench, mutants and
 coverage), the partition's flow through global placement with its layout
-checks and an equivalence proof of the placed netlist against the RTL, and
-the early constraint checks of both levels, and the changed top's design
-and bench checks, in about 12 minutes (713 s from a fresh clone).
+checks and an equivalence proof of the placed netlist against the RTL, the
+early constraint checks of both levels, the changed top's design and bench
+checks, and `make bench-wrap`, the frame-number wrap on both tops (about a
+minute a top), in about CI_MINUTES minutes (CI_SECONDS s from a fresh clone).
+
+`make mutant-draws` runs the sign-off's mutant check at its three fixed
+draws (the default, seed 2 and seed 3) for the partition with its own bench
+alone, the top and the changed top, each with its own output folder under
+`build/draws/`, and fails if any draw misses a bar. It took 39
+minutes on 12 cores and runs outside CI and outside `make signoff`.
 
 `make signoff` builds both levels to GDS and the gated-count change on the
 routed top (`make eco-gated-backend`), runs the sign-off command on the
@@ -129,7 +141,8 @@ writes the sign-off figures to `runs/signoff.csv`, and a release then runs
 
 which compares every figure with that record (the sign-off command refuses
 both flags at once). From an empty `build/` the whole run took
-66 minutes on this machine's 15 cores. To build the layouts alone, run
+74 minutes on this machine's 15 cores in release 1.2 (66 in release 1.1,
+with the machine to itself). To build the layouts alone, run
 `make backend-ste_partition` and then `make backend-ste_top` as two
 separate commands: in one command the top would be built against the
 partition's views from before its route.
