@@ -24,8 +24,9 @@ The runs, from the project's root of a fresh checkout of 65a92fd:
 and, in the working checkout at the same commit,
 
 5. ``make mutant-draws SIGNOFF_CORES=12``
-6. ``make bench-wrap`` and ``make bench-wrap-rejects`` (at b04b4ca, where
-   the wrap run was added; the later commits changed other runs only)
+6. ``make bench-wrap`` and ``make bench-wrap-rejects`` at b04b4ca, where
+   the wrap run was added, and ``make bench-wrap`` again inside the
+   fresh-clone test command at fdece30, whose bench is 65a92fd's
 
 ====  ========  ========  ===================================================
 Run   Started   Took      Result
@@ -165,6 +166,13 @@ on both tops (run 6)::
   bench wrap: ste_top: 1119618 cycles, wall time 61.2 s
   bench wrap: ste_top_gated_count: 1119618 cycles, wall time 53.3 s
 
+and at fdece30, inside the fresh-clone test::
+
+  bench wrap: ste_top: 1119618 cycles, wall time 57.6 s
+  bench wrap: ste_top: PASS
+  bench wrap: ste_top_gated_count: 1119618 cycles, wall time 57.1 s
+  bench wrap: ste_top_gated_count: PASS
+
 The bench compares each of them with the model, as in every run, and the
 requests and displacement records of frame number 2 too. On a copy of the
 RTL whose frame number stops at 65,535, ``make bench-wrap-rejects`` sees
@@ -176,7 +184,16 @@ the run fail where it should::
 Fresh clone
 ===========
 
-FRESH_CLONE
+The test command was run as a new user would, from a fresh clone of commit
+fdece30 (this record's first commit, whose sources are 65a92fd's) in
+``/tmp``, by ``.ci/run`` under ``env -i`` with only ``PATH``,
+``PDK_ROOT`` and ``FLOW_HOME`` passed and an empty home folder. It ran to
+its end in 776 s with exit 0: the function checks of the partition, the
+top (with mutants and coverage) and the changed top, the frame-number wrap
+on both tops (57.6 and 57.1 s), the partition's flow through global
+placement with its layout checks, the equivalence of the placed netlist
+with the RTL, and the early checks of both levels. The lock check had no
+lock beside the clone, as expected.
 
 Not run
 =======

@@ -120,7 +120,7 @@ coverage), the partition's flow through global placement with its layout
 checks and an equivalence proof of the placed netlist against the RTL, the
 early constraint checks of both levels, the changed top's design and bench
 checks, and `make bench-wrap`, the frame-number wrap on both tops (about a
-minute a top), in about CI_MINUTES minutes (CI_SECONDS s from a fresh clone).
+minute a top), in about 13 minutes (776 s from a fresh clone of fdece30).
 
 `make mutant-draws` runs the sign-off's mutant check at its three fixed
 draws (the default, seed 2 and seed 3) for the partition with its own bench
