@@ -233,15 +233,14 @@ CI := $(BUILD)/ci
 # The partition's RTL is mutated and covered inside the top, whose bench is
 # the partition's too, so the partition runs only its own design and bench.
 .PHONY: ci ci-function ci-early
-ci-function: eco-gated-sources
-	$(SIGNOFF) run signoff/ste_partition.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition
-	$(SIGNOFF) run signoff/ste_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top
-	$(SIGNOFF) run signoff/ste_top_gated_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_top_gated_count
+ci-function:
+	$(SIGNOFF) run signoff/ste_partition_125.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition_125
+	$(SIGNOFF) run signoff/ste_top_125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top_125
 	$(MAKE) --no-print-directory bench-wrap
 
 ci-early: ci-flow views-ste_partition synth-ste_top
-	$(SIGNOFF) run signoff/ste_partition.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition.early
-	$(SIGNOFF) run signoff/ste_top.toml --early $(BUILD)/ste_top/1_synth.v -j $(SIGNOFF_CORES) --out $(CI)/ste_top.early
+	$(SIGNOFF) run signoff/ste_partition_125.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition_125.early
+	$(SIGNOFF) run signoff/ste_top_125.toml --early $(BUILD)/ste_top/1_synth.v -j $(SIGNOFF_CORES) --out $(CI)/ste_top_125.early
 
 ci: ci-function ci-early
 
@@ -282,8 +281,7 @@ four-state-rejects:
 	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
 	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)
 
-# The frame number's wrap at 65,536 frames, on release 1.0's top and on the
-# changed top. The run takes over a million cycles, more than the sign-off's
+# The frame number's wrap at 65,536 frames. The run takes over a million cycles, more than the sign-off's
 # bench budget has room for, so it is one of our own checks. Each bench is
 # built from its design file's lists, with the kit's SRAM models and a model of
 # the clock gate cell.
@@ -316,11 +314,9 @@ bench_wrap_run = ( folder=$(BENCH_WRAP)/$(1); mkdir -p $$folder && \
   fi )
 
 .PHONY: bench-wrap bench-wrap-rejects
-bench-wrap: eco-gated-sources
+bench-wrap:
 	@$(call bench_wrap_run,ste_top,$(call design_list,designs/ste_top.json,design["files"]),\
 	  $(call design_list,designs/ste_top.json,design["bench"]["files"]))
-	@$(call bench_wrap_run,ste_top_gated_count,$(call design_list,$(GATED)/ste_top.json,design["files"]),\
-	  $(call design_list,$(GATED)/ste_top.json,design["bench"]["files"]))
 
 # A frame counter that stops at 65,535 instead of wrapping, in a copy of the RTL
 WRAP_REJECTS := $(BENCH_WRAP)/rejects
@@ -338,8 +334,8 @@ bench-wrap-rejects:
 # virus run's power against the workload's
 include tools/checks.mk
 HIER_CHECKS := $(BUILD)/hier_checks
-IR_TOP_RUN ?= $(BUILD)/signoff/ste_top
-IR_PARTITION_RUN ?= $(BUILD)/signoff/ste_partition
+IR_TOP_RUN ?= $(BUILD)/signoff/ste_top_125
+IR_PARTITION_RUN ?= $(BUILD)/signoff/ste_partition_125
 
 # Until the top is routed, a stage of its own with parasitics estimated from
 # the placement. Before the clock tree the clocks are taken as ideal.
@@ -407,7 +403,7 @@ virus-power-estimated:
 # Each check must reject a bad input.
 hierarchy-rejects:
 	@mkdir -p $(HIER_CHECKS)/rejects
-	@sed 's/^set core_period 8.474/set core_period 6.0/' constraints/ste_top_func.sdc > $(HIER_CHECKS)/rejects/ste_top_func.sdc
+	@sed 's/^set core_period 8.0/set core_period 6.0/' constraints/ste_top_func.sdc > $(HIER_CHECKS)/rejects/ste_top_func.sdc
 	@cp constraints/ste_top_common.sdc $(HIER_CHECKS)/rejects/
 	@$(call expect_rejected,$(HIER_CHECKS)/rejects/flat_period,python3 scripts/flat_timing.py --timer "$(CHECK_TIMER)" \
 	  $(ESTIMATED_TOP) --mode func=$(HIER_CHECKS)/rejects/ste_top_func.sdc --corners slow \
@@ -430,7 +426,7 @@ ir-rejects:
 	@awk -F, -v OFS=, '$$1 == "FILLER_22_5956" { $$6 = "0.020000" } { print }' $(IR_TOP_RUN)/ir/VSS.voltage.csv > $(IR_REJECTS)/hot_cell/ir/VSS.voltage.csv
 	@$(call expect_rejected,$(IR_REJECTS)/hot_cell,python3 scripts/ir_hierarchy.py \
 	  --top-run $(IR_REJECTS)/hot_cell --partition-run $(IR_PARTITION_RUN),^ir hierarchy: FAIL: VSS 2.083% at FILLER_22_5956)
-	@sed 's/\["TopMetal2", 483.29, 70.24\]/["TopMetal2", 483.29, 85.24]/' signoff/ste_top.toml > $(IR_REJECTS)/ste_top_tap.toml
+	@sed 's/\["TopMetal2", 483.29, 70.24\]/["TopMetal2", 483.29, 85.24]/' signoff/ste_top_125.toml > $(IR_REJECTS)/ste_top_tap.toml
 	@$(call expect_rejected,$(IR_REJECTS)/tap_off_strap,python3 scripts/ir_flat.py $(IR_FLAT) \
 	  --config $(IR_REJECTS)/ste_top_tap.toml --out $(IR_REJECTS)/tap_off_strap,^ir flat: FAIL: tap of VDD at 483.29. 85.24 um lies on no TopMetal2)
 
@@ -441,7 +437,7 @@ IR_MAPS := $(HIER_CHECKS)/ir_maps
 .PHONY: ir-maps
 ir-maps:
 	test -f $(HIER_CHECKS)/ir_flat/VSS.voltage.csv || $(MAKE) --no-print-directory ir-flat; \
-	python3 scripts/ir_map.py --out $(IR_MAPS) --top-def $(BUILD)/ste_top/final.def --config signoff/ste_top.toml \
+	python3 scripts/ir_map.py --out $(IR_MAPS) --top-def $(BUILD)/ste_top/final.def --config signoff/ste_top_125.toml \
 	  --run "top_after=$(IR_TOP_RUN)" --run "partition_after=$(IR_PARTITION_RUN)" \
 	  --run "flat=$(HIER_CHECKS)/ir_flat" $(IR_MAP_RUNS)
 
@@ -455,44 +451,31 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory backend-ste_partition
 	$(MAKE) --no-print-directory backend-ste_top
-	$(MAKE) --no-print-directory eco-gated-backend
-	$(SIGNOFF) run signoff/ste_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-gated
+	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
-	$(MAKE) --no-print-directory eco-gated-checks
-
-# The top and the changed top both read the partition's run, and run side by
-# side on half the cores each.
-.PHONY: signoff-top signoff-gated
-signoff-top:
-	$(SIGNOFF) run signoff/ste_top.toml -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_ste_top.log 2>&1; \
-	  status=$$?; cat $(BUILD)/signoff_ste_top.log; exit $$status
-
-signoff-gated:
-	$(SIGNOFF) run signoff/ste_top_gated_count.toml -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff_ste_top_gated_count.log 2>&1; status=$$?; cat $(BUILD)/signoff_ste_top_gated_count.log; exit $$status
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
-# configuration, the three configurations of a draw side by side. The
+# configuration, all six draws side by side. The
 # partition is drawn with its own bench alone, as a release counts it, from
 # a copy of its configuration without the extra bench.
 DRAWS := $(BUILD)/draws
 DRAW_SEEDS := default 2 3
-DRAW_CONFIGS := $(DRAWS)/ste_partition_own.toml signoff/ste_top.toml signoff/ste_top_gated_count.toml
+DRAW_CONFIGS := $(DRAWS)/ste_partition_125_own.toml signoff/ste_top_125.toml
 .PHONY: mutant-draws
-mutant-draws: eco-gated-sources
+mutant-draws:
 	@mkdir -p $(DRAWS)
 	@sed '/^# The partition where it stands/,/^# Hand-off views/{/^# Hand-off views/!d}' \
-	  signoff/ste_partition.toml > $(DRAWS)/ste_partition_own.toml
-	@! grep -q extra_bench $(DRAWS)/ste_partition_own.toml
+	  signoff/ste_partition_125.toml > $(DRAWS)/ste_partition_125_own.toml
+	@! grep -q extra_bench $(DRAWS)/ste_partition_125_own.toml
 	@for seed in $(DRAW_SEEDS); do \
 	  for config in $(DRAW_CONFIGS); do \
 	    name=$$(basename $$config .toml)_$$seed; \
 	    option=$$(test $$seed = default || echo "--seed $$seed"); \
-	    $(SIGNOFF) run $$config --only mutants -v $$option -j $(shell expr $(SIGNOFF_CORES) / 3) \
+	    $(SIGNOFF) run $$config --only mutants -v $$option -j $(shell expr $(SIGNOFF_CORES) / 6) \
 	      --out $(DRAWS)/$$name > $(DRAWS)/$$name.log 2>&1 & \
-	  done; wait; done
+	  done; done; wait
 	@status=0; for seed in $(DRAW_SEEDS); do for config in $(DRAW_CONFIGS); do \
 	  name=$$(basename $$config .toml)_$$seed; \
 	  grep -E '^(PASS|FAIL) +mutants|^ +(pass|fail) (all|control):' $(DRAWS)/$$name.log | sed "s|^|$$name: |"; \
@@ -503,8 +486,6 @@ mutant-draws: eco-gated-sources
 # are built one make after the other, as for the sign-off, since the top's
 # keys take in the partition's routed views.
 include tools/handoff.mk
-include eco/gated_count/eco.mk
-include eco/gated_count/checks.mk
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 VIRUS_ACTIVITY := $(HIER_CHECKS)/virus_activity

@@ -1,6 +1,6 @@
 # Erdre-STE top, functional mode
 
-set core_period 8.474
+set core_period 8.0
 set iq_period 10.0
 set test_value 0
 

@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.474,
-      "target_ns": 8.474
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "bench": {

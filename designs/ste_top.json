@@ -45,8 +45,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.474,
-      "target_ns": 8.474
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "iq_clk",
@@ -82,7 +82,8 @@
       "+test=exact",
       "+test=grid",
       "+test=patterns",
-      "+test=full"
+      "+test=full",
+      "+test=gated"
     ]
   },
   "macros": [

@@ -207,7 +207,9 @@ Status record:
 Bits     Field         Meaning
 =======  ============  ==============================================
 63:62    kind          1
-61:48    \-            0
+61:59    \-            0
+58:48    gated         Displacement records of this frame whose
+                       gated quality ``qe`` is 0
 47:32    frame         Frame number, 0 for the first frame after
                        ``rst_n``, modulo 2^16
 31:16    dropped       Drop count
@@ -307,7 +309,9 @@ rst_n alone        Every core flop of the top and the partitions is cleared at
                    once: no request, no record, ``s_axis_tready`` low, registers
                    and drop count 0, previous-valid clear, no packet open. The
                    I/Q path runs on undisturbed. A frame in progress is lost,
-                   and its partial results are not sent.
+                   and its partial results are not sent. Records that wait in
+                   the output FIFO or the output register are lost too, a
+                   finished frame's status record included.
 iq_rst_n alone     Both I/Q stages are cleared and ``iq_out_data`` is 0 until
                    new data has passed. The core runs on undisturbed.
 Both               Each domain as above.

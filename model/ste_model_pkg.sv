@@ -283,10 +283,11 @@ package ste_model_pkg;
     return word;
   endfunction
 
-  function automatic logic [63:0] status_word(int frames, int dropped, int records);
+  function automatic logic [63:0] status_word(int frames, int dropped, int records, int gated);
     logic [63:0] word;
     word = '0;
     word[63:62] = 2'd1;
+    word[58:48] = 11'(gated);
     word[47:32] = 16'(frames);
     word[31:16] = 16'(dropped);
     word[10:0] = 11'(records);
@@ -506,6 +507,18 @@ package ste_model_pkg;
 
     function bit in_grid(int index);
       return (index / MAX_ROWS) < columns && (index % MAX_ROWS) < rows;
+    endfunction
+
+    // records whose gated quality qe is 0
+    function int gated();
+      int total;
+      total = 0;
+      for (int index = 0; index < POINTS; index++) begin
+        if (in_grid(index) && point[index].qe == 0) begin
+          total++;
+        end
+      end
+      return total;
     endfunction
 
     function logic [63:0] record(int index);

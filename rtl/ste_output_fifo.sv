@@ -1,7 +1,8 @@
 // Output record FIFO, eight entries in flops.
 // An entry is reserved for every search request that passes the arbiter and for the status record, and
 // the count of reserved and occupied entries never passes eight. A search tile that ends with an error
-// gives its entry back.
+// gives its entry back. Each entry also keeps the frame's gated count beside its record, which only a
+// status record reads; it has its own array so that the record entries keep their layout.
 module ste_output_fifo #(
   parameter int WIDTH = 44
 ) (
@@ -15,14 +16,17 @@ module ste_output_fifo #(
   output logic             room,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
+  input  logic [10:0]      write_gated,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
+  output logic [10:0]      read_gated,
   input  logic             read_pop
 );
 
   localparam int DEPTH = 8;
 
   logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [DEPTH-1:0][10:0]      gated_q;
   logic [2:0]                  write_pointer_q;
   logic [2:0]                  read_pointer_q;
   logic [3:0]                  count_q;
@@ -33,6 +37,14 @@ module ste_output_fifo #(
       entry_q <= '0;
     end else if (write_valid) begin
       entry_q[write_pointer_q] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gated_q <= '0;
+    end else if (write_valid) begin
+      gated_q[write_pointer_q] <= write_gated;
     end
   end
 
@@ -65,6 +77,7 @@ module ste_output_fifo #(
 
   assign read_valid = count_q != 4'd0;
   assign read_data = entry_q[read_pointer_q];
+  assign read_gated = gated_q[read_pointer_q];
 
   assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n) write_valid |-> (count_q != 4'd8 || read_pop))
     else $error("output FIFO overflow");

@@ -44,7 +44,8 @@ module ste_regularizer (
   input  logic [63:0]      store_read_data,
   // output FIFO
   output logic             record_valid,
-  output logic [43:0]      record_data
+  output logic [43:0]      record_data,
+  output logic [10:0]      record_gated
 );
 
   typedef enum logic [1:0] {
@@ -150,6 +151,7 @@ module ste_regularizer (
   logic [3:0]  first_columns;
 
   logic [10:0] record_count_q;
+  logic [10:0] gated_count_q;
 
   // grant: one partition a cycle, round robin. A partition in its handshake cycle still shows the
   // result being taken, so it is passed over for that cycle.
@@ -473,11 +475,25 @@ module ste_regularizer (
     end
   end
 
+  // records of the frame whose gated quality is 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gated_count_q <= '0;
+    end else begin
+      if (frame_begin) begin
+        gated_count_q <= '0;
+      end else if (sum_valid_q && sum_quality_q == 10'd0) begin
+        gated_count_q <= gated_count_q + 11'd1;
+      end
+    end
+  end
+
   assign record_valid = sum_valid_q | status_take;
   assign record_data = sum_valid_q ? {2'b00, sum_point_q, sum_z_q, sum_x_q, sum_quality_q} : {1'b1, status_frame, status_dropped, record_count_q};
 
   assign idle = ~first_busy_q & ~frame_begin & (grant_q == 4'd0) & ~capture_valid_q & ~product_valid_q & ~sum_valid_q
                 & ~offset_valid_q & ~fetch_valid_q & ~load_valid_q;
+  assign record_gated = gated_count_q;
   assign status_done = status_take;
   assign disp_ready = grant_q;
   assign center_valid = center_valid_q;

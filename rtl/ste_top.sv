@@ -88,12 +88,14 @@ module ste_top (
   logic [63:0] store_read_data;
   logic        record_valid;
   logic [43:0] record_data;
+  logic [10:0] record_gated;
   logic        fifo_valid;
   logic [43:0] fifo_data;
+  logic [10:0] fifo_gated;
   logic        fifo_pop;
   logic        output_ready;
-  logic [48:0] output_word;
-  logic [48:0] stream_word;
+  logic [59:0] output_word;
+  logic [59:0] stream_word;
 
   ste_reset_sync u_core_reset_sync (
     .clk(core_clk),
@@ -210,7 +212,8 @@ module ste_top (
     .store_read_word(store_read_word),
     .store_read_data(store_read_data),
     .record_valid(record_valid),
-    .record_data(record_data)
+    .record_data(record_data),
+    .record_gated(record_gated)
   );
 
   ste_track_store u_track_store (
@@ -239,18 +242,21 @@ module ste_top (
     .room(room),
     .write_valid(record_valid),
     .write_data(record_data),
+    .write_gated(record_gated),
     .read_valid(fifo_valid),
     .read_data(fifo_data),
+    .read_gated(fifo_gated),
     .read_pop(fifo_pop)
   );
 
-  // output register: record kind in bit 48 (tdata[62] and tlast), tdata[47:0] below it
+  // output register: the gated count (tdata[58:48]) in bits 59:49, the record kind in bit 48 (tdata[62] and
+  // tlast), tdata[47:0] below it
   assign fifo_pop = fifo_valid & output_ready;
-  assign output_word = fifo_data[43] ? {1'b1, fifo_data[42:27], fifo_data[26:11], 5'd0, fifo_data[10:0]}
-                                     : {1'b0, 6'd0, fifo_data[41:0]};
+  assign output_word = fifo_data[43] ? {fifo_gated, 1'b1, fifo_data[42:27], fifo_data[26:11], 5'd0, fifo_data[10:0]}
+                                     : {11'd0, 1'b0, 6'd0, fifo_data[41:0]};
 
   ste_skid_buffer #(
-    .WIDTH(49)
+    .WIDTH(60)
   ) u_output (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -262,8 +268,8 @@ module ste_top (
     .out_data(stream_word)
   );
 
-  // tdata[63] and tdata[61:48] are 0 in both records
-  assign m_axis_tdata = {1'b0, stream_word[48], 14'd0, stream_word[47:0]};
+  // tdata[63] and tdata[61:59] are 0 in both records
+  assign m_axis_tdata = {1'b0, stream_word[48], 3'd0, stream_word[59:49], stream_word[47:0]};
   assign m_axis_tlast = stream_word[48];
 
   // partitions

@@ -88,10 +88,10 @@ def level_figure(folder, limit_file):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-run", default="build/signoff/ste_top", help="output folder of the top's sign-off run")
-    parser.add_argument("--partition-run", default="build/signoff/ste_partition")
-    parser.add_argument("--top-limits", default="signoff/ste_top.limits.toml")
-    parser.add_argument("--partition-limits", default="signoff/ste_partition.limits.toml")
+    parser.add_argument("--top-run", default="build/signoff/ste_top_125", help="output folder of the top's sign-off run")
+    parser.add_argument("--partition-run", default="build/signoff/ste_partition_125")
+    parser.add_argument("--top-limits", default="signoff/ste_top_125.limits.toml")
+    parser.add_argument("--partition-limits", default="signoff/ste_partition_125.limits.toml")
     parser.add_argument("--instances", nargs="+", default=[f"u_partition_{k}" for k in range(4)])
     parser.add_argument("--supply", type=float, default=1.2, help="volts at the corner of the ir check")
     parser.add_argument("--scale", type=float, default=1.25, help="current over the virus run's")

@@ -125,7 +125,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the pictures, NAME_NET.png")
     parser.add_argument("--top-def", default="build/ste_top/final.def", help="the top's DEF, for the outlines")
     parser.add_argument("--partition-def", default="build/ste_partition/final.def")
-    parser.add_argument("--config", default="signoff/ste_top.toml", help="sign-off configuration with the taps")
+    parser.add_argument("--config", default="signoff/ste_top_125.toml", help="sign-off configuration with the taps")
     parser.add_argument("--supply", type=float, default=1.2)
     arguments = parser.parse_args()
 

@@ -11,8 +11,8 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", default="signoff/ste_top.toml")
-    parser.add_argument("--run", default="build/signoff/ste_top")
+    parser.add_argument("--config", default="signoff/ste_top_125.toml")
+    parser.add_argument("--run", default="build/signoff/ste_top_125")
     parser.add_argument("--size", type=float, default=10.0, help="tap edge in um")
     args = parser.parse_args()
 

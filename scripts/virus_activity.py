@@ -122,7 +122,7 @@ def main():
     records, duration, unit_ns = read_saif(saif, ["power_tb", "tb", "dut"])
     span_ns = duration * unit_ns
     header = [
-        "Activity of the virus run of ste_top (+test=virus, seed 1, core_clk at 8.474 ns, iq_clk at 10 ns).",
+        f"Activity of the virus run of ste_top (+test=virus, seed 1, core_clk at {PERIOD_NS} ns, iq_clk at 10 ns).",
         f"Gate-level run of {args.top_netlist} with {args.partition_netlist} under u_partition_0 to 3,",
         "zero delay, cells modelled from the typical Liberty, SRAMs from the kit's behavioural models.",
         f"Whole run, {cycles.group(1)} core_clk cycles, 0 to {span_ns:.3f} ns. Glitches are not counted.",

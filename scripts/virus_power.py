@@ -45,7 +45,7 @@ COMPILE_OPTIONS = [
     "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
     "--trace-saif", "--trace-underscore", "-j", "4", "--top-module", "power_tb", "-o", "bench",
 ]
-PERIOD_NS = "8.474"
+PERIOD_NS = "8.0"
 DESIGN = "designs/ste_top.json"
 
 

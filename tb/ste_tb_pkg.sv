@@ -221,6 +221,7 @@ package ste_tb_pkg;
     bit received[POINTS];
     int next_row[MAX_COLUMNS];
     int records;
+    int gated;
     bit drops_fixed;
     int drops;
     longint first_result[PARTITIONS];
@@ -233,6 +234,7 @@ package ste_tb_pkg;
       this.current = current;
       requested = 1'b0;
       records = 0;
+      gated = 0;
       drops_fixed = 1'b0;
       drops = 0;
       foreach (kernel_asked[index]) begin

@@ -3,7 +3,7 @@
 
 module four_state_tb;
 
-  localparam realtime CORE_PERIOD = 8.474ns;
+  localparam realtime CORE_PERIOD = 8.0ns;
   localparam realtime IQ_PERIOD = 10ns;
   localparam int RESET_CYCLES = 4;
   localparam int RELEASE_EDGES = 2;

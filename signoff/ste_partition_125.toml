@@ -1,5 +1,5 @@
-# Erdre-STE partition, hardened once and placed four times
-include = "signoff/ste_partition.limits.toml"
+# Erdre-STE partition, 125 MHz grade, hardened once and placed four times
+include = "signoff/ste_partition_125.limits.toml"
 design = "designs/ste_partition.json"
 
 [files]

@@ -1,11 +1,11 @@
-# Erdre-STE top level with its four hardened partitions
-include = "signoff/ste_top.limits.toml"
+# Erdre-STE top level, 125 MHz grade, with its four hardened partitions
+include = "signoff/ste_top_125.limits.toml"
 design = "designs/ste_top.json"
 patience = 3
 
 # the partition's own sign-off run, which the levels check reads
 [vars]
-partition_run = "build/signoff/ste_partition"
+partition_run = "build/signoff/ste_partition_125"
 
 [files]
 synth = "build/ste_top/1_synth.v"
@@ -67,10 +67,10 @@ gds = "build/ste_partition/final.gds"
 report = "$partition_run/report.json"
 lib = { slow = "build/ste_partition/views/ste_partition_slow_1p08V_125C.lib", typical = "build/ste_partition/views/ste_partition_typ_1p20V_25C.lib", fast = "build/ste_partition/views/ste_partition_fast_1p32V_m40C.lib" }
 
-# Bits 61:48 and 63 of every record are 0 by the record formats.
+# Bits 61:59 and 63 of every record are 0 by the record formats.
 [[allow]]
 what = "constant_output"
-names = ["m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[63]"]
+names = ["m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[63]"]
 reason = "reserved record bits, 0 in both record formats of the output stream"
 
 # Hand-off views, committed under handoff/ and rebuilt by make handoff
