@@ -137,6 +137,84 @@ foreach place $block_places {
   puts [format "block %s (%s %s): %s at %.2f %.2f" $name $side $end $orientation $x $y]
 }
 
+# The cells between a store's output pin and its read register, found from
+# the register's D pin back to the macro through at most four gates, and the
+# pin's x. Synthesis put a pair of inverters in some of these paths.
+proc macro_path {net macro depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {$driver eq $macro} {
+      set box [$iterm getBBox]
+      return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    }
+    if {$depth == 0 || [$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} {
+      return {}
+    }
+    foreach input [$driver getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      set path [macro_path [$input getNet] $macro [expr {$depth - 1}]]
+      if {[llength $path]} {
+        return [linsert $path end $driver]
+      }
+    }
+  }
+  return {}
+}
+
+# Each read register goes under the store pin that feeds it, in one of the
+# region's two lower rows, with the gates of its path in the top row above
+# it, so that the macro's output wire is a few microns long. Left to the
+# placer, the registers drifted up to 350 um toward their readers, and the
+# macro's output then drove that wire through a buffer. The cells stay FIRM
+# through global placement, and the legalizer takes them from there.
+proc place_under_pins {name paths low high} {
+  global row_height site_width
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set y [microns [lindex [$row getOrigin] 1]]
+    if {$y < $low - 1e-3 || $y + $row_height > $high + 1e-3} continue
+    lappend rows [list $y [$row getOrient]]
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  if {[llength $rows] < 3} {
+    error "region $name has [llength $rows] rows, three are needed"
+  }
+  set cells {}
+  foreach path $paths {
+    set target [lindex $path 0]
+    foreach gate [lrange $path 1 end-1] {
+      lappend cells [list $target $gate {0}]
+    }
+    lappend cells [list $target [lindex $path end] {1 2}]
+  }
+
+  # left to right, each cell at its pin or at the first free site after it
+  set free [lrepeat [llength $rows] -1e9]
+  set moved 0.0
+  foreach cell [lsort -real -index 0 $cells] {
+    lassign $cell target inst choices
+    set width [microns [[$inst getMaster] getWidth]]
+    set best ""
+    foreach index $choices {
+      set x [expr {$site_width * round(($target - $width / 2.0) / $site_width)}]
+      set x [expr {max($x, [lindex $free $index])}]
+      if {$best eq "" || abs($x - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $index $x]
+      }
+    }
+    lassign $best index x
+    lassign [lindex $rows $index] y orient
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lset free $index [expr {$x + $width}]
+    set moved [expr {max($moved, abs($x + $width / 2.0 - $target))}]
+  }
+  puts [format "region %s: %d cells under their pins, at most %.2f um from the pin" $name [llength $cells] $moved]
+}
+
 # regions
 foreach entry $place_regions {
   lassign $entry name pattern anchor
@@ -146,6 +224,23 @@ foreach entry $place_regions {
   }]
   if {![llength $members]} {
     error "no instance matches $pattern"
+  }
+
+  # A register under a macro takes the gates of its path from the macro
+  # along, since they would otherwise sit between the macro and the
+  # register's readers and stretch the macro's output wire.
+  set paths {}
+  if {$anchor ni {west east}} {
+    set macro [instance $anchor]
+    foreach inst $members {
+      set path [macro_path [[$inst findITerm D] getNet] $macro 4]
+      if {![llength $path]} {
+        error "[$inst getName] in region $name is not fed by $anchor"
+      }
+      lappend paths [linsert $path end $inst]
+      lappend members {*}[lrange $path 1 end]
+    }
+    puts "region $name: [expr {[llength $members] - [llength $paths]}] gates in front of its registers join it"
   }
   set area 0.0
   foreach inst $members {
@@ -178,6 +273,9 @@ foreach entry $place_regions {
   }
   puts [format "region %s: %d cells, %.0f um2 as scan flops, %.2f x %.2f um at %.2f %.2f" \
     $name [llength $members] $area $width $height $x $y]
+  if {$anchor ni {west east}} {
+    place_under_pins $name $paths $y [expr {$y + $height}]
+  }
 }
 
 # pins

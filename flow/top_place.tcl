@@ -110,6 +110,14 @@ foreach iterm [lsort -unique $targets] {
 }
 puts "antennas: $count diodes beside the partitions' inputs and the gates they drive"
 
+# The read registers and their gates, held under the stores' pins since the
+# floorplan, are legalized with the rest.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 detailed_placement
 check_placement -verbose
 global_connect
