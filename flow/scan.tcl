@@ -37,10 +37,14 @@ foreach inst [$block getInsts] {
     continue
   }
   # The twin has two more pins, so the flop is made anew under its own name
-  # and joins the placement group of the old one.
+  # and takes the old one's placement group and, where the floorplan placed
+  # it, its place.
   set twin [$db findMaster [dict get $scan_flops [$master getName]]]
   set name [$inst getName]
   set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -55,6 +59,11 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCE] connect $scan_enable
   if {$group ne "NULL"} {
     $group addInst $inst
+  }
+  if {$status ne "NONE"} {
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
   }
   incr swapped
 }
