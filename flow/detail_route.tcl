@@ -14,5 +14,6 @@ extract_routed 8_route
 check_built_constraints
 report_paths
 report_figures route drc $violations antennas $antennas
+report_hold_loss $results/reports/7_grt_hold.txt route
 
 save_stage 8_route

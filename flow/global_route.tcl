@@ -36,6 +36,8 @@ set overflow [count_violations $results/reports/7_grt_congestion.rpt]
 report_figures grt overflow $overflow \
   antennas [check_antennas -report_file $results/reports/7_grt_antennas.rpt]
 
+write_hold_endpoints $results/reports/7_grt_hold.txt 0.5
+
 # Detailed routing of an overfull route takes long and ends with violations.
 save_stage 7_grt
 if {$overflow} {

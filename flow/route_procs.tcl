@@ -406,6 +406,73 @@ proc save_final {} {
   write_verilog -remove_cells $::fill_cells $::results/final.v
 }
 
+# Hold slack at the fast corner of every endpoint under a bound. Global
+# route keeps it, and detailed route compares its own slack with it, which
+# measures how much hold the routed wires take from each endpoint and so
+# what margin the repair at global route must leave.
+proc hold_endpoints {bound} {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $bound] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {![dict exists $slacks $pin]} {
+      dict set slacks $pin [get_property $path slack]
+    }
+  }
+  return $slacks
+}
+
+proc write_hold_endpoints {file bound} {
+  set channel [open $file w]
+  dict for {pin slack} [hold_endpoints $bound] {
+    puts $channel "$pin $slack"
+  }
+  close $channel
+}
+
+proc report_hold_loss {file stage} {
+  set channel [open $file r]
+  set before [dict create]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    dict set before [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  if {![dict size $before]} {
+    error "$file holds no endpoint"
+  }
+  set after [hold_endpoints 1.0]
+  set losses {}
+  set near {}
+  dict for {pin slack} $before {
+    if {![dict exists $after $pin]} continue
+    set loss [expr {$slack - [dict get $after $pin]}]
+    lappend losses [list $loss $pin]
+    if {$slack < $::hold_margin + 0.1} {
+      lappend near [list $loss $pin]
+    }
+  }
+  set losses [lsort -real -decreasing -index 0 $losses]
+  set near [lsort -real -decreasing -index 0 $near]
+  set over 0
+  foreach entry $losses {
+    if {[lindex $entry 0] <= $::hold_margin} break
+    incr over
+  }
+  set count [llength $losses]
+  puts [format "%s: hold loss from global route, fast: %d endpoints compared, %d lost more than the margin of %.3f ns" \
+    $stage $count $over $::hold_margin]
+  foreach share {0.5 0.99 0.999} {
+    puts [format "%s: hold loss %.1f%% of endpoints at most %.3f ns" $stage [expr {100 * $share}] \
+      [lindex $losses [expr {int((1 - $share) * $count)}] 0]]
+  }
+  foreach {label list} [list "of all" $losses "within 0.1 ns of the margin at global route" $near] {
+    if {![llength $list]} continue
+    lassign [lindex $list 0] loss pin
+    puts [format "%s: hold loss worst %.3f ns %s (%d), at %s: %.3f ns at global route, %.3f ns routed" $stage $loss \
+      $label [llength $list] $pin [dict get $before $pin] [dict get $after $pin]]
+  }
+}
+
 # Worst hold slack into the SRAMs at each corner, which should keep the
 # margin that repair gave them.
 proc report_sram_hold {stage} {
