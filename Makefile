@@ -10,7 +10,7 @@ ste_top_SDC := constraints/ste_top_func.sdc
 
 # Stage scripts of each level: the first file runs and sources the others.
 # The top is placed with its blocks' views, which are keyed with it.
-ste_partition_floorplan := flow/floorplan.tcl
+ste_partition_floorplan := flow/floorplan.tcl flow/pin_procs.tcl flow/pins/ste_partition.lef
 ste_partition_scan := flow/scan.tcl
 ste_partition_pdn := flow/pdn.tcl
 ste_partition_place := flow/place.tcl flow/place_procs.tcl
@@ -21,7 +21,7 @@ ste_partition_route := flow/detail_route.tcl flow/route_procs.tcl tools/router.t
 ste_partition_finish := flow/finish.tcl flow/route_procs.tcl tools/router.tcl
 ste_partition_eco := flow/eco.tcl flow/route_procs.tcl tools/router.tcl
 ste_top_BLOCKS := ste_partition
-ste_top_floorplan := flow/top_floorplan.tcl
+ste_top_floorplan := flow/top_floorplan.tcl flow/pin_procs.tcl flow/pins/ste_top.lef
 ste_top_scan := flow/scan.tcl
 ste_top_pdn := flow/top_pdn.tcl
 ste_top_place := flow/top_place.tcl flow/place_procs.tcl
@@ -88,6 +88,7 @@ all: place-ste_partition synth-ste_top
 
 .SECONDEXPANSION:
 .SECONDARY:
+.DELETE_ON_ERROR:
 
 # synthesis
 synth-%: $(BUILD)/%/1_synth.v ;
@@ -280,6 +281,30 @@ four-state-rejects:
 	  --case tests/cases/fifo_count_without_reset.txt --out $(OWN_CHECKS)/four_state_fifo "rtl=$(RTL)",m_axis_tvalid is X)
 	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
 	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)
+
+# Both levels' abstracts against release 1.x's, whose pins every later
+# grade keeps. The top's abstract is written only by its hand-off, so one
+# older than the routed top is refused.
+PIN_REFERENCES := flow/pins
+TOP_ABSTRACT = $(HANDOFF)/ste_top/ste_top.lef
+.PHONY: check-pins check-pins-rejects
+check-pins:
+	@status=0; \
+	python3 scripts/check_pins.py $(BUILD)/ste_partition/views/ste_partition.lef $(PIN_REFERENCES)/ste_partition.lef || status=1; \
+	if [ $(BUILD)/ste_top/final.odb -nt $(TOP_ABSTRACT) ]; then \
+	  echo "pins: ste_top: FAIL: $(TOP_ABSTRACT) is missing or older than the routed top, make handoff-ste_top first"; status=1; \
+	else \
+	  python3 scripts/check_pins.py $(TOP_ABSTRACT) $(PIN_REFERENCES)/ste_top.lef || status=1; \
+	fi; \
+	exit $$status
+
+# core_clk of a copy of the partition's reference, one track east
+check-pins-rejects:
+	@mkdir -p $(OWN_CHECKS)
+	@awk '/^  PIN core_clk$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0 } \
+	  /^  END core_clk$$/ { inside = 0 } { print }' $(PIN_REFERENCES)/ste_partition.lef > $(OWN_CHECKS)/pins_moved.lef
+	@$(call expect_rejected,$(OWN_CHECKS)/pins_moved,python3 scripts/check_pins.py $(OWN_CHECKS)/pins_moved.lef \
+	  $(PIN_REFERENCES)/ste_partition.lef,^pins: ste_partition: FAIL: 1 pin differs (core_clk)$$)
 
 # The frame number's wrap at 65,536 frames. The run takes over a million cycles, more than the sign-off's
 # bench budget has room for, so it is one of our own checks. Each bench is

@@ -7,6 +7,7 @@ read_corner_views
 read_db $results/5_place.odb
 read_constraints
 read_flow_constraints
+read_repair_constraints
 set_routing_layers -signal [join $signal_layers -]
 estimate_parasitics -placement
 
@@ -25,6 +26,7 @@ report_port_tree scan_en
 set ::clock_tree_built 1
 read_constraints
 read_flow_constraints
+read_repair_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 3 -include_internal_latency
 report_tree_latency tree

@@ -158,39 +158,9 @@ foreach inst $placed {
   }
 }
 
-# pins, each interface in its own stretch of the window
-set die_box [$block getDieArea]
-set window_start [expr {[microns [$die_box xMax]] - $pin_window}]
-set window_end [microns [$die_box xMax]]
-set counts {}
-set total 0
-foreach {interface patterns} $pin_groups {
-  set count [llength [get_ports $patterns]]
-  dict set counts $interface $count
-  incr total $count
-}
-set usable [expr {$pin_window - $pin_gap * ([dict size $counts] + 1)}]
-set start [expr {$window_start + $pin_gap}]
-foreach {interface patterns} $pin_groups {
-  set length [expr {$usable * [dict get $counts $interface] / $total}]
-  set_io_pin_constraint -pin_names [get_ports $patterns] \
-    -region $pin_edge:[format %.2f $start]-[format %.2f [expr {$start + $length}]]
-  set start [expr {$start + $length + $pin_gap}]
-}
-if {[llength [get_ports *]] != $total} {
-  error "[expr {[llength [get_ports *]] - $total}] ports belong to no pin group"
-}
-set vertical {}
-set horizontal {}
-foreach name $pin_layers {
-  set layer [[$db getTech] findLayer $name]
-  if {[$layer getDirection] eq "VERTICAL"} {
-    lappend vertical $name
-  } else {
-    lappend horizontal $name
-  }
-}
-place_pins -hor_layers $horizontal -ver_layers $vertical
+# pins, as in release 1.x's abstract
+source [file join [file dirname [info script]] pin_procs.tcl]
+place_reference_pins $pin_reference
 
 set_routing_layers -signal [join $signal_layers -]
 

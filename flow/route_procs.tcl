@@ -46,6 +46,7 @@ proc load_built_stage {name} {
   set ::clock_tree_built 1
   read_constraints
   read_flow_constraints
+  read_repair_constraints
   set_routing_layers -signal [join $::signal_layers -]
 }
 
@@ -54,6 +55,13 @@ proc load_built_stage {name} {
 proc read_flow_constraints {} {
   if {[info exists ::flow_constraints]} {
     uplevel #0 $::flow_constraints
+  }
+}
+
+# Exceptions for placement and repair alone, which the views leave out.
+proc read_repair_constraints {} {
+  if {[info exists ::repair_constraints]} {
+    uplevel #0 $::repair_constraints
   }
 }
 

@@ -32,10 +32,11 @@ set macro_places {
 
 set track_pitch {0.48 0.42}
 
-set pin_edge bottom
+# The pins keep release 1.x's places, read from its abstract. The window,
+# layers and groups below are what the layout check holds them to.
+set pin_reference flow/pins/ste_partition.lef
 set pin_window 600.0
 set pin_layers {Metal2 Metal3 Metal4}
-set pin_gap 6.0
 
 # interfaces from west to east
 set pin_groups {
@@ -98,10 +99,11 @@ set cts_spread_bin 50
 
 # timing repair after the tree
 # The SRAMs ask the longest hold of any endpoint and get their own margin
-# on top of the SDC's 0.05 ns.
+# on top of the SDC's 0.05 ns. The hold margin covers what detailed routing
+# takes from 99% of the endpoints (0.032 ns, measured by the route stage).
 set setup_margin 0.10
 set hold_uncertainty 0.05
-set hold_margin 0.03
+set hold_margin 0.04
 set sram_hold_margin 0.10
 
 # global route

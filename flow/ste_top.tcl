@@ -60,6 +60,9 @@ set region_density 0.5
 
 set track_pitch {0.48 0.42}
 
+# The pins keep release 1.x's places, read from its abstract. The
+# stretches below are what the layout check holds them to.
+set pin_reference flow/pins/ste_top.lef
 # Edge, ports, and the stretch of the edge in um about the channel's axis
 # (north and south) or above the spine's south edge (west and east).
 set pin_places {
@@ -68,7 +71,6 @@ set pin_places {
   {left {iq_clk iq_rst_n iq_in_data*} 8 152}
   {right {iq_out_data*} 8 152}
 }
-set pin_layers {Metal2 Metal3 Metal4}
 
 # Metal1 is left to the cells' pins and the rails, and TopMetal2 to the grid.
 set signal_layers {Metal2 TopMetal1}
@@ -121,18 +123,29 @@ set cts_spread_groups {stage1 u_iq_passthrough.stage1_q* stage2 u_iq_passthrough
 set cts_spread_bin 50
 
 # timing repair after the tree
-# The sign-off read the worst hold (a reset removal at the fast corner)
-# 10 ps below the flow's figure, so the top keeps 0.05 ns where the
-# partition keeps 0.03 ns.
+# The hold margin covers what detailed routing takes from 99% of the
+# endpoints (0.096 ns, measured by the route stage), which also covers the
+# 10 ps by which the sign-off once read a reset removal below the flow.
 set setup_margin 0.10
 set hold_uncertainty 0.05
-set hold_margin 0.05
+set hold_margin 0.10
 set sram_hold_margin 0.10
 
 # The flow leaves scan_en free, and it then reaches the iq_clk flops as a
 # crossing that only the shift mode times, with both clocks at 40 ns.
 set flow_constraints {
   set_false_path -from [get_ports scan_en] -to [get_clocks iq_clk]
+}
+
+# scan_en changes only in shift, where the sign-off times it at 40 ns, so
+# placement and repair give its setup five core_clk periods and keep its
+# hold check at the launch edge. Timed at 8.0 ns with the envelope stream's
+# 4.2 ns budget, it drew chains of large buffers into the spine and held
+# repair on itself while the regularizer's products stayed short. The
+# hand-off views leave this out.
+set repair_constraints {
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # global route

@@ -278,36 +278,9 @@ foreach entry $place_regions {
   }
 }
 
-# pins
-set counts 0
-foreach place $pin_places {
-  lassign $place edge patterns low high
-  set ports [get_ports $patterns]
-  if {$edge in {top bottom}} {
-    set start [expr {$axis + $low}]
-    set end [expr {$axis + $high}]
-  } else {
-    set start [expr {$spine_bottom + $low}]
-    set end [expr {$spine_bottom + $high}]
-  }
-  set_io_pin_constraint -pin_names $ports -region $edge:[format %.2f $start]-[format %.2f $end]
-  puts [format "pins: %d on the %s edge from %.2f to %.2f" [llength $ports] $edge $start $end]
-  incr counts [llength $ports]
-}
-if {[llength [get_ports *]] != $counts} {
-  error "[expr {[llength [get_ports *]] - $counts}] ports have no place"
-}
-set vertical {}
-set horizontal {}
-foreach name $pin_layers {
-  set layer [[$db getTech] findLayer $name]
-  if {[$layer getDirection] eq "VERTICAL"} {
-    lappend vertical $name
-  } else {
-    lappend horizontal $name
-  }
-}
-place_pins -hor_layers $horizontal -ver_layers $vertical
+# pins, as in release 1.x's abstract
+source [file join [file dirname [info script]] pin_procs.tcl]
+place_reference_pins $pin_reference
 
 set_routing_layers -signal [join $signal_layers -]
 

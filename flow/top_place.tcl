@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 # reaches the iq_clk flops as a crossing between unrelated clocks, which
 # only the shift mode times (both clocks at 40 ns), so the flow leaves it out.
 set_false_path -from [get_ports scan_en] -to [get_clocks iq_clk]
+uplevel #0 $repair_constraints
 set_routing_layers -signal [join $signal_layers -]
 
 # first placement
