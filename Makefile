@@ -13,7 +13,7 @@ ste_top_SDC := constraints/ste_top_func.sdc
 ste_partition_floorplan := flow/floorplan.tcl flow/pin_procs.tcl flow/pins/ste_partition.lef
 ste_partition_scan := flow/scan.tcl
 ste_partition_pdn := flow/pdn.tcl
-ste_partition_place := flow/place.tcl flow/place_procs.tcl
+ste_partition_place := flow/place.tcl flow/place_procs.tcl flow/spares.tcl
 ste_partition_image := flow/image.tcl
 ste_partition_cts := flow/cts.tcl flow/route_procs.tcl tools/router.tcl
 ste_partition_grt := flow/global_route.tcl flow/route_procs.tcl tools/router.tcl
@@ -24,7 +24,7 @@ ste_top_BLOCKS := ste_partition
 ste_top_floorplan := flow/top_floorplan.tcl flow/pin_procs.tcl flow/pins/ste_top.lef
 ste_top_scan := flow/scan.tcl
 ste_top_pdn := flow/top_pdn.tcl
-ste_top_place := flow/top_place.tcl flow/place_procs.tcl
+ste_top_place := flow/top_place.tcl flow/place_procs.tcl flow/spares.tcl
 ste_top_image := flow/image.tcl
 ste_top_cts := flow/cts.tcl flow/route_procs.tcl tools/router.tcl
 ste_top_grt := flow/global_route.tcl flow/route_procs.tcl tools/router.tcl
@@ -305,6 +305,29 @@ check-pins-rejects:
 	  /^  END core_clk$$/ { inside = 0 } { print }' $(PIN_REFERENCES)/ste_partition.lef > $(OWN_CHECKS)/pins_moved.lef
 	@$(call expect_rejected,$(OWN_CHECKS)/pins_moved,python3 scripts/check_pins.py $(OWN_CHECKS)/pins_moved.lef \
 	  $(PIN_REFERENCES)/ste_partition.lef,^pins: ste_partition: FAIL: 1 pin differs (core_clk)$$)
+
+# Spare cells of each level, listed with their places from its final DEF.
+# The list fails on a spare that is not fixed or whose output is connected.
+SPARE_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SPARE_REJECTS := $(BUILD)/spare_rejects
+spare_list = python3 scripts/spare_cells.py $(1) --lef $(SPARE_LEF) --out $(2)
+
+.PHONY: spare-list spare-list-rejects $(addprefix spare-list-,$(LEVELS))
+spare-list: $(addprefix spare-list-,$(LEVELS))
+
+$(addprefix spare-list-,$(LEVELS)): spare-list-%:
+	@$(call spare_list,$(BUILD)/$*/final.def,$(BUILD)/$*/spare_cells.csv)
+
+# A spare left to the legalizer, and one whose output drives its tie net
+SPARE_UNFIXED := ^spare cells: FAIL: spare_control_0_0 is PLACED
+SPARE_DRIVING := ^spare cells: FAIL: spare_control_0_0 drives Y on tie_spare_control_0_0_L_LO
+spare-list-rejects:
+	@mkdir -p $(SPARE_REJECTS)
+	@sed 's/^\( *- spare_control_0_0 [a-z0-9_]* + \)FIXED /\1PLACED /' $(BUILD)/ste_partition/final.def > $(SPARE_REJECTS)/unfixed.def
+	@$(call expect_rejected,$(SPARE_REJECTS)/unfixed,$(call spare_list,$(SPARE_REJECTS)/unfixed.def,$(SPARE_REJECTS)/unfixed.csv),$(SPARE_UNFIXED))
+	@sed 's/^\( *- tie_spare_control_0_0_L_LO ( tie_spare_control_0_0 L_LO )\)/\1 ( spare_control_0_0 Y )/' \
+	  $(BUILD)/ste_partition/final.def > $(SPARE_REJECTS)/driving.def
+	@$(call expect_rejected,$(SPARE_REJECTS)/driving,$(call spare_list,$(SPARE_REJECTS)/driving.def,$(SPARE_REJECTS)/driving.csv),$(SPARE_DRIVING))
 
 # The frame number's wrap at 65,536 frames. The run takes over a million cycles, more than the sign-off's
 # bench budget has room for, so it is one of our own checks. Each bench is

@@ -42,6 +42,9 @@ global_placement -timing_driven -incremental -density $place_density
 # buffer trees on scan_en, the resets and other wide nets
 estimate_parasitics -placement
 repair_design
+
+source [file join [file dirname [info script]] spares.tcl]
+
 detailed_placement
 check_placement -verbose
 global_connect

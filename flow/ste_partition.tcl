@@ -118,3 +118,30 @@ set antenna_margin 10
 # Decap cells break rule M1.b next to some cells, so the rows get plain
 # fill cells only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# spare cells
+# Each cluster is one row of cells for metal-only changes. Every input but
+# a flop's clock is held low by a tie cell, and no output is connected.
+set spare_cluster {
+  sg13g2_inv_2 3
+  sg13g2_inv_4 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_buf_2 1
+  sg13g2_buf_4 1
+  sg13g2_dfrbpq_1 1
+}
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+# Unit, its cells by instance name and its clusters, about 1% of the
+# routed partition's cells in all. The lanes' clusters are spread along them.
+set spare_units {
+  control     u_control.*     3
+  loader      u_loader.*      3
+  lanes       u_lanes.*       8
+  normalizer  u_normalizer.*  4
+  peak_finder u_peak.*        3
+}

@@ -159,3 +159,29 @@ set antenna_margin 10
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# spare cells
+set spare_cluster {
+  sg13g2_inv_2 3
+  sg13g2_inv_4 1
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_buf_2 1
+  sg13g2_buf_4 1
+  sg13g2_dfrbpq_1 1
+}
+set spare_tie {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+set spare_units {
+  parser          u_parser.*                      3
+  request_arbiter u_request_arbiter.*             2
+  regularizer     u_regularizer.*                 3
+  output_fifo     u_output_fifo.*                 2
+  store_a         u_track_store.u_store_a.*       1
+  store_b         u_track_store.u_store_b.*       1
+  iq_stage1       u_iq_passthrough.stage1_q*      1
+  iq_stage2       u_iq_passthrough.stage2_q*      1
+}

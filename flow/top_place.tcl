@@ -119,6 +119,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -150,6 +150,10 @@ def level_files(args):
         add(f"{level}.lef", database, f"{handoff_stage} (flow/handoff_views.tcl)", True,
             "abstract with every layer in use closed over the outline", "flow/handoff_views.tcl")
 
+    # spare cells and their places
+    add(f"{level}_spare_cells.csv", results / "spare_cells.csv", f"spare-list-{level} (scripts/spare_cells.py)", True,
+        "spare cells of the final layout, for metal-only changes")
+
     # constraints of each mode, as written and as resolved on the layout
     (folder / "constraints").mkdir(exist_ok=True)
     for sdc in sorted(Path("constraints").glob(f"{level}_*.sdc")):
