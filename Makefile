@@ -503,6 +503,7 @@ signoff:
 	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
+	$(MAKE) --no-print-directory check-pins
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
 # configuration, all six draws side by side. The
@@ -563,6 +564,7 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: backend-%
 	  MODE=$$mode $(call handoff_env,$*) $(call handoff_run,$*,flow/handoff_sdc.tcl,$*_sdc_$$mode); done
 	@$(if $(filter $*,$(BLOCK_LEVELS)),true,for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(call handoff_env,$*) $(call handoff_run,$*,flow/handoff_views.tcl,$*_views_$$corner); done)
+	@$(MAKE) --no-print-directory spare-list-$*
 	@python3 scripts/handoff.py level $* --build $(BUILD) --out $(HANDOFF) $(if $(filter $*,$(BLOCK_LEVELS)),--block) \
 	  --forbid $(HANDOFF_TOOL_NAMES)
 

@@ -23,10 +23,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # test mode
-# The mode holds scan_en and test_mode. The flow sets free_scan_enable to time
-# and repair shift paths beside the functional ones in one run.
-if {![info exists ::free_scan_enable] || !$::free_scan_enable} {
-  set_case_analysis $test_value [get_ports scan_en]
+# Both modes hold test_mode, and func holds scan_en at 0. Shift leaves
+# scan_en free, so that its own paths to the scan flops and clock gates are
+# timed at the shift clock, at which the tester changes it. The flow sets
+# free_scan_enable to time and repair shift paths beside the functional ones
+# in one run.
+if {!$test_value && (![info exists ::free_scan_enable] || !$::free_scan_enable)} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 set_case_analysis $test_value [get_ports test_mode]
 

@@ -13,7 +13,9 @@ had changed (D1). Rows C1 to C6 were found while closing both levels for
 release, by the flat IR solve, the power comparison, the virus figures and
 the release bars. Rows G1 to G10 come from a review of the plan of the
 gated-count change, made against the requirements, the patched
-specification and that plan alone.
+specification and that plan alone. Rows H1 to H7 come from a review of the
+125 MHz grade's plan (specification, section "Timing at 8.0 ns"), made
+against the requirements, the plan and the grade's limits alone.
 
 .. list-table::
    :header-rows: 1
@@ -368,4 +370,72 @@ specification and that plan alone.
        records, which is the wrong way round.
      - Reworded: the next frame's records queue behind it.
      - None needed
-
+   * - H1
+     - high
+     - The plan said the sign-off times ``scan_en`` at 40 ns, but ``func``
+       held it at 0 and ``shift`` at 1, so no sign-off mode timed its paths
+       to the scan flops and the clock gates' test enables, while the flow
+       no longer repaired them at 8.0 ns.
+     - ``shift`` leaves ``scan_en`` free with its 10 ns port budget, so
+       those paths are timed at 40 ns; ``func`` still holds it at 0. The
+       flow's own exception (five periods of setup) stands only in
+       placement and repair. The resets' test-mode bypass, which ``shift``
+       now searches, gets a crossing entry of its own.
+     - Sign-off ``slack`` and ``crossings`` in ``shift`` at both levels;
+       ``make flat-timing`` in ``shift``
+   * - H2
+     - high, not confirmed
+     - Taking release 1.2's flat worst path (+0.444 ns) for a spine
+       crossing, 0.474 ns less would leave it at -0.03 ns, untouched by the
+       two top fixes.
+     - None needed: release 1.2's flat worst path was the track store's
+       read inside the top (run record "Timing after the last grid
+       change"). At 8.0 ns the flat hierarchy's worst setup slack is
+       +0.326 ns and the worst crossing has more.
+     - ``make flat-timing``, which lists the worst crossings
+   * - H3
+     - medium, not confirmed
+     - If the flat solve's worst node lay inside a partition, the
+       partition's own share would be about 0.50% at the virus power,
+       over its 0.5% budget, with its supply straps fixed by the pins.
+     - None needed: the partition's own drop was 0.040% in release 1.2
+       and the flat solve's worst node lies in the spine. The grade's
+       figures are in the run record of release 2.0.
+     - Sign-off ``ir`` of the partition at 8.0 ns; ``make ir-flat`` and
+       ``make ir-hierarchy``
+   * - H4
+     - medium
+     - The specification's power section still said that the hierarchy is
+       checked by the sum at the partitions' pins and that no flat solve is
+       built, the method that C1 and C2 had shown to miss 1.1 points.
+     - The section names the flat solve as the figure held to 2% and the
+       summed check at the worst node of either level.
+     - ``make ir-flat``, ``make ir-hierarchy``, ``make ir-rejects``
+   * - H5
+     - medium
+     - A margin set at the 99th percentile of the loss leaves 1% of the
+       endpoints unbounded: one left at +0.04 ns that loses 0.05 ns ends at
+       -0.01 ns.
+     - The route stage also reports the worst loss of the endpoints that
+       repair left within 0.1 ns of its margin (0.017 ns in the partition,
+       0.035 ns at the top), which the margins cover, and the change stage
+       repairs hold again on the extracted wires.
+     - The route stage's hold-loss report; sign-off ``slack`` (hold in both
+       modes at both corners)
+   * - H6
+     - low
+     - The plan left out the spare cells, whose area on a fixed outline
+       moves utilization, and did not say how spare flops sit in a fully
+       scanned design.
+     - The plan gives their count, area and utilization with and without
+       them. Spare flops are plain flops on their unit's clock with data
+       and reset tied low, outside the chains.
+     - The placement stage's spare report; ``make check-ste_partition``;
+       ``make scan-shift``
+   * - H7
+     - low
+     - The interface still gave ``core_clk`` as 118 MHz, and the throughput
+       table 8.474 ns, 1,350 cycles and 341 frames/s, under the grade's 420.
+     - Both read 125 MHz, 1,152 cycles and 423.9 frames/s, with the bound of
+       1,162 cycles that 420 frames/s allows.
+     - Sign-off ``goals`` (``frames_per_s``)

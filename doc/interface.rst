@@ -20,7 +20,7 @@ Top-level ports
 =================  ===  =====  ========  ===========================================
 Port               Dir  Width  Clock     Function
 =================  ===  =====  ========  ===========================================
-core_clk           in   1      \-        Core clock, 118 MHz
+core_clk           in   1      \-        Core clock, 125 MHz
 rst_n              in   1      async     Core reset, active low
 req_valid          out  1      core_clk  Tile request valid
 req_ready          in   1      core_clk  Tile request ready
@@ -344,7 +344,7 @@ Four partitions' tile requests              Round robin from the partition after
                                             winner; one request a cycle at most; a search
                                             request waits until an output FIFO entry can be
                                             reserved for its result
-Four partitions' results at the regularizer ``disp_ready`` granted round robin, to one
+Partitions' results at the regularizer      ``disp_ready`` granted round robin, to one
                                             partition a cycle; every result has its entry
 Results and the status record in the FIFO   The status record enters after the frame's last
                                             result, and the next frame starts only after

@@ -11,7 +11,7 @@ interpolation, and blends the result with the point's axial predecessor and
 its value from the previous frame. The displacements go to the strain block
 as a 64-bit AXI4-Stream.
 
-The engine runs on ``core_clk`` at 118 MHz in IHP SG13G2. Four identical
+The engine runs on ``core_clk`` at 125 MHz in IHP SG13G2. Four identical
 hardened partitions (``ste_partition``, instances ``u_partition_0`` to
 ``u_partition_3``) do the correlation, each for its own lateral columns. The
 top level (``ste_top``) parses the input stream, arbitrates the tile
@@ -282,9 +282,14 @@ Passes a point               18
 Lane cycles a point          18 x 64 = 1,152
 Allowance for point change   198 cycles
 Point time target            1,350 cycles
-Frame, full grid             256 x 1,350 x 8.474 ns = 2.93 ms
-Frame rate, full grid        341 frames/s
+Point time measured          1,152 cycles
+Frame, full grid             256 x 1,152 x 8.0 ns = 2.36 ms
+Frame rate, full grid        423.9 frames/s
 ===========================  ==================
+
+The 125 MHz grade asks for at least 420 frames/s on a full grid, which
+holds up to 1,162 cycles a point. The 1,350-cycle target of the first
+plan no longer binds.
 
 ``ste_pkg::LANES`` is 13. The first synthesis gave the partition 24,339
 cells and its placement 27,269 instances, so even the smallest lane count
@@ -312,7 +317,7 @@ Memories and their owners
 
 Every SRAM read is registered beside the macro before any logic, because the
 slow-corner access time is 4.9 to 5.4 ns for the 256-word macros and 6.5 ns
-for the track stores, of the 8.47 ns period.
+for the track stores (6.8 ns with the derate), of the 8.0 ns period.
 
 =================  ===================================  ===========================================
 Memory             Macro                                Owners
@@ -392,7 +397,7 @@ Clocks, resets and modes
 =========  ==========  ==================  =========  ================================
 Clock      Port        func                shift      Uncertainty setup / hold
 =========  ==========  ==================  =========  ================================
-core_clk   core_clk    8.474 ns (118 MHz)  40 ns      250 / 50 ps
+core_clk   core_clk    8.0 ns (125 MHz)    40 ns      250 / 50 ps
 iq_clk     iq_clk      10.0 ns (100 MHz)   40 ns      300 / 50 ps
 =========  ==========  ==================  =========  ================================
 
@@ -415,6 +420,83 @@ any asynchronous input of a scan test. ``test_mode`` may change only while
 both resets are asserted. The minimum lengths and the behaviour of each
 reset alone are given in the interface specification.
 
+
+Timing at 8.0 ns
+================
+
+This is the 125 MHz grade of the block. Release 1.x ran ``core_clk`` at
+8.474 ns (118 MHz). The grade keeps its function, its point time of 1,152
+cycles, its outline and every pin, and moves only the clock period, so the
+plan is about where the 0.474 ns come from at each level.
+
+With 0.25 ns of setup uncertainty a register-to-register path has 7.75 ns.
+The port budgets stay in ns, so the inside of each port loses the whole
+0.474 ns:
+
+=====================  =========  ==============  ==============
+Port                   Outside    Inside, 8.474   Inside, 8.0
+=====================  =========  ==============  ==============
+``s_axis_*`` in        4.2 ns     4.02 ns         3.55 ns
+``req_*`` out          3.8 ns     4.42 ns         3.95 ns
+``m_axis_*`` out       3.4 ns     4.82 ns         4.35 ns
+Partition ports        5.0 ns     3.22 ns         2.75 ns
+=====================  =========  ==============  ==============
+
+Every top port and every partition port has a buffer and one flop behind
+it, which needs about 0.8 ns at the slow corner, so these budgets keep over
+1.9 ns. The I/Q bus keeps ``iq_clk`` at 10 ns and scan shift stays at
+25 MHz.
+
+Release 1.2 closed with setup slack of +0.885 ns in the partition, +0.464
+ns at the top and +0.444 ns in the flat hierarchy. Taking 0.474 ns from each
+gives about +0.41, -0.01 and -0.03 ns, so the top and the flat hierarchy
+need work and the partition does not. The paths that set the figures, and
+the fix for each:
+
+* Top, the track stores' reads. The 512x64 SRAM's access is 6.8 ns at the
+  slow corner with the derate, and its output went through a buffer, the
+  read register's enable gate and an inverter pair to a register that the
+  placer had pulled up to 385 um toward the regularizer. The floorplan now
+  puts each read register's gates under the macro pin that feeds them and
+  the register in the row below, held through global placement, and the
+  scan stage keeps those places when it swaps in the scan flop. The RTL is
+  not changed: the enable stays a gate in front of the flop.
+* Top, the regularizer's blend products. They are one multiply a cycle from
+  the capture registers and had about 0.5 ns at 8.474 ns. They meet 8.0 ns
+  once repair works on them, which it did not while ``scan_en``, free in the
+  flow and timed at 8.0 ns with a 4.2 ns budget, was the worst path. The
+  flow's placement and repair now give ``scan_en`` five ``core_clk`` periods
+  of setup, since the tester changes it only at the shift clock. The
+  sign-off's constraints do not carry this exception. Its ``func`` mode
+  holds ``scan_en`` at 0 and its ``shift`` mode leaves it free, so that its
+  paths to the scan flops and the clock gates' test enables are timed at
+  40 ns with the 10 ns port budget. Release 1.x held it at 1 in shift, and
+  then no sign-off mode timed those paths.
+* Partition, the sample window's kernel sample broadcast to the 13 lanes and
+  the normalizer's covariance product. Both keep about 0.4 ns at 8.0 ns, so
+  they stay as they are.
+* The flat hierarchy adds the spine crossings, whose budget is the
+  partition's 5.0 ns above, and nothing of its own; it follows the top.
+
+Hold does not scale with the period, but the grade rebuilds both levels,
+so the repair margin is set from a measurement. The global-route stage
+records the fast-corner hold slack of every endpoint under 0.5 ns and the
+detailed-route stage compares its own, at the fast corner with both
+modes' paths in one run. In the first builds 99% of the endpoints lost at
+most 0.034 ns in the partition and 0.096 ns at the top, and of the
+endpoints that repair had left within 0.1 ns of its margin none lost more
+than 0.026 and 0.044 ns. Hold repair keeps 0.04 ns in the partition and
+0.10 ns at the top, on top of the 0.05 ns uncertainty, and the SRAM clock
+pins keep their 0.10 ns more. The change stage after detailed routing
+repairs hold again on the extracted wires, so an endpoint of the tail that
+still misses is mended there.
+
+Nothing else moves. The loop stays at 6 to 9 edges, and the frame rate on a
+full grid becomes 125,000,000 / (256 x 1,152) = 423.9 frames/s. Dynamic
+power scales with the clock, so the virus draws about 6% more and the IR
+drop grows by the same share: the top's 0.546% becomes about 0.58% of its
+1.1%, and the flat solve's worst rail at 1.25 times the virus power about
+1.35% of the 2% limit.
 
 Floorplan
 =========
@@ -469,7 +551,7 @@ TopMetal1, and its LEF blocks every layer up to TopMetal1.
 
 Each partition port has 5.0 ns outside the partition, in and out, counted
 from the mean clock arrival at the partition's registers. That covers the
-top's flop, the spine wire and its buffer, and leaves about 3.2 ns inside
+top's flop, the spine wire and its buffer, and leaves 2.75 ns inside
 for the port buffer and the first flop. The top's clock tree is balanced to
 the insertion delay of the partitions' timing views, so the registers on
 both sides of the spine edge are clocked within the port-skew window.
@@ -506,6 +588,34 @@ uses TopMetal2 for power. Channels between partitions are plain and at most
 60 um wide.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes, about 1% of
+their cells, in clusters of 14: three ``inv_2``, an ``inv_4``, two
+``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, a
+``buf_2``, a ``buf_4`` and a ``dfrbpq_1``. Their inputs are tied low through
+tie cells, their outputs are open, and they are placed after global
+placement beside the units that a change would touch and then locked. A
+spare flop is a plain flop on its unit's clock, with data and reset tied
+low, so it is a clock-tree leaf but stays off the scan chains.
+
+===========  =================================================  ======  ==========  ===========================
+Level        Units (clusters)                                   Spares  Area        Utilization without / with
+===========  =================================================  ======  ==========  ===========================
+Partition    control 3, loader 3, lanes 8, normalizer 4,        294     3,582 um^2  40.45% / 40.80%
+             peak finder 3
+Top          parser 3, arbiter 2, regularizer 3, output FIFO    196     2,388 um^2  33.38% / 33.66%
+             2, each track store 1, each I/Q stage 1
+===========  =================================================  ======  ==========  ===========================
+
+Utilization here is cell area over the core less macros and partitions,
+tie cells counted with the spares (610 and 406 um^2). Counted with the
+macros, as the outline was sized, the partition goes from 50.7% to 51.0%,
+still under the 52% of its frozen outline. ``make spare-list`` writes each
+level's spares with their places from the final layout into the hand-off.
+
+
 Power grid and IR drop
 ======================
 
@@ -535,9 +645,12 @@ partitions' TopMetal1 straps and the spine's straps that continue them. The
 top's analysis models the partitions' pins as wires (54 um of pin between
 two TopMetal2 straps is 0.52 ohm) and draws each partition's current at its
 pins, so the top's figure includes the drop along those straps. The
-hierarchy is checked by the sum of the level figures at the partitions' pins
-(a script of the project's own). One flat solve of both levels' grids is not
-built: no command merges a routed partition's grid into the top's database.
+hierarchy is checked by two scripts of the project's own. One solves both
+levels' grids flat from the six taps a rail at 1.25 times the virus power
+(``make ir-flat``), and its worst node is the figure held to 2%. The other
+adds the two levels' own figures at the worst node of either level, wherever
+it lies (``make ir-hierarchy``). In the 125 MHz grade the virus power is
+measured at 8.0 ns.
 
 The lane array is the hot spot: under the virus nearly every lane flop
 toggles and its clock buffers cluster beside it, where Metal5 also carries

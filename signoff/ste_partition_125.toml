@@ -46,6 +46,14 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through the partition's own two-flop synchronizer"
 
+# In test_mode the reset bypasses its synchronizer, and the tester raises it
+# as a scan input, away from any clock edge.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer; the tester drives rst_n as a static scan input and releases it away from the shift clock's edges"
+
 # The top-level bench, an extra bench here, holds the top's track stores.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -49,6 +49,14 @@ from = ["rst_n", "iq_rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through a two-flop synchronizer in each domain"
 
+# In test_mode the resets bypass their synchronizers, and the tester raises
+# them as scan inputs, away from any clock edge.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "iq_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers; the tester drives both resets as static scan inputs and releases them away from the shift clock's edges"
+
 # Supply enters only at the six TopMetal2 taps a rail on the north and south
 # edges, as the chip grid feeds it; the flow prints these points.
 [power]
