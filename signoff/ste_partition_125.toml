@@ -84,3 +84,7 @@ built = "build/handoff/ste_partition/*.lib"
 [[rebuilt]]
 committed = "handoff/ste_partition/*.sdc"
 built = "build/handoff/ste_partition/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/ste_partition/*.csv"
+built = "build/handoff/ste_partition/*.csv"

@@ -95,5 +95,9 @@ committed = "handoff/ste_top/*.sdc"
 built = "build/handoff/ste_top/*.sdc"
 
 [[rebuilt]]
+committed = "handoff/ste_top/*.csv"
+built = "build/handoff/ste_top/*.csv"
+
+[[rebuilt]]
 committed = "handoff/virus/*"
 built = "build/handoff/virus/*"
