@@ -380,3 +380,27 @@ counter at ``rst_n``, since every frame start clears it too.
 
 All ten runs of the patched bench take 23.5 seconds of simulation together
 (14.5 seconds in ``test=full``, which now runs two frames of 1,024 points).
+
+The 125 MHz grade (release 2.0)
+===============================
+
+The grade merges the gated count into the sources, so its top is release
+1.2's changed top and its bench the locked one, which equals release 1.2's
+patched bench. No test changed. ``make mutant-draws`` at ded7399 (25.7
+minutes on 12 cores, all six draws side by side) drew the same mutants as
+release 1.2 and gave the same verdicts:
+
+================  ==============  ==============  ==============
+Configuration     Default         Seed 2          Seed 3
+================  ==============  ==============  ==============
+ste_partition     27/30, 19/20    27/30, 18/20    27/30, 19/20
+ste_top           29/30, 16/20    26/30, 19/20    28/30, 18/20
+================  ==============  ==============  ==============
+
+The partition is drawn with its own bench alone. The survivors are those of
+section "Three draws (release 1.2)": partition 6, 16, 35, 101 (default), 21,
+26, 29, 100, 104 (seed 2) and 2, 9, 22, 104 (seed 3); top 1, 93, 95, 99,
+103 (default), 4, 6, 7, 15, 95 (seed 2) and 7, 9, 99, 100 (seed 3), where
+100 is the changed top's seed-3 survivor. The top's seed 2 meets the
+26-of-30 bar with no margin, as before. The bench is locked for this
+release, so no test was added for any of them.
