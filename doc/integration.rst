@@ -47,6 +47,8 @@ SDC                      ``LEVEL_func.sdc``,                 yes        Each mod
 SDC as written           ``constraints/``                    no         Copies of the level's ``constraints/``
                                                                         files, which need the sign-off command's
                                                                         SDC helper
+Spare cells              ``LEVEL_spare_cells.csv``           yes        Final DEF: every spare cell with its
+                                                                        place, orientation and unit
 Virus activity           ``virus/ste_top_virus.saif.gz``     yes        Virus run on the final netlists
 Virus power              ``virus/ste_top_virus_power.rpt``   yes        Power of that run
 Virus bench command      ``virus/virus_command.txt``         yes        Command line of that run
@@ -56,50 +58,48 @@ The partition's Liberty and LEF are copies of the views that the top is
 built and signed off with. ``make handoff-update`` copies the committed
 files of the last ``make handoff`` to ``handoff/``.
 
-Release 1.1
+Release 2.0
 ===========
 
-Release 1.1 adds the field ``gated`` to the status record, the count of the
-frame's displacement records with gated quality 0 (bits 58:48, interface
-specification as patched by ``eco/gated_count/doc.patch``). It was made as
-an ECO on release 1.0's routed top, and the partitions do not change. For
-the chip:
+Release 2.0 is the 125 MHz grade of the macro and a drop-in for release
+1.x. For the chip:
 
-* The pins, their shapes, layers and places are those of release 1.0, and
-  so is the LEF abstract apart from its header line.
-* ``m_axis_tdata[58:48]`` are no longer held at 0. They carry the count in
-  a status record and 0 in a displacement record, and the top's Liberty
-  views now have their timing arcs. Bits 61:59 and 63 stay 0.
-* Scan chain 18 (``scan_in[18]`` to ``scan_out[18]``) holds 1,007 flops
-  instead of 886, so its patterns must be generated again. The partitions'
-  chains of 1,046 flops are still the longest, and a full load still takes
-  41.8 us at 25 MHz.
-* The mean ``core_clk`` arrival at the port registers moves to 2.274 ns at
-  slow, 1.410 ns at typical and 0.922 ns at fast, from 2.306, 1.440 and
-  0.949 ns, and the worst offset from that mean is 105 ps (334 port
-  registers, 22 of them new). The ``iq_clk`` figures do not change.
-
-``make handoff`` writes release 1.1's top to
-``build/handoff/ste_top_gated_count/``, beside release 1.0's
-``ste_top/`` and the partition's ``ste_partition/``, and its text views are
-committed under ``handoff/ste_top_gated_count/``. Every file of that folder
-has a ``changed`` field in the manifest, true where it differs from the
-same file of release 1.0's top.
+* ``core_clk`` runs at 125 MHz (8.0 ns) at the slow corner. The port
+  budgets in ns, ``iq_clk`` at 100 MHz and scan shift at 25 MHz do not
+  change.
+* The die, the abstract's outline and every pin (474, supply pins
+  included) keep release 1.x's place, layer and size; ``make check-pins``
+  compares the new abstracts with release 1.x's, kept in ``flow/pins/``.
+  The obstructions and the Liberty views are new.
+* The macro draws about 6% more: the virus run takes 263.1 mW at the
+  typical corner (247.3 mW in release 1.1), each rail 218.9 mA at 1.2 V,
+  and no tap carries more than 39.1 mA (section "Supply taps").
+* The IR drop at 1.25 times the virus power is 1.340% on the worst rail
+  (VSS), from 1.277% (section "IR-drop budget").
+* The gated count of release 1.1 is part of the sources, so the status
+  record is release 1.1's.
+* Both levels carry spare cells for metal-only changes, listed with their
+  places in ``LEVEL_spare_cells.csv``.
+* The scan chains are new: the top's three core chains now hold 927 flops
+  each and the partitions' 1,046, so patterns must be generated again. In
+  ``shift`` the sign-off now times ``scan_en`` itself at 40 ns.
+* The clock arrival at the port registers moves (section "Clocks and
+  resets").
 
 Clocks and resets
 =================
 
-``core_clk`` (118 MHz, 8.474 ns) and ``iq_clk`` (100 MHz, 10 ns) are
+``core_clk`` (125 MHz, 8.0 ns) and ``iq_clk`` (100 MHz, 10 ns) are
 independent. No data crosses between them, so the chip may start and stop
 them in any order. Each clock is buffered inside the macro, and the chip's
 tree should be balanced to the mean arrival at the macro's port registers,
-from the top's sign-off run (``build/signoff/ste_top``):
+from the top's sign-off run (``build/signoff/ste_top_125``, ``func``):
 
 =========  =========  ===========  ========  ===========================
 Clock      Slow (ns)  Typical      Fast      Worst offset from the mean
 =========  =========  ===========  ========  ===========================
-core_clk   2.306      1.440        0.949     52 ps (312 registers)
-iq_clk     1.186      0.761        0.518     15 ps (256 registers)
+core_clk   2.264      1.408        0.923     34 ps (334 registers)
+iq_clk     1.267      0.817        0.562     48 ps (256 registers)
 =========  =========  ===========  ========  ===========================
 
 Both resets are active low, asserted asynchronously and released through a
@@ -155,14 +155,16 @@ of 0 ns. Slacks are those of the top's sign-off run, inside the macro:
 ==================  ========  ========  ===============  ==================
 Port                Outside   Minimum   Setup, slow      Hold, fast
 ==================  ========  ========  ===============  ==================
-``iq_in_data``      5.5 ns    0 ns      +3.47 ns         +0.035 ns
-``iq_out_data``     5.0 ns    0 ns      +3.86 ns         +0.164 ns
+``iq_in_data``      5.5 ns    0 ns      +2.90 ns         +0.153 ns
+``iq_out_data``     5.0 ns    0 ns      met              met
 ==================  ========  ========  ===============  ==================
 
-For example, at the fast corner the macro's I/Q registers see a rising
-edge 0.518 ns after it reaches the ``iq_clk`` pin, so ``iq_in_data`` must
-not change until 0.518 ns after that edge at the pin, and must arrive
-within 6.018 ns of it (5.5 ns after the registers' edge). The hold margin
+The sign-off's reports keep the worst paths only, and no ``iq_out_data``
+path is among them; every one passed. For example, at the fast corner the
+macro's I/Q registers see a rising edge 0.562 ns after it reaches the
+``iq_clk`` pin, so ``iq_in_data`` must not change until 0.562 ns after that
+edge at the pin, and must arrive within 6.062 ns of it (5.5 ns after the
+registers' edge). The hold margin
 inside is small because the data path is the input buffer alone (run
 record "Timing after the last grid change"), so the chip should not count
 on more than the 0 ns minimum. The uncertainty of ``iq_clk`` is 0.30 ns
@@ -194,7 +196,8 @@ The resets are bounded by one period of their clock from the port, with no
 hold check, since each is released through a synchronizer. The budgets of
 the top's ``scan_*`` ports in ``func`` come from its sign-off
 configuration, not from the locked limits, because ``scan_en`` and
-``test_mode`` are held low there by case analysis. A partition port's
+``test_mode`` are held low there by case analysis. In ``shift``
+``test_mode`` is held high and ``scan_en`` is timed with its 10 ns. A partition port's
 5.0 ns covers the top's flop, the spine wire and its buffer, so every
 crossing between the levels is one wire between flops.
 
@@ -202,25 +205,26 @@ Floorplan and pins
 ==================
 
 The macro is 2,919.84 x 2,532.60 um, with its origin at the lower left
-corner. Its 472 signal pins are placed on the die edge, 0.72 um long, by
-edge: requests, both streams, the core clock and reset on the north
-edge within 150 um of the centre line (x = 1,459.92 um), scan and test on
-the south edge in the same stretch, the I/Q input with its clock and reset
-on the west edge and the I/Q output on the east edge, just above the
-spine's south edge (y = 1,065.96 um). From the top's final DEF, as printed
-by ``scripts/pin_table.py`` (``--list`` gives every pin with its position):
+corner. Its 472 signal pins are placed on the die edge, 0.72 um long,
+exactly where release 1.x has them: requests, both streams, the core clock
+and reset on the north edge within 150 um of the centre line (x = 1,459.92
+um), scan and test on the south edge in the same stretch, the I/Q input
+with its clock and reset on the west edge and the I/Q output on the east
+edge, just above the spine's south edge (y = 1,065.96 um). From the top's
+final DEF, as printed by ``scripts/pin_table.py`` (``--list`` gives every
+pin with its position):
 
 =====================  =====  ==============  ==================  =====
 Group                  Edge   Layers          Span (um)           Count
 =====================  =====  ==============  ==================  =====
-core_clk, rst_n        North  Metal4          x 1,314.7-1,402.1   2
-Tile requests          North  Metal2, Metal4  x 1,460.6-1,605.6   34
-Envelope stream        North  Metal2, Metal4  x 1,415.5-1,503.8   69
+core_clk, rst_n        North  Metal2, Metal4  x 1,321.4-1,408.8   2
+Tile requests          North  Metal2, Metal4  x 1,516.3-1,608.5   34
+Envelope stream        North  Metal2, Metal4  x 1,425.1-1,499.0   69
 Displacement stream    North  Metal2, Metal4  x 1,310.9-1,609.4   67
-scan_en, test_mode     South  Metal2          x 1,318.6-1,374.2   2
-scan_in                South  Metal2, Metal4  x 1,310.9-1,609.4   20
-scan_out               South  Metal2, Metal4  x 1,309.9-1,609.4   20
-iq_clk, iq_rst_n       West   Metal3          y 1,152.1-1,183.1   2
+scan_en, test_mode     South  Metal2          x 1,317.6-1,402.1   2
+scan_in                South  Metal2, Metal4  x 1,309.9-1,608.5   20
+scan_out               South  Metal2, Metal4  x 1,313.8-1,609.4   20
+iq_clk, iq_rst_n       West   Metal3          y 1,150.4-1,183.1   2
 iq_in_data             West   Metal3          y 1,074.8-1,182.3   128
 iq_out_data            East   Metal3          y 1,074.8-1,181.5   128
 =====================  =====  ==============  ==================  =====
@@ -239,10 +243,9 @@ the top's final DEF and sign-off run:
 Layer       Use
 ==========  =========================================================
 Metal1      Cell pins and supply rails
-Metal2-5    Signals of the top (316, 582, 380 and 594 mm of wire) and
-            of the partitions; Metal5 supply straps in the spine and the
-            partitions
-TopMetal1   4.3 mm of signal wire in the spine; supply straps, 2.2 um,
+Metal2-5    Signals of the top and of the partitions; Metal5 supply
+            straps in the spine and the partitions
+TopMetal1   Some signal wire in the spine; supply straps, 2.2 um,
             in the spine, the channel and the partitions (their pins)
 TopMetal2   Supply only: 83 straps across the whole width, 10 um wide
             every 30 um, VSS at y = 40.24 + 60k um (42 straps) and VDD
@@ -260,9 +263,9 @@ Supply taps
 
 Supply enters at six TopMetal2 taps a rail, 10 um squares on the first and
 last straps of each net, and the chip grid must reach each of them. Their
-current at the virus power (246.2 mW, 205.2 mA a rail at 1.2 V) is summed
+current at the virus power (262.7 mW, 218.9 mA a rail at 1.2 V) is summed
 over the branches that leave each tap's square in the static IR solve of
-the top's sign-off run of record "Release 1.0" (``ir/VDD.current.csv`` and
+the top's sign-off run of record "Release 2.0" (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``),
 by ``scripts/tap_currents.py``:
 
@@ -272,15 +275,15 @@ taps at 40.24 and 2,500.24 um, and each rail's taps at the same three x:
 ====  ========  ==========  ==========
 Rail  x (um)    South (mA)  North (mA)
 ====  ========  ==========  ==========
-VDD   483.29    31.5        36.1
-VDD   1,459.92  33.3        36.6
-VDD   2,436.55  31.6        36.2
-VSS   483.29    35.2        32.0
-VSS   1,459.92  35.9        34.6
-VSS   2,436.55  35.1        32.4
+VDD   483.29    33.6        38.5
+VDD   1,459.92  35.5        39.0
+VDD   2,436.55  33.7        38.6
+VSS   483.29    37.5        34.2
+VSS   1,459.92  38.3        36.9
+VSS   2,436.55  37.5        34.6
 ====  ========  ==========  ==========
 
-No tap carries more than 37 mA. Note
+No tap carries more than 39.1 mA. Note
 that the VDD taps lie 30 um inside the VSS strap at each edge, so a
 TopMetal2 wire from outside the die cannot reach them without crossing
 VSS. They suit a connection from above, such as a pad opening. Feeding the
@@ -293,10 +296,11 @@ IR-drop budget
 The static drop is 2% a rail over the whole macro at 1.25 times the power of
 the virus run, of which 1.1% is the top's and 0.5% each partition's. The
 chip grid above the taps is outside this budget. The sign-off runs give
-0.544% for the top (VSS) and 0.040% for the partition at the virus power.
-The levels summed at their worst node, times 1.25, give 0.680% (VSS), and
-the flat solve of both grids from the six taps gives 0.961% on VDD and
-1.271% on VSS at 1.25 times the virus power (run record "Release 1.0").
+0.564% for the top (VSS) and 0.038% for the partition (VDD) at the virus
+power. The levels summed at their worst node, times 1.25, give 0.704%
+(VSS), and the flat solve of both grids from the six taps gives 1.067% on
+VDD and 1.340% on VSS at 1.25 times the virus power, 328.8 mW (run record
+"Release 2.0").
 
 Corners
 =======
@@ -327,21 +331,21 @@ The design is fully scanned, with 20 chains. ``scan_in[4k+j]`` and
 ``scan_out[4k+j]`` serve chain ``j`` of ``u_partition_k``, and 16 to 19 are
 the top's own. The chains below were traced from each ``scan_in`` to its
 ``scan_out`` in the final netlists by ``scripts/scan_chains.py``, and match
-the scan stage's report of each level. All 19,641 scan flops are on a
+the scan stage's report of each level. All 19,762 scan flops are on a
 chain. The first stage of each reset synchronizer (one in each partition,
-two at the top) and the SRAMs are not.
+two at the top), the spare flops and the SRAMs are not.
 
 ============  =====  ========  ===========================================  ===========================================
 Chain         Flops  Clock     First flop                                   Last flop
 ============  =====  ========  ===========================================  ===========================================
-0, 4, 8, 12   1,046  core_clk  ``u_reset_sync.stage2_q``                    ``u_loader.half_offset_z[5]``
-1, 5, 9, 13   1,046  core_clk  ``u_loader.half_offset_x[0]``                ``u_window.window_q[132]``
-2, 6, 10, 14  1,046  core_clk  ``u_window.window_q[104]``                   ``u_running_sum.g_lane[1].squares_q[14]``
-3, 7, 11, 15  1,043  core_clk  ``u_running_sum.g_lane[1].squares_q[13]``    ``u_running_sum.g_lane[12].sum_q[12]``
-16            887    core_clk  ``u_track_store.u_store_a.read_data_q[20]``  ``u_regularizer.capture_q[38]``
-17            887    core_clk  ``u_config.frame_done_q[0]``                 ``u_parser.entry_word_q[86]``
-18            886    core_clk  ``u_parser.entry_word_q[83]``                ``u_track_store.u_store_b.read_data_q[63]``
-19            257    iq_clk    ``u_iq_passthrough.stage1_q[70]``            ``u_iq_passthrough.stage2_q[69]``
+0, 4, 8, 12   1,046  core_clk  ``u_reset_sync.stage2_q``                    ``u_lanes.g_lane[8].u_lane.sum[20]``
+1, 5, 9, 13   1,046  core_clk  ``u_lanes.g_lane[8].u_lane.acc_q[19]``       ``u_running_sum.kernel_squares[8]``
+2, 6, 10, 14  1,046  core_clk  ``u_control.slot_cycle[1]``                  ``u_normalizer.window_variance_q[21]``
+3, 7, 11, 15  1,043  core_clk  ``u_normalizer.window_variance_q[22]``       ``u_running_sum.g_lane[4].squares_q[12]``
+16            927    core_clk  ``u_track_store.u_store_a.read_data_q[10]``  ``u_request_arbiter.sent_word_q[22]``
+17            927    core_clk  ``u_request_arbiter.sent_word_q[12]``        ``u_regularizer.next_x_q[32]``
+18            927    core_clk  ``u_regularizer.next_x_q[27]``               ``u_track_store.u_store_b.read_data_q[63]``
+19            257    iq_clk    ``u_iq_passthrough.stage1_q[0]``             ``u_iq_passthrough.stage2_q[69]``
 ============  =====  ========  ===========================================  ===========================================
 
 The names of chains 0 to 15 are inside their partition. A load takes 1,046
@@ -366,8 +370,8 @@ Known limits
 * Only ``func`` and ``shift`` are timed. A capture cycle (``test_mode``
   high, ``scan_en`` low) is not a sign-off mode, and shift is timed at
   25 MHz only.
-* The top's hold slack is +0.039 ns at the fast corner, on ``iq_in_data``
-  into stage 1 (section "I/Q bus").
+* The worst hold slack is +0.127 ns at the top and +0.053 ns in the
+  partition at the fast corner, and +0.101 ns in the flat hierarchy.
 * The SRAMs' fast Liberty is at -55 C against the cells' -40 C (section
   "Corners").
 * Mutants that no bench test reaches survive in the three fixed draws of

@@ -815,12 +815,12 @@ The partition's sign-off also runs the top-level bench, with the partition
 where it stands, as an extra bench. A release counts the partition's own
 bench alone.
 
-The ten runs of the top-level bench take about 20 seconds together in the
-RTL simulation that the sign-off uses, and the partition bench's eight
+The eleven runs of the top-level bench take about 32 seconds together in
+the RTL simulation that the sign-off uses, and the partition bench's eight
 about 2 seconds. The run test=wrap is left out of the sign-off, because it
 takes 1,119,618 cycles (65,539 frames, about 17 cycles an empty frame).
-``make bench-wrap`` builds the bench of release 1.0's top and of the changed
-top and runs it on each, in about 57 seconds a top. As in every run, each
+``make bench-wrap`` builds the top's bench and runs it, in about a
+minute. As in every run, each
 status record is compared with the model, those with the frame numbers
 65,535, 0 and 1 included, and so are the requests, the displacement records
 and the status record of frame number 2, the first with points (16).

@@ -56,3 +56,10 @@ signoff,ste_top-gated_count release 1.1,0.464,0.000,0.036,,0,334218
 signoff,ste_partition release 1.2 (layout of 1.1; new benches),0.885,0.000,0.077,,0,498407
 signoff,ste_top release 1.2 (layout of 1.0; new benches),0.463,0.000,0.035,,0,320864
 signoff,ste_top-gated_count release 1.2 (layout of 1.1; new benches),0.464,0.000,0.036,,0,334218
+grt,ste_top 8.0 ns first build (read registers adrift),0.064,0.000,0.050,3,,334592
+grt,ste_top 8.0 ns read registers under their pins,0.253,0.000,0.061,0,,336471
+grt,ste_top 8.0 ns release 1.x pins before the scan_en exception,0.136,0.000,0.055,3,,
+route,ste_partition release 2.0 (8.0 ns),0.614,0.000,0.078,0,0,502658
+route,ste_top release 2.0 (8.0 ns),0.326,0.000,0.117,0,0,343597
+signoff,ste_partition_125 release 2.0,0.706,0.000,0.053,,0,502658
+signoff,ste_top_125 release 2.0,0.334,0.000,0.127,,0,343597

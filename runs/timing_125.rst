@@ -109,16 +109,18 @@ Worst paths of the last build, ``func`` at the slow corner:
   worst hold is an input of the I/Q bus at +0.101 ns.
 
 Hold lost from global to detailed route at the fast corner, as the route
-stage reports it on the last build:
+stage reports it in the release build (run record "Release 2.0"), in ns:
 
-=========  ==========  ======  ======  ======  =============================
-Level      Endpoints   50%     99%     Worst   Worst within 0.1 ns of margin
-=========  ==========  ======  ======  ======  =============================
-Partition  12,357      0.006   0.034   0.194   0.017
-Top        6,638       0.005   0.087   0.182   0.035
-=========  ==========  ======  ======  ======  =============================
+=========  ==========  ======  ======  ======  ======  =============================
+Level      Endpoints   50%     99%     99.9%   Worst   Worst within 0.1 ns of margin
+=========  ==========  ======  ======  ======  ======  =============================
+Partition  12,357      0.005   0.031   0.079   0.194   0.017 (264 endpoints)
+Top        6,638       0.005   0.077   0.148   0.182   0.035 (1,741 endpoints)
+=========  ==========  ======  ======  ======  ======  =============================
 
 The worst losses fall on endpoints with 0.3 to 0.5 ns of slack at global
 route (an SRAM data input, a scan input, ``s_axis_tready``), which keep
 over 0.1 ns once routed. The margins of 0.04 and 0.10 ns cover every
-endpoint that repair left near its margin.
+endpoint that repair left near its margin. Routed, the flow reads the worst
+fast-corner hold at +0.078 ns in the partition and +0.117 ns at the top,
+and the sign-off +0.053 and +0.127 ns.

@@ -9,105 +9,105 @@ result with the point's axial predecessor and its previous-frame track.
 Four identical hardened partitions (`ste_partition`) do the correlation and
 the top (`ste_top`) parses the input stream, arbitrates tile requests,
 regularizes the results, keeps two track stores and passes a 128-bit I/Q bus
-through on its own clock. The target is IHP SG13G2 at 118 MHz.
+through on its own clock. The target is IHP SG13G2 at 125 MHz.
 
 ![Routed top level: four partitions about the spine, with the track stores at its ends](doc/images/ste_top_routed.png)
 
 ## Status
 
-This is release 1.2 of the block (run record `runs/release_1.2.rst`). It
-changes no layout: every hand-off file keeps the checksum of release 1.1's
-manifest. What changed are the benches. The mutant check is now run at
-three fixed draws for every configuration (`make mutant-draws`), and the
-benches gained tests that catch the survivors of those draws where an input
-allowed by the specification shows them (`runs/mutants.rst`). A run of the
-project's own, `make bench-wrap`, takes the frame number through its wrap.
-The partition, the top of release 1.0 and the changed top each give
-**SIGNOFF PASS** with `--release` from the sign-off command, on one build
-made from an empty `build/` at commit 65a92fd, and every check of the
-project's own passes on that build for both tops.
-
-Release 1.1 added the field `gated` to the status record (bits 58:48, the
-frame's count of displacement records with gated quality 0), made as an ECO
-on release 1.0's routed top as the requirements prescribe: the change lives
-in `eco/gated_count/` (patches of the RTL, model, bench and documents, the
-change stage, its plan and its own checks), and make applies it to a copy
-of the sources and to release 1.0's routed top in `build/`
-(`signoff/ste_top_gated_count.toml`).
-
-Release 1.0 is still built exactly as before: its RTL, scripts and make
-targets are unchanged, `make backend-ste_top` rebuilds its routed top, and
-its hand-off files keep the checksums of its manifest. The RTL of the
-checkout is release 1.0's; release 1.1's sources are
-`build/eco_gated_count/src/` after `make eco-gated-sources`.
+This is release 2.0 of the block, its 125 MHz grade (run record
+`runs/release_2.0.rst`). `core_clk` runs at 8.0 ns instead of 8.474 ns on
+release 1.x's outline and pins, the gated count of release 1.1 is built
+from the sources, both levels carry spare cells for metal-only changes,
+and hold repair keeps a margin set from the hold that detailed routing was
+measured to take. The partition (`signoff/ste_partition_125.toml`) and the
+top (`signoff/ste_top_125.toml`) each give **SIGNOFF PASS** with
+`--release` from the sign-off command, on one build made from an empty
+`build/` at commit 9859859, and every check of the project's own passes on
+that build.
 
 The RTL is frozen, with the partition's core of 1,390.08 x 1,028.16 um
-(52% utilization) and the top's die of 2,919.84 x 2,532.60 um.
+(52% utilization as sized) and the top's die of 2,919.84 x 2,532.60 um.
 
 ## Targets and results
 
-Every figure comes from the runs of record "Release 1.2"
-(`runs/release_1.2.rst`), on one build made from an empty `build/` at
-commit 65a92fd: `make signoff SIGNOFF_FLAGS=--record`, which builds both
-levels and the change, runs the sign-off command on the partition, the top
-and the changed top and the project's own checks after it, and then
-`signoff run --release` on all three, with `make mutant-draws` for the
-three draws. The layouts are release 1.1's, and so are every layout,
-timing, power and IR figure. Where release 1.0's top differs, its figure is
-given in brackets; the partition did not change.
+Every figure comes from the runs of record "Release 2.0"
+(`runs/release_2.0.rst`): `make signoff SIGNOFF_FLAGS=--record` from an
+empty `build/` at commit 9859859, which builds both levels, runs the
+sign-off command on each and the project's own checks after it, then
+`signoff run --release` on both, with `make mutant-draws` for the three
+draws.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C, 5% OCV | partition +0.885 ns, top +0.464 ns (+0.463), flat hierarchy +0.444 ns (+0.456) | sign-off `slack`; `make eco-gated-flat-timing` |
-| Hold, slow and fast | closed | partition +0.077 ns, top +0.036 ns (+0.035), flat hierarchy +0.039 ns (+0.039), all at fast | sign-off `slack`; `make eco-gated-flat-timing` |
-| Modes | func and shift, full scan, clock gating | both modes timed at slow, typical and fast; 20 chains shift clean, chain 18 now 1,007 flops | sign-off `slack`, `corners`; `make eco-gated-scan-shift` |
-| Point time | at most 1,350 cycles | 1,152 cycles | sign-off goal `bench_point_cycles` |
-| Frame rate, full grid | about 340 frames/s | 400.1 frames/s | sign-off goal `frames_per_s` |
+| Core clock, setup | 125 MHz (8.0 ns) at slow, 1.08 V, 125 C, 5% OCV | partition +0.706 ns, top +0.334 ns, flat hierarchy +0.326 ns | sign-off `slack`; `make flat-timing` |
+| Hold, slow and fast | closed | partition +0.053 ns, top +0.127 ns, flat hierarchy +0.101 ns, all at fast; I/Q inputs +0.160 ns flat | sign-off `slack`; `make flat-timing` |
+| Hold margin | covers the loss from global to detailed route | margins 0.04 ns (partition) and 0.10 ns (top); loss 0.031 and 0.077 ns at 99% of endpoints, 0.017 and 0.035 ns at worst among endpoints near the margin | route stage's hold-loss report; run record *Closing at 8.0 ns* |
+| Modes | func and shift, full scan, clock gating | both modes timed at slow, typical and fast, `scan_en` timed in shift; 20 chains shift clean | sign-off `slack`, `corners`; `make scan-shift` |
+| Point time | at most 1,162 cycles for 420 frames/s (1,350 in the limits) | 1,152 cycles | sign-off goal `bench_point_cycles` |
+| Frame rate, full grid | at least 420 frames/s | 423.86 frames/s | sign-off goal `frames_per_s` |
 | Lanes per partition | 8 to 14, planned 12 | 13 | bench `FIGURE lanes` |
-| Partition size | 18,000 cells planned, 36,000 limit | 24,267 synthesized, 28,991 placed | sign-off `size`; run record *Partition backend* |
-| Top size | 12,000 cells planned, 24,000 limit | 14,470 synthesized (13,923), 19,397 placed (18,621) | sign-off `size`; change stage |
+| Partition size | 36,000 cells limit | 24,277 synthesized, 29,466 routed | sign-off `size`; change stage |
+| Top size | 24,000 cells limit | 14,307 synthesized, 20,123 routed | sign-off `size`; change stage |
 | SRAMs | 18 | 18 (four a partition, two track stores) | `designs/*.json` |
-| Partition outline | 52% utilization; die 1,440,000 to 1,450,000 um2 | 52.0%; 1,449,677 um2 | sign-off goal `die_area_um2` |
-| Top outline | die at most 7,400,000 um2 | 7,394,787 um2 | sign-off goal `die_area_um2` |
+| Outline and pins | release 1.x's | partition die 1,449,677 um2, top die 7,394,787 um2; 185 and 474 pins equal to release 1.x's | sign-off goal `die_area_um2`; `make check-pins` |
+| Spare cells | about 1% of each level | partition 294 (1.01%), top 196 (1.00%); utilization 40.45% / 40.80% and 33.38% / 33.66% without / with, over the core less macros and partitions | placement stage; `handoff/*/LEVEL_spare_cells.csv` |
 | Channels between partitions | at most 60 um | 60.00 um | `make check-ste_top` |
 | Regularization loop | at most 10 cycles | 6, 9 at worst; asserted in every bench run | specification, Regularization loop |
-| Power virus | at most 50,000 cycles, above the workload's power | 49,900 cycles; 247.3 mW against 173.5 mW for the workload (246.6 against 172.7), gate level, typical | `make eco-gated-virus-power` |
-| Virus activity | every SRAM accessed and the I/Q bus toggling each cycle | every SRAM class and the I/Q bus in 100% of the 49,206-cycle steady window; lane registers 0.385 of bits a cycle | `make eco-gated-virus-figures` |
-| Virus power at sign-off | | partition 50.9 mW (own virus run), top with its partitions 247.0 mW (246.2) | sign-off `power` |
-| Static IR drop, each level | budgets: top 1.1%, partition 0.5% | top 0.546% (0.544%), partition 0.040% | sign-off `ir` |
-| Static IR drop, hierarchy | 2% a rail at 1.25 x virus power | flat solve from the six taps a rail at 309.2 mW: VDD 0.964%, VSS 1.277% (0.961%, 1.271%); summed levels, worst node: VDD 0.573%, VSS 0.683% | `make eco-gated-ir-flat`; `make eco-gated-ir-hierarchy` |
-| DRC, LVS | clean | clean at both levels and on the changed top | sign-off `drc`, `lvs` |
-| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants at the default draw, seed 2 and seed 3: partition 27/30 at each and 19, 18, 19 of 20 (its own bench alone), top 29, 26, 28 of 30 and 16, 19, 19 of 20, changed top 29, 26, 28 and 16, 19, 18; lines 99.7% and 99.5%, branches 97.6% and 98.4% | sign-off `bench`, `gatesim`, `mutants`, `coverage`; `make mutant-draws` |
-| Frame-number wrap | frame number modulo 2^16 in the status record | 65,535 to 0 simulated on both tops, with the first frame with points after it (1,119,618 cycles) | `make bench-wrap` |
-| The change (frozen check) | no start cell moved or removed; added cells and rerouted nets within the plan's bounds | 0 moved, 0 removed, 0 resized; 776 cells added (bound 818), 1,511 nets rerouted (bound 2,236) | sign-off `frozen`, `goals` of `signoff/ste_top_gated_count.toml` |
+| Power virus | at most 50,000 cycles, above the workload's power | 49,900 cycles; 263.07 mW against 184.85 mW for the workload, gate level, typical, at 8.0 ns | `make virus-power` |
+| Virus activity | every SRAM accessed and the I/Q bus toggling each cycle | every SRAM class and the I/Q bus in 100% of the 49,206-cycle steady window; lane registers 0.385 of bits a cycle | `make virus-figures` |
+| Static IR drop, each level | budgets: top 1.1%, partition 0.5% | top 0.564% (VSS), partition 0.038% (VDD) | sign-off `ir` |
+| Static IR drop, hierarchy | 2% a rail at 1.25 x virus power | flat solve from the six taps a rail at 328.8 mW: VDD 1.067%, VSS 1.340%; summed levels, worst node: VDD 0.646%, VSS 0.704% | `make ir-flat`; `make ir-hierarchy` |
+| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants at the default draw, seed 2 and seed 3: partition 27/30 at each and 19, 18, 19 of 20 (its own bench alone), top 29, 26, 28 of 30 and 16, 19, 18 of 20; lines 99.5% and 99.7%, branches 98.4% and 97.6% | sign-off `bench`, `gatesim`, `mutants`, `coverage`; `make mutant-draws` |
+| Frame-number wrap | frame number modulo 2^16 in the status record | 65,535 to 0 simulated (1,119,618 cycles) | `make bench-wrap` |
 
-IR maps before and after each grid repair, and the flat map of the whole
-hierarchy, are in `doc/images/ir/`.
+The routed partition, the IR maps of the release and the flat map of the
+whole hierarchy are in `doc/images/` (`ir/release_2.0_*.png`).
+
+## Earlier releases
+
+| Release | What | Figures from | Run record |
+|---|---|---|---|
+| 1.0 | first sign-off at 118 MHz | 1bf3971 | `runs/release_1.0.rst` |
+| 1.1 | gated count in the status record, as an ECO on 1.0's routed top | 39ed800 | `runs/release_1.1.rst`, `runs/eco_gated_count.rst` |
+| 1.2 | stronger benches, the frame-number wrap, no layout change | 65a92fd | `runs/release_1.2.rst` |
+| 2.0 | this grade at 125 MHz | 9859859 | `runs/release_2.0.rst` |
+
+Each earlier release is rebuilt from its own commit: `git checkout COMMIT`
+and `make signoff` from an empty `build/` (release 1.1's change is part of
+that command at 39ed800 and 65a92fd). Their sign-off compares their
+bench and limits with today's lock, which has moved on to this grade's
+limits and to the bench with the gated count merged, so their `lock` check
+fails today. No earlier release was rebuilt for this one.
 
 ## What is open
 
-Nothing is listed in `signoff/pending`. These limits of the work are
-written down instead:
+Nothing is listed in `signoff/pending`, and no locked limit was found to
+misstate the requirements. These limits of the work are written down
+instead:
 
 * Mutants that no test reaches, argued to change no output and not proved
   (`runs/mutants.rst`): of the partition's draws 6, 16, 35 and 101
   (default), 21, 26, 29, 100 and 104 (seed 2), 2, 9, 22 and 104 (seed 3);
-  of the top's 1, 95 and 103 (default), 4, 6, 7, 15 and 95 (seed 2), 7, 9
-  and 99 (seed 3), and 100 of the changed top's seed 3. Mutants 93 and 99 of
-  the top's default draw were simulated with the inputs that should show
-  them and not caught. Every one of the nine draws reaches both bars, the
-  top's seed 2 with no margin (26 of 30).
+  of the top's 1, 93, 95, 99 and 103 (default), 4, 6, 7, 15 and 95 (seed 2),
+  7, 9, 99 and 100 (seed 3). Mutants 93 and 99 of the top's default draw
+  were simulated with the inputs that should show them and not caught. The
+  top's seed 2 meets its bar with no margin (26 of 30). The bench is locked
+  for this release, so no test was added.
 * The bench cannot see a lost clear of the `gated` counter at `rst_n`,
   since every frame start clears it too.
-* The equivalence check of the partition proves all but 248 of its 13,393
-  compare points (lane products), which rest on 20,000 random cycles; that
-  of the changed top against its RTL leaves 55 of 10,324.
+* The sign-off's check of the netlists against the RTL leaves 120 of the
+  partition's 13,393 compare points (lane products) and 55 of the top's
+  10,324 (regularizer products) to 20,000 random cycles.
 * The sign-off's DRC takes the SRAMs as black boxes and does not check
-  density. The kit's stricter antenna deck was not run on either top's GDS.
+  density. The kit's stricter antenna deck was not run on either level's
+  GDS.
 * The SRAMs' fast Liberty is at -55 C where the cells' is at -40 C.
-* The partition bench does not measure its own virus run's SRAM accesses;
-  `make virus-figures` measures them for the top's virus run, which sets
-  the hierarchy's IR drop.
+* The wrap run is simulated at RTL level only.
+* The flow gives `scan_en` five periods of setup in placement and repair
+  (the sign-off times it at 40 ns in shift); the hand-off views leave that
+  out.
 
 ## Building and testing
 
@@ -118,42 +118,39 @@ The test command, which CI runs (`.ci/run`), is
 It runs the sign-off command's function checks (design, bench, mutants and
 coverage), the partition's flow through global placement with its layout
 checks and an equivalence proof of the placed netlist against the RTL, the
-early constraint checks of both levels, the changed top's design and bench
-checks, and `make bench-wrap`, the frame-number wrap on both tops (about a
-minute a top), in about 13 minutes (776 s from a fresh clone of fdece30).
+early constraint checks of both levels, and `make bench-wrap`, the
+frame-number wrap on the top (about a minute), in about 12 minutes (733 s
+from a fresh clone of 1ef1fc7, with an empty home folder).
 
 `make mutant-draws` runs the sign-off's mutant check at its three fixed
 draws (the default, seed 2 and seed 3) for the partition with its own bench
-alone, the top and the changed top, each with its own output folder under
-`build/draws/`, and fails if any draw misses a bar. It took 39
+alone and for the top, all six side by side with their own output folders
+under `build/draws/`, and fails if any draw misses a bar. It took 26
 minutes on 12 cores and runs outside CI and outside `make signoff`.
 
-`make signoff` builds both levels to GDS and the gated-count change on the
-routed top (`make eco-gated-backend`), runs the sign-off command on the
-partition and then on the top and the changed top side by side, then the
-project's own checks on release 1.0's top (`scan-shift`, `four-state`,
-`flat-timing`, `ir-hierarchy`, `virus-power`, `ir-flat`, `virus-figures`,
-`ir-maps`) and on the changed top (`eco-gated-checks`), and `make handoff`. Build results go to `build/`, which is best
-made a link to a scratch folder. `make signoff SIGNOFF_FLAGS=--record`
-writes the sign-off figures to `runs/signoff.csv`, and a release then runs
+`make signoff` builds both levels to GDS, runs the sign-off command on the
+partition and then on the top, then the project's own checks (`scan-shift`,
+`four-state`, `flat-timing`, `ir-hierarchy`, `virus-power`, `ir-flat`,
+`virus-figures`, `ir-maps`, `check-pins`), and `make handoff`. Build
+results go to `build/`, which is best made a link to a scratch folder.
+`make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
+`runs/signoff.csv`, and a release then runs
 
     make signoff SIGNOFF_FLAGS=--release
 
 which compares every figure with that record (the sign-off command refuses
-both flags at once). From an empty `build/` the whole run took
-74 minutes on this machine's 15 cores in release 1.2 (66 in release 1.1,
-with the machine to itself). To build the layouts alone, run
+both flags at once). From an empty `build/` the whole run took 55 minutes
+on this machine's 15 cores. To build the layouts alone, run
 `make backend-ste_partition` and then `make backend-ste_top` as two
-separate commands: in one command the top would be built against the
-partition's views from before its route.
+separate commands (about a minute each): in one command the top would be
+built against the partition's views from before its route.
 
-`make handoff` writes the hand-off views of both levels and of the changed
-top (GDS, DEF, netlists, LEF, Liberty at three corners, SPEF, SDC by mode)
-and release 1.0's virus run with its activity to `build/handoff/`, with a
-manifest that marks each file of the changed top that differs from release
-1.0's. The text views are committed
-under `handoff/`, and the integration notes (`doc/integration.rst`) say how
-to place the block.
+`make handoff` writes the hand-off views of both levels (GDS, DEF,
+netlists, LEF, Liberty at three corners, SPEF, SDC by mode, spare cells)
+and the virus run with its activity to `build/handoff/`, with a manifest.
+The text views are committed under `handoff/`, and the integration notes
+(`doc/integration.rst`) say how to place the block and what changed for
+the chip in this release.
 
 The project needs:
 
@@ -171,12 +168,11 @@ The project needs:
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `model/`, `tb/` | Bit-exact reference model, the self-checking top-level bench and the partition bench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | One Tcl script a stage, with the settings of each level |
+| `flow/` | One Tcl script a stage, with the settings of each level and release 1.x's abstracts for the pins |
 | `tools/` | Everything that names the tools, with their versions and notes |
 | `signoff/` | Sign-off configurations and locked limits |
 | `designs/` | Design descriptions read by the sign-off command |
 | `scripts/`, `tests/` | Checks of the project's own and their inputs |
 | `handoff/` | Committed hand-off views and the manifest of all of them |
-| `eco/` | The gated-count change of release 1.1: patches, change stage, plan and checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table, sign-off figures and records of the runs that decided something |
