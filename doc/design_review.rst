@@ -15,7 +15,10 @@ the release bars. Rows G1 to G10 come from a review of the plan of the
 gated-count change, made against the requirements, the patched
 specification and that plan alone. Rows H1 to H7 come from a review of the
 125 MHz grade's plan (specification, section "Timing at 8.0 ns"), made
-against the requirements, the plan and the grade's limits alone.
+against the requirements, the plan and the grade's limits alone. Rows U1 to
+U8 come from a review of the plan of release 2.1's metal-only change, which
+counts writes to unknown addresses as drops, made against the requirements,
+that plan, the patched RTL and documents, and release 2.0's routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +442,81 @@ against the requirements, the plan and the grade's limits alone.
      - Both read 125 MHz, 1,152 cycles and 423.9 frames/s, with the bound of
        1,162 cycles that 420 frames/s allows.
      - Sign-off ``goals`` (``frames_per_s``)
+   * - U1
+     - high
+     - The plan put the count's new enable in front of the buffer that
+       drives the incrementer's carry-in, 600 um from the counter. The drop
+       path, at +0.918 ns in release 2.0, gains a 150 um detour, two gates
+       and a slower buffer input: the count bits miss setup at the slow
+       corner (-0.395 ns in a first trial of the stage).
+     - The count's end is made from the output FIFO's spare cluster, 90 um
+       from the incrementer's first XOR and AND, which take the new enable
+       in place of the carry-in. The decode stays in the parser's east
+       cluster. Count bits at +0.356 ns after the change.
+     - The change stage's endpoint report; sign-off ``slack`` of the
+       changed top
+   * - U2
+     - medium
+     - The plan's hold argument said every new path passes three cells, but
+       the flag's loop through its two NOR2 has two. The stage's first
+       reading gave -2.140 ns on the unchanged top, because it left out the
+       flow's exceptions for placement and repair, so it could not show a new
+       miss.
+     - The stage reads the constraints as release 2.0's change stage did
+       (+0.326 ns at the start) and reports setup and hold at the count bits
+       and the flag before and after. The plan names the flag's loop as the
+       hold path.
+     - Stage report (flag hold +0.168 ns at the fast corner); sign-off
+       ``slack``
+   * - U3
+     - medium
+     - test=errors cuts tiles with one-beat configuration packets at unknown
+       addresses. The patched RTL counts them and the model does not, so the
+       status record mismatches.
+     - The model counts unknown writes in the bench patch, and the run
+       expects them.
+     - test=errors on the patched RTL and the changed netlist
+   * - U4
+     - medium
+     - The plan named no bench run, gate-level run, mutant draws or frozen
+       table.
+     - The plan lists them: test=unknown_writes, the sign-off's gate-level
+       run, three mutant draws, the own checks and a frozen table that leaves
+       out the logic and the netlist.
+     - ``make mutant-draws``; sign-off of the changed top
+   * - U5
+     - medium
+     - The plan said every other net keeps its wires, but the router moves
+       neighbours. The spares are dont-touch, which stopped the first stage
+       (ODB-0370). A goal of 32 nets rerouted left a margin of two.
+     - The stage lifts dont-touch on the used spares alone. The goal allows
+       one neighbour for each changed net (64), and the stage lists the nets
+       it routes. Routing on a narrower layer range is avoided, since it
+       reroutes every net with wires above it.
+     - Sign-off ``frozen`` and the ``nets_rerouted`` goal
+   * - U6
+     - medium
+     - A host could not tell which status record counts unknown writes sent
+       with or after START: the text timed counts from the parser's handling
+       of a beat, which the host does not see.
+     - The interface says the record carries the count when it enters the
+       output FIFO, with the counts of every beat accepted before the
+       frame's START, and that the record of a later beat's count is free.
+       The bench checks the record between those bounds.
+     - test=unknown_writes
+   * - U7
+     - low
+     - The flag is off the scan chains, so a pattern generator sees it as
+       unknown after a shift and loses captures that need the count's
+       enable low, faults of the old enable path included.
+     - Written in the specification (section "Drop count") and the plan. No
+       pattern generation is run for this design.
+     - None; listed as open
+   * - U8
+     - low
+     - The plan said the enable buffer feeds the 16 count bits. It drives the
+       carry-in of the incrementer, and lies beside the enable's NOR4, far
+       from the counter.
+     - The plan describes the carry-in, and the change moves the
+       incrementer's two pins on it.
+     - ``eco/unknown_writes/taps.py`` checks the carry-in's loads

@@ -106,7 +106,12 @@ Worst paths of the last build, ``func`` at the slow corner:
   had set the top at +0.050 ns, no longer stand among the five worst.
 * Flat hierarchy: the same track-store read, +0.326 ns with the flow's
   extraction, then a lane accumulator inside a partition at +0.345 ns. The
-  worst hold is an input of the I/Q bus at +0.101 ns.
+  worst hold, +0.101 ns in both modes, is a scan data pin inside a
+  partition: ``u_normalizer.lag_axial[2]`` into the SCD pin of
+  ``u_peak.peak_axial_q[4]`` in partitions 3, 2 and 0 alike. The I/Q bus's
+  worst input is +0.160 ns (``iq_in_data[125]`` into ``stage1_q[125]``).
+  An earlier version of this record named an I/Q input as the +0.101 ns
+  endpoint; the flat timing report of the release build shows otherwise.
 
 Hold lost from global to detailed route at the fast corner, as the route
 stage reports it in the release build (run record "Release 2.0"), in ns:
