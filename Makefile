@@ -579,3 +579,7 @@ handoff-manifest:
 # handoff/ takes the committed files of the last hand-off, for a commit.
 handoff-update:
 	@python3 scripts/handoff.py update --out $(HANDOFF) --committed handoff
+
+# The metal-only change of release 2.1 on the routed top
+include eco/unknown_writes/eco.mk
+include eco/unknown_writes/checks.mk
