@@ -26,9 +26,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["TopMetal2", "TopVia2"]
 
 # A metal-only change: no cell comes, goes, moves or changes size. The change
-# routes 32 nets again (14 new, 11 start nets that gain or lose a pin, 6 tie
-# nets and the one tie net that it removes), and the router may move one
-# neighbour's wire for each.
+# routes 32 nets again (14 new, 11 start nets that gain or lose a pin and 7
+# tie nets that lose theirs), and the router may move one neighbour's wire
+# for each.
 [[goal]]
 figure = "cells_added"
 max = 0

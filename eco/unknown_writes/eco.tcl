@@ -156,34 +156,9 @@ if {$moved != 2} {
   error "the carry-in [$carry_in getName] fed $moved pins of the incrementer, not 2"
 }
 
-# A tie net left without loads goes, and its tie cell's output stays open
-# as a spare's does.
-set removed {}
-dict for {name net} $changed {
-  if {![string match tie_spare_* $name]} continue
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  if {!$loads} {
-    lappend removed $name
-  }
-}
-foreach name $removed {
-  set net [dict get $changed $name]
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch 1
-  }
-  dict unset changed $name
-  odb::dbNet_destroy $net
-}
-puts "eco: [expr {[llength $gates] / 3}] spares used, [dict size $new_nets] new nets,\
-  [dict size $changed] changed nets, [llength $removed] tie nets without loads removed"
+# A tie cell whose spares all left keeps its net, so that the netlist still
+# shows the cell.
+puts "eco: [expr {[llength $gates] / 3}] spares used, [dict size $new_nets] new nets, [dict size $changed] changed nets"
 
 # Only the changed nets are routed, on the flow's signal layers. A narrower
 # range would send the router after every net that has wires above it.

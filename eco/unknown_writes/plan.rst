@@ -143,8 +143,9 @@ Nets
 The stage builds 14 new nets and changes 11 start nets: the six decode
 nets, ``write_valid_q``, ``write_address_q[4]``, ``net1769``, ``net3250``
 and ``net3896``. The used spares' inputs leave their tie cells, which
-changes 6 tie nets and leaves one with no load, which the stage removes.
-Each changed net loses its wires and is routed again on the flow's signal
+changes 7 tie nets. One of them is left with no load; it stays, since a
+tie cell without a net drops out of the netlist and the sign-off counts it
+as removed. Each changed net loses its wires and is routed again on the flow's signal
 layers (Metal2 to TopMetal1). A narrower layer range sends the router after
 every net with wires above it (a first trial rerouted 112 nets). The
 router moves a few neighbours' wires to make room; the goal allows one for
