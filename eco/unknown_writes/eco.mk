@@ -109,3 +109,17 @@ handoff-unknown: handoff-levels
 	@$(call spare_list,$(UNKNOWN_BUILD)/final.def,$(UNKNOWN_BUILD)/spare_cells.csv) --used $(UNKNOWN_BUILD)/reports/eco_spares.txt
 	@python3 scripts/handoff.py level ste_top --build $(BUILD) --out $(HANDOFF) --results $(UNKNOWN_BUILD) \
 	  --part ste_top_unknown_writes --change "eco-unknown ($(UNKNOWN)/eco.tcl)" --target unknown --forbid $(HANDOFF_TOOL_NAMES)
+
+# Bad inputs of the change's own checks: a start netlist whose write-0x0004
+# decode is a NOR, and a spare listed as used that drives nothing.
+UNKNOWN_REJECTS := $(UNKNOWN_BUILD)/rejects
+.PHONY: eco-unknown-rejects
+eco-unknown-rejects: eco-unknown
+	@mkdir -p $(UNKNOWN_REJECTS)
+	@sed 's/^ sg13g2_nand4_1 _17049_ / sg13g2_nor4_1 _17049_ /' $(BUILD)/ste_top/final.v > $(UNKNOWN_REJECTS)/decode.v
+	@! cmp -s $(BUILD)/ste_top/final.v $(UNKNOWN_REJECTS)/decode.v || { echo "taps: the decode was not changed"; exit 1; }
+	@$(call expect_rejected,$(UNKNOWN_REJECTS)/decode,python3 $(UNKNOWN)/taps.py --netlist $(UNKNOWN_REJECTS)/decode.v \
+	  --liberty $(UNKNOWN_LIBERTY) --out $(UNKNOWN_REJECTS)/decode.tcl,^taps: FAIL: no net computes session_write_n)
+	@{ cat $(UNKNOWN_BUILD)/reports/eco_spares.txt; echo spare_parser_0_0; } > $(UNKNOWN_REJECTS)/used.txt
+	@$(call expect_rejected,$(UNKNOWN_REJECTS)/spares,$(call spare_list,$(UNKNOWN_BUILD)/final.def,$(UNKNOWN_REJECTS)/spares.csv) \
+	  --used $(UNKNOWN_REJECTS)/used.txt,^spare cells: FAIL: spare_parser_0_0 is listed as used but drives nothing)

@@ -72,7 +72,7 @@ class Netlist:
                 return None
             name, pin = self.driver[net]
             master, pins = self.cells[name]
-            if master.startswith(("sg13g2_df", "sg13g2_sdf", "sg13g2_slgcp", "sg13g2_tie")):
+            if pin not in self.functions.get(master, {}) or master.startswith(("sg13g2_df", "sg13g2_sdf", "sg13g2_slgcp")):
                 return None
             inputs = {}
             for other, source in pins.items():
