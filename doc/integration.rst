@@ -86,6 +86,34 @@ Release 2.0 is the 125 MHz grade of the macro and a drop-in for release
 * The clock arrival at the port registers moves (section "Clocks and
   resets").
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's routed top with one metal-only change: a
+configuration beat at an address that is none of the seven registers is
+counted in the status record's drop count (interface, section "Parser
+rules"). The partition is release 2.0's. For the chip:
+
+* Only metal and via masks of ``ste_top`` change: Metal1 to Metal5,
+  TopMetal1 and Via1 to TopVia1. Every cell keeps its place, and the base
+  layers, TopVia2 and TopMetal2 are release 2.0's, which the change's
+  sign-off checks against release 2.0's routed top. The partitions' masks
+  do not change.
+* The host sees the drop count step for every write to an unknown
+  address. A status record holds the counts of every beat accepted before
+  its frame's START beat (interface, section "Where requests meet").
+* Ports, pins, outline, the LEF abstract and the scan chains are release
+  2.0's. The Liberty views differ by at most 51 ps (the clock-to-output of
+  ``m_axis_tdata[1]`` at the slow corner), because the router moved a few
+  wires beside the change. The worst setup and hold slack at the top are
+  unchanged, and the count's own paths keep +0.356 ns of setup.
+* Power and IR drop stay within 0.1% of release 2.0's (run record
+  "Release 2.1").
+* The changed top's views are in ``handoff/ste_top_unknown_writes/``,
+  beside release 2.0's. The manifest marks each file that differs from
+  release 2.0's top, and its spare list marks the 14 spares that the
+  change used.
+
 Clocks and resets
 =================
 
