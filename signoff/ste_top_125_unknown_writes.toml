@@ -135,3 +135,15 @@ built = "build/handoff/ste_top_unknown_writes/*.sdc"
 [[rebuilt]]
 committed = "handoff/ste_top_unknown_writes/*.csv"
 built = "build/handoff/ste_top_unknown_writes/*.csv"
+
+# Faults of the change's own logic, planted in the patched copy of the RTL:
+# a waiting count that is never made, and START's address taken as unknown.
+[[fault]]
+name = "waiting_count_lost"
+build = "make eco-unknown-sources && sed -i 's/^  assign count_step = count_drop | unknown_write | count_pending_q;/  assign count_step = count_drop | unknown_write;/' build/eco_unknown_writes/src/rtl/ste_packet_parser.sv && grep -q 'count_step = count_drop | unknown_write;' build/eco_unknown_writes/src/rtl/ste_packet_parser.sv"
+fails = "bench"
+
+[[fault]]
+name = "start_counted"
+build = "make eco-unknown-sources && sed -i \"s/^ *(write_address_q != 16'h0010);/                         1'b1;/\" build/eco_unknown_writes/src/rtl/ste_packet_parser.sv && ! grep -q \"16'h0010)\" build/eco_unknown_writes/src/rtl/ste_packet_parser.sv"
+fails = "bench"
