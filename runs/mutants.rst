@@ -404,3 +404,40 @@ section "Three draws (release 1.2)": partition 6, 16, 35, 101 (default), 21,
 100 is the changed top's seed-3 survivor. The top's seed 2 meets the
 26-of-30 bar with no margin, as before. The bench is locked for this
 release, so no test was added for any of them.
+
+Unknown-address writes (release 2.1)
+====================================
+
+Release 2.1 changes the top's parser, through the RTL and bench patches of
+``eco/unknown_writes/``, so its changed top draws its own mutants from the
+patched RTL with the patched bench. The partition and release 2.0's top are
+unchanged and were not drawn again. The three draws of the changed top ran
+in the working checkout, with the RTL and bench patches as committed at
+6835791 and unchanged since (the default draw in the change's first
+sign-off run, seeds 2 and 3 with ``--only mutants -j 4``, 829 s and 725 s):
+
+=============================  ==============  ==============  ==============
+Configuration                  Default         Seed 2          Seed 3
+=============================  ==============  ==============  ==============
+ste_top_125-unknown_writes     28/30, 16/20    26/30, 19/20    28/30, 19/20
+=============================  ==============  ==============  ==============
+
+The patch adds lines to the parser, so the draws pick partly other mutants
+than release 2.0's. No draw put a mutant in the change's own lines; the two
+faults that the changed top's sign-off plants there (a waiting count never
+made, START's address taken as unknown) stand in for them, and the bench
+catches both. The survivors are those of the sections above (default 1 and
+control 93, 95, 99, 103; seed 2 4, 6, 7, 15 and control 95; seed 3 7, 9 and
+control 99) and one that is new to a draw:
+
+=============  ================================================  ==================================================
+Draw, No.      Mutant                                            Argument
+=============  ================================================  ==================================================
+Changed top    The kernel cursor's ``lateral_a_q`` never reset   Every frame starts with the cursor's restart,
+default 10     (partition 1)                                     which loads ``lateral_a_q`` before the first point
+                                                                 is fetched, so its value after ``rst_n`` is never
+                                                                 read
+=============  ================================================  ==================================================
+
+The seed-2 draw meets the 26-of-30 bar with no margin, as release 2.0's
+top does.
