@@ -63,3 +63,5 @@ route,ste_partition release 2.0 (8.0 ns),0.614,0.000,0.078,0,0,502658
 route,ste_top release 2.0 (8.0 ns),0.326,0.000,0.117,0,0,343597
 signoff,ste_partition_125 release 2.0,0.706,0.000,0.053,,0,502658
 signoff,ste_top_125 release 2.0,0.334,0.000,0.127,,0,343597
+eco,ste_top change first trial (count's end in the parser's east cluster; changed nets on Metal2 to Metal5 only: 112 nets rerouted),-0.395,,,,0,343597
+eco,ste_top change release 2.1 (count bits +0.356 ns; 36 nets rerouted),0.326,0.000,0.118,0,0,343597

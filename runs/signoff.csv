@@ -81,3 +81,21 @@ ste_top_125,setup_slack_ns,0.333931
 ste_top_125,synth_cells,14307
 ste_top_125,timed_endpoints,23067
 ste_top_125,wire_length_um,1.93487e+06
+ste_top_125-unknown_writes,bench_lanes,13
+ste_top_125-unknown_writes,bench_point_cycles,1152
+ste_top_125-unknown_writes,bench_virus_end_ns,399197
+ste_top_125-unknown_writes,bench_virus_iq_toggle,1
+ste_top_125-unknown_writes,cell_area_um2,343597
+ste_top_125-unknown_writes,core_area_um2,1.12407e+06
+ste_top_125-unknown_writes,die_area_um2,7.39479e+06
+ste_top_125-unknown_writes,excepted_endpoints,6126
+ste_top_125-unknown_writes,exceptions,6
+ste_top_125-unknown_writes,frames_per_s,423.855
+ste_top_125-unknown_writes,hold_slack_ns,0.127549
+ste_top_125-unknown_writes,max_delays_ns,58
+ste_top_125-unknown_writes,period_ns,8
+ste_top_125-unknown_writes,power_mw,262.707
+ste_top_125-unknown_writes,setup_slack_ns,0.33393
+ste_top_125-unknown_writes,synth_cells,14380
+ste_top_125-unknown_writes,timed_endpoints,23071
+ste_top_125-unknown_writes,wire_length_um,1.93739e+06

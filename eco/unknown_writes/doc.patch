@@ -47,7 +47,7 @@ index 16c941b..22146b4 100644
  Configuration write during a frame          Goes to the shadow copy, active at the next start
  ==========================================  ==================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 4e409ac..086fd1f 100644
+index 4e409ac..57bfd57 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -225,6 +225,39 @@ values.
@@ -105,12 +105,17 @@ index 4e409ac..086fd1f 100644
  =====================  ==========================================================
  
  The partition has a bench of its own (``ste_partition_tb``), which is the
-@@ -815,7 +856,7 @@ The partition's sign-off also runs the top-level bench, with the partition
+@@ -815,9 +856,10 @@ The partition's sign-off also runs the top-level bench, with the partition
  where it stands, as an extra bench. A release counts the partition's own
  bench alone.
  
 -The eleven runs of the top-level bench take about 32 seconds together in
-+The twelve runs of the top-level bench take about 30 seconds together in
- the RTL simulation that the sign-off uses, and the partition bench's eight
- about 2 seconds. The run test=wrap is left out of the sign-off, because it
+-the RTL simulation that the sign-off uses, and the partition bench's eight
+-about 2 seconds. The run test=wrap is left out of the sign-off, because it
++The twelve runs of the top-level bench take 30 to 42 seconds together in
++the RTL simulation that the sign-off uses, as the machine's load varies
++(release 2.1's sign-off runs), and the partition bench's eight about 2
++seconds. The run test=wrap is left out of the sign-off, because it
  takes 1,119,618 cycles (65,539 frames, about 17 cycles an empty frame).
+ ``make bench-wrap`` builds the top's bench and runs it, in about a
+ minute. As in every run, each

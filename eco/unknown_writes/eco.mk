@@ -79,12 +79,14 @@ $(UNKNOWN_BUILD)/final.png: $$(call key_file,eco_unknown_writes,final_image) | $
 
 eco-unknown-backend: eco-unknown-gds eco-unknown-image eco-unknown-synth
 
-# Close-up of the used spares and the changed nets, for the run record
-# Highlights need OpenROAD's GUI, which draws offscreen here.
+# Close-up of the used spares and the changed nets, for the run record, in
+# 64 colors to keep it small. Highlights need OpenROAD's GUI, which draws
+# offscreen here.
 eco-unknown-spares-image: eco-unknown
 	@$(unknown_env) ECO_NETS=$(UNKNOWN_BUILD)/reports/eco_nets.txt QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit \
 	  -no_init -no_splash -threads $(THREADS) -log $(UNKNOWN_BUILD)/logs/spares_image.log $(UNKNOWN)/image.tcl > /dev/null
 	@grep "^image:" $(UNKNOWN_BUILD)/logs/spares_image.log
+	@convert $(UNKNOWN_BUILD)/eco_spares.png -colors 64 -strip PNG8:$(UNKNOWN_BUILD)/eco_spares.png
 
 # Hand-off of the changed top beside release 2.0's levels. The manifest marks
 # each of its files that differs from release 2.0's top. The change is built
