@@ -105,8 +105,9 @@ rules"). The partition is release 2.0's. For the chip:
 * Ports, pins, outline, the LEF abstract and the scan chains are release
   2.0's. The Liberty views differ by at most 51 ps (the clock-to-output of
   ``m_axis_tdata[1]`` at the slow corner), because the router moved a few
-  wires beside the change. The worst setup and hold slack at the top are
-  unchanged, and the count's own paths keep +0.356 ns of setup.
+  wires beside the change. The worst setup slack at the top is unchanged
+  (+0.334 ns), the worst hold is +0.128 ns against +0.127 ns, and the
+  count's own paths keep +0.356 ns of setup.
 * Power and IR drop stay within 0.1% of release 2.0's (run record
   "Release 2.1").
 * The changed top's views are in ``handoff/ste_top_unknown_writes/``,
