@@ -15,28 +15,33 @@ through on its own clock. The target is IHP SG13G2 at 125 MHz.
 
 ## Status
 
-This is release 2.0 of the block, its 125 MHz grade (run record
-`runs/release_2.0.rst`). `core_clk` runs at 8.0 ns instead of 8.474 ns on
-release 1.x's outline and pins, the gated count of release 1.1 is built
-from the sources, both levels carry spare cells for metal-only changes,
-and hold repair keeps a margin set from the hold that detailed routing was
-measured to take. The partition (`signoff/ste_partition_125.toml`) and the
-top (`signoff/ste_top_125.toml`) each give **SIGNOFF PASS** with
-`--release` from the sign-off command, on one build made from an empty
-`build/` at commit 9859859, and every check of the project's own passes on
-that build.
+This is release 2.1 of the block (run record `runs/release_2.1.rst`):
+release 2.0's 125 MHz grade with one metal-only change on its routed top,
+made from the spare cells that release 2.0 placed. A configuration beat at
+an address that is none of the seven registers is now counted in the
+status record's drop count. The change is a stage on release 2.0's routed
+database (`eco/unknown_writes/`), and make rebuilds release 2.0 from the
+same sources as its start. The partition (`signoff/ste_partition_125.toml`),
+release 2.0's top (`signoff/ste_top_125.toml`) and the changed top
+(`signoff/ste_top_125_unknown_writes.toml`) each give **SIGNOFF PASS**
+with `--release` from the sign-off command, on one build made from an
+empty `build/` at commit 9c1675d, and every check of the project's
+own passes on that build. The changed top adds, removes, moves and
+resizes no cell, and keeps release 2.0's base layers, clock tree and
+TopMetal2.
 
 The RTL is frozen, with the partition's core of 1,390.08 x 1,028.16 um
 (52% utilization as sized) and the top's die of 2,919.84 x 2,532.60 um.
 
 ## Targets and results
 
-Every figure comes from the runs of record "Release 2.0"
-(`runs/release_2.0.rst`): `make signoff SIGNOFF_FLAGS=--record` from an
-empty `build/` at commit 9859859, which builds both levels, runs the
-sign-off command on each and the project's own checks after it, then
-`signoff run --release` on both, with `make mutant-draws` for the three
-draws.
+Every figure comes from the runs of record "Release 2.1"
+(`runs/release_2.1.rst`): `make signoff SIGNOFF_FLAGS=--record` from an
+empty `build/` at commit 9c1675d, which builds both levels and the
+changed top, runs the sign-off command on each and the project's own checks
+after it, then `signoff run --release` on all three. The partition and the
+top are release 2.0's and give its figures again; where the changed top
+differs, the table says so.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -58,28 +63,35 @@ draws.
 | Virus activity | every SRAM accessed and the I/Q bus toggling each cycle | every SRAM class and the I/Q bus in 100% of the 49,206-cycle steady window; lane registers 0.385 of bits a cycle | `make virus-figures` |
 | Static IR drop, each level | budgets: top 1.1%, partition 0.5% | top 0.564% (VSS), partition 0.038% (VDD) | sign-off `ir` |
 | Static IR drop, hierarchy | 2% a rail at 1.25 x virus power | flat solve from the six taps a rail at 328.8 mW: VDD 1.067%, VSS 1.340%; summed levels, worst node: VDD 0.646%, VSS 0.704% | `make ir-flat`; `make ir-hierarchy` |
-| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and both netlists; mutants at the default draw, seed 2 and seed 3: partition 27/30 at each and 19, 18, 19 of 20 (its own bench alone), top 29, 26, 28 of 30 and 16, 19, 18 of 20; lines 99.5% and 99.7%, branches 98.4% and 97.6% | sign-off `bench`, `gatesim`, `mutants`, `coverage`; `make mutant-draws` |
+| DRC, LVS | clean | clean at both levels and on the changed top | sign-off `drc`, `lvs` |
+| Metal-only change | spare cells only; no cell added, removed, moved or resized; base layers and TopMetal2 kept | 14 spares (9 of the parser's, 5 of the output FIFO's); 0 cells added, removed, moved or resized; base layers, clock tree, TopVia2 and TopMetal2 equal to release 2.0's; 36 nets rerouted (goal at most 64) | sign-off `frozen` and `goals` of the changed top |
+| Changed top, timing | 8.0 ns, hold closed | setup +0.334 ns and hold +0.128 ns (release 2.0's top +0.334 and +0.127 ns); the count's paths +0.356 ns setup, the flag +0.168 ns hold; flat hierarchy +0.326 / +0.101 ns | sign-off `slack`; change stage; `make eco-unknown-flat-timing` |
+| Unknown writes counted | every unknown write once, no drop lost or counted twice | test=unknown_writes passes on the patched RTL and the changed netlist, and fails on release 2.0's RTL and on seven planted faults | sign-off `bench`, `gatesim`, `faults` of the changed top |
+| Function | bench, gate level, mutants, coverage | every bench run passes on RTL and the netlists of all three; mutants at the default draw, seed 2 and seed 3: changed top 28, 26, 28 of 30 and 16, 19, 19 of 20; partition 27/30 at each and 19, 18, 19 of 20 (its own bench alone) and top 29, 26, 28 of 30 and 16, 19, 18 of 20, drawn for release 2.0 from the same sources; lines 99.5%, 99.7% and 99.7%, branches 98.4%, 97.6% and 97.6% | sign-off `bench`, `gatesim`, `mutants`, `coverage`; `make mutant-draws` |
 | Frame-number wrap | frame number modulo 2^16 in the status record | 65,535 to 0 simulated (1,119,618 cycles) | `make bench-wrap` |
 
-The routed partition, the IR maps of the release and the flat map of the
-whole hierarchy are in `doc/images/` (`ir/release_2.0_*.png`).
+The routed partition, the IR maps of release 2.0 and the flat map of the
+whole hierarchy are in `doc/images/` (`ir/release_2.0_*.png`), and the
+spares and nets of the change in `doc/images/release_2.1_spares.png`.
 
-## Earlier releases
+## Releases
 
 | Release | What | Figures from | Run record |
 |---|---|---|---|
 | 1.0 | first sign-off at 118 MHz | 1bf3971 | `runs/release_1.0.rst` |
 | 1.1 | gated count in the status record, as an ECO on 1.0's routed top | 39ed800 | `runs/release_1.1.rst`, `runs/eco_gated_count.rst` |
 | 1.2 | stronger benches, the frame-number wrap, no layout change | 65a92fd | `runs/release_1.2.rst` |
-| 2.0 | this grade at 125 MHz | 9859859 | `runs/release_2.0.rst` |
+| 2.0 | the 125 MHz grade, with spare cells | 9859859 | `runs/release_2.0.rst` |
+| 2.1 | unknown writes counted, metal-only on 2.0's routed top | 9c1675d | `runs/release_2.1.rst` |
 
 Each earlier release is rebuilt from its own commit: `git checkout COMMIT`
 and `make signoff` from an empty `build/` (release 1.1's change is part of
 that command at 39ed800 and 65a92fd). Their sign-off compares their
-bench and limits with today's lock, which has moved on to this grade's
-limits and to the bench with the gated count merged, so their `lock` check
-fails today. No earlier release was rebuilt for this one.
+bench and limits with today's lock, which has moved on to the 125 MHz
+grade's limits and to the bench with the gated count merged, so their
+`lock` check fails today. Release 2.0 is rebuilt by every `make signoff`
+of release 2.1, as the change's start, and its hand-off files came out
+equal to the committed ones. No release before 2.0 was rebuilt.
 
 ## What is open
 
@@ -91,18 +103,32 @@ instead:
   (`runs/mutants.rst`): of the partition's draws 6, 16, 35 and 101
   (default), 21, 26, 29, 100 and 104 (seed 2), 2, 9, 22 and 104 (seed 3);
   of the top's 1, 93, 95, 99 and 103 (default), 4, 6, 7, 15 and 95 (seed 2),
-  7, 9, 99 and 100 (seed 3). Mutants 93 and 99 of the top's default draw
-  were simulated with the inputs that should show them and not caught. The
-  top's seed 2 meets its bar with no margin (26 of 30). The bench is locked
-  for this release, so no test was added.
+  7, 9, 99 and 100 (seed 3); of the changed top's the same and mutant 10 of
+  its default draw (a cursor register loaded at every frame start before
+  use). Mutants 93 and 99 of the top's default draw were simulated with the
+  inputs that should show them and not caught. The top's and the changed
+  top's seed 2 meet their bar with no margin (26 of 30). The locked bench
+  gained no test; the changed top's bench patch adds test=unknown_writes.
+* No mutant draw put a mutant in the change's own lines. Two faults that
+  the changed top's sign-off plants there, and seven planted by hand while
+  the run was written, are caught by the bench.
+* The change's flag (`count_pending_q`) is a spare flop off the scan
+  chains, so a pattern generator sees it as unknown after a shift, and a
+  capture that needs the count's enable low does not test it. No pattern
+  generation is run for this design.
+* The change reroutes the incrementer's carry-in, which has TopMetal1
+  wires, so TopMetal1 and TopVia1 are not frozen; TopMetal2 and TopVia2
+  are. The router moved four neighbouring nets beside the change, and the
+  changed top's Liberty views differ from release 2.0's by up to 51 ps.
 * The bench cannot see a lost clear of the `gated` counter at `rst_n`,
   since every frame start clears it too.
 * The sign-off's check of the netlists against the RTL leaves 120 of the
   partition's 13,393 compare points (lane products) and 55 of the top's
-  10,324 (regularizer products) to 20,000 random cycles.
+  10,324 (regularizer products) to 20,000 random cycles, and 54 of the
+  changed top's 10,327 (the same products).
 * The sign-off's DRC takes the SRAMs as black boxes and does not check
-  density. The kit's stricter antenna deck was not run on either level's
-  GDS.
+  density. The kit's stricter antenna deck was not run on the GDS of any
+  level.
 * The SRAMs' fast Liberty is at -55 C where the cells' is at -40 C.
 * The wrap run is simulated at RTL level only.
 * The flow gives `scan_en` five periods of setup in placement and repair
@@ -116,38 +142,46 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's function checks (design, bench, mutants and
-coverage), the partition's flow through global placement with its layout
-checks and an equivalence proof of the placed netlist against the RTL, the
-early constraint checks of both levels, and `make bench-wrap`, the
-frame-number wrap on the top (about a minute), in about 12 minutes (733 s
-from a fresh clone of 1ef1fc7, with an empty home folder).
+coverage; design and bench for the changed top, on its patched sources),
+the partition's flow through global placement with its layout checks and
+an equivalence proof of the placed netlist against the RTL, the early
+constraint checks of both levels, and `make bench-wrap`, the frame-number
+wrap on the top and on the changed top (about a minute each), in about 16
+minutes (936 s from a fresh clone of 025a323, with an empty home folder).
 
 `make mutant-draws` runs the sign-off's mutant check at its three fixed
 draws (the default, seed 2 and seed 3) for the partition with its own bench
-alone and for the top, all six side by side with their own output folders
-under `build/draws/`, and fails if any draw misses a bar. It took 26
-minutes on 12 cores and runs outside CI and outside `make signoff`.
+alone, for the top and for the changed top, the three configurations of a
+draw side by side with their own output folders under `build/draws/`, and
+fails if any draw misses a bar. It runs outside CI and outside
+`make signoff`.
 
-`make signoff` builds both levels to GDS, runs the sign-off command on the
-partition and then on the top, then the project's own checks (`scan-shift`,
+`make signoff` builds both levels to GDS, applies the change of release
+2.1 to the routed top (`make eco-unknown-backend`), runs the sign-off
+command on the partition and then on the top and the changed top side by
+side, then the project's own checks on both tops (`scan-shift`,
 `four-state`, `flat-timing`, `ir-hierarchy`, `virus-power`, `ir-flat`,
-`virus-figures`, `ir-maps`, `check-pins`), and `make handoff`. Build
-results go to `build/`, which is best made a link to a scratch folder.
+`virus-figures`, `ir-maps`, `check-pins`, and `eco-unknown-checks` for the
+changed top), and `make handoff`. Build results go to `build/`, which is
+best made a link to a scratch folder. `make eco-unknown-rejects` shows the
+change's own checks failing on bad input.
 `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
 `runs/signoff.csv`, and a release then runs
 
     make signoff SIGNOFF_FLAGS=--release
 
 which compares every figure with that record (the sign-off command refuses
-both flags at once). From an empty `build/` the whole run took 55 minutes
-on this machine's 15 cores. To build the layouts alone, run
+both flags at once). From an empty `build/` the whole run took 78
+minutes on this machine's 15 cores. To build the layouts alone, run
 `make backend-ste_partition` and then `make backend-ste_top` as two
 separate commands (about a minute each): in one command the top would be
 built against the partition's views from before its route.
 
-`make handoff` writes the hand-off views of both levels (GDS, DEF,
-netlists, LEF, Liberty at three corners, SPEF, SDC by mode, spare cells)
-and the virus run with its activity to `build/handoff/`, with a manifest.
+`make handoff` writes the hand-off views of both levels and of the changed
+top (GDS, DEF, netlists, LEF, Liberty at three corners, SPEF, SDC by mode,
+spare cells) and the virus run with its activity to `build/handoff/`, with
+a manifest that marks which of the changed top's files differ from release
+2.0's top.
 The text views are committed under `handoff/`, and the integration notes
 (`doc/integration.rst`) say how to place the block and what changed for
 the chip in this release.
@@ -166,6 +200,7 @@ The project needs:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file |
+| `eco/unknown_writes/` | Release 2.1's change: its plan, RTL, document and bench patches, the stage on the routed top and its make rules |
 | `model/`, `tb/` | Bit-exact reference model, the self-checking top-level bench and the partition bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | One Tcl script a stage, with the settings of each level and release 1.x's abstracts for the pins |
