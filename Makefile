@@ -234,10 +234,9 @@ CI := $(BUILD)/ci
 # The partition's RTL is mutated and covered inside the top, whose bench is
 # the partition's too, so the partition runs only its own design and bench.
 .PHONY: ci ci-function ci-early
-ci-function: eco-unknown-sources
+ci-function:
 	$(SIGNOFF) run signoff/ste_partition_125.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition_125
 	$(SIGNOFF) run signoff/ste_top_125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top_125
-	$(SIGNOFF) run $(UNKNOWN_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_top_125_unknown_writes
 	$(MAKE) --no-print-directory bench-wrap
 
 ci-early: ci-flow views-ste_partition synth-ste_top
@@ -363,11 +362,9 @@ bench_wrap_run = ( folder=$(BENCH_WRAP)/$(1); mkdir -p $$folder && \
   fi )
 
 .PHONY: bench-wrap bench-wrap-rejects
-bench-wrap: eco-unknown-sources
+bench-wrap:
 	@$(call bench_wrap_run,ste_top,$(call design_list,designs/ste_top.json,design["files"]),\
 	  $(call design_list,designs/ste_top.json,design["bench"]["files"]))
-	@$(call bench_wrap_run,ste_top_unknown_writes,$(call design_list,$(UNKNOWN_DESIGN),design["files"]),\
-	  $(call design_list,$(UNKNOWN_DESIGN),design["bench"]["files"]))
 
 # A frame counter that stops at 65,535 instead of wrapping, in a copy of the RTL
 WRAP_REJECTS := $(BENCH_WRAP)/rejects
@@ -502,34 +499,21 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory backend-ste_partition
 	$(MAKE) --no-print-directory backend-ste_top
-	$(MAKE) --no-print-directory eco-unknown-backend
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-unknown
+	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
 	$(MAKE) --no-print-directory check-pins
-	$(MAKE) --no-print-directory eco-unknown-checks
-
-# The top and the changed top both read the partition's run, and run side by
-# side on half the cores each.
-.PHONY: signoff-top signoff-unknown
-signoff-top:
-	$(SIGNOFF) run signoff/ste_top_125.toml -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff_ste_top_125.log 2>&1; status=$$?; cat $(BUILD)/signoff_ste_top_125.log; exit $$status
-
-signoff-unknown:
-	$(SIGNOFF) run $(UNKNOWN_CONFIG) -j $(shell expr $(SIGNOFF_CORES) / 2) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff_ste_top_125_unknown_writes.log 2>&1; status=$$?; cat $(BUILD)/signoff_ste_top_125_unknown_writes.log; exit $$status
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
-# configuration, the three configurations of a draw side by side. The
-# partition is drawn with its own bench alone, as a release counts it, from
-# a copy of its configuration without the extra bench.
+# configuration, all six draws side by side. The partition is drawn with its
+# own bench alone, as a release counts it, from a copy of its configuration
+# without the extra bench.
 DRAWS := $(BUILD)/draws
 DRAW_SEEDS := default 2 3
-DRAW_CONFIGS := $(DRAWS)/ste_partition_125_own.toml signoff/ste_top_125.toml signoff/ste_top_125_unknown_writes.toml
+DRAW_CONFIGS := $(DRAWS)/ste_partition_125_own.toml signoff/ste_top_125.toml
 .PHONY: mutant-draws
-mutant-draws: eco-unknown-sources
+mutant-draws:
 	@mkdir -p $(DRAWS)
 	@sed '/^# The partition where it stands/,/^# Hand-off views/{/^# Hand-off views/!d}' \
 	  signoff/ste_partition_125.toml > $(DRAWS)/ste_partition_125_own.toml
@@ -538,9 +522,9 @@ mutant-draws: eco-unknown-sources
 	  for config in $(DRAW_CONFIGS); do \
 	    name=$$(basename $$config .toml)_$$seed; \
 	    option=$$(test $$seed = default || echo "--seed $$seed"); \
-	    $(SIGNOFF) run $$config --only mutants -v $$option -j $(shell expr $(SIGNOFF_CORES) / 3) \
+	    $(SIGNOFF) run $$config --only mutants -v $$option -j $(shell expr $(SIGNOFF_CORES) / 6) \
 	      --out $(DRAWS)/$$name > $(DRAWS)/$$name.log 2>&1 & \
-	  done; wait; done
+	  done; done; wait
 	@status=0; for seed in $(DRAW_SEEDS); do for config in $(DRAW_CONFIGS); do \
 	  name=$$(basename $$config .toml)_$$seed; \
 	  grep -E '^(PASS|FAIL) +mutants|^ +(pass|fail) (all|control):' $(DRAWS)/$$name.log | sed "s|^|$$name: |"; \
@@ -590,12 +574,8 @@ handoff-virus: virus-activity
 # The manifest lists what is built and fails on anything missing.
 handoff-manifest:
 	@python3 scripts/handoff.py manifest --out $(HANDOFF) --committed handoff \
-	  $(foreach part,$(LEVELS) $(HANDOFF_CHANGES) virus,--part $(part)) $(HANDOFF_CHANGED) $(HANDOFF_VERSIONS)
+	  $(foreach part,$(LEVELS) virus,--part $(part)) $(HANDOFF_VERSIONS)
 
 # handoff/ takes the committed files of the last hand-off, for a commit.
 handoff-update:
 	@python3 scripts/handoff.py update --out $(HANDOFF) --committed handoff
-
-# The metal-only change of release 2.1 on the routed top
-include eco/unknown_writes/eco.mk
-include eco/unknown_writes/checks.mk

@@ -83,7 +83,8 @@
       "+test=grid",
       "+test=patterns",
       "+test=full",
-      "+test=gated"
+      "+test=gated",
+      "+test=unknown_writes"
     ]
   },
   "macros": [

@@ -110,10 +110,11 @@ rules"). The partition is release 2.0's. For the chip:
   count's own paths keep +0.356 ns of setup.
 * Power and IR drop stay within 0.1% of release 2.0's (run record
   "Release 2.1").
-* The changed top's views are in ``handoff/ste_top_unknown_writes/``,
-  beside release 2.0's. The manifest marks each file that differs from
-  release 2.0's top, and its spare list marks the 14 spares that the
-  change used.
+* The changed top's views stand in ``handoff/ste_top_unknown_writes/``
+  at release 2.1's commit (9c1675d), beside release 2.0's. The manifest of
+  that commit marks each file that differs from release 2.0's top, and
+  the spare list marks the 14 spares that the change used. Later sources
+  carry the count in the RTL and hand off no separate changed top.
 
 Clocks and resets
 =================

@@ -140,17 +140,28 @@ First beat while a packet is open                The open packet ends as if tlas
                                                  (a tile being forwarded is ended with
                                                  ``tile_error`` and counted), then the new packet
                                                  starts
-Configuration beat                               Written to its register; unknown addresses are
-                                                 ignored
+Configuration beat at a register's address       Written to its register
+Configuration beat at any other address          Written nowhere; counted
 ===============================================  ================================================
 
 After ``rst_n`` no packet is open, so the parser drops beats until the next
 first beat, and counts them as one stray packet. Every dropped packet counts
-once, when it is found bad; a configuration packet is never counted.
+once, when it is found bad, and every configuration beat at an unknown
+address counts once, whether the packet has one beat or many. A
+configuration packet is otherwise never counted.
 ``tdata[63:32]`` of a tile header is not compared. A partition that receives ``tile_error`` discards the tile and
 requests it again with a new tag. The drop count is a 16-bit counter,
 cleared by ``rst_n``, that stops at 65,535 and is reported in every status
 record.
+
+A dropped packet is counted in the cycle after the parser handles the beat
+that shows it bad. An unknown write is counted one cycle later than that,
+when the write leaves the parser's write register, since the address is
+decoded there. If a dropped packet is counted in that same cycle, the
+write's count waits until the first cycle in which no drop is counted. A
+cycle that counts a drop handles no register write, so the next cycle
+brings no unknown write, at most one count waits, and none is lost or
+counted twice.
 
 ``s_axis_tready`` comes from a two-entry skid buffer. While the parser
 forwards a tile, it follows that partition's ``tile_ready``: a partition
@@ -365,5 +376,10 @@ Previous track store                        Prefetch reads only
 Swap against late writes                    The swap waits for the frame's last write
 START during a frame                        Held, and starts the next frame at the end of this
                                             one; further STARTs are not counted
+Drop count and the status record            The record carries the count as it stands when the
+                                            record enters the output FIFO. It holds the counts
+                                            of every beat accepted before the frame's START
+                                            beat; for a beat accepted after that beat, whether
+                                            its count is in this record or a later one is free
 Configuration write during a frame          Goes to the shadow copy, active at the next start
 ==========================================  ==================================================

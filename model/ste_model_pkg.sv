@@ -213,6 +213,10 @@ package ste_model_pkg;
     return cfg;
   endfunction
 
+  function automatic bit known_address(int address);
+    return (address >= REG_GRID && address <= REG_MODE) || address == REG_START;
+  endfunction
+
   // applies one register write; returns 1 for START
   function automatic bit config_write(inout ste_config_t cfg, int address, logic [31:0] data);
     case (address)
@@ -724,6 +728,16 @@ package ste_model_pkg;
       return (word[29] == 1'b0) ? KERNEL_BEATS : SEARCH_BEATS;
     endfunction
 
+    // a write to none of the registers is counted like a dropped packet
+    function void write_beat(logic [63:0] data);
+      beat_event = BEAT_WRITE;
+      write_address = int'(data[47:32]);
+      write_data = data[31:0];
+      if (!known_address(write_address)) begin
+        count_drop();
+      end
+    endfunction
+
     // one accepted beat
     function void beat(logic [63:0] data, bit last, logic [1:0] user);
       int position;
@@ -743,9 +757,7 @@ package ste_model_pkg;
             count_drop();
             state = last ? PACKET_NONE : PACKET_DROP;
           end else if (user[0]) begin
-            beat_event = BEAT_WRITE;
-            write_address = int'(data[47:32]);
-            write_data = data[31:0];
+            write_beat(data);
             state = last ? PACKET_NONE : PACKET_CONFIG;
           end else if (find_outstanding(data[31:0], position) &&
                        outstanding[position][31:30] == data[31:30]) begin
@@ -763,9 +775,7 @@ package ste_model_pkg;
           end
         end
         PACKET_CONFIG: begin
-          beat_event = BEAT_WRITE;
-          write_address = int'(data[47:32]);
-          write_data = data[31:0];
+          write_beat(data);
           state = last ? PACKET_NONE : PACKET_CONFIG;
         end
         PACKET_TILE: begin

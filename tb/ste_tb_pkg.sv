@@ -156,8 +156,16 @@ package ste_tb_pkg;
     logic [1:0] user[$];
     string label;
 
+    // idle cycles after the packet, and rst_n a number of cycles after one of its beats
+    int idle_after;
+    int reset_after;
+    int reset_delay;
+
     function new(string label);
       this.label = label;
+      idle_after = 0;
+      reset_after = -1;
+      reset_delay = 0;
     endfunction
 
     function void add(logic [63:0] beat, bit is_last, logic [1:0] beat_user);
@@ -224,6 +232,7 @@ package ste_tb_pkg;
     int gated;
     bit drops_fixed;
     int drops;
+    int drops_low;
     longint first_result[PARTITIONS];
     longint record_cycle[$];
 
@@ -237,6 +246,7 @@ package ste_tb_pkg;
       gated = 0;
       drops_fixed = 1'b0;
       drops = 0;
+      drops_low = 0;
       foreach (kernel_asked[index]) begin
         kernel_asked[index] = 1'b0;
         search_asked[index] = 1'b0;

@@ -1,149 +1,0 @@
-# Erdre-STE top level of release 2.1: release 2.0's routed top with the
-# metal-only change that counts writes to unknown addresses as drops
-include = "signoff/ste_top_125.limits.toml"
-design = "build/eco_unknown_writes/ste_top.json"
-name = "ste_top_125-unknown_writes"
-patience = 3
-
-# the partition's own sign-off run, which the levels check reads
-[vars]
-partition_run = "build/signoff/ste_partition_125"
-
-# The patched RTL's synthesis, and the routed top after the change
-[files]
-synth = "build/eco_unknown_writes/1_synth.v"
-def = "build/eco_unknown_writes/final.def"
-gds = "build/eco_unknown_writes/final.gds"
-
-# Release 2.0's routed top, as make rebuilds it, is the start. The change
-# rewires spare cells, so the logic and the netlist differ by design; every
-# cell, the tree and the base layers stay. TopMetal1 is not held, because the
-# incrementer's carry-in, which has TopMetal1 wires, loses two pins and is
-# routed again.
-[frozen]
-start = "build/ste_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal2", "TopVia2"]
-
-# A metal-only change: no cell comes, goes, moves or changes size. The change
-# routes 32 nets again (14 new, 11 start nets that gain or lose a pin and 7
-# tie nets that lose theirs), and the router may move one neighbour's wire
-# for each.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 64
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ste_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ste_top_shift.sdc"]
-
-# The scan ports have no locked budget in func, where they are held by case
-# analysis or unused; they get the envelope stream's.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's chains are stitched after global placement; the RTL ties scan_out[19:16] low"
-
-# The partitions take the raw rst_n and synchronize it themselves; their own
-# sign-off checks those synchronizers, which the top sees only as pins.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_partition_0.rst_n", "u_partition_1.rst_n", "u_partition_2.rst_n", "u_partition_3.rst_n"]
-modes = ["func"]
-reason = "each partition releases rst_n through its own two-flop synchronizer, checked by the partition's sign-off"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "iq_rst_n"]
-modes = ["func"]
-reason = "asynchronous assert, released through a two-flop synchronizer in each domain"
-
-# In test_mode the resets bypass their synchronizers, and the tester raises
-# them as scan inputs, away from any clock edge.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "iq_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers; the tester drives both resets as static scan inputs and releases them away from the shift clock's edges"
-
-# Supply enters only at the six TopMetal2 taps a rail on the north and south
-# edges, as the chip grid feeds it; the flow prints these points.
-[power]
-sources.VDD = [["TopMetal2", 483.29, 70.24], ["TopMetal2", 1459.92, 70.24], ["TopMetal2", 2436.55, 70.24], ["TopMetal2", 483.29, 2470.24], ["TopMetal2", 1459.92, 2470.24], ["TopMetal2", 2436.55, 2470.24]]
-sources.VSS = [["TopMetal2", 483.29, 40.24], ["TopMetal2", 1459.92, 40.24], ["TopMetal2", 2436.55, 40.24], ["TopMetal2", 483.29, 2500.24], ["TopMetal2", 1459.92, 2500.24], ["TopMetal2", 2436.55, 2500.24]]
-
-# The extra rules take over an hour on a die of this size and a release of
-# over 10,000 cells leaves them out too.
-[decks]
-extra_rules = false
-
-[[macro]]
-name = "ste_partition"
-lef = "build/ste_partition/views/ste_partition.lef"
-gds = "build/ste_partition/final.gds"
-report = "$partition_run/report.json"
-lib = { slow = "build/ste_partition/views/ste_partition_slow_1p08V_125C.lib", typical = "build/ste_partition/views/ste_partition_typ_1p20V_25C.lib", fast = "build/ste_partition/views/ste_partition_fast_1p32V_m40C.lib" }
-
-# Bits 61:59 and 63 of every record are 0 by the record formats.
-[[allow]]
-what = "constant_output"
-names = ["m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[63]"]
-reason = "reserved record bits, 0 in both record formats of the output stream"
-
-# Hand-off views of the changed top, committed under handoff/ and rebuilt by
-# make handoff
-[[rebuilt]]
-committed = "handoff/ste_top_unknown_writes/*.lef"
-built = "build/handoff/ste_top_unknown_writes/*.lef"
-
-[[rebuilt]]
-committed = "handoff/ste_top_unknown_writes/*.lib"
-built = "build/handoff/ste_top_unknown_writes/*.lib"
-
-[[rebuilt]]
-committed = "handoff/ste_top_unknown_writes/*.sdc"
-built = "build/handoff/ste_top_unknown_writes/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/ste_top_unknown_writes/*.csv"
-built = "build/handoff/ste_top_unknown_writes/*.csv"
-
-# Faults of the change's own logic, planted in the patched copy of the RTL:
-# a waiting count that is never made, and START's address taken as unknown.
-[[fault]]
-name = "waiting_count_lost"
-build = "make eco-unknown-sources && sed -i 's/^  assign count_step = count_drop | unknown_write | count_pending_q;/  assign count_step = count_drop | unknown_write;/' build/eco_unknown_writes/src/rtl/ste_packet_parser.sv && grep -q 'count_step = count_drop | unknown_write;' build/eco_unknown_writes/src/rtl/ste_packet_parser.sv"
-fails = "bench"
-
-[[fault]]
-name = "start_counted"
-build = "make eco-unknown-sources && sed -i \"s/^ *(write_address_q != 16'h0010);/                         1'b1;/\" build/eco_unknown_writes/src/rtl/ste_packet_parser.sv && ! grep -q \"16'h0010)\" build/eco_unknown_writes/src/rtl/ste_packet_parser.sv"
-fails = "bench"

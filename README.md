@@ -15,23 +15,29 @@ through on its own clock. The target is IHP SG13G2 at 125 MHz.
 
 ## Status
 
-This is release 2.1 of the block (run record `runs/release_2.1.rst`):
-release 2.0's 125 MHz grade with one metal-only change on its routed top,
-made from the spare cells that release 2.0 placed. A configuration beat at
-an address that is none of the seven registers is now counted in the
-status record's drop count. The change is a stage on release 2.0's routed
-database (`eco/unknown_writes/`), and make rebuilds release 2.0 from the
-same sources as its start. The partition (`signoff/ste_partition_125.toml`),
-release 2.0's top (`signoff/ste_top_125.toml`) and the changed top
+The last release is 2.1 (run record `runs/release_2.1.rst`): release
+2.0's 125 MHz grade with one metal-only change on its routed top, made from
+the spare cells that release 2.0 placed. A configuration beat at an
+address that is none of the seven registers is counted in the status
+record's drop count. At its commit, 9c1675d, the partition
+(`signoff/ste_partition_125.toml`), release 2.0's top
+(`signoff/ste_top_125.toml`) and the changed top
 (`signoff/ste_top_125_unknown_writes.toml`) each give **SIGNOFF PASS**
 with `--release` from the sign-off command, on one build made from an
-empty `build/` at commit 9c1675d, and every check of the project's
-own passes on that build. The changed top adds, removes, moves and
-resizes no cell, and keeps release 2.0's base layers, clock tree and
-TopMetal2.
+empty `build/`, and every check of the project's own passes on that
+build. The changed top adds, removes, moves and resizes no cell, and keeps
+release 2.0's base layers, clock tree and TopMetal2.
 
-The RTL is frozen, with the partition's core of 1,390.08 x 1,028.16 um
-(52% utilization as sized) and the top's die of 2,919.84 x 2,532.60 um.
+The working sources now hold release 2.1's function in the RTL, the
+interface and specification, the model and the top's bench
+(test=unknown_writes). The change stage, its configuration and the changed
+top's views have left the working build. The next layout is release
+3.0's, a power recovery, which is in progress, so no layout has been built
+or signed off from these sources yet.
+
+The outline is the one fixed at RTL freeze, with the partition's core of
+1,390.08 x 1,028.16 um (52% utilization as sized) and the top's die of
+2,919.84 x 2,532.60 um.
 
 ## Targets and results
 
@@ -41,7 +47,8 @@ empty `build/` at commit 9c1675d, which builds both levels and the
 changed top, runs the sign-off command on each and the project's own checks
 after it, then `signoff run --release` on all three. The partition and the
 top are release 2.0's and give its figures again; where the changed top
-differs, the table says so.
+differs, the table says so. The make targets and configurations that the
+table names are those of commit 9c1675d.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -85,18 +92,20 @@ spares and nets of the change in `doc/images/release_2.1_spares.png`.
 | 2.1 | unknown writes counted, metal-only on 2.0's routed top | 9c1675d | `runs/release_2.1.rst` |
 
 Each earlier release is rebuilt from its own commit: `git checkout COMMIT`
-and `make signoff` from an empty `build/` (release 1.1's change is part of
-that command at 39ed800 and 65a92fd). Their sign-off compares their
-bench and limits with today's lock, which has moved on to the 125 MHz
-grade's limits and to the bench with the gated count merged, so their
-`lock` check fails today. Release 2.0 is rebuilt by every `make signoff`
-of release 2.1, as the change's start, and its hand-off files came out
-equal to the committed ones. No release before 2.0 was rebuilt.
+and `make signoff` from an empty `build/`. Release 1.1's change is part of
+that command at 39ed800 and 65a92fd. Release 2.1 is rebuilt from 9c1675d,
+which still holds its change, its configuration and the changed top's
+views, and where make builds release 2.0 first as the change's start. The
+sign-off of an earlier release compares its bench and limits with today's
+lock, which has moved on to the 125 MHz grade's limits and to the bench
+with the gated count and the unknown writes merged, so its `lock` check
+fails today. Release 2.0's hand-off files came out equal to the committed
+ones in release 2.1's run. No release before 2.0 was rebuilt.
 
 ## What is open
 
 Nothing is listed in `signoff/pending`, and no locked limit was found to
-misstate the requirements. These limits of the work are written down
+misstate the requirements. These limits of release 2.1 are written down
 instead:
 
 * Mutants that no test reaches, argued to change no output and not proved
@@ -107,8 +116,9 @@ instead:
   its default draw (a cursor register loaded at every frame start before
   use). Mutants 93 and 99 of the top's default draw were simulated with the
   inputs that should show them and not caught. The top's and the changed
-  top's seed 2 meet their bar with no margin (26 of 30). The locked bench
-  gained no test; the changed top's bench patch adds test=unknown_writes.
+  top's seed 2 meet their bar with no margin (26 of 30). The changed top's
+  bench patch added test=unknown_writes, which the working bench and the
+  lock now hold.
 * No mutant draw put a mutant in the change's own lines. Two faults that
   the changed top's sign-off plants there, and seven planted by hand while
   the run was written, are caught by the bench.
@@ -142,49 +152,45 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's function checks (design, bench, mutants and
-coverage; design and bench for the changed top, on its patched sources),
-the partition's flow through global placement with its layout checks and
-an equivalence proof of the placed netlist against the RTL, the early
-constraint checks of both levels, and `make bench-wrap`, the frame-number
-wrap on the top and on the changed top (about a minute each), in about 16
-minutes (936 s from a fresh clone of 025a323, with an empty home folder).
+coverage), the partition's flow through global placement with its layout
+checks and an equivalence proof of the placed netlist against the RTL, the
+early constraint checks of both levels, and `make bench-wrap`, the
+frame-number wrap on the top (about a minute). At release 2.0, which ran
+the same command, it took about 12 minutes (733 s from a fresh clone
+of 1ef1fc7, with an empty home folder). It has not been timed on the
+working sources.
 
 `make mutant-draws` runs the sign-off's mutant check at its three fixed
 draws (the default, seed 2 and seed 3) for the partition with its own bench
-alone, for the top and for the changed top, the three configurations of a
-draw side by side with their own output folders under `build/draws/`, and
-fails if any draw misses a bar. It runs outside CI and outside
+alone and for the top, all six side by side with their own output folders
+under `build/draws/`, and fails if any draw misses a bar. It took 26
+minutes on 12 cores at release 2.0 and runs outside CI and outside
 `make signoff`.
 
-`make signoff` builds both levels to GDS, applies the change of release
-2.1 to the routed top (`make eco-unknown-backend`), runs the sign-off
-command on the partition and then on the top and the changed top side by
-side, then the project's own checks on both tops (`scan-shift`,
+`make signoff` builds both levels to GDS, runs the sign-off command on the
+partition and then on the top, then the project's own checks (`scan-shift`,
 `four-state`, `flat-timing`, `ir-hierarchy`, `virus-power`, `ir-flat`,
-`virus-figures`, `ir-maps`, `check-pins`, and `eco-unknown-checks` for the
-changed top), and `make handoff`. Build results go to `build/`, which is
-best made a link to a scratch folder. `make eco-unknown-rejects` shows the
-change's own checks failing on bad input.
+`virus-figures`, `ir-maps`, `check-pins`), and `make handoff`. Build
+results go to `build/`, which is best made a link to a scratch folder.
 `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
 `runs/signoff.csv`, and a release then runs
 
     make signoff SIGNOFF_FLAGS=--release
 
 which compares every figure with that record (the sign-off command refuses
-both flags at once). From an empty `build/` the whole run took 78
-minutes on this machine's 15 cores. To build the layouts alone, run
+both flags at once). From an empty `build/` the whole run took 55 minutes
+at release 2.0 and 78 minutes at release 2.1, with the changed top, on
+this machine's 15 cores. To build the layouts alone, run
 `make backend-ste_partition` and then `make backend-ste_top` as two
 separate commands (about a minute each): in one command the top would be
 built against the partition's views from before its route.
 
-`make handoff` writes the hand-off views of both levels and of the changed
-top (GDS, DEF, netlists, LEF, Liberty at three corners, SPEF, SDC by mode,
-spare cells) and the virus run with its activity to `build/handoff/`, with
-a manifest that marks which of the changed top's files differ from release
-2.0's top.
+`make handoff` writes the hand-off views of both levels (GDS, DEF,
+netlists, LEF, Liberty at three corners, SPEF, SDC by mode, spare cells)
+and the virus run with its activity to `build/handoff/`, with a manifest.
 The text views are committed under `handoff/`, and the integration notes
 (`doc/integration.rst`) say how to place the block and what changed for
-the chip in this release.
+the chip in each release.
 
 The project needs:
 
@@ -200,7 +206,6 @@ The project needs:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file |
-| `eco/unknown_writes/` | Release 2.1's change: its plan, RTL, document and bench patches, the stage on the routed top and its make rules |
 | `model/`, `tb/` | Bit-exact reference model, the self-checking top-level bench and the partition bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | One Tcl script a stage, with the settings of each level and release 1.x's abstracts for the pins |
