@@ -420,6 +420,40 @@ POWER_TIMER := $(IR_POWER_TIMER)
 virus-power:
 	python3 scripts/virus_power.py --compiler "$(CHECK_BENCH_COMPILER)" --timer "$(POWER_TIMER)" --out $(HIER_CHECKS)/virus_power
 
+# The workload's power by unit and class, its clock trees, each register
+# group's load duty against its clock and each SRAM's enable duty, from the
+# virus power check's workload run. power-baseline measures release 2.0's
+# routed levels the same way, built from its commit unless POWER_BASELINE
+# names a build of them.
+POWER_RUN := $(HIER_CHECKS)/virus_power
+POWER_BASELINE_COMMIT := 9859859
+POWER_BASELINE ?= $(BUILD)/release_2.0
+POWER_BASELINE_RUN := $(HIER_CHECKS)/virus_power_release_2.0
+breakdown = python3 scripts/power_breakdown.py --timer "$(POWER_TIMER)" --activity $(2)/workload.activity \
+  --bench-log $(2)/workload.log --top-netlist $(1)/ste_top/final.v --partition-netlist $(1)/ste_partition/final.v \
+  --top-spef $(1)/ste_top/final.spef --partition-spef $(1)/ste_partition/final.spef --name "$(3)" --out $(4)
+
+.PHONY: power-breakdown power-baseline release-2.0-layout
+power-breakdown:
+	test -f $(POWER_RUN)/virus_power.json || $(MAKE) --no-print-directory virus-power
+	$(call breakdown,$(BUILD),$(POWER_RUN),this build,$(HIER_CHECKS)/power_breakdown)
+
+power-baseline:
+	test -f $(POWER_BASELINE)/ste_top/final.spef || $(MAKE) --no-print-directory release-2.0-layout
+	python3 scripts/virus_power.py --compiler "$(CHECK_BENCH_COMPILER)" --timer "$(POWER_TIMER)" \
+	  --top-netlist $(POWER_BASELINE)/ste_top/final.v --partition-netlist $(POWER_BASELINE)/ste_partition/final.v \
+	  --top-spef $(POWER_BASELINE)/ste_top/final.spef --partition-spef $(POWER_BASELINE)/ste_partition/final.spef \
+	  --out $(POWER_BASELINE_RUN)
+	$(call breakdown,$(POWER_BASELINE),$(POWER_BASELINE_RUN),release 2.0,$(HIER_CHECKS)/power_breakdown_release_2.0)
+
+# Release 2.0's constraints and bench equal this checkout's, so only its
+# RTL and flow are taken from its commit.
+release-2.0-layout:
+	rm -rf $(POWER_BASELINE) && mkdir -p $(POWER_BASELINE)/src
+	git archive $(POWER_BASELINE_COMMIT) | tar -x -C $(POWER_BASELINE)/src
+	$(MAKE) -C $(POWER_BASELINE)/src --no-print-directory BUILD=$(abspath $(POWER_BASELINE)) backend-ste_partition
+	$(MAKE) -C $(POWER_BASELINE)/src --no-print-directory BUILD=$(abspath $(POWER_BASELINE)) backend-ste_top
+
 # activity of the virus run on the final netlists, for the hand-off
 .PHONY: virus-activity virus-figures virus-figures-rejects
 virus-activity:
