@@ -19,6 +19,9 @@ against the requirements, the plan and the grade's limits alone. Rows U1 to
 U8 come from a review of the plan of release 2.1's metal-only change, which
 counts writes to unknown addresses as drops, made against the requirements,
 that plan, the patched RTL and documents, and release 2.0's routed netlist.
+Rows P1 to P6 come from a review of release 3.0's power plan (document
+"Power recovery plan"), made against the requirements, that plan, the run
+record of release 2.0's power and the RTL before the change.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +523,65 @@ that plan, the patched RTL and documents, and release 2.0's routed netlist.
      - The plan describes the carry-in, and the change moves the
        incrementer's two pins on it.
      - ``eco/unknown_writes/taps.py`` checks the carry-in's loads
+   * - P1
+     - high
+     - One gate on a register written one element at a time loads every
+       element at once. With the hold arm gone, the six staging words of the
+       sample window all take ``search_data`` in each of the six read cycles
+       of a segment and end as word 5, so every lag's r2 is wrong; the peak
+       finder's four neighbours all take the last read, so both slopes and
+       fractions are 0.
+     - A gate for each element written alone: six word gates on
+       ``read_q2`` and the word select, four neighbour gates on the read
+       slot, and the same for the regularizer's contexts, the parser's entry
+       and tile words, the loader's center, half and entry registers and the
+       FIFO's entries.
+     - Every bench run at RTL and gate level (test=workload, exact, patterns)
+   * - P2
+     - high
+     - Registers of one stage with different load conditions under one gate.
+       The numerator and denominator load on stage valid bits 7 and 8, so an
+       OR of both makes every quotient m/m; the dividers' operands load on
+       their select while their remainder iterates on busy, so one enable
+       either stops the divider (no ``lag_valid``, the watchdog fires) or
+       loads the next lag into the busy divider.
+     - Only registers with the same condition share a gate: per divider its
+       operands and, apart, its iteration registers; the numerator, the
+       denominator, the covariance and the variances each on their own bit.
+       Registers that cannot reach about 16 bits keep their multiplexer.
+     - Every bench run at RTL and gate level; the sign-off's equivalence of
+       each netlist with the gated RTL
+   * - P3
+     - medium
+     - Where a register's own condition implies the coarse enable
+       (``read_q2`` only after a fetch started), the coarse term in its gate
+       is redundant, so a mutant that holds it at 1 changes no output and
+       survives against bars with one mutant of margin.
+     - The gate takes the own condition alone where it implies the coarse
+       one. The mutant draws run again at the default draw and seeds 2 and 3.
+     - ``make mutant-draws`` on both levels
+   * - P4
+     - low
+     - The plan's savings counted the parser's and the arbiter's skid
+       buffers twice, took the busiest bit's share for the staging register
+       and kernel word where the gate's enable runs more often, and gave the
+       arbiter's sent word a saving though it loads every cycle.
+     - Skid buffers counted once, savings from each enable's share, the sent
+       word left on its clock: about 36 mW, near 150 mW.
+     - ``make power-breakdown`` beside ``make power-baseline``, by unit
+   * - P5
+     - low
+     - The plan gave the skid buffers' enables half a period, but the
+       partition's valid inputs have a 5.0 ns budget, which leaves 2.75 ns
+       before the gate's own setup, and it left out the loader's request
+       word (``treq_ready``) and the top's input skid (``s_axis_tvalid``).
+     - The plan lists these enables with their budgets.
+     - Sign-off ``slack`` (clock-gating checks at slow, both modes)
+   * - P6
+     - low
+     - A wider cluster for the tree's leaves could gather the lane array's
+       leaf buffers, which the specification spreads along the lanes against
+       the lane array's hot spot.
+     - The change is kept only with the lanes' leaf buffers spread (the tree
+       stage's spread report) and the IR maps free of a new hot spot.
+     - Tree stage's ``clock spread`` lines; ``make ir-flat``, ``ir-maps``
