@@ -52,6 +52,12 @@ set least_height [expr {[dict get $edge_heights north] + [dict get $edge_heights
 set core_height [expr {max($core_height, $least_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# A core sized at RTL freeze keeps its height, whatever the cells now need.
+if {[info exists sized_core_height]} {
+  puts [format "outline: %.2f um of core height needed, %.2f um as sized" $core_height $sized_core_height]
+  set core_height $sized_core_height
+}
+
 lassign $core_margin margin_x margin_y
 set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]

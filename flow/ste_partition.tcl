@@ -19,6 +19,8 @@ set utilization 0.52
 # (496,436 um2 against 456,187), so the allowance is that measured growth
 # and the routed design lands on the planned utilization.
 set tree_and_repair_allowance 0.09
+# The outline is fixed: the height that 52% gave release 1.x's cells.
+set sized_core_height 1028.16
 set macro_halo 20.0
 
 # Macros on one edge are packed from the named end in the order given.
@@ -83,11 +85,13 @@ set report_paths 20
 set near_critical 0.5
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves too. Small clusters
-# keep each leaf buffer beside its registers, so that the lane array's
-# buffers are spread along the lanes and not gathered in one place.
+# Liberty's fanout limit of 8 binds the tree's leaves too. Clusters of up
+# to 100 um put about 6 registers on a leaf instead of 3. On release 2.0's
+# placement the tree then had 923 buffers instead of 1,638 and 0.21 ns of
+# skew instead of 0.28, and the lane array's leaf buffers stayed spread
+# (at most 5 in a 50 um square).
 set cts_cluster_size 8
-set cts_cluster_diameter 50
+set cts_cluster_diameter 100
 # The bound takes in what routing may add. At 0.15 ns the tree came out with
 # 201 ps of skew, at 0.10 ns with 113 ps for 0.3% more cell area.
 set cts_max_skew 0.10

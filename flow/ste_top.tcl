@@ -111,9 +111,9 @@ set near_critical 0.5
 # core_clk reaches the top's registers, the track stores and the four
 # partitions' clock pins, whose models carry the partitions' own insertion
 # delay. iq_clk runs along the spine's south edge from the west stage to the
-# east one.
+# east one. Clusters of up to 100 um fill the leaves, as in the partition.
 set cts_cluster_size 8
-set cts_cluster_diameter 50
+set cts_cluster_diameter 100
 # Most of the top's spread lies inside the partitions, between their
 # minimum and maximum clock paths. A bound of 0.10 ns cut the tree's own
 # skew from 96 to 80 ps, left that spread as it was and cost 0.13 ns of setup.
