@@ -433,7 +433,18 @@ breakdown = python3 scripts/power_breakdown.py --timer "$(POWER_TIMER)" --activi
   --bench-log $(2)/workload.log --top-netlist $(1)/ste_top/final.v --partition-netlist $(1)/ste_partition/final.v \
   --top-spef $(1)/ste_top/final.spef --partition-spef $(1)/ste_partition/final.spef --name "$(3)" --out $(4)
 
-.PHONY: power-breakdown power-baseline release-2.0-layout
+# Release 3.0's target: 10% below release 2.0's 184.85 mW
+POWER_TARGET_MW := 166.3
+.PHONY: power-breakdown power-baseline release-2.0-layout power-target power-target-rejects
+power-target:
+	python3 scripts/power_target.py --summary $(POWER_RUN)/virus_power.json --max-mw $(POWER_TARGET_MW)
+
+# release 2.0's own figure against the target
+power-target-rejects:
+	@mkdir -p $(HIER_CHECKS)/rejects
+	@$(call expect_rejected,$(HIER_CHECKS)/rejects/power_above,python3 scripts/power_target.py \
+	  --summary $(POWER_BASELINE_RUN)/virus_power.json --max-mw $(POWER_TARGET_MW),^power target: FAIL: workload draws 184.85 mW)
+
 power-breakdown:
 	test -f $(POWER_RUN)/virus_power.json || $(MAKE) --no-print-directory virus-power
 	$(call breakdown,$(BUILD),$(POWER_RUN),this build,$(HIER_CHECKS)/power_breakdown)
@@ -537,6 +548,7 @@ signoff:
 	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
+	$(MAKE) --no-print-directory power-target power-breakdown
 	$(MAKE) --no-print-directory check-pins
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
