@@ -62,6 +62,8 @@ module ste_config (
   logic        spacing_clk;
   logic        quality_clk;
   logic        active_clk;
+  logic        number_clk;
+  logic        frame_end;
   logic        changed;
   logic [3:0]  done_q;
   logic [3:0]  frame_done_q;
@@ -221,7 +223,6 @@ module ste_config (
       frame_done_q <= '0;
       done_q <= '0;
       swap_q <= 1'b0;
-      frame_number_q <= '0;
     end else begin
       beats_start_q <= load;
       frame_start_q <= '0;
@@ -252,10 +253,27 @@ module ste_config (
           if (status_done) begin
             state_q <= IDLE;
             swap_q <= 1'b1;
-            frame_number_q <= frame_number_q + 16'd1;
           end
         end
       endcase
+    end
+  end
+
+  // frame number, counted as the status record goes out
+  assign frame_end = (state_q == STATUS) & status_done;
+
+  ste_clock_gate u_number_gate (
+    .clk(clk),
+    .enable(frame_end),
+    .scan_en(scan_en),
+    .gated_clk(number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number_q <= '0;
+    end else begin
+      frame_number_q <= frame_number_q + 16'd1;
     end
   end
 

@@ -62,6 +62,16 @@ module ste_normalizer
   endfunction
 
   logic             norm_clk;
+  logic             capture_clk;
+  logic             kernel_sums_clk;
+  logic             kernel_variance_clk;
+  logic             kernel_mantissa_clk;
+  logic             cov_clk;
+  logic             variance_clk;
+  logic             mantissa_clk;
+  logic             numerator_clk;
+  logic             denominator_clk;
+  logic             result_clk;
   logic             busy;
   logic [1:0]       phase;
   logic [3:0]       read_lane;
@@ -187,6 +197,20 @@ module ste_normalizer
   always_ff @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
+    end else begin
+      stage_valid_q <= {stage_valid_q[8:0], capture};
+    end
+  end
+
+  ste_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_sum_q <= '0;
       index_q <= '0;
       axial_q <= '0;
@@ -194,15 +218,12 @@ module ste_normalizer
       first_q <= 1'b0;
       last_q <= 1'b0;
     end else begin
-      stage_valid_q <= {stage_valid_q[8:0], capture};
-      if (capture) begin
-        lane_sum_q <= lane_sums[capture_index];
-        index_q <= sums_addr;
-        axial_q <= read_axial;
-        column_q <= normalize_column;
-        first_q <= normalize_first & (read_lane == 4'd0);
-        last_q <= normalize_last & ({1'b0, read_lane} == last_lane);
-      end
+      lane_sum_q <= lane_sums[capture_index];
+      index_q <= sums_addr;
+      axial_q <= read_axial;
+      column_q <= normalize_column;
+      first_q <= normalize_first & (read_lane == 4'd0);
+      last_q <= normalize_last & ({1'b0, read_lane} == last_lane);
     end
   end
 
@@ -213,26 +234,59 @@ module ste_normalizer
   always_ff @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_q <= '0;
+    end else begin
+      setup_q <= {setup_q[1:0], setup};
+    end
+  end
+
+  ste_clock_gate u_kernel_sums_gate (
+    .clk(clk),
+    .enable(setup),
+    .scan_en(scan_en),
+    .gated_clk(kernel_sums_clk)
+  );
+
+  always_ff @(posedge kernel_sums_clk or negedge rst_n) begin
+    if (!rst_n) begin
       kernel_sum_q <= '0;
       kernel_squares_q <= '0;
+    end else begin
+      kernel_sum_q <= kernel_sum;
+      kernel_squares_q <= kernel_squares;
+    end
+  end
+
+  ste_clock_gate u_kernel_variance_gate (
+    .clk(clk),
+    .enable(busy & setup_q[1]),
+    .scan_en(scan_en),
+    .gated_clk(kernel_variance_clk)
+  );
+
+  always_ff @(posedge kernel_variance_clk or negedge rst_n) begin
+    if (!rst_n) begin
       kernel_variance_q <= '0;
+    end else begin
+      kernel_variance_q <= kernel_variance_full[27:0];
+    end
+  end
+
+  ste_clock_gate u_kernel_mantissa_gate (
+    .clk(clk),
+    .enable(busy & setup_q[2]),
+    .scan_en(scan_en),
+    .gated_clk(kernel_mantissa_clk)
+  );
+
+  always_ff @(posedge kernel_mantissa_clk or negedge rst_n) begin
+    if (!rst_n) begin
       kernel_mantissa_q <= '0;
       kernel_shift_q <= '0;
       kernel_flat_q <= 1'b0;
     end else begin
-      setup_q <= {setup_q[1:0], setup};
-      if (setup) begin
-        kernel_sum_q <= kernel_sum;
-        kernel_squares_q <= kernel_squares;
-      end
-      if (setup_q[1]) begin
-        kernel_variance_q <= kernel_variance_full[27:0];
-      end
-      if (setup_q[2]) begin
-        kernel_shift_q <= norm_shift(kernel_variance_q);
-        kernel_mantissa_q <= 16'(kernel_variance_q >> norm_shift(kernel_variance_q));
-        kernel_flat_q <= (kernel_variance_q == 28'd0);
-      end
+      kernel_shift_q <= norm_shift(kernel_variance_q);
+      kernel_mantissa_q <= 16'(kernel_variance_q >> norm_shift(kernel_variance_q));
+      kernel_flat_q <= (kernel_variance_q == 28'd0);
     end
   end
 
@@ -274,27 +328,50 @@ module ste_normalizer
   assign cov_shift = norm_shift(cov_abs_q);
   assign window_shift = norm_shift(window_variance_q);
 
-  always_ff @(posedge norm_clk or negedge rst_n) begin
+  ste_clock_gate u_cov_gate (
+    .clk(clk),
+    .enable(stage_valid_q[1]),
+    .scan_en(scan_en),
+    .gated_clk(cov_clk)
+  );
+
+  always_ff @(posedge cov_clk or negedge rst_n) begin
     if (!rst_n) begin
       cov_q <= '0;
+    end else begin
+      cov_q <= $signed({2'd0, lane_sum_q, 6'd0}) - $signed({2'd0, product_q[27:0]});
+    end
+  end
+
+  ste_clock_gate u_variance_gate (
+    .clk(clk),
+    .enable(stage_valid_q[2]),
+    .scan_en(scan_en),
+    .gated_clk(variance_clk)
+  );
+
+  always_ff @(posedge variance_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cov_abs_q <= '0;
       cov_negative_q <= 1'b0;
       cov_zero_q <= 1'b0;
       window_variance_q <= '0;
     end else begin
-      if (stage_valid_q[1]) begin
-        cov_q <= $signed({2'd0, lane_sum_q, 6'd0}) - $signed({2'd0, product_q[27:0]});
-      end
-      if (stage_valid_q[2]) begin
-        window_variance_q <= window_variance_full[27:0];
-        cov_abs_q <= cov_q[29] ? 28'(-cov_q) : cov_q[27:0];
-        cov_negative_q <= cov_q[29];
-        cov_zero_q <= (cov_q == 30'sd0);
-      end
+      window_variance_q <= window_variance_full[27:0];
+      cov_abs_q <= cov_q[29] ? 28'(-cov_q) : cov_q[27:0];
+      cov_negative_q <= cov_q[29];
+      cov_zero_q <= (cov_q == 30'sd0);
     end
   end
 
-  always_ff @(posedge norm_clk or negedge rst_n) begin
+  ste_clock_gate u_mantissa_gate (
+    .clk(clk),
+    .enable(stage_valid_q[3]),
+    .scan_en(scan_en),
+    .gated_clk(mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk or negedge rst_n) begin
     if (!rst_n) begin
       cov_mantissa_q <= '0;
       cov_shift_q <= '0;
@@ -307,7 +384,7 @@ module ste_normalizer
       column_1q <= '0;
       first_1q <= 1'b0;
       last_1q <= 1'b0;
-    end else if (stage_valid_q[3]) begin
+    end else begin
       cov_mantissa_q <= 16'(cov_abs_q >> cov_shift);
       cov_shift_q <= cov_shift;
       window_mantissa_q <= 16'(window_variance_q >> window_shift);
@@ -326,12 +403,17 @@ module ste_normalizer
   assign product_zeros = leading_zeros(product_q);
   assign product_aligned = product_q << product_zeros;
 
-  always_ff @(posedge norm_clk or negedge rst_n) begin
+  ste_clock_gate u_numerator_gate (
+    .clk(clk),
+    .enable(stage_valid_q[7]),
+    .scan_en(scan_en),
+    .gated_clk(numerator_clk)
+  );
+
+  always_ff @(posedge numerator_clk or negedge rst_n) begin
     if (!rst_n) begin
       num_mantissa_q <= '0;
       num_exponent_q <= '0;
-      den_mantissa_q <= '0;
-      den_exponent_q <= '0;
       partial_exponent_q <= '0;
       zero_2q <= 1'b0;
       negative_2q <= 1'b0;
@@ -341,22 +423,33 @@ module ste_normalizer
       first_2q <= 1'b0;
       last_2q <= 1'b0;
     end else begin
-      if (stage_valid_q[7]) begin
-        num_mantissa_q <= product_aligned[31:16];
-        num_exponent_q <= 8'sd16 - $signed({2'd0, product_zeros});
-        partial_exponent_q <= $signed({3'd0, cov_shift_q, 1'b0}) - $signed({4'd0, kernel_shift_q}) - $signed({4'd0, window_shift_q});
-        zero_2q <= zero_q;
-        negative_2q <= negative_q;
-        index_2q <= index_1q;
-        axial_2q <= axial_1q;
-        column_2q <= column_1q;
-        first_2q <= first_1q;
-        last_2q <= last_1q;
-      end
-      if (stage_valid_q[8]) begin
-        den_mantissa_q <= product_aligned[31:16];
-        den_exponent_q <= 8'sd16 - $signed({2'd0, product_zeros});
-      end
+      num_mantissa_q <= product_aligned[31:16];
+      num_exponent_q <= 8'sd16 - $signed({2'd0, product_zeros});
+      partial_exponent_q <= $signed({3'd0, cov_shift_q, 1'b0}) - $signed({4'd0, kernel_shift_q}) - $signed({4'd0, window_shift_q});
+      zero_2q <= zero_q;
+      negative_2q <= negative_q;
+      index_2q <= index_1q;
+      axial_2q <= axial_1q;
+      column_2q <= column_1q;
+      first_2q <= first_1q;
+      last_2q <= last_1q;
+    end
+  end
+
+  ste_clock_gate u_denominator_gate (
+    .clk(clk),
+    .enable(stage_valid_q[8]),
+    .scan_en(scan_en),
+    .gated_clk(denominator_clk)
+  );
+
+  always_ff @(posedge denominator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      den_mantissa_q <= '0;
+      den_exponent_q <= '0;
+    end else begin
+      den_mantissa_q <= product_aligned[31:16];
+      den_exponent_q <= 8'sd16 - $signed({2'd0, product_zeros});
     end
   end
 
@@ -372,6 +465,9 @@ module ste_normalizer
     logic [15:0] rem_b;
     logic        bit_a;
     logic        bit_b;
+    logic        start;
+    logic        start_clk;
+    logic        step_clk;
 
     assign trial_a = {div_rem_q[d], 1'b0};
     assign bit_a = (trial_a >= {1'b0, div_den_q[d]});
@@ -379,15 +475,36 @@ module ste_normalizer
     assign trial_b = {rem_a, 1'b0};
     assign bit_b = (trial_b >= {1'b0, div_den_q[d]});
     assign rem_b = bit_b ? 16'(trial_b - {1'b0, div_den_q[d]}) : trial_b[15:0];
+    assign start = div_load & (div_select == 1'(d));
 
     always_ff @(posedge norm_clk or negedge rst_n) begin
       if (!rst_n) begin
         div_busy_q[d] <= 1'b0;
         div_done_q[d] <= 1'b0;
-        div_count_q[d] <= '0;
-        div_rem_q[d] <= '0;
+      end else if (start) begin
+        div_busy_q[d] <= 1'b1;
+        div_done_q[d] <= 1'b0;
+      end else if (div_busy_q[d]) begin
+        if (div_count_q[d] == 3'd6) begin
+          div_busy_q[d] <= 1'b0;
+          div_done_q[d] <= 1'b1;
+        end
+      end else begin
+        div_done_q[d] <= 1'b0;
+      end
+    end
+
+    // operands and tags of the lag
+    ste_clock_gate u_start_gate (
+      .clk(clk),
+      .enable(start),
+      .scan_en(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
         div_den_q[d] <= '0;
-        div_quot_q[d] <= '0;
         div_exp_q[d] <= '0;
         div_zero_q[d] <= 1'b0;
         div_negative_q[d] <= 1'b0;
@@ -396,13 +513,8 @@ module ste_normalizer
         div_column_q[d] <= '0;
         div_first_q[d] <= 1'b0;
         div_last_q[d] <= 1'b0;
-      end else if (div_load && (div_select == 1'(d))) begin
-        div_busy_q[d] <= 1'b1;
-        div_done_q[d] <= 1'b0;
-        div_count_q[d] <= '0;
-        div_rem_q[d] <= quotient_top ? num_mantissa_q - den_mantissa_q : num_mantissa_q;
+      end else begin
         div_den_q[d] <= den_mantissa_q;
-        div_quot_q[d] <= {14'd0, quotient_top};
         div_exp_q[d] <= num_exponent_q - den_exponent_q + partial_exponent_q;
         div_zero_q[d] <= zero_2q;
         div_negative_q[d] <= negative_2q;
@@ -411,16 +523,30 @@ module ste_normalizer
         div_column_q[d] <= column_2q;
         div_first_q[d] <= first_2q;
         div_last_q[d] <= last_2q;
-      end else if (div_busy_q[d]) begin
+      end
+    end
+
+    // remainder and quotient, two bits a cycle
+    ste_clock_gate u_step_gate (
+      .clk(clk),
+      .enable(start | div_busy_q[d]),
+      .scan_en(scan_en),
+      .gated_clk(step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        div_count_q[d] <= '0;
+        div_rem_q[d] <= '0;
+        div_quot_q[d] <= '0;
+      end else if (start) begin
+        div_count_q[d] <= '0;
+        div_rem_q[d] <= quotient_top ? num_mantissa_q - den_mantissa_q : num_mantissa_q;
+        div_quot_q[d] <= {14'd0, quotient_top};
+      end else begin
         div_rem_q[d] <= rem_b;
         div_quot_q[d] <= {div_quot_q[d][12:0], bit_a, bit_b};
         div_count_q[d] <= div_count_q[d] + 3'd1;
-        if (div_count_q[d] == 3'd6) begin
-          div_busy_q[d] <= 1'b0;
-          div_done_q[d] <= 1'b1;
-        end
-      end else begin
-        div_done_q[d] <= 1'b0;
       end
     end
   end
@@ -446,6 +572,20 @@ module ste_normalizer
   always_ff @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_valid <= 1'b0;
+    end else begin
+      lag_valid <= |div_done_q;
+    end
+  end
+
+  ste_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(|div_done_q),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lag_r2 <= '0;
       lag_index <= '0;
       lag_axial <= '0;
@@ -453,15 +593,12 @@ module ste_normalizer
       lag_first <= 1'b0;
       lag_last <= 1'b0;
     end else begin
-      lag_valid <= |div_done_q;
-      if (|div_done_q) begin
-        lag_r2 <= div_negative_q[result_select] ? -{1'b0, ratio} : {1'b0, ratio};
-        lag_index <= div_index_q[result_select];
-        lag_axial <= div_axial_q[result_select];
-        lag_column <= div_column_q[result_select];
-        lag_first <= div_first_q[result_select];
-        lag_last <= div_last_q[result_select];
-      end
+      lag_r2 <= div_negative_q[result_select] ? -{1'b0, ratio} : {1'b0, ratio};
+      lag_index <= div_index_q[result_select];
+      lag_axial <= div_axial_q[result_select];
+      lag_column <= div_column_q[result_select];
+      lag_first <= div_first_q[result_select];
+      lag_last <= div_last_q[result_select];
     end
   end
 

@@ -8,6 +8,7 @@ module ste_output_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // the top's reset port, read only by the assertions
   input  logic             reset_port_n,
   input  logic             reserve,
@@ -31,20 +32,29 @@ module ste_output_fifo #(
   logic [2:0]                  read_pointer_q;
   logic [3:0]                  count_q;
   logic [3:0]                  reserved_q;
+  logic [DEPTH-1:0]            entry_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_q <= '0;
-    end else if (write_valid) begin
-      entry_q[write_pointer_q] <= write_data;
-    end
-  end
+  // entries, a record and its gated count behind one gate
+  for (genvar w = 0; w < DEPTH; w++) begin : gen_entry
+    logic entry_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gated_q <= '0;
-    end else if (write_valid) begin
-      gated_q[write_pointer_q] <= write_gated;
+    assign entry_load[w] = write_valid & (write_pointer_q == 3'(w));
+
+    ste_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load[w]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q[w] <= '0;
+        gated_q[w] <= '0;
+      end else begin
+        entry_q[w] <= write_data;
+        gated_q[w] <= write_gated;
+      end
     end
   end
 

@@ -9,6 +9,7 @@
 module ste_packet_parser (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // input stream
   input  logic             s_axis_tvalid,
   output logic             s_axis_tready,
@@ -85,6 +86,7 @@ module ste_packet_parser (
   // outstanding requests, two a partition
   logic [3:0][1:0]       entry_valid_q;
   logic [3:0][1:0][29:0] entry_word_q;
+  logic [3:0][1:0]       entry_load;
   logic [1:0]            header_partition;
   logic [1:0]            entry_hit;
   logic                  hit;
@@ -113,7 +115,10 @@ module ste_packet_parser (
   logic        write_valid_q;
   logic [15:0] write_address_q;
   logic [31:0] write_data_q;
+  logic        write_clk;
   logic [15:0] dropped_q;
+  logic        dropped_load;
+  logic        dropped_clk;
   logic        unknown_write;
   logic        count_step;
   logic        count_pending_q;
@@ -123,6 +128,7 @@ module ste_packet_parser (
   ) u_input_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(s_axis_tvalid),
     .in_ready(s_axis_tready),
     .in_data({s_axis_tuser, s_axis_tlast, s_axis_tdata}),
@@ -247,11 +253,21 @@ module ste_packet_parser (
     end
   end
 
-  // outstanding-request table
+  // outstanding-request table: a transferred request takes the first free entry of its partition
+  always_comb begin
+    entry_load = '0;
+    if (sent_valid) begin
+      if (!entry_valid_q[sent_word[31:30]][0]) begin
+        entry_load[sent_word[31:30]][0] = 1'b1;
+      end else if (!entry_valid_q[sent_word[31:30]][1]) begin
+        entry_load[sent_word[31:30]][1] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
-      entry_word_q <= '0;
     end else begin
       if (claim) begin
         if (entry_hit[0]) begin
@@ -260,13 +276,32 @@ module ste_packet_parser (
           entry_valid_q[header_partition][1] <= 1'b0;
         end
       end
-      if (sent_valid) begin
-        if (!entry_valid_q[sent_word[31:30]][0]) begin
-          entry_valid_q[sent_word[31:30]][0] <= 1'b1;
-          entry_word_q[sent_word[31:30]][0] <= sent_word[29:0];
-        end else if (!entry_valid_q[sent_word[31:30]][1]) begin
-          entry_valid_q[sent_word[31:30]][1] <= 1'b1;
-          entry_word_q[sent_word[31:30]][1] <= sent_word[29:0];
+      for (int p = 0; p < 4; p++) begin
+        for (int e = 0; e < 2; e++) begin
+          if (entry_load[p][e]) begin
+            entry_valid_q[p][e] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : gen_table
+    for (genvar e = 0; e < 2; e++) begin : gen_entry
+      logic entry_clk;
+
+      ste_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(entry_load[p][e]),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_word_q[p][e] <= '0;
+        end else begin
+          entry_word_q[p][e] <= sent_word[29:0];
         end
       end
     end
@@ -320,48 +355,68 @@ module ste_packet_parser (
   end
 
   for (genvar k = 0; k < 4; k++) begin : gen_port
+    logic port_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tile_valid_q[k] <= 1'b0;
-        tile_data_q[k] <= '0;
-        tile_last_q[k] <= 1'b0;
-        tile_config_q[k] <= 1'b0;
-        tile_error_q[k] <= 1'b0;
       end else if (push[k]) begin
         tile_valid_q[k] <= 1'b1;
-        if (beats_push) begin
-          tile_data_q[k] <= (beats_q == BEATS_FIRST) ? (beat_first_word | 64'(k)) : beat_second_word;
-          tile_last_q[k] <= 1'b1;
-          tile_config_q[k] <= 1'b1;
-          tile_error_q[k] <= 1'b0;
-        end else begin
-          tile_data_q[k] <= beat_data;
-          tile_last_q[k] <= stream_last;
-          tile_config_q[k] <= 1'b0;
-          tile_error_q[k] <= stream_error;
-        end
       end else if (tile_ready[k]) begin
         tile_valid_q[k] <= 1'b0;
       end
     end
+
+    ste_clock_gate u_port_gate (
+      .clk(clk),
+      .enable(push[k]),
+      .scan_en(scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tile_data_q[k] <= '0;
+        tile_last_q[k] <= 1'b0;
+        tile_config_q[k] <= 1'b0;
+        tile_error_q[k] <= 1'b0;
+      end else if (beats_push) begin
+        tile_data_q[k] <= (beats_q == BEATS_FIRST) ? (beat_first_word | 64'(k)) : beat_second_word;
+        tile_last_q[k] <= 1'b1;
+        tile_config_q[k] <= 1'b1;
+        tile_error_q[k] <= 1'b0;
+      end else begin
+        tile_data_q[k] <= beat_data;
+        tile_last_q[k] <= stream_last;
+        tile_config_q[k] <= 1'b0;
+        tile_error_q[k] <= stream_error;
+      end
+    end
   end
 
-  // register writes and drop count
+  // register writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid_q <= 1'b0;
-      write_address_q <= '0;
-      write_data_q <= '0;
-      dropped_q <= '0;
     end else begin
       write_valid_q <= register_write;
-      if (register_write) begin
-        write_address_q <= beat_data[47:32];
-        write_data_q <= beat_data[31:0];
-      end
-      if (count_step && dropped_q != 16'hffff) begin
-        dropped_q <= dropped_q + 16'd1;
-      end
+    end
+  end
+
+  ste_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(register_write),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address_q <= '0;
+      write_data_q <= '0;
+    end else begin
+      write_address_q <= beat_data[47:32];
+      write_data_q <= beat_data[31:0];
     end
   end
 
@@ -380,6 +435,24 @@ module ste_packet_parser (
       count_pending_q <= 1'b0;
     end else begin
       count_pending_q <= count_drop & (unknown_write | count_pending_q) & (dropped_q != 16'hffff);
+    end
+  end
+
+  // drop count, held at its maximum
+  assign dropped_load = count_step & (dropped_q != 16'hffff);
+
+  ste_clock_gate u_dropped_gate (
+    .clk(clk),
+    .enable(dropped_load),
+    .scan_en(scan_en),
+    .gated_clk(dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped_q <= '0;
+    end else begin
+      dropped_q <= dropped_q + 16'd1;
     end
   end
 

@@ -141,6 +141,7 @@ module ste_partition
   ) u_tile_skid (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .in_valid(tile_valid),
     .in_ready(tile_ready),
     .in_data({tile_error, tile_config, tile_last, tile_data}),
@@ -154,6 +155,7 @@ module ste_partition
   ) u_center_skid (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .in_valid(center_valid),
     .in_ready(center_ready),
     .in_data(center_data),
@@ -216,6 +218,7 @@ module ste_partition
     .clk(core_clk),
     .rst_n(rst_sync_n),
     .reset_port_n(rst_n),
+    .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_data(beat_data),
@@ -261,6 +264,7 @@ module ste_partition
   ste_sram_kernel u_kernel_strip (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .stress(stress),
     .read(kernel_read),
     .read_addr(kernel_read_addr),
@@ -273,6 +277,7 @@ module ste_partition
   ste_sram_search u_search_tile (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .stress(stress),
     .write(search_write),
     .write_addr(search_write_addr),
@@ -339,6 +344,7 @@ module ste_partition
   ste_sram_sums u_sums (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .stress(stress),
     .read(sums_read),
     .read_addr(sums_read_addr),
@@ -376,6 +382,7 @@ module ste_partition
   ste_sram_map u_map (
     .clk(core_clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .stress(stress),
     .read(map_read),
     .read_addr(map_read_addr),

@@ -66,6 +66,7 @@ module ste_partition_control
   logic [3:0]            owned_next;
   logic                  size_load;
   logic                  size_loaded_q;
+  logic                  size_clk;
 
   logic                  frame_start_q;
   logic                  start_pending_q;
@@ -82,6 +83,10 @@ module ste_partition_control
   logic [POINT_W-1:0]    compute_point_q;
   logic [OFFSET_Z_W-1:0] compute_offset_z_q;
   logic [OFFSET_X_W-1:0] compute_offset_x_q;
+  logic                  slot_end;
+  logic                  context_clk;
+  logic                  point_load;
+  logic                  point_clk;
 
   // configuration beats
   ste_clock_gate u_config_gate (
@@ -132,16 +137,27 @@ module ste_partition_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       size_loaded_q <= 1'b0;
+    end else begin
+      size_loaded_q <= size_load;
+    end
+  end
+
+  ste_clock_gate u_size_gate (
+    .clk(clk),
+    .enable(size_load),
+    .scan_en(scan_en),
+    .gated_clk(size_clk)
+  );
+
+  always_ff @(posedge size_clk or negedge rst_n) begin
+    if (!rst_n) begin
       owned_columns <= '0;
       rows <= '0;
       total_points <= '0;
     end else begin
-      size_loaded_q <= size_load;
-      if (size_load) begin
-        owned_columns <= owned_next;
-        rows <= rows_clamped;
-        total_points <= 9'(owned_next * rows_clamped);
-      end
+      owned_columns <= owned_next;
+      rows <= rows_clamped;
+      total_points <= 9'(owned_next * rows_clamped);
     end
   end
 
@@ -234,16 +250,22 @@ module ste_partition_control
   end
 
   // compute and normalize contexts follow at the slot boundary
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign slot_end = (slot_cycle == 6'd63);
+
+  ste_clock_gate u_context_gate (
+    .clk(clk),
+    .enable(slot_end),
+    .scan_en(scan_en),
+    .gated_clk(context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       compute_run <= 1'b0;
       compute_first <= 1'b0;
       compute_last <= 1'b0;
       compute_column <= '0;
       compute_part <= '0;
-      compute_point_q <= '0;
-      compute_offset_z_q <= '0;
-      compute_offset_x_q <= '0;
       normalize_run <= 1'b0;
       normalize_first <= 1'b0;
       normalize_last <= 1'b0;
@@ -252,17 +274,12 @@ module ste_partition_control
       info_point <= '0;
       info_offset_z <= '0;
       info_offset_x <= '0;
-    end else if (slot_cycle == 6'd63) begin
+    end else begin
       compute_run <= fetch_run;
       compute_first <= fetch_first;
       compute_last <= fetch_last;
       compute_column <= fetch_column;
       compute_part <= fetch_part;
-      if (fetch_run && fetch_first) begin
-        compute_point_q <= half_point[fetch_half];
-        compute_offset_z_q <= half_offset_z[fetch_half];
-        compute_offset_x_q <= half_offset_x[fetch_half];
-      end
       normalize_run <= compute_run;
       normalize_first <= compute_first;
       normalize_last <= compute_last;
@@ -271,6 +288,28 @@ module ste_partition_control
       info_point <= compute_point_q;
       info_offset_z <= compute_offset_z_q;
       info_offset_x <= compute_offset_x_q;
+    end
+  end
+
+  // point of the first pass
+  assign point_load = slot_end & fetch_run & fetch_first;
+
+  ste_clock_gate u_point_gate (
+    .clk(clk),
+    .enable(point_load),
+    .scan_en(scan_en),
+    .gated_clk(point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compute_point_q <= '0;
+      compute_offset_z_q <= '0;
+      compute_offset_x_q <= '0;
+    end else begin
+      compute_point_q <= half_point[fetch_half];
+      compute_offset_z_q <= half_offset_z[fetch_half];
+      compute_offset_x_q <= half_offset_x[fetch_half];
     end
   end
 

@@ -41,6 +41,11 @@ module ste_peak_finder
   } state_t;
 
   logic                  peak_clk;
+  logic                  track_clk;
+  logic                  point_load;
+  logic                  point_clk;
+  logic [3:0]            neighbour_clk;
+  logic                  disp_clk;
   logic                  busy;
   state_t                state_q;
   logic                  greater;
@@ -127,21 +132,61 @@ module ste_peak_finder
       best_index_q <= '0;
       best_axial_q <= '0;
       best_column_q <= '0;
+    end else if (lag_valid && greater) begin
+      best_q <= lag_r2;
+      best_index_q <= lag_index;
+      best_axial_q <= lag_axial;
+      best_column_q <= lag_column;
+    end
+  end
+
+  // point of the first lag
+  ste_clock_gate u_track_gate (
+    .clk(clk),
+    .enable(lag_valid & lag_first),
+    .scan_en(scan_en),
+    .gated_clk(track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
       track_point_q <= '0;
       track_offset_z_q <= '0;
       track_offset_x_q <= '0;
-    end else if (lag_valid) begin
-      if (greater) begin
-        best_q <= lag_r2;
-        best_index_q <= lag_index;
-        best_axial_q <= lag_axial;
-        best_column_q <= lag_column;
-      end
-      if (lag_first) begin
-        track_point_q <= info_point;
-        track_offset_z_q <= info_offset_z;
-        track_offset_x_q <= info_offset_x;
-      end
+    end else begin
+      track_point_q <= info_point;
+      track_offset_z_q <= info_offset_z;
+      track_offset_x_q <= info_offset_x;
+    end
+  end
+
+  // peak and point, taken with the last lag
+  assign point_load = lag_valid & lag_last & (state_q == IDLE);
+
+  ste_clock_gate u_point_gate (
+    .clk(clk),
+    .enable(point_load),
+    .scan_en(scan_en),
+    .gated_clk(point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_q <= '0;
+      peak_index_q <= '0;
+      peak_axial_q <= '0;
+      peak_column_q <= '0;
+      point_q <= '0;
+      offset_z_q <= '0;
+      offset_x_q <= '0;
+    end else begin
+      peak_q <= greater ? lag_r2 : best_q;
+      peak_index_q <= greater ? lag_index : best_index_q;
+      peak_axial_q <= greater ? lag_axial : best_axial_q;
+      peak_column_q <= greater ? lag_column : best_column_q;
+      point_q <= lag_first ? info_point : track_point_q;
+      offset_z_q <= lag_first ? info_offset_z : track_offset_z_q;
+      offset_x_q <= lag_first ? info_offset_x : track_offset_x_q;
     end
   end
 
@@ -168,6 +213,24 @@ module ste_peak_finder
     endcase
   end
 
+  // neighbour words, one gate each
+  for (genvar k = 0; k < 4; k++) begin : g_neighbour
+    ste_clock_gate u_neighbour_gate (
+      .clk(clk),
+      .enable(busy & read_q2 & (read_slot_q2 == 2'(k))),
+      .scan_en(scan_en),
+      .gated_clk(neighbour_clk[k])
+    );
+
+    always_ff @(posedge neighbour_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        neighbour_q[k] <= '0;
+      end else begin
+        neighbour_q[k] <= map_data;
+      end
+    end
+  end
+
   // interpolation of one axis: c = 2 rp - rm - rq, f = sign(rq - rm) floor(32 |rq - rm| / c)
   assign minus = lateral_q ? neighbour_q[2] : neighbour_q[0];
   assign plus = lateral_q ? neighbour_q[3] : neighbour_q[1];
@@ -181,19 +244,11 @@ module ste_peak_finder
   always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
-      peak_q <= '0;
-      peak_index_q <= '0;
-      peak_axial_q <= '0;
-      peak_column_q <= '0;
-      point_q <= '0;
-      offset_z_q <= '0;
-      offset_x_q <= '0;
       read_count_q <= '0;
       read_q1 <= 1'b0;
       read_q2 <= 1'b0;
       read_slot_q1 <= '0;
       read_slot_q2 <= '0;
-      neighbour_q <= '0;
       lateral_q <= 1'b0;
       step_q <= '0;
       rem_q <= '0;
@@ -209,21 +264,11 @@ module ste_peak_finder
       read_q2 <= read_q1;
       read_slot_q1 <= read_count_q[1:0];
       read_slot_q2 <= read_slot_q1;
-      if (read_q2) begin
-        neighbour_q[read_slot_q2] <= map_data;
-      end
 
       case (state_q)
         IDLE: begin
           if (lag_valid && lag_last) begin
             state_q <= READ;
-            peak_q <= greater ? lag_r2 : best_q;
-            peak_index_q <= greater ? lag_index : best_index_q;
-            peak_axial_q <= greater ? lag_axial : best_axial_q;
-            peak_column_q <= greater ? lag_column : best_column_q;
-            point_q <= lag_first ? info_point : track_point_q;
-            offset_z_q <= lag_first ? info_offset_z : track_offset_z_q;
-            offset_x_q <= lag_first ? info_offset_x : track_offset_x_q;
             read_count_q <= '0;
             lateral_q <= 1'b0;
           end
@@ -333,12 +378,25 @@ module ste_peak_finder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disp_valid <= 1'b0;
-      disp_data <= '0;
     end else if (disp_load) begin
       disp_valid <= 1'b1;
-      disp_data <= {point_q, dz, dx, quality};
     end else if (handover) begin
       disp_valid <= 1'b0;
+    end
+  end
+
+  ste_clock_gate u_disp_gate (
+    .clk(clk),
+    .enable(disp_load),
+    .scan_en(scan_en),
+    .gated_clk(disp_clk)
+  );
+
+  always_ff @(posedge disp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disp_data <= '0;
+    end else begin
+      disp_data <= {point_q, dz, dx, quality};
     end
   end
 

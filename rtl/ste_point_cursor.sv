@@ -5,6 +5,7 @@ module ste_point_cursor
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 restart,
   input  logic                 step,
   input  logic [1:0]           partition,
@@ -27,6 +28,10 @@ module ste_point_cursor
   logic [LATERAL_W-1:0] first_lateral;
   logic                 has_partner;
   logic [LATERAL_W-1:0] pair_step;
+  logic                 next_row;
+  logic                 next_pair;
+  logic                 row_clk;
+  logic                 pair_clk;
 
   // x(k) = x0 + k sx, and columns k + 4 and k + 8 further on
   assign first_lateral = origin_x
@@ -35,36 +40,60 @@ module ste_point_cursor
   assign pair_step = LATERAL_W'({spacing_x, 3'd0});
   assign has_partner = ({pair_q, 1'b1} < owned_columns[2:0]) | owned_columns[3];
 
+  // a step leaves slot A for B, else moves to the next row, else to the next pair
+  assign next_row = step & (slot | ~has_partner);
+  assign next_pair = next_row & ({1'b0, row} + 6'd1 >= rows);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_q <= '0;
-      row <= '0;
       slot <= 1'b0;
+    end else if (restart) begin
+      slot <= 1'b0;
+    end else if (step) begin
+      slot <= ~next_row;
+    end
+  end
+
+  ste_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(restart | next_row),
+    .scan_en(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= '0;
       axial <= '0;
+    end else if (restart || next_pair) begin
+      row <= '0;
+      axial <= origin_z;
+    end else begin
+      row <= row + 5'd1;
+      axial <= axial + AXIAL_W'(spacing_z);
+    end
+  end
+
+  ste_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(restart | next_pair),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_q <= '0;
       lateral_a_q <= '0;
       lateral_b_q <= '0;
     end else if (restart) begin
       pair_q <= '0;
-      row <= '0;
-      slot <= 1'b0;
-      axial <= origin_z;
       lateral_a_q <= first_lateral;
       lateral_b_q <= first_lateral + LATERAL_W'({spacing_x, 2'd0});
-    end else if (step) begin
-      if (!slot && has_partner) begin
-        slot <= 1'b1;
-      end else if ({1'b0, row} + 6'd1 < rows) begin
-        slot <= 1'b0;
-        row <= row + 5'd1;
-        axial <= axial + AXIAL_W'(spacing_z);
-      end else begin
-        slot <= 1'b0;
-        row <= '0;
-        axial <= origin_z;
-        pair_q <= pair_q + 2'd1;
-        lateral_a_q <= lateral_a_q + pair_step;
-        lateral_b_q <= lateral_b_q + pair_step;
-      end
+    end else begin
+      pair_q <= pair_q + 2'd1;
+      lateral_a_q <= lateral_a_q + pair_step;
+      lateral_b_q <= lateral_b_q + pair_step;
     end
   end
 

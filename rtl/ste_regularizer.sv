@@ -11,6 +11,7 @@
 module ste_regularizer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // the top's reset port, read only by the assertions
   input  logic             reset_port_n,
   // active settings
@@ -60,6 +61,8 @@ module ste_regularizer (
   logic [7:0][9:0]  neighbour_x_q;
   logic [7:0][11:0] next_z_q;
   logic [7:0][9:0]  next_x_q;
+  logic [7:0]       neighbour_load;
+  logic [7:0]       next_load;
 
   // grant
   logic [3:0]  grant_q;
@@ -94,6 +97,7 @@ module ste_regularizer (
   logic signed [19:0] product_old_x_q;
   logic [21:0]        blend_z;
   logic [19:0]        blend_x;
+  logic               product_clk;
 
   // sum and rounding
   logic        sum_valid_q;
@@ -102,6 +106,7 @@ module ste_regularizer (
   logic [9:0]  sum_quality_q;
   logic [11:0] sum_z_q;
   logic [9:0]  sum_x_q;
+  logic        sum_clk;
 
   // next center
   logic        next_row;
@@ -127,10 +132,12 @@ module ste_regularizer (
   logic [9:0]  offset_point_q;
   logic [6:0]  offset_z_q;
   logic [4:0]  offset_x_q;
+  logic        offset_clk;
 
   // center output registers
   logic [3:0]       center_valid_q;
   logic [3:0][21:0] center_data_q;
+  logic [3:0]       center_load;
 
   // prefetch
   logic        prefetch;
@@ -182,10 +189,19 @@ module ste_regularizer (
 
   // capture register at each partition's pins
   for (genvar k = 0; k < 4; k++) begin : gen_capture
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic capture_clk;
+
+    ste_clock_gate u_capture_gate (
+      .clk(clk),
+      .enable(grant_q[k]),
+      .scan_en(scan_en),
+      .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         capture_q[k] <= '0;
-      end else if (grant_q[k]) begin
+      end else begin
         capture_q[k] <= disp_data[k];
       end
     end
@@ -224,6 +240,20 @@ module ste_regularizer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid_q <= 1'b0;
+    end else begin
+      product_valid_q <= capture_valid_q;
+    end
+  end
+
+  ste_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(capture_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_point_q <= '0;
       product_context_q <= '0;
       product_quality_q <= '0;
@@ -234,18 +264,15 @@ module ste_regularizer (
       product_old_z_q <= '0;
       product_old_x_q <= '0;
     end else begin
-      product_valid_q <= capture_valid_q;
-      if (capture_valid_q) begin
-        product_point_q <= captured[41:32];
-        product_context_q <= captured_context;
-        product_quality_q <= gated_quality;
-        product_neighbour_z_q <= neighbour_z;
-        product_neighbour_x_q <= neighbour_x;
-        product_raw_z_q <= 22'($signed({1'b0, gated_quality}) * $signed(captured[31:20]));
-        product_raw_x_q <= 20'($signed({1'b0, gated_quality}) * $signed(captured[19:10]));
-        product_old_z_q <= 22'($signed({1'b0, gated_quality}) * $signed(neighbour_z));
-        product_old_x_q <= 20'($signed({1'b0, gated_quality}) * $signed(neighbour_x));
-      end
+      product_point_q <= captured[41:32];
+      product_context_q <= captured_context;
+      product_quality_q <= gated_quality;
+      product_neighbour_z_q <= neighbour_z;
+      product_neighbour_x_q <= neighbour_x;
+      product_raw_z_q <= 22'($signed({1'b0, gated_quality}) * $signed(captured[31:20]));
+      product_raw_x_q <= 20'($signed({1'b0, gated_quality}) * $signed(captured[19:10]));
+      product_old_z_q <= 22'($signed({1'b0, gated_quality}) * $signed(neighbour_z));
+      product_old_x_q <= 20'($signed({1'b0, gated_quality}) * $signed(neighbour_x));
     end
   end
 
@@ -257,20 +284,31 @@ module ste_regularizer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid_q <= 1'b0;
+    end else begin
+      sum_valid_q <= product_valid_q;
+    end
+  end
+
+  ste_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(product_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_point_q <= '0;
       sum_context_q <= '0;
       sum_quality_q <= '0;
       sum_z_q <= '0;
       sum_x_q <= '0;
     end else begin
-      sum_valid_q <= product_valid_q;
-      if (product_valid_q) begin
-        sum_point_q <= product_point_q;
-        sum_context_q <= product_context_q;
-        sum_quality_q <= product_quality_q;
-        sum_z_q <= blend_z[21:10];
-        sum_x_q <= blend_x[19:10];
-      end
+      sum_point_q <= product_point_q;
+      sum_context_q <= product_context_q;
+      sum_quality_q <= product_quality_q;
+      sum_z_q <= blend_z[21:10];
+      sum_x_q <= blend_x[19:10];
     end
   end
 
@@ -326,38 +364,66 @@ module ste_regularizer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_valid_q <= 1'b0;
+    end else begin
+      offset_valid_q <= center_new;
+    end
+  end
+
+  ste_clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(center_new),
+    .scan_en(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
       offset_context_q <= '0;
       offset_point_q <= '0;
       offset_z_q <= '0;
       offset_x_q <= '0;
     end else begin
-      offset_valid_q <= center_new;
-      if (center_new) begin
-        offset_context_q <= center_context;
-        offset_point_q <= center_point;
-        offset_z_q <= round_z[12:6];
-        offset_x_q <= round_x[10:6];
-      end
+      offset_context_q <= center_context;
+      offset_point_q <= center_point;
+      offset_z_q <= round_z[12:6];
+      offset_x_q <= round_x[10:6];
     end
   end
 
   // center output register at each partition's pins. A partition holds at most one center a slot, and its
   // two-entry receiver always has room, so a new center never meets a full register.
   for (genvar k = 0; k < 4; k++) begin : gen_center
+    logic center_clk;
+
+    assign center_load[k] = offset_valid_q & (offset_context_q[2:1] == 2'(k));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         center_valid_q[k] <= 1'b0;
-        center_data_q[k] <= '0;
-      end else if (offset_valid_q && offset_context_q[2:1] == 2'(k)) begin
+      end else if (center_load[k]) begin
         center_valid_q[k] <= 1'b1;
-        center_data_q[k] <= {offset_point_q, offset_z_q, offset_x_q};
       end else if (center_ready[k]) begin
         center_valid_q[k] <= 1'b0;
       end
     end
 
+    ste_clock_gate u_center_gate (
+      .clk(clk),
+      .enable(center_load[k]),
+      .scan_en(scan_en),
+      .gated_clk(center_clk)
+    );
+
+    always_ff @(posedge center_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        center_data_q[k] <= '0;
+      end else begin
+        center_data_q[k] <= {offset_point_q, offset_z_q, offset_x_q};
+      end
+    end
+
     assert property (@(posedge clk) disable iff (!reset_port_n || !rst_n)
-        offset_valid_q && offset_context_q[2:1] == 2'(k) |-> !center_valid_q[k] || center_ready[k])
+        center_load[k] |-> !center_valid_q[k] || center_ready[k])
       else $error("center overwritten at partition %0d", k);
   end
 
@@ -404,20 +470,44 @@ module ste_regularizer (
   assign load_word = load_half_q ? store_read_data[63:32] : store_read_data[31:0];
 
   // slot contexts
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      neighbour_z_q <= '0;
-      neighbour_x_q <= '0;
-      next_z_q <= '0;
-      next_x_q <= '0;
-    end else begin
-      if (center_new) begin
-        neighbour_z_q[center_context] <= predict_z;
-        neighbour_x_q[center_context] <= predict_x;
+  for (genvar c = 0; c < 8; c++) begin : gen_context
+    logic neighbour_clk;
+    logic next_clk;
+
+    assign neighbour_load[c] = center_new & (center_context == 3'(c));
+    assign next_load[c] = load_valid_q & (load_context_q == 3'(c));
+
+    ste_clock_gate u_neighbour_gate (
+      .clk(clk),
+      .enable(neighbour_load[c]),
+      .scan_en(scan_en),
+      .gated_clk(neighbour_clk)
+    );
+
+    ste_clock_gate u_next_gate (
+      .clk(clk),
+      .enable(next_load[c]),
+      .scan_en(scan_en),
+      .gated_clk(next_clk)
+    );
+
+    always_ff @(posedge neighbour_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        neighbour_z_q[c] <= '0;
+        neighbour_x_q[c] <= '0;
+      end else begin
+        neighbour_z_q[c] <= predict_z;
+        neighbour_x_q[c] <= predict_x;
       end
-      if (load_valid_q) begin
-        next_z_q[load_context_q] <= load_word[31:20];
-        next_x_q[load_context_q] <= load_word[19:10];
+    end
+
+    always_ff @(posedge next_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_z_q[c] <= '0;
+        next_x_q[c] <= '0;
+      end else begin
+        next_z_q[c] <= load_word[31:20];
+        next_x_q[c] <= load_word[19:10];
       end
     end
   end

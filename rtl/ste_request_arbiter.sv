@@ -8,6 +8,7 @@
 module ste_request_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       treq_valid,
   output logic [3:0]       treq_ready,
   input  logic [3:0][29:0] treq_data,
@@ -31,6 +32,7 @@ module ste_request_arbiter (
   logic             output_ready;
   logic             sent_valid_q;
   logic [31:0]      sent_word_q;
+  logic             sent_clk;
 
   // skid buffer a partition
   for (genvar k = 0; k < 4; k++) begin : gen_input
@@ -39,6 +41,7 @@ module ste_request_arbiter (
     ) u_skid (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .in_valid(treq_valid[k]),
       .in_ready(treq_ready[k]),
       .in_data(treq_data[k]),
@@ -86,6 +89,7 @@ module ste_request_arbiter (
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(found),
     .in_ready(output_ready),
     .in_data({winner, pending_data[winner]}),
@@ -98,9 +102,24 @@ module ste_request_arbiter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_valid_q <= 1'b0;
-      sent_word_q <= '0;
     end else begin
       sent_valid_q <= req_valid & req_ready;
+    end
+  end
+
+  // The copy of req_data is clocked only while req_valid is high. req_data changes only on edges that leave
+  // req_valid high, so the copy still equals req_data of the cycle before, and req_ready stays off the gate.
+  ste_clock_gate u_sent_gate (
+    .clk(clk),
+    .enable(req_valid),
+    .scan_en(scan_en),
+    .gated_clk(sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_word_q <= '0;
+    end else begin
       sent_word_q <= req_data;
     end
   end

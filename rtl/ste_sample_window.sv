@@ -46,10 +46,14 @@ module ste_sample_window
   logic [1:0]                    read_offset_q2;
   logic                          read_q1;
   logic                          read_q2;
+  logic                          window_busy;
   logic                          window_clk;
+  logic [SEG_WORDS-1:0]          stage_clk;
   logic [4*SEG_WORDS-1:0][7:0]   stage_q;
   logic [1:0]                    stage_offset_q;
   logic [TAPS-1:0][7:0]          window_q;
+  logic                          kernel_load;
+  logic                          kernel_clk;
   logic [31:0]                   kernel_word_q;
   logic [1:0]                    next_byte;
 
@@ -91,27 +95,39 @@ module ste_sample_window
     end
   end
 
+  assign window_busy = fetch_run | compute_run;
+
   ste_clock_gate u_window_gate (
     .clk(clk),
-    .enable(fetch_run | compute_run),
+    .enable(window_busy),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
 
-  // staging of the next column segment
-  always_ff @(posedge window_clk or negedge rst_n) begin
+  // staging of the next column segment, one gate a word
+  for (genvar g = 0; g < SEG_WORDS; g++) begin : g_stage
+    ste_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(window_busy & read_q2 & (read_word_q2 == 3'(g))),
+      .scan_en(scan_en),
+      .gated_clk(stage_clk[g])
+    );
+
+    always_ff @(posedge stage_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_q[4*g+:4] <= '0;
+      end else begin
+        stage_q[4*g+:4] <= search_data;
+      end
+    end
+  end
+
+  // the offset comes with the first word of the segment
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      stage_q <= '0;
       stage_offset_q <= '0;
-    end else if (read_q2) begin
-      for (int g = 0; g < SEG_WORDS; g++) begin
-        if (read_word_q2 == 3'(g)) begin
-          stage_q[4*g+:4] <= search_data;
-        end
-      end
-      if (read_word_q2 == 3'd0) begin
-        stage_offset_q <= read_offset_q2;
-      end
+    end else begin
+      stage_offset_q <= read_offset_q2;
     end
   end
 
@@ -134,16 +150,28 @@ module ste_sample_window
   assign taps = window_q[LANES-1:0];
 
   // kernel word, then one sample a cycle
+  assign kernel_load = window_busy & (slot_cycle[1:0] == 2'd2);
   assign next_byte = slot_cycle[1:0] + 2'd1;
+
+  ste_clock_gate u_kernel_gate (
+    .clk(clk),
+    .enable(kernel_load),
+    .scan_en(scan_en),
+    .gated_clk(kernel_clk)
+  );
+
+  always_ff @(posedge kernel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_word_q <= '0;
+    end else begin
+      kernel_word_q <= kernel_data;
+    end
+  end
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      kernel_word_q <= '0;
       kernel_sample <= '0;
     end else begin
-      if (slot_cycle[1:0] == 2'd2) begin
-        kernel_word_q <= kernel_data;
-      end
       kernel_sample <= kernel_word_q[8*next_byte+:8];
     end
   end

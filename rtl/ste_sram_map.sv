@@ -2,6 +2,7 @@
 module ste_sram_map (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stress,
   input  logic        read,
   input  logic [7:0]  read_addr,
@@ -13,6 +14,7 @@ module ste_sram_map (
 
   logic        access_read;
   logic        read_q;
+  logic        read_clk;
   logic [7:0]  addr;
   logic [15:0] dout;
 
@@ -49,10 +51,17 @@ module ste_sram_map (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ste_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_q),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_q) begin
+    end else begin
       read_data <= dout;
     end
   end

@@ -2,6 +2,7 @@
 module ste_sram_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stress,
   input  logic        write,
   input  logic [7:0]  write_addr,
@@ -12,6 +13,7 @@ module ste_sram_search (
 );
 
   logic        read_q;
+  logic        read_clk;
   logic [31:0] dout_b;
 
   // port A writes the free half, port B reads the half in use
@@ -61,10 +63,17 @@ module ste_sram_search (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ste_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_q),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_q) begin
+    end else begin
       read_data <= dout_b;
     end
   end

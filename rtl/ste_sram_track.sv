@@ -2,6 +2,7 @@
 module ste_sram_track (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -15,6 +16,7 @@ module ste_sram_track (
   logic [63:0] macro_dout;
   logic [63:0] read_data_q;
   logic        keep_q;
+  logic        read_clk;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -45,10 +47,17 @@ module ste_sram_track (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ste_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(keep_q),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data_q <= '0;
-    end else if (keep_q) begin
+    end else begin
       read_data_q <= macro_dout;
     end
   end

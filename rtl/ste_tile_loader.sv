@@ -10,6 +10,7 @@ module ste_tile_loader
   input  logic                  rst_n,
   // the partition's reset port, read only by the assertions
   input  logic                  reset_port_n,
+  input  logic                  scan_en,
   input  logic                  beat_valid,
   output logic                  beat_ready,
   input  logic [63:0]           beat_data,
@@ -72,6 +73,11 @@ module ste_tile_loader
   logic [1:0]                  half_used_q;
   logic [8:0]                  kernel_seq_q;
   logic [8:0]                  search_seq_q;
+  logic [15:0]                 kernel_taken;
+  logic [15:0]                 kernel_filled;
+  logic [15:0]                 kernel_released;
+  logic                        used_clk;
+  logic                        ready_clk;
 
   // centers, one per slot
   logic [1:0]                  center_held_q;
@@ -123,6 +129,7 @@ module ste_tile_loader
   ste_point_cursor u_kernel_cursor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(restart),
     .step(allocate_kernel),
     .partition(partition),
@@ -142,6 +149,7 @@ module ste_tile_loader
   ste_point_cursor u_search_cursor (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(restart),
     .step(allocate_search),
     .partition(partition),
@@ -255,21 +263,39 @@ module ste_tile_loader
 
   // request entries
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = (allocate_kernel | allocate_search) & (free_entry == 1'(e));
+
+    ste_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_state_q[e] <= FREE;
         entry_kind_q[e] <= 1'b0;
         entry_dest_q[e] <= '0;
         entry_axial_q[e] <= '0;
         entry_lateral_q[e] <= '0;
+      end else begin
+        entry_kind_q[e] <= allocate_search;
+        entry_dest_q[e] <= allocate_search ? {3'd0, search_seq_q[0]} : kernel_seq_q[3:0];
+        entry_axial_q[e] <= allocate_search ? request_axial : kernel_axial;
+        entry_lateral_q[e] <= allocate_search ? request_lateral : kernel_lateral;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_state_q[e] <= FREE;
         entry_tag_q[e] <= '0;
       end else begin
-        if ((allocate_kernel || allocate_search) && free_entry == 1'(e)) begin
+        if (entry_load) begin
           entry_state_q[e] <= PENDING;
-          entry_kind_q[e] <= allocate_search;
-          entry_dest_q[e] <= allocate_search ? {3'd0, search_seq_q[0]} : kernel_seq_q[3:0];
-          entry_axial_q[e] <= allocate_search ? request_axial : kernel_axial;
-          entry_lateral_q[e] <= allocate_search ? request_lateral : kernel_lateral;
         end
         if (treq_load && issue_entry == 1'(e)) begin
           entry_state_q[e] <= OUTSTANDING;
@@ -289,50 +315,96 @@ module ste_tile_loader
     end
   end
 
-  // kernel ring slots and search halves
+  // sequence numbers and search halves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kernel_used_q <= '0;
-      kernel_ready <= '0;
       half_used_q <= '0;
       half_ready <= '0;
       kernel_seq_q <= '0;
       search_seq_q <= '0;
-      half_point <= '0;
-      half_offset_z <= '0;
-      half_offset_x <= '0;
     end else if (restart) begin
-      kernel_used_q <= '0;
-      kernel_ready <= '0;
       half_used_q <= '0;
       half_ready <= '0;
       kernel_seq_q <= '0;
       search_seq_q <= '0;
     end else begin
       if (allocate_kernel) begin
-        kernel_used_q[kernel_seq_q[3:0]] <= 1'b1;
         kernel_seq_q <= kernel_seq_q + 9'd1;
       end
       if (allocate_search) begin
         half_used_q[search_seq_q[0]] <= 1'b1;
         search_seq_q <= search_seq_q + 9'd1;
-        half_point[search_seq_q[0]] <= {search_column, search_row};
-        half_offset_z[search_seq_q[0]] <= center[11:5];
-        half_offset_x[search_seq_q[0]] <= center[4:0];
       end
-      if (tile_done) begin
-        if (current_kind) begin
-          half_ready[current_dest[0]] <= 1'b1;
-        end else begin
-          kernel_ready[current_dest] <= 1'b1;
-        end
+      if (tile_done && current_kind) begin
+        half_ready[current_dest[0]] <= 1'b1;
       end
       if (release_point) begin
-        kernel_used_q[release_kernel_slot] <= 1'b0;
-        kernel_ready[release_kernel_slot] <= 1'b0;
         half_used_q[release_half] <= 1'b0;
         half_ready[release_half] <= 1'b0;
       end
+    end
+  end
+
+  // point and center offset of each half
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic half_clk;
+
+    ste_clock_gate u_half_gate (
+      .clk(clk),
+      .enable(~restart & allocate_search & (search_seq_q[0] == 1'(h))),
+      .scan_en(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_point[h] <= '0;
+        half_offset_z[h] <= '0;
+        half_offset_x[h] <= '0;
+      end else begin
+        half_point[h] <= {search_column, search_row};
+        half_offset_z[h] <= center[11:5];
+        half_offset_x[h] <= center[4:0];
+      end
+    end
+  end
+
+  // kernel ring slots, where a release wins over a set in the same cycle
+  assign kernel_taken = allocate_kernel ? 16'(1) << kernel_seq_q[3:0] : '0;
+  assign kernel_filled = (tile_done & ~current_kind) ? 16'(1) << current_dest : '0;
+  assign kernel_released = release_point ? 16'(1) << release_kernel_slot : '0;
+
+  ste_clock_gate u_used_gate (
+    .clk(clk),
+    .enable(restart | allocate_kernel | release_point),
+    .scan_en(scan_en),
+    .gated_clk(used_clk)
+  );
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_used_q <= '0;
+    end else if (restart) begin
+      kernel_used_q <= '0;
+    end else begin
+      kernel_used_q <= (kernel_used_q | kernel_taken) & ~kernel_released;
+    end
+  end
+
+  ste_clock_gate u_ready_gate (
+    .clk(clk),
+    .enable(restart | (tile_done & ~current_kind) | release_point),
+    .scan_en(scan_en),
+    .gated_clk(ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_ready <= '0;
+    end else if (restart) begin
+      kernel_ready <= '0;
+    end else begin
+      kernel_ready <= (kernel_ready | kernel_filled) & ~kernel_released;
     end
   end
 
@@ -342,14 +414,31 @@ module ste_tile_loader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       center_held_q <= '0;
-      center_q <= '0;
     end else begin
       if (allocate_search) begin
         center_held_q[search_slot] <= 1'b0;
       end
       if (center_ready) begin
         center_held_q[center_data[19]] <= 1'b1;
-        center_q[center_data[19]] <= center_data;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_center
+    logic center_clk;
+
+    ste_clock_gate u_center_gate (
+      .clk(clk),
+      .enable(center_ready & (center_data[19] == 1'(c))),
+      .scan_en(scan_en),
+      .gated_clk(center_clk)
+    );
+
+    always_ff @(posedge center_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        center_q[c] <= '0;
+      end else begin
+        center_q[c] <= center_data;
       end
     end
   end

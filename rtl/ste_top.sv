@@ -107,6 +107,7 @@ module ste_top (
   ste_packet_parser u_parser (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .s_axis_tdata(s_axis_tdata),
@@ -141,6 +142,7 @@ module ste_top (
   ste_request_arbiter u_request_arbiter (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .treq_valid(treq_valid),
     .treq_ready(treq_ready),
     .treq_data(treq_data),
@@ -185,6 +187,7 @@ module ste_top (
   ste_regularizer u_regularizer (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .reset_port_n(rst_n),
     .columns(columns),
     .rows(rows),
@@ -219,6 +222,7 @@ module ste_top (
   ste_track_store u_track_store (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .stress(stress),
     .swap(swap),
     .write_valid(store_write),
@@ -235,6 +239,7 @@ module ste_top (
   ) u_output_fifo (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .reset_port_n(rst_n),
     .reserve(reserve),
     .reserve_status(status_done),
@@ -260,6 +265,7 @@ module ste_top (
   ) u_output (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(fifo_valid),
     .in_ready(output_ready),
     .in_data(output_word),

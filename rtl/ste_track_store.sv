@@ -6,6 +6,7 @@
 module ste_track_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stress,
   input  logic        swap,
   input  logic        write_valid,
@@ -59,6 +60,7 @@ module ste_track_store (
   ste_sram_track u_store_a (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(a_enable),
     .write(a_write),
     .read(a_read),
@@ -72,6 +74,7 @@ module ste_track_store (
   ste_sram_track u_store_b (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .enable(b_enable),
     .write(b_write),
     .read(b_read),
