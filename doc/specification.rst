@@ -247,16 +247,10 @@ counted one a cycle as well. The flag is cleared by ``rst_n`` with the
 count, and it never steps a count that has reached 65,535. The interface
 gives the host's view (section "Parser rules").
 
-In release 2.1 this logic is a metal-only change on the routed top of
-release 2.0, built from spare cells. The decode is made beside the
-configuration registers' own decode, from nine spares of the parser's east
-cluster, and it reuses that decode's gates. The count's enable and the flag
-are made beside the incrementer's carry-in, from five spares of the output
-FIFO's nearest cluster, because the drop path has too little slack for the
-400 um to the nearest parser cluster and back. The flag is a spare flop
-that is not on a scan chain, so a pattern generator sees it as unknown
-after a shift, and a capture that needs the count's enable low does not
-test it.
+Release 2.1 made this logic as a metal-only change on the routed top of
+release 2.0, from spare cells, with the flag on a spare flop outside the
+scan chains. From release 3.0 it is part of the RTL and laid out with the
+rest, so the flag is a scan flop like any other.
 
 
 Partition schedule
@@ -452,6 +446,26 @@ tester must raise a reset port away from that clock's rising edge, as for
 any asynchronous input of a scan test. ``test_mode`` may change only while
 both resets are asserted. The minimum lengths and the behaviour of each
 reset alone are given in the interface specification.
+
+Clock gating
+------------
+
+A register that loads in few of its cycles sits behind a clock gate of its
+own, whose enable is exactly the condition under which it loads, so it has
+no hold multiplexer. A register written one element at a time has a gate an
+element (the staging words of the sample window, the FIFO's entries, the
+regularizer's contexts), and registers share a gate only when they load
+under the same condition. Every gate takes the ungated clock, so the tree
+has one level of gates. The lanes and the running-sum unit keep the coarse
+gates that stop them between points, since their registers change in about
+half the cycles. A partition has 104 gates and the top 72. Which registers
+are gated, and why, is in the document "Power recovery plan".
+
+Most enables come from flops through a few gates. Those of the skid
+buffers read the valid input of the level (``tile_valid``,
+``center_valid``, ``s_axis_tvalid``) or the ready of the output
+(``m_axis_tready``, ``req_ready``), and are timed as clock-gating checks
+against the same port budgets as the data.
 
 
 Timing at 8.0 ns
