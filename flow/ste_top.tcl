@@ -103,7 +103,11 @@ set tap_fractions {0.16552 0.5 0.83448}
 set tap_size 10.0
 
 # placement
-set place_density 0.60
+# With its registers gated the top's cells take 206,000 um2 instead of
+# 250,000. At 0.60 they packed into a narrower part of the spine, and the
+# regularizer's corner overflowed one gcell edge after repair, so they are
+# spread to 0.50.
+set place_density 0.50
 set report_paths 20
 set near_critical 0.5
 

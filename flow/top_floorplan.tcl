@@ -262,7 +262,8 @@ foreach entry $place_regions {
     set x [microns [$box xMin]]
     set width [microns [$box dx]]
     set top [expr {$core_lly + $row_height * floor(([microns [$box yMin]] - $macro_halo - $core_lly) / $row_height + 1e-6)}]
-    set height [expr {$row_height * ceil($area / ($region_density * $width * $row_height))}]
+    # at least a row for the gates in front of the registers and two for them
+    set height [expr {$row_height * max(3, ceil($area / ($region_density * $width * $row_height)))}]
     set y [expr {$top - $height}]
   }
   set region [odb::dbRegion_create $block $name]
