@@ -169,6 +169,15 @@ $(BUILD)/%/final.png: $$(call key_file,$$*,final_image) | $(BUILD)/%/final.key
 	@echo "picture of routed $*"
 	@$(call timed,$*,final_image,$(call stage_env,$*) $(call draw,flow/final_image.tcl,$(BUILD)/$*/logs/final_image.log))
 
+# pictures of each level's routed clock tree, its wires, buffers and gates
+CLOCK_PICTURE_LEFS = $(wildcard $(SRAM_VIEWS)/lef/RM_*.lef $(PLATFORM)/lef/RM_*.lef) \
+  $(foreach block,$(BLOCK_LEVELS),$(BUILD)/$(block)/views/$(block).lef)
+.PHONY: clock-pictures
+clock-pictures:
+	@for level in $(LEVELS); do \
+	  python3 scripts/clock_picture.py $(BUILD)/$$level/final.def --lef $(CLOCK_PICTURE_LEFS) \
+	    --title "$$level" --out $(BUILD)/$$level/clock_tree.png || exit 1; done
+
 # Views follow once a block is routed, so they are made by a second make.
 # The top is placed in no other level and needs none.
 BLOCK_LEVELS := $(sort $(foreach level,$(LEVELS),$($(level)_BLOCKS)))
