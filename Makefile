@@ -178,6 +178,17 @@ clock-pictures:
 	  python3 scripts/clock_picture.py $(BUILD)/$$level/final.def --lef $(CLOCK_PICTURE_LEFS) \
 	    --title "$$level" --out $(BUILD)/$$level/clock_tree.png || exit 1; done
 
+# the worst clock-gating checks of each routed level, slow corner, 5% OCV
+.PHONY: gate-paths
+gate-paths:
+	@mkdir -p $(HIER_CHECKS)/gate_paths
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level BUILD=$(BUILD) $(IR_POWER_TIMER) scripts/gate_paths.tcl > $(HIER_CHECKS)/gate_paths/$$level.log 2>&1 || \
+	    { echo "gate paths: $$level: FAIL, see $(HIER_CHECKS)/gate_paths/$$level.log"; exit 1; }; \
+	  grep -q "^gate paths: $$level: [1-9]" $(HIER_CHECKS)/gate_paths/$$level.log || \
+	    { echo "gate paths: $$level: FAIL: no clock gate found"; exit 1; }; \
+	  sed -n '/^gate paths/,/^$$/p; /Endpoint  *Delay/,/^$$/p' $(HIER_CHECKS)/gate_paths/$$level.log; done
+
 # Views follow once a block is routed, so they are made by a second make.
 # The top is placed in no other level and needs none.
 BLOCK_LEVELS := $(sort $(foreach level,$(LEVELS),$($(level)_BLOCKS)))
