@@ -1,4 +1,4 @@
-# Clock-gating checks of every gate of a routed level at the slow corner, with 5% OCV
+# Clock-gating checks of every gate of a routed level at the slow corner, with the SDC's 5% OCV
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -15,8 +15,6 @@ read_spef $::env(BUILD)/$::env(LEVEL)/final_slow.spef
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 set gates [get_pins -hierarchical -filter "lib_pin_name == GATE"]
 puts "gate paths: $::env(LEVEL): [llength $gates] clock gates"
 report_checks -to $gates -group_path_count 3 -endpoint_path_count 1 -format end
