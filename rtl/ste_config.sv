@@ -102,6 +102,7 @@ module ste_config (
   // clock gates
   ste_clock_gate u_grid_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(grid_write),
     .scan_en(scan_en),
     .gated_clk(grid_clk)
@@ -109,6 +110,7 @@ module ste_config (
 
   ste_clock_gate u_origin_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(origin_write),
     .scan_en(scan_en),
     .gated_clk(origin_clk)
@@ -116,6 +118,7 @@ module ste_config (
 
   ste_clock_gate u_spacing_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(spacing_write),
     .scan_en(scan_en),
     .gated_clk(spacing_clk)
@@ -123,6 +126,7 @@ module ste_config (
 
   ste_clock_gate u_quality_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(quality_write),
     .scan_en(scan_en),
     .gated_clk(quality_clk)
@@ -130,6 +134,7 @@ module ste_config (
 
   ste_clock_gate u_active_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(load),
     .scan_en(scan_en),
     .gated_clk(active_clk)
@@ -264,6 +269,7 @@ module ste_config (
 
   ste_clock_gate u_number_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(frame_end),
     .scan_en(scan_en),
     .gated_clk(number_clk)

@@ -20,6 +20,7 @@ module ste_lane (
 
   ste_clock_gate u_mac_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(mac_enable | acc_enable),
     .scan_en(scan_en),
     .gated_clk(mac_clk)
@@ -27,6 +28,7 @@ module ste_lane (
 
   ste_clock_gate u_hold_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(acc_enable & last),
     .scan_en(scan_en),
     .gated_clk(hold_clk)

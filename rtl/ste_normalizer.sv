@@ -177,6 +177,7 @@ module ste_normalizer
 
   ste_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(busy),
     .scan_en(scan_en),
     .gated_clk(norm_clk)
@@ -204,6 +205,7 @@ module ste_normalizer
 
   ste_clock_gate u_capture_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(capture),
     .scan_en(scan_en),
     .gated_clk(capture_clk)
@@ -241,6 +243,7 @@ module ste_normalizer
 
   ste_clock_gate u_kernel_sums_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(setup),
     .scan_en(scan_en),
     .gated_clk(kernel_sums_clk)
@@ -258,6 +261,7 @@ module ste_normalizer
 
   ste_clock_gate u_kernel_variance_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(busy & setup_q[1]),
     .scan_en(scan_en),
     .gated_clk(kernel_variance_clk)
@@ -273,6 +277,7 @@ module ste_normalizer
 
   ste_clock_gate u_kernel_mantissa_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(busy & setup_q[2]),
     .scan_en(scan_en),
     .gated_clk(kernel_mantissa_clk)
@@ -330,6 +335,7 @@ module ste_normalizer
 
   ste_clock_gate u_cov_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(stage_valid_q[1]),
     .scan_en(scan_en),
     .gated_clk(cov_clk)
@@ -345,6 +351,7 @@ module ste_normalizer
 
   ste_clock_gate u_variance_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(stage_valid_q[2]),
     .scan_en(scan_en),
     .gated_clk(variance_clk)
@@ -366,6 +373,7 @@ module ste_normalizer
 
   ste_clock_gate u_mantissa_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(stage_valid_q[3]),
     .scan_en(scan_en),
     .gated_clk(mantissa_clk)
@@ -405,6 +413,7 @@ module ste_normalizer
 
   ste_clock_gate u_numerator_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(stage_valid_q[7]),
     .scan_en(scan_en),
     .gated_clk(numerator_clk)
@@ -438,6 +447,7 @@ module ste_normalizer
 
   ste_clock_gate u_denominator_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(stage_valid_q[8]),
     .scan_en(scan_en),
     .gated_clk(denominator_clk)
@@ -497,6 +507,7 @@ module ste_normalizer
     // operands and tags of the lag
     ste_clock_gate u_start_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(start),
       .scan_en(scan_en),
       .gated_clk(start_clk)
@@ -529,6 +540,7 @@ module ste_normalizer
     // remainder and quotient, two bits a cycle
     ste_clock_gate u_step_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(start | div_busy_q[d]),
       .scan_en(scan_en),
       .gated_clk(step_clk)
@@ -579,6 +591,7 @@ module ste_normalizer
 
   ste_clock_gate u_result_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(|div_done_q),
     .scan_en(scan_en),
     .gated_clk(result_clk)

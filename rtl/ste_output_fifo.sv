@@ -42,6 +42,7 @@ module ste_output_fifo #(
 
     ste_clock_gate u_entry_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(entry_load[w]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)

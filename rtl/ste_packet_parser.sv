@@ -292,6 +292,7 @@ module ste_packet_parser (
 
       ste_clock_gate u_entry_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(entry_load[p][e]),
         .scan_en(scan_en),
         .gated_clk(entry_clk)
@@ -369,6 +370,7 @@ module ste_packet_parser (
 
     ste_clock_gate u_port_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(push[k]),
       .scan_en(scan_en),
       .gated_clk(port_clk)
@@ -405,6 +407,7 @@ module ste_packet_parser (
 
   ste_clock_gate u_write_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(register_write),
     .scan_en(scan_en),
     .gated_clk(write_clk)
@@ -443,6 +446,7 @@ module ste_packet_parser (
 
   ste_clock_gate u_dropped_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(dropped_load),
     .scan_en(scan_en),
     .gated_clk(dropped_clk)

@@ -91,6 +91,7 @@ module ste_partition_control
   // configuration beats
   ste_clock_gate u_config_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(config_write),
     .scan_en(scan_en),
     .gated_clk(config_clk)
@@ -144,6 +145,7 @@ module ste_partition_control
 
   ste_clock_gate u_size_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(size_load),
     .scan_en(scan_en),
     .gated_clk(size_clk)
@@ -254,6 +256,7 @@ module ste_partition_control
 
   ste_clock_gate u_context_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(slot_end),
     .scan_en(scan_en),
     .gated_clk(context_clk)
@@ -296,6 +299,7 @@ module ste_partition_control
 
   ste_clock_gate u_point_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(point_load),
     .scan_en(scan_en),
     .gated_clk(point_clk)

@@ -110,6 +110,7 @@ module ste_peak_finder
 
   ste_clock_gate u_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(busy),
     .scan_en(scan_en),
     .gated_clk(peak_clk)
@@ -143,6 +144,7 @@ module ste_peak_finder
   // point of the first lag
   ste_clock_gate u_track_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(lag_valid & lag_first),
     .scan_en(scan_en),
     .gated_clk(track_clk)
@@ -165,6 +167,7 @@ module ste_peak_finder
 
   ste_clock_gate u_point_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(point_load),
     .scan_en(scan_en),
     .gated_clk(point_clk)
@@ -217,6 +220,7 @@ module ste_peak_finder
   for (genvar k = 0; k < 4; k++) begin : g_neighbour
     ste_clock_gate u_neighbour_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(busy & read_q2 & (read_slot_q2 == 2'(k))),
       .scan_en(scan_en),
       .gated_clk(neighbour_clk[k])
@@ -387,6 +391,7 @@ module ste_peak_finder
 
   ste_clock_gate u_disp_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(disp_load),
     .scan_en(scan_en),
     .gated_clk(disp_clk)

@@ -56,6 +56,7 @@ module ste_point_cursor
 
   ste_clock_gate u_row_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(restart | next_row),
     .scan_en(scan_en),
     .gated_clk(row_clk)
@@ -76,6 +77,7 @@ module ste_point_cursor
 
   ste_clock_gate u_pair_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(restart | next_pair),
     .scan_en(scan_en),
     .gated_clk(pair_clk)

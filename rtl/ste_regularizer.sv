@@ -193,6 +193,7 @@ module ste_regularizer (
 
     ste_clock_gate u_capture_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(grant_q[k]),
       .scan_en(scan_en),
       .gated_clk(capture_clk)
@@ -247,6 +248,7 @@ module ste_regularizer (
 
   ste_clock_gate u_product_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(capture_valid_q),
     .scan_en(scan_en),
     .gated_clk(product_clk)
@@ -291,6 +293,7 @@ module ste_regularizer (
 
   ste_clock_gate u_sum_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(product_valid_q),
     .scan_en(scan_en),
     .gated_clk(sum_clk)
@@ -371,6 +374,7 @@ module ste_regularizer (
 
   ste_clock_gate u_offset_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(center_new),
     .scan_en(scan_en),
     .gated_clk(offset_clk)
@@ -409,6 +413,7 @@ module ste_regularizer (
 
     ste_clock_gate u_center_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(center_load[k]),
       .scan_en(scan_en),
       .gated_clk(center_clk)
@@ -479,6 +484,7 @@ module ste_regularizer (
 
     ste_clock_gate u_neighbour_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(neighbour_load[c]),
       .scan_en(scan_en),
       .gated_clk(neighbour_clk)
@@ -486,6 +492,7 @@ module ste_regularizer (
 
     ste_clock_gate u_next_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(next_load[c]),
       .scan_en(scan_en),
       .gated_clk(next_clk)

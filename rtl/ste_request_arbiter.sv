@@ -111,6 +111,7 @@ module ste_request_arbiter (
   // req_valid high, so the copy still equals req_data of the cycle before, and req_ready stays off the gate.
   ste_clock_gate u_sent_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(req_valid),
     .scan_en(scan_en),
     .gated_clk(sent_clk)

@@ -63,6 +63,7 @@ module ste_running_sum
 
     ste_clock_gate u_mac_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(mac_enable[n] | acc_enable_q[n]),
       .scan_en(scan_en),
       .gated_clk(mac_clk)
@@ -70,6 +71,7 @@ module ste_running_sum
 
     ste_clock_gate u_hold_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(acc_enable_q[n] & last),
       .scan_en(scan_en),
       .gated_clk(hold_clk)
@@ -118,6 +120,7 @@ module ste_running_sum
 
   ste_clock_gate u_kernel_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(kernel_enable | kernel_acc_enable_q),
     .scan_en(scan_en),
     .gated_clk(kernel_clk)

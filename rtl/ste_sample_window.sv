@@ -99,6 +99,7 @@ module ste_sample_window
 
   ste_clock_gate u_window_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(window_busy),
     .scan_en(scan_en),
     .gated_clk(window_clk)
@@ -108,6 +109,7 @@ module ste_sample_window
   for (genvar g = 0; g < SEG_WORDS; g++) begin : g_stage
     ste_clock_gate u_stage_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(window_busy & read_q2 & (read_word_q2 == 3'(g))),
       .scan_en(scan_en),
       .gated_clk(stage_clk[g])
@@ -155,6 +157,7 @@ module ste_sample_window
 
   ste_clock_gate u_kernel_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(kernel_load),
     .scan_en(scan_en),
     .gated_clk(kernel_clk)

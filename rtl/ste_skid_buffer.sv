@@ -62,6 +62,7 @@ module ste_skid_buffer #(
 
   ste_clock_gate u_main_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(main_load),
     .scan_en(scan_en),
     .gated_clk(main_clk)
@@ -69,6 +70,7 @@ module ste_skid_buffer #(
 
   ste_clock_gate u_skid_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(skid_load),
     .scan_en(scan_en),
     .gated_clk(skid_clk)

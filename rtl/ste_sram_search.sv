@@ -65,6 +65,7 @@ module ste_sram_search (
 
   ste_clock_gate u_read_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(read_q),
     .scan_en(scan_en),
     .gated_clk(read_clk)

@@ -49,6 +49,7 @@ module ste_sram_track (
 
   ste_clock_gate u_read_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(keep_q),
     .scan_en(scan_en),
     .gated_clk(read_clk)

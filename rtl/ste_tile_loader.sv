@@ -270,6 +270,7 @@ module ste_tile_loader
 
     ste_clock_gate u_entry_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(entry_load),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
@@ -351,6 +352,7 @@ module ste_tile_loader
 
     ste_clock_gate u_half_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(~restart & allocate_search & (search_seq_q[0] == 1'(h))),
       .scan_en(scan_en),
       .gated_clk(half_clk)
@@ -376,6 +378,7 @@ module ste_tile_loader
 
   ste_clock_gate u_used_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(restart | allocate_kernel | release_point),
     .scan_en(scan_en),
     .gated_clk(used_clk)
@@ -393,6 +396,7 @@ module ste_tile_loader
 
   ste_clock_gate u_ready_gate (
     .clk(clk),
+    .rst_n(rst_n),
     .enable(restart | (tile_done & ~current_kind) | release_point),
     .scan_en(scan_en),
     .gated_clk(ready_clk)
@@ -429,6 +433,7 @@ module ste_tile_loader
 
     ste_clock_gate u_center_gate (
       .clk(clk),
+      .rst_n(rst_n),
       .enable(center_ready & (center_data[19] == 1'(c))),
       .scan_en(scan_en),
       .gated_clk(center_clk)
