@@ -21,7 +21,9 @@ counts writes to unknown addresses as drops, made against the requirements,
 that plan, the patched RTL and documents, and release 2.0's routed netlist.
 Rows P1 to P6 come from a review of release 3.0's power plan (document
 "Power recovery plan"), made against the requirements, that plan, the run
-record of release 2.0's power and the RTL before the change.
+record of release 2.0's power and the RTL before the change. Row P7 was
+found by the top's gate-level runs in the first sign-off run of the gated
+design.
 
 .. list-table::
    :header-rows: 1
@@ -585,3 +587,17 @@ record of release 2.0's power and the RTL before the change.
      - The change is kept only with the lanes' leaf buffers spread (the tree
        stage's spread report) and the IR maps free of a new hot spot.
      - Tree stage's ``clock spread`` lines; ``make ir-flat``, ``ir-maps``
+   * - P7
+     - high
+     - From a random start in which the synchronized reset begins low, a
+       simulation sees no falling edge of it, so a register clears only on a
+       clock edge during the reset. Behind a gate that is closed in reset it
+       keeps its start value: the control's ``normalize_run`` started at 1,
+       the normalizer ran from the reset's release, and partition 0 sent a
+       result for point (10, 11) 90 cycles after reset, in every test at
+       gate level with the first random start (sign-off ``gatesim``, 0 of 24).
+     - ``ste_clock_gate`` holds its gate open while the reset is asserted
+       (enable OR not ``rst_n``), so every gated register sees clock edges in
+       reset, as a register on the free clock does.
+     - Sign-off ``gatesim`` of both levels, four starts a test (random 1 to 3
+       and all ones)

@@ -456,7 +456,9 @@ no hold multiplexer. A register written one element at a time has a gate an
 element (the staging words of the sample window, the FIFO's entries, the
 regularizer's contexts), and registers share a gate only when they load
 under the same condition. Every gate takes the ungated clock, so the tree
-has one level of gates. The lanes and the running-sum unit keep the coarse
+has one level of gates, and every gate is held open while its domain's
+synchronized reset is asserted, so that its registers also take their reset
+values on clock edges. The lanes and the running-sum unit keep the coarse
 gates that stop them between points, since their registers change in about
 half the cycles. A partition has 104 gates and the top 72. Which registers
 are gated, and why, is in the document "Power recovery plan".
