@@ -43,8 +43,10 @@ set store_places {
 # The rows under each channel's mouth, 5 rows deep and as wide as the
 # ports' stretch on the die's edge, are left to the wires that fan out of the
 # channel. At 120 um the global route overflowed beside the mouth, where
-# these wires meet those of the nearest partition pins.
-set channel_mouth {300.0 5}
+# these wires meet those of the nearest partition pins. With the gated RTL
+# the first global route overflowed 19 gcell edges from 80 to 160 um east of
+# the south channel's axis, just beyond a 300 um mouth, so it is 400 um.
+set channel_mouth {400.0 5}
 
 # Regions found by instance name, sized for their scan flops at the given
 # density. The I/Q bus runs along the spine's south edge, each stage at its
