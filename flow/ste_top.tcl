@@ -106,10 +106,11 @@ set tap_size 10.0
 
 # placement
 # With its registers gated the top's cells take 206,000 um2 instead of
-# 250,000. At 0.60 they packed into a narrower part of the spine, and the
-# regularizer's corner overflowed one gcell edge after repair, so they are
-# spread to 0.50.
-set place_density 0.50
+# 250,000. At 0.60 they packed the regularizer's corner into one overflowing
+# gcell edge after repair. At 0.50 they spread onto the rows along the
+# TopMetal1 strap west of the south channel, whose vias leave fewer
+# horizontal tracks, and overflowed there. At 0.55 the top routes clean.
+set place_density 0.55
 set report_paths 20
 set near_critical 0.5
 
@@ -155,10 +156,12 @@ set repair_constraints {
 }
 
 # global route
-# The same share of every layer is held back. The north channel's 60 um
-# carry the 172 north ports, and its mouth is the first place to overflow
-# as the share grows.
-set route_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# A share of every layer is held back. The north channel's 60 um carry the
+# 172 north ports, and its mouth is the first place to overflow as the share
+# grows. The gated top overflowed by exactly one horizontal track on nine
+# gcell edges of 20 to 25 tracks west of the south mouth, so the horizontal
+# layers hold back 0.10, about one track more on each such edge.
+set route_adjustments {Metal2 0.15 Metal3 0.10 Metal4 0.15 Metal5 0.10 TopMetal1 0.15}
 set route_setup_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

@@ -15,7 +15,9 @@ uplevel #0 $repair_constraints
 set_routing_layers -signal [join $signal_layers -]
 
 # first placement
-global_placement -density $place_density
+# Routability mode inflates cells where the placer's own route estimate is
+# crowded, as about the channel mouths and along the spine's TopMetal1 straps.
+global_placement -routability_driven -density $place_density
 
 # scan chains, one set for each clock
 set domains {}
