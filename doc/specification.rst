@@ -460,7 +460,7 @@ has one level of gates, and every gate is held open while its domain's
 synchronized reset is asserted, so that its registers also take their reset
 values on clock edges. The lanes and the running-sum unit keep the coarse
 gates that stop them between points, since their registers change in about
-half the cycles. A partition has 104 gates and the top 72. Which registers
+half the cycles. A partition has 108 gates and the top 72. Which registers
 are gated, and why, is in the document "Power recovery plan".
 
 Most enables come from flops through a few gates. Those of the skid
