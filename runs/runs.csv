@@ -65,3 +65,12 @@ signoff,ste_partition_125 release 2.0,0.706,0.000,0.053,,0,502658
 signoff,ste_top_125 release 2.0,0.334,0.000,0.127,,0,343597
 eco,ste_top change first trial (count's end in the parser's east cluster; changed nets on Metal2 to Metal5 only: 112 nets rerouted),-0.395,,,,0,343597
 eco,ste_top change release 2.1 (count bits +0.356 ns; 36 nets rerouted),0.326,0.000,0.118,0,0,343597
+grt,ste_top gated at 0.60 density (one edge after repair),,,,1,,
+grt,ste_top gates open in reset at 0.50 density (mouths 300 um),,,,14,,
+grt,ste_top gates open in reset at 0.50 density (mouths 400 um),,,,9,,
+grt,ste_top release 3.0 (0.55 density; horizontal layers 0.10),0.433,0.000,0.103,0,,303346
+grt,ste_partition release 3.0,0.697,0.000,0.059,0,,482783
+route,ste_partition release 3.0 (8.0 ns),0.583,0.000,0.058,0,0,482794
+route,ste_top release 3.0 (8.0 ns),0.416,0.000,0.085,0,0,303362
+signoff,ste_partition_125 release 3.0,0.649,0.000,0.049,,0,482794
+signoff,ste_top_125 release 3.0,0.412,0.000,0.090,,0,303362

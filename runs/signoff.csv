@@ -14,19 +14,19 @@ ste_partition,synth_cells,24267
 ste_partition,timed_endpoints,25675
 ste_partition,wire_length_um,1.34103e+06
 ste_partition_125,bench_virus_end_ns,399200
-ste_partition_125,cell_area_um2,502658
+ste_partition_125,cell_area_um2,482794
 ste_partition_125,core_area_um2,1.42922e+06
 ste_partition_125,die_area_um2,1.44968e+06
-ste_partition_125,excepted_endpoints,8370
+ste_partition_125,excepted_endpoints,8586
 ste_partition_125,exceptions,4
-ste_partition_125,hold_slack_ns,0.052535
+ste_partition_125,hold_slack_ns,0.049248
 ste_partition_125,max_delays_ns,48
 ste_partition_125,period_ns,8
-ste_partition_125,power_mw,54.1257
-ste_partition_125,setup_slack_ns,0.706106
-ste_partition_125,synth_cells,24277
-ste_partition_125,timed_endpoints,29913
-ste_partition_125,wire_length_um,1.35073e+06
+ste_partition_125,power_mw,46.7432
+ste_partition_125,setup_slack_ns,0.649434
+ste_partition_125,synth_cells,21813
+ste_partition_125,timed_endpoints,30066
+ste_partition_125,wire_length_um,1.2507e+06
 ste_top,bench_lanes,13
 ste_top,bench_point_cycles,1152
 ste_top,bench_virus_end_ns,422849
@@ -67,20 +67,20 @@ ste_top_125,bench_lanes,13
 ste_top_125,bench_point_cycles,1152
 ste_top_125,bench_virus_end_ns,399197
 ste_top_125,bench_virus_iq_toggle,1
-ste_top_125,cell_area_um2,343597
+ste_top_125,cell_area_um2,303362
 ste_top_125,core_area_um2,1.12407e+06
 ste_top_125,die_area_um2,7.39479e+06
-ste_top_125,excepted_endpoints,6124
+ste_top_125,excepted_endpoints,6270
 ste_top_125,exceptions,6
 ste_top_125,frames_per_s,423.855
-ste_top_125,hold_slack_ns,0.127265
+ste_top_125,hold_slack_ns,0.089709
 ste_top_125,max_delays_ns,58
 ste_top_125,period_ns,8
-ste_top_125,power_mw,262.706
-ste_top_125,setup_slack_ns,0.333931
-ste_top_125,synth_cells,14307
-ste_top_125,timed_endpoints,23067
-ste_top_125,wire_length_um,1.93487e+06
+ste_top_125,power_mw,217.28
+ste_top_125,setup_slack_ns,0.411529
+ste_top_125,synth_cells,9065
+ste_top_125,timed_endpoints,23275
+ste_top_125,wire_length_um,1.81077e+06
 ste_top_125-unknown_writes,bench_lanes,13
 ste_top_125-unknown_writes,bench_point_cycles,1152
 ste_top_125-unknown_writes,bench_virus_end_ns,399197
