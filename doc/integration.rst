@@ -116,6 +116,34 @@ rules"). The partition is release 2.0's. For the chip:
   the spare list marks the 14 spares that the change used. Later sources
   carry the count in the RTL and hand off no separate changed top.
 
+Release 3.0
+===========
+
+Release 3.0 is the 125 MHz grade with clock gates on the registers that
+hold in most of their cycles, a clock tree built for power, and release
+2.1's count of unknown writes in the RTL (run record "Release 3.0"). For
+the chip:
+
+* The die, the abstract's outline and every pin keep release 1.x's place,
+  layer and size (``make check-pins``). Function, point time and the status
+  record are release 2.1's.
+* The macro draws less: the sustained workload takes 139.41 mW at the
+  typical corner (184.85 mW in release 2.0) and the virus 216.83 mW
+  (263.07 mW), each rail 181.1 mA at 1.2 V, and no tap carries more than
+  32.0 mA (section "Supply taps").
+* The IR drop at 1.25 times the virus power is 1.125% (VSS) on the worst rail,
+  from 1.340% (section "IR-drop budget").
+* The Liberty views, the obstructions of the abstracts and the clock
+  arrival at the port registers are new (section "Clocks and resets").
+* Of the 37 hand-off files, 30 differ from release 2.0's (every view of
+  both levels and the virus run's activity and power); the constraint files
+  and the virus command are unchanged. ``handoff/manifest.txt`` holds the
+  checksums of release 3.0's files, from the build of record at 189f387.
+* Every clock gate (108 a partition, 72 in the top) opens in ``shift`` by
+  its test enable on ``scan_en``, and in reset. The scan chains hold the
+  same flops in a new order, so patterns must be generated again; in
+  capture a gate follows its functional enable.
+
 Clocks and resets
 =================
 
@@ -128,8 +156,8 @@ from the top's sign-off run (``build/signoff/ste_top_125``, ``func``):
 =========  =========  ===========  ========  ===========================
 Clock      Slow (ns)  Typical      Fast      Worst offset from the mean
 =========  =========  ===========  ========  ===========================
-core_clk   2.264      1.408        0.923     34 ps (334 registers)
-iq_clk     1.267      0.817        0.562     48 ps (256 registers)
+core_clk   2.521      1.562        1.012     59 ps (242 registers)
+iq_clk     1.094      0.717        0.499     29 ps (256 registers)
 =========  =========  ===========  ========  ===========================
 
 Both resets are active low, asserted asynchronously and released through a
@@ -185,15 +213,16 @@ of 0 ns. Slacks are those of the top's sign-off run, inside the macro:
 ==================  ========  ========  ===============  ==================
 Port                Outside   Minimum   Setup, slow      Hold, fast
 ==================  ========  ========  ===============  ==================
-``iq_in_data``      5.5 ns    0 ns      +2.90 ns         +0.153 ns
+``iq_in_data``      5.5 ns    0 ns      met              +0.090 ns
 ``iq_out_data``     5.0 ns    0 ns      met              met
 ==================  ========  ========  ===============  ==================
 
 The sign-off's reports keep the worst paths only, and no ``iq_out_data``
-path is among them; every one passed. For example, at the fast corner the
-macro's I/Q registers see a rising edge 0.562 ns after it reaches the
-``iq_clk`` pin, so ``iq_in_data`` must not change until 0.562 ns after that
-edge at the pin, and must arrive within 6.062 ns of it (5.5 ns after the
+path and no ``iq_in_data`` setup path is among them; every one passed. For
+example, at the fast corner the
+macro's I/Q registers see a rising edge 0.499 ns after it reaches the
+``iq_clk`` pin, so ``iq_in_data`` must not change until 0.499 ns after that
+edge at the pin, and must arrive within 5.999 ns of it (5.5 ns after the
 registers' edge). The hold margin
 inside is small because the data path is the input buffer alone (run
 record "Timing after the last grid change"), so the chip should not count
@@ -293,9 +322,9 @@ Supply taps
 
 Supply enters at six TopMetal2 taps a rail, 10 um squares on the first and
 last straps of each net, and the chip grid must reach each of them. Their
-current at the virus power (262.7 mW, 218.9 mA a rail at 1.2 V) is summed
+current at the virus power (217.3 mW, 181.1 mA a rail at 1.2 V) is summed
 over the branches that leave each tap's square in the static IR solve of
-the top's sign-off run of record "Release 2.0" (``ir/VDD.current.csv`` and
+the top's sign-off run of record "Release 3.0" (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``),
 by ``scripts/tap_currents.py``:
 
@@ -305,15 +334,15 @@ taps at 40.24 and 2,500.24 um, and each rail's taps at the same three x:
 ====  ========  ==========  ==========
 Rail  x (um)    South (mA)  North (mA)
 ====  ========  ==========  ==========
-VDD   483.29    33.6        38.5
-VDD   1,459.92  35.5        39.0
-VDD   2,436.55  33.7        38.6
-VSS   483.29    37.5        34.2
-VSS   1,459.92  38.3        36.9
-VSS   2,436.55  37.5        34.6
+VDD   483.29    28.1        31.6
+VDD   1,459.92  29.7        32.0
+VDD   2,436.55  28.1        31.6
+VSS   483.29    31.4        28.0
+VSS   1,459.92  32.0        30.2
+VSS   2,436.55  31.2        28.3
 ====  ========  ==========  ==========
 
-No tap carries more than 39.1 mA. Note
+No tap carries more than 32.0 mA (39.1 mA in release 2.0). Note
 that the VDD taps lie 30 um inside the VSS strap at each edge, so a
 TopMetal2 wire from outside the die cannot reach them without crossing
 VSS. They suit a connection from above, such as a pad opening. Feeding the
@@ -326,11 +355,11 @@ IR-drop budget
 The static drop is 2% a rail over the whole macro at 1.25 times the power of
 the virus run, of which 1.1% is the top's and 0.5% each partition's. The
 chip grid above the taps is outside this budget. The sign-off runs give
-0.564% for the top (VSS) and 0.038% for the partition (VDD) at the virus
-power. The levels summed at their worst node, times 1.25, give 0.704%
-(VSS), and the flat solve of both grids from the six taps gives 1.067% on
-VDD and 1.340% on VSS at 1.25 times the virus power, 328.8 mW (run record
-"Release 2.0").
+0.500% for the top (VSS) and 0.035% for the partition (VDD) at the virus
+power. The levels summed at their worst node, times 1.25, give 0.624%
+(VSS), and the flat solve of both grids from the six taps gives 0.868% on
+VDD and 1.125% on VSS at 1.25 times the virus power, 271.0 mW (run record
+"Release 3.0").
 
 Corners
 =======
@@ -361,21 +390,21 @@ The design is fully scanned, with 20 chains. ``scan_in[4k+j]`` and
 ``scan_out[4k+j]`` serve chain ``j`` of ``u_partition_k``, and 16 to 19 are
 the top's own. The chains below were traced from each ``scan_in`` to its
 ``scan_out`` in the final netlists by ``scripts/scan_chains.py``, and match
-the scan stage's report of each level. All 19,762 scan flops are on a
-chain. The first stage of each reset synchronizer (one in each partition,
-two at the top), the spare flops and the SRAMs are not.
+the scan stage's report of each level. All 19,763 scan flops of release
+3.0 are on a chain. The first stage of each reset synchronizer (one in each
+partition, two at the top), the spare flops and the SRAMs are not.
 
 ============  =====  ========  ===========================================  ===========================================
 Chain         Flops  Clock     First flop                                   Last flop
 ============  =====  ========  ===========================================  ===========================================
-0, 4, 8, 12   1,046  core_clk  ``u_reset_sync.stage2_q``                    ``u_lanes.g_lane[8].u_lane.sum[20]``
-1, 5, 9, 13   1,046  core_clk  ``u_lanes.g_lane[8].u_lane.acc_q[19]``       ``u_running_sum.kernel_squares[8]``
-2, 6, 10, 14  1,046  core_clk  ``u_control.slot_cycle[1]``                  ``u_normalizer.window_variance_q[21]``
-3, 7, 11, 15  1,043  core_clk  ``u_normalizer.window_variance_q[22]``       ``u_running_sum.g_lane[4].squares_q[12]``
-16            927    core_clk  ``u_track_store.u_store_a.read_data_q[10]``  ``u_request_arbiter.sent_word_q[22]``
-17            927    core_clk  ``u_request_arbiter.sent_word_q[12]``        ``u_regularizer.next_x_q[32]``
-18            927    core_clk  ``u_regularizer.next_x_q[27]``               ``u_track_store.u_store_b.read_data_q[63]``
-19            257    iq_clk    ``u_iq_passthrough.stage1_q[0]``             ``u_iq_passthrough.stage2_q[69]``
+0, 4, 8, 12   1,046  core_clk  ``u_reset_sync.stage2_q``                    ``u_normalizer.index_q[1]``
+1, 5, 9, 13   1,046  core_clk  ``u_normalizer.index_1q[4]``                 ``u_running_sum.kernel_squares[1]``
+2, 6, 10, 14  1,046  core_clk  ``u_running_sum.kernel_squares[9]``          ``u_running_sum.g_lane[4].squares_q[8]``
+3, 7, 11, 15  1,043  core_clk  ``u_running_sum.g_lane[4].squares_q[7]``     ``u_running_sum.window_sum[41]``
+16            928    core_clk  ``u_track_store.u_store_a.read_data_q[10]``  ``u_config.quality_q[5]``
+17            928    core_clk  ``u_config.active_quality_q[5]``             ``u_regularizer.next_x_q[26]``
+18            926    core_clk  ``u_regularizer.next_z_q[26]``               ``u_track_store.u_store_b.read_data_q[63]``
+19            257    iq_clk    ``u_iq_passthrough.stage1_q[78]``            ``u_iq_passthrough.stage2_q[94]``
 ============  =====  ========  ===========================================  ===========================================
 
 The names of chains 0 to 15 are inside their partition. A load takes 1,046
@@ -400,8 +429,9 @@ Known limits
 * Only ``func`` and ``shift`` are timed. A capture cycle (``test_mode``
   high, ``scan_en`` low) is not a sign-off mode, and shift is timed at
   25 MHz only.
-* The worst hold slack is +0.127 ns at the top and +0.053 ns in the
-  partition at the fast corner, and +0.101 ns in the flat hierarchy.
+* The worst hold slack is +0.090 ns at the top (an ``iq_in_data`` input)
+  and +0.049 ns in the partition at the fast corner, and +0.048 ns in the
+  flat hierarchy (release 3.0).
 * The SRAMs' fast Liberty is at -55 C against the cells' -40 C (section
   "Corners").
 * Mutants that no bench test reaches survive in the three fixed draws of

@@ -159,3 +159,16 @@ netlists of both levels, and the mutant draws run again, since a gated
 register with no hold arm makes a mutated enable visible. The virus keeps
 every SRAM and the I/Q bus busy and the lanes full, so it stays above the
 workload.
+
+Outcome
+=======
+
+The changes above, with every gate held open in reset (design review P7),
+took the workload to 139.41 mW in the runs of record "Release 3.0": the
+registers' clock pins from 65.2 to 32.6 mW and the clock buffers and gates
+from 41.9 to 27.7 mW, while the registers' data rose by 1.9 mW. The
+largest savings by unit were the partitions' clock trees (10.0 mW for the
+four), the tile loader and sample window (9.2 mW) and the normalizer
+(6.4 mW). The lanes and the running-sum unit, left as they were, now draw
+66 mW, about half of the workload, and are where a further recovery would
+have to start.

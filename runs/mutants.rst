@@ -441,3 +441,53 @@ default 10     (partition 1)                                     which loads ``l
 
 The seed-2 draw meets the 26-of-30 bar with no margin, as release 2.0's
 top does.
+
+Clock gates (release 3.0)
+=========================
+
+Release 3.0 puts clock gates on the registers that hold in most clocked
+cycles (document "Power recovery plan"), and the gated registers lose their
+hold multiplexers, so the draws pick partly other mutants than release
+2.0's. The six draws ran with ``make mutant-draws SIGNOFF_CORES=6`` on the
+RTL of 7e742bb, the gates as first written (72 minutes, six draws side by
+side on one core each):
+
+=============================  ==============  ==============  ==============
+Configuration                  Default         Seed 2          Seed 3
+=============================  ==============  ==============  ==============
+ste_partition_125 (own bench)  28/30, 20/20    26/30, 17/20    28/30, 20/20
+ste_top_125                    28/30, 16/20    26/30, 16/20    28/30, 18/20
+=============================  ==============  ==============  ==============
+
+Every draw reaches both bars (26 of 30 and 14 of 20). Seed 2 meets the
+26-of-30 bar with no margin on both levels. Survivors that touch the new
+gates or their registers:
+
+=============  ================================================  ==================================================
+Draw, No.      Mutant                                            Reading
+=============  ================================================  ==================================================
+Partition      The sample window's staging gate enable stuck at  Not explained. Both change what the staging words
+seed 2, 94     0 (word 5), or ``read_q2`` stuck at 1 in the       hold, and no bench run showed it; listed as a
+and 98         enable of word 1                                  weakness of the locked bench
+Top seed 2,    The window's coarse gate enable stuck at 1        Design review P3: the coarse term is redundant
+109                                                              where the register's own term implies it. Not
+                                                                 proved
+Partition      A read-data register of an SRAM wrapper never     Probably unread until its first load, which comes
+seed 2, 12;    reset (kernel strip, search tile)                 before any reader takes it. Not proved
+seed 3, 9
+=============  ================================================  ==================================================
+
+The other survivors lie outside the change's lines: the normalizer's busy
+term (``|stage_valid_q``), the running sums' write address, the loader's
+eligibility terms, control's ``info_point`` reset, the peak finder's
+curvature constant, a skid buffer's drain term and the parser's table
+index. Mutants 93, 95, 99 and 103 of release 2.0's top default draw are no
+longer drawn. The bench is locked for this release, so no test was added
+for any of them.
+
+After the draws the gates were held open in reset (design review P7),
+which adds ``.rst_n`` to every gate instance and an OR in the wrapper, so
+the fixed seeds draw again on the final RTL. The default draw of both
+levels is part of the sign-off runs of record; seeds 2 and 3 ran again on
+the final RTL with ``make mutant-draws DRAW_SEEDS="2 3"``, with the results
+in the run record "Release 3.0".
