@@ -489,5 +489,18 @@ After the draws the gates were held open in reset (design review P7),
 which adds ``.rst_n`` to every gate instance and an OR in the wrapper, so
 the fixed seeds draw again on the final RTL. The default draw of both
 levels is part of the sign-off runs of record; seeds 2 and 3 ran again on
-the final RTL with ``make mutant-draws DRAW_SEEDS="2 3"``, with the results
-in the run record "Release 3.0".
+the final RTL with ``make mutant-draws DRAW_SEEDS="2 3"``, beside the
+partition's default draw with its own bench (the top's default draw is its
+sign-off run's):
+
+=============================  ==============  ==============  ==============
+Configuration, final RTL       Default         Seed 2          Seed 3
+=============================  ==============  ==============  ==============
+ste_partition_125 (own bench)  27/30, 20/20    26/30, 17/20    28/30, 20/20
+ste_top_125                    28/30, 16/20    26/30, 16/20    28/30, 19/20
+=============================  ==============  ==============  ==============
+
+The survivors are those of the first draws, renumbered, or fewer, with two
+that are new: the partition's default 33, the loader's ``search_seq_q``
+never reset (not proved; it is loaded at each restart), and the top's
+seed 2 110, the window's coarse gate term held at 1 (design review P3).
