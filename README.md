@@ -208,5 +208,5 @@ The project needs:
 | `designs/` | Design descriptions read by the sign-off command |
 | `scripts/`, `tests/` | Checks of the project's own and their inputs |
 | `handoff/` | Committed hand-off views and the manifest of all of them |
-| `doc/` | Specification, interface, design review and integration notes |
+| `doc/` | Specification, interface, power recovery plan, design review and integration notes |
 | `runs/` | Run table, sign-off figures and records of the runs that decided something |
