@@ -42,6 +42,9 @@ scan_en            in   1      \-        Scan shift enable
 test_mode          in   1      \-        Test mode: reset synchronizers bypassed
 scan_in            in   20     \-        Scan chain inputs
 scan_out           out  20     \-        Scan chain outputs
+mbist_start        in   1      async     Memory self-test start, rising edge
+mbist_done         out  1      core_clk  Memory self-test finished
+mbist_fail         out  1      core_clk  Memory self-test found a fault
 =================  ===  =====  ========  ===========================================
 
 Budgets in ``func``, counted from the mean clock arrival at the registers,
@@ -259,6 +262,9 @@ scan_en        in   1      Scan shift enable
 test_mode      in   1      Test mode
 scan_in        in   4      Scan chain inputs
 scan_out       out  4      Scan chain outputs
+mbist_start    in   1      Memory self-test start, rising edge
+mbist_done     out  1      Memory self-test finished
+mbist_fail     out  1      Memory self-test found a fault
 =============  ===  =====  ==================================================
 
 Each receiver has a two-entry skid buffer, so every ready comes from a flop,
@@ -308,6 +314,25 @@ frame start the top sends both beats to every partition and pulses
 ``frame_start`` once both have transferred. A partition applies every
 configuration beat that it has accepted before it acts on ``frame_start``.
 A partition that owns no point pulses ``frame_done`` soon after.
+
+
+Memory self-test
+================
+
+A rising edge of ``mbist_start`` starts the memory self-test of both levels
+(specification, section "Memory self-test"). The tester keeps
+``mbist_start`` low from before ``rst_n`` rises until the fourth rising edge
+of ``core_clk`` after it, since a start that is high when the reset ends
+starts nothing. From the start until the next ``rst_n`` the core logic is
+held in reset, so no port accepts or offers a transfer and every output of
+the core interfaces stands at its reset value. ``mbist_done`` rises about
+10,260 cycles after the start and stays high, with ``mbist_fail``, until
+``rst_n`` or the next start. A rising edge during a test is ignored, and
+``rst_n`` aborts the test. The memories' contents are lost, so ``rst_n``
+must follow before frames are processed again.
+
+At a partition ``mbist_start`` is synchronous to ``core_clk``, and the
+partition starts on its rising edge in the same way.
 
 
 Resets

@@ -759,6 +759,212 @@ on ``scan_en``. SRAMs are not in the chains. The scan ports stand in the RTL,
 with the outputs tied low until the flow stitches the chains.
 
 
+Memory self-test
+================
+
+Each level tests its own SRAMs with a March C- self-test through the
+macros' BIST inputs. The partition has one controller (``ste_mbist``) for
+its four macros and the top one for its two track stores. The test runs on
+``core_clk`` at 8.0 ns in the func mode, after a reset and with no traffic.
+The tester raises ``mbist_start``, waits for ``mbist_done`` and reads
+``mbist_fail``. Which memory failed, and where, is read from the result
+registers by a scan unload. The memories' contents are lost, so a reset
+must follow before the block is used again.
+
+Algorithm
+---------
+
+March C- has six elements and ten operations a word. ``w`` writes the
+background ``D`` or its inverse, ``r`` reads and compares, and the
+direction is that of the address:
+
+=======  ===========  ==========  ==========================
+Element  Direction    Operations  Per word
+=======  ===========  ==========  ==========================
+M0       up           w0          1
+M1       up           r0, w1      2
+M2       up           r1, w0      2
+M3       down         r0, w1      2
+M4       down         r1, w0      2
+M5       up           r0          1
+=======  ===========  ==========  ==========================
+
+Here 0 is ``D`` and 1 is its inverse. A pass runs the six elements once with
+one background: solid (``D`` all zeros) or alternating bits (``D`` =
+``...0101``, bit 0 set). Every operation takes one cycle and a word's two
+operations follow each other, so a pass of ``N`` words takes ``10N``
+cycles. The controller never gives both ports of the two-port an operation
+in the same cycle, so the search tile sees no same-address access on its
+two ports. A write on one port and the next cycle's read of that word on
+the other do occur (the end of M2 and the start of M3), and are legal.
+
+=====  ====================  =================================  ==============================
+Pass   Background            Partition                          Top
+=====  ====================  =================================  ==============================
+0      solid                 all four; search tile written on   both track stores
+                             port A, read on port B
+1      alternating           all four; as pass 0                both track stores
+2      solid                 search tile alone, written on      \-
+                             port B, read on port A
+3      alternating           search tile alone, as pass 2       \-
+=====  ====================  =================================  ==============================
+
+The macros of a level run side by side, each with its own address range:
+256 words in a partition, 512 in the top. A partition's test takes
+4 x 2,560 operations and the top's 2 x 5,120, so both end about 10,250
+cycles after the start, well inside the budget of 100,000 cycles for all
+18 macros. Every write uses the full bit mask.
+
+Sequence
+--------
+
+Cycles are counted in ``core_clk`` rising edges from the one at which a
+level's controller takes the start (edge 0).
+
+==========  ==============================================================
+Edge        Event
+==========  ==============================================================
+0           The start is taken: the level's functional logic enters reset
+            (``hold``), the results, ``mbist_done`` and ``mbist_fail`` are
+            cleared
+1           Every ``BIST_EN`` of the level rises, with every ``BIST_MEN``
+            low
+3           First operation
+3 + P - 1   Last operation, with ``P`` operations in all (10,240 in either
+            level)
+P + 4       Last comparison
+P + 5       ``BIST_EN`` falls
+P + 6       ``mbist_done`` rises, with ``mbist_fail``
+==========  ==============================================================
+
+The macros' datasheet allows no operation in the cycle before and the
+cycle after a change of ``BIST_EN``. The functional logic is in reset from
+edge 0, so it gives no operation at edges 1 and after, and ``BIST_MEN`` is
+low at edges 1, 2, ``P + 3`` to ``P + 6``.
+
+A read at edge ``t`` is taken by the wrapper's read register at ``t + 1``,
+which loads on a self-test read as on a functional one, and compared with
+the expected word at ``t + 2``. The comparison stands in the wrapper beside
+the read register. The controller keeps each operation's address, pass and
+element for two cycles, so that the first mismatch of a memory records
+where it was read.
+
+Ports
+-----
+
+============  =====  ===  =========================================================
+Port          Level  Dir  Function
+============  =====  ===  =========================================================
+mbist_start   top    in   Asynchronous. Synchronized by two flops into
+                          ``core_clk``; a rising edge of the synchronized level
+                          starts the test
+mbist_done    top    out  From a flop. Rises when the top and all four partitions
+                          have finished; held until ``rst_n`` or the next start
+mbist_fail    top    out  From a flop. OR of every memory's fail flag, valid with
+                          ``mbist_done``; held until ``rst_n`` or the next start
+mbist_start   part   in   Synchronous to ``core_clk``, from the top's flop that
+                          holds the synchronized level; a rising edge starts the
+                          partition's test
+mbist_done    part   out  From a flop, as at the top, for the partition
+mbist_fail    part   out  From a flop, OR of the partition's four fail flags
+============  =====  ===  =========================================================
+
+The top's pins stand on the south edge beside the scan pins, and the
+partition's in its pin window. No earlier pin moves. The top's
+``mbist_done`` is the AND of its own controller's done and the four
+partitions' ``mbist_done``, and its ``mbist_fail`` the OR of its two fail
+flags and the partitions' ``mbist_fail``, each taken through a flop at the
+top's input and then through the output flop.
+
+The start's synchronizer and the level's edge detector are reset to 1, so
+a start that is high when the reset ends starts nothing: the tester holds
+``mbist_start`` low from before ``rst_n`` rises until at least the fourth
+rising edge of ``core_clk`` after it, and then raises it. A rising edge
+while a test runs is ignored. A rising edge after ``mbist_done`` starts a
+new test. A ``rst_n`` in mid-test aborts it at once, and clears every
+register of the self-test.
+
+While a level's test runs, and after it until ``rst_n``, its functional
+logic is held in reset exactly as by ``rst_n``. No port accepts or offers a
+transfer: ``s_axis_tready``, ``req_valid`` and ``m_axis_tvalid`` are low at
+the top, and ``tile_ready``, ``center_ready``, ``treq_valid``,
+``disp_valid`` and ``frame_done`` at each partition. A start in the middle
+of traffic cuts it as a reset would, and a transfer that is offered is
+held by its valid and never taken. The I/Q pass-through is on its own clock
+and reset and runs on undisturbed. The top enters this state two cycles
+before the partitions, which take the start through one more flop.
+
+Result registers
+----------------
+
+Each memory has a fail flag and, from its first mismatch, the address, pass
+and element of the failing read. They are scan flops of the controller,
+cleared by ``rst_n`` and by a start, written only at a memory's first
+mismatch, and held after ``mbist_done``. The chip reads them by a scan
+unload after ``mbist_done``, with ``test_mode`` and ``scan_en`` raised. Their
+places in the chains are given in the integration notes.
+
+======  ===================  ===========  ===============================================
+Level   Memory (index)       Register     Bits
+======  ===================  ===========  ===============================================
+part    kernel strip (0),    fail         1: a read of this memory mismatched
+        search tile (1),     address      8: address of the first failing read
+        running sums (2),    pass         2: its pass (0 to 3)
+        correlation map (3)  element      3: its element (1 to 5 for M1 to M5)
+top     track store A (0),   fail         1
+        track store B (1)    address      9
+                             pass         1 (0 or 1)
+                             element      3
+======  ===================  ===========  ===============================================
+
+Clocks, shift and capture
+-------------------------
+
+Each macro's ``A_BIST_CLK`` (and the search tile's ``B_BIST_CLK``) is tied
+to the net of its functional clock pin, so the macro's internal clock
+multiplexer selects between two copies of one clock and a change of
+``BIST_EN`` cannot cut a clock pulse. Both pins are sinks of one leaf of the
+tree. Every ``BIST_EN`` is a flop's output ANDed with ``~scan_en``, so in
+shift every macro is back on its functional inputs and the controllers'
+flops only shift. In capture (``test_mode`` high, ``scan_en`` low) a
+controller runs from the state that was shifted in, and the functional
+reset comes from the ``rst_n`` port as before; ``hold`` has no effect in
+``test_mode``.
+
+The controller's sequencer and result registers sit behind one clock gate
+whose enable is the start or a running test, so an idle controller costs
+only its leakage and the few free-running flops of the start, ``hold``,
+``mbist_done`` and ``mbist_fail``. Every new flop is on a scan chain.
+
+Floorplan and timing
+--------------------
+
+The controller is placed by the placer from its connections, with no
+region. Its operation registers drive every macro's BIST pins in one
+cycle: in a partition the farthest pins (the search tile's in the north-east
+corner and the kernel strip's in the south-west) are about 1.2 mm of wire
+from the middle, and the track stores stand 2.4 mm apart at the spine's
+ends, so the top's controller near the middle of the spine reaches each in
+about 1.2 mm. At about 0.5 ns a millimetre of buffered wire at the slow
+corner, each BIST input has more than 6 ns of its 8.0 ns, so no register
+stage is needed. The compare in each wrapper reads its own read register,
+and only its one-bit mismatch crosses the level to the controller. These
+paths are timed as every other register path, at slow and fast and in
+both modes, and the worst BIST paths of each level are reported by
+``make bist-paths``.
+
+Power
+-----
+
+During a test every macro of a level is accessed in each cycle of passes
+0 and 1 and the search tile alone in passes 2 and 3, and the functional
+logic is held in reset, where every clock gate is open. The test's power is
+therefore about the clock power of release 2.0's ungated registers and
+tree (about 100 mW) and the SRAMs' (about 15 mW), well below the virus's
+216.83 mW with its data toggling. It is measured from ``test=mbist`` by the
+same script as the workload and the virus (``make virus-power``).
+
+
 Verification
 ============
 
