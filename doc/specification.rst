@@ -741,9 +741,11 @@ The bench asserts the I/Q figure itself (``FIGURE virus_iq_toggle``). The
 lane registers (``product_q`` and ``acc_q`` of every lane) cannot toggle in
 every cycle: random 8-bit samples change about 0.38 of their bits a cycle,
 since the top bits of the products and of the accumulators seldom move. On
-the final netlists the virus draws 246 mW at the typical corner, of which
-the SRAMs take 75 mW, against 173 mW for the workload (run record
-*Virus power*).
+the final netlists of release 1.0 (118 MHz) the virus drew 246 mW at the
+typical corner, of which the SRAMs took 75 mW, against 173 mW for the
+workload (run record *Virus power*). Release 3.0 at 8.0 ns draws 216.83 mW
+under the virus and 139.41 mW under the workload (run record *Release
+3.0*).
 
 
 Test
@@ -796,7 +798,10 @@ operations follow each other, so a pass of ``N`` words takes ``10N``
 cycles. The controller never gives both ports of the two-port an operation
 in the same cycle, so the search tile sees no same-address access on its
 two ports. A write on one port and the next cycle's read of that word on
-the other do occur (the end of M2 and the start of M3), and are legal.
+the other do occur, at the last address of M2 and the first of M3 and at
+address 0 from M4 to M5, and are legal. Because the ports are never busy
+together, a fault that shows only when both ports work in one cycle is not
+covered.
 
 =====  ====================  =================================  ==============================
 Pass   Background            Partition                          Top
@@ -839,13 +844,21 @@ P + 6       ``mbist_done`` rises, with ``mbist_fail``
 
 The macros' datasheet allows no operation in the cycle before and the
 cycle after a change of ``BIST_EN``. The functional logic is in reset from
-edge 0, so it gives no operation at edges 1 and after, and ``BIST_MEN`` is
-low at edges 1, 2, ``P + 3`` to ``P + 6``.
+edge 0, and every register that drives a functional memory enable has an
+asynchronous reset, so it gives no operation at edges 1 and after, and
+``BIST_MEN`` is low at edges 1, 2, ``P + 3`` to ``P + 6``. An assertion in
+the controller checks this rule at every change of ``BIST_EN``. The
+Liberty views give ``BIST_EN`` no timing check, so its path is not timed
+as a register path. It has two cycles by this sequence, and ``make
+bist-paths`` reports its latest arrival at every macro.
 
 A read at edge ``t`` is taken by the wrapper's read register at ``t + 1``,
 which loads on a self-test read as on a functional one, and compared with
 the expected word at ``t + 2``. The comparison stands in the wrapper beside
-the read register. The controller keeps each operation's address, pass and
+the read register. The search tile's read register takes port B's data, or
+port A's in passes 2 and 3. The wrappers' read registers, their gates and
+comparisons are reset by ``rst_n`` alone and are not held, since the test
+reads through them. The controller keeps each operation's address, pass and
 element for two cycles, so that the first mismatch of a memory records
 where it was read.
 
@@ -876,13 +889,18 @@ partitions' ``mbist_done``, and its ``mbist_fail`` the OR of its two fail
 flags and the partitions' ``mbist_fail``, each taken through a flop at the
 top's input and then through the output flop.
 
-The start's synchronizer and the level's edge detector are reset to 1, so
-a start that is high when the reset ends starts nothing: the tester holds
-``mbist_start`` low from before ``rst_n`` rises until at least the fourth
-rising edge of ``core_clk`` after it, and then raises it. A rising edge
-while a test runs is ignored. A rising edge after ``mbist_done`` starts a
-new test. A ``rst_n`` in mid-test aborts it at once, and clears every
-register of the self-test.
+The start's synchronizer, the level's edge detector and the flops that
+carry the start to the partitions are reset to 1, so a start that is high
+when the reset ends starts nothing: the tester holds ``mbist_start`` low
+from before ``rst_n`` rises until at least the fourth rising edge of
+``core_clk`` after it, and then raises it. ``mbist_start`` must stay high,
+and low, for at least three ``core_clk`` periods. A rising edge while a
+test runs is ignored, and a new start is given only after ``mbist_done``.
+A ``rst_n`` in mid-test aborts the test at once and clears the controller,
+``hold``, ``mbist_done`` and ``mbist_fail``, but not the result registers.
+A word under access when the reset arrives may be written with anything,
+which does no harm, since the test has already lost the memories'
+contents.
 
 While a level's test runs, and after it until ``rst_n``, its functional
 logic is held in reset exactly as by ``rst_n``. No port accepts or offers a
@@ -890,8 +908,9 @@ transfer: ``s_axis_tready``, ``req_valid`` and ``m_axis_tvalid`` are low at
 the top, and ``tile_ready``, ``center_ready``, ``treq_valid``,
 ``disp_valid`` and ``frame_done`` at each partition. A start in the middle
 of traffic cuts it as a reset would, and a transfer that is offered is
-held by its valid and never taken. The I/Q pass-through is on its own clock
-and reset and runs on undisturbed. The top enters this state two cycles
+held by its valid and never taken. An output whose valid was raised loses
+it without a transfer, as at a reset. The I/Q pass-through is on its own
+clock and reset and runs on undisturbed. The top enters this state two cycles
 before the partitions, which take the start through one more flop.
 
 Result registers
@@ -899,10 +918,15 @@ Result registers
 
 Each memory has a fail flag and, from its first mismatch, the address, pass
 and element of the failing read. They are scan flops of the controller,
-cleared by ``rst_n`` and by a start, written only at a memory's first
-mismatch, and held after ``mbist_done``. The chip reads them by a scan
-unload after ``mbist_done``, with ``test_mode`` and ``scan_en`` raised. Their
-places in the chains are given in the integration notes.
+cleared by a start and written only at a memory's first mismatch, each
+memory's behind a clock gate of its own whose enable is the start or that
+first mismatch. They have no reset, because the chip reads them by a scan
+unload, and ``test_mode`` may change only while ``rst_n`` is asserted. The
+sequence is: wait for ``mbist_done`` and read ``mbist_fail``, assert
+``rst_n`` and ``iq_rst_n``, raise ``test_mode``, release the resets, raise
+``scan_en`` and shift the chains out. Their places in the chains are given
+in the integration notes. Which bit failed is not recorded, so a failing
+cell, a failing column and a failing word look alike in the record.
 
 ======  ===================  ===========  ===============================================
 Level   Memory (index)       Register     Bits
@@ -924,17 +948,18 @@ Each macro's ``A_BIST_CLK`` (and the search tile's ``B_BIST_CLK``) is tied
 to the net of its functional clock pin, so the macro's internal clock
 multiplexer selects between two copies of one clock and a change of
 ``BIST_EN`` cannot cut a clock pulse. Both pins are sinks of one leaf of the
-tree. Every ``BIST_EN`` is a flop's output ANDed with ``~scan_en``, so in
-shift every macro is back on its functional inputs and the controllers'
-flops only shift. In capture (``test_mode`` high, ``scan_en`` low) a
-controller runs from the state that was shifted in, and the functional
-reset comes from the ``rst_n`` port as before; ``hold`` has no effect in
-``test_mode``.
+tree. Every ``BIST_EN`` is a flop's output ANDed with ``~scan_en`` and
+``~test_mode``, so in shift and capture every macro stays on its functional
+inputs and the controllers' flops only shift or capture. The functional
+reset comes from the ``rst_n`` port in ``test_mode`` as before, and
+``hold`` has no effect there.
 
-The controller's sequencer and result registers sit behind one clock gate
-whose enable is the start or a running test, so an idle controller costs
-only its leakage and the few free-running flops of the start, ``hold``,
-``mbist_done`` and ``mbist_fail``. Every new flop is on a scan chain.
+The controller's sequencer sits behind one clock gate whose enable is the
+start or a running test, and each memory's result registers behind their
+own, so an idle controller costs its leakage, the few free-running flops of
+the start, ``hold``, ``mbist_done`` and ``mbist_fail``, and the wrappers'
+comparisons, which see the functional reads. Every new flop is on a scan
+chain.
 
 Floorplan and timing
 --------------------
@@ -960,9 +985,11 @@ During a test every macro of a level is accessed in each cycle of passes
 0 and 1 and the search tile alone in passes 2 and 3, and the functional
 logic is held in reset, where every clock gate is open. The test's power is
 therefore about the clock power of release 2.0's ungated registers and
-tree (about 100 mW) and the SRAMs' (about 15 mW), well below the virus's
-216.83 mW with its data toggling. It is measured from ``test=mbist`` by the
-same script as the workload and the virus (``make virus-power``).
+tree (about 100 mW) and the SRAMs' (about 75 mW from their typical views
+with all 18 busy), about 175 mW, below the virus's 216.83 mW (release 3.0)
+but not far. It is measured from ``test=mbist`` by the same script as the
+workload and the virus (``make virus-power``), which fails if it is not
+below the virus's.
 
 
 Verification
