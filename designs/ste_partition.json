@@ -7,6 +7,7 @@
     "rtl/ste_reset_sync.sv",
     "rtl/ste_lane.sv",
     "rtl/ste_lane_array.sv",
+    "rtl/ste_mbist.sv",
     "rtl/ste_normalizer.sv",
     "rtl/ste_partition.sv",
     "rtl/ste_partition_control.sv",

@@ -5,8 +5,10 @@
     "rtl/ste_skid_buffer.sv",
     "rtl/ste_clock_gate.sv",
     "rtl/ste_reset_sync.sv",
+    "rtl/ste_signal_sync.sv",
     "rtl/ste_lane.sv",
     "rtl/ste_lane_array.sv",
+    "rtl/ste_mbist.sv",
     "rtl/ste_normalizer.sv",
     "rtl/ste_partition.sv",
     "rtl/ste_partition_control.sv",

@@ -15,7 +15,9 @@ module ste_iq_passthrough (
     .clk(iq_clk),
     .rst_n(iq_rst_n),
     .test_mode(test_mode),
-    .rst_sync_n(rst_sync_n)
+    .hold(1'b0),
+    .rst_sync_n(rst_sync_n),
+    .rst_held_n()
   );
 
   // stage 1, west end

@@ -25,12 +25,30 @@ module ste_partition
   input  logic                scan_en,
   input  logic                test_mode,
   input  logic [3:0]          scan_in,
-  output logic [3:0]          scan_out
+  output logic [3:0]          scan_out,
+  input  logic                mbist_start,
+  output logic                mbist_done,
+  output logic                mbist_fail
 );
 
   localparam int PART_W = (PASSES_PER_COLUMN > 1) ? $clog2(PASSES_PER_COLUMN) : 1;
 
   logic                       rst_sync_n;
+  logic                       rst_held_n;
+
+  // memory self-test
+  logic                       mbist_start_q;
+  logic                       mbist_hold;
+  logic                       bist_enable;
+  logic [3:0]                 bist_access;
+  logic                       bist_write;
+  logic [7:0]                 bist_address;
+  logic                       bist_invert;
+  logic                       bist_alternate;
+  logic                       bist_swap;
+  logic                       expect_invert;
+  logic                       expect_alternate;
+  logic [3:0]                 bist_mismatch;
 
   // receivers
   logic                       beat_valid;
@@ -129,18 +147,59 @@ module ste_partition
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // the functional logic stays in reset from a self-test start until rst_n
   ste_reset_sync u_reset_sync (
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_sync_n(rst_sync_n)
+    .hold(mbist_hold),
+    .rst_sync_n(rst_sync_n),
+    .rst_held_n(rst_held_n)
+  );
+
+  // The start input flop resets to 1, as does the controller's edge detector, so that a start that is
+  // high when the reset ends is not taken as an edge.
+  always_ff @(posedge core_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      mbist_start_q <= 1'b1;
+    end else begin
+      mbist_start_q <= mbist_start;
+    end
+  end
+
+  ste_mbist #(
+    .MEMORIES(4),
+    .ADDRESS_W(8),
+    .PASSES(4),
+    .LATE_MEMORIES(4'b0010)
+  ) u_mbist (
+    .clk(core_clk),
+    .rst_n(rst_sync_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .start_level(mbist_start_q),
+    .start(),
+    .start_previous(),
+    .hold(mbist_hold),
+    .done(mbist_done),
+    .fail(mbist_fail),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .bist_swap(bist_swap),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch)
   );
 
   ste_skid_buffer #(
     .WIDTH(67)
   ) u_tile_skid (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .scan_en(scan_en),
     .in_valid(tile_valid),
     .in_ready(tile_ready),
@@ -154,7 +213,7 @@ module ste_partition
     .WIDTH(CENTER_W)
   ) u_center_skid (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .scan_en(scan_en),
     .in_valid(center_valid),
     .in_ready(center_ready),
@@ -166,7 +225,7 @@ module ste_partition
 
   ste_partition_control u_control (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .scan_en(scan_en),
     .frame_start(frame_start),
     .frame_done(frame_done),
@@ -216,7 +275,7 @@ module ste_partition
 
   ste_tile_loader u_loader (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .reset_port_n(rst_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
@@ -271,7 +330,16 @@ module ste_partition
     .write(kernel_write),
     .write_addr(kernel_write_addr),
     .write_data(kernel_write_data),
-    .read_data(kernel_read_data)
+    .read_data(kernel_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access[0]),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch[0])
   );
 
   ste_sram_search u_search_tile (
@@ -284,12 +352,22 @@ module ste_partition
     .write_data(search_write_data),
     .read(search_read),
     .read_addr(search_read_addr),
-    .read_data(search_read_data)
+    .read_data(search_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access[1]),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .bist_swap(bist_swap),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch[1])
   );
 
   ste_sample_window u_window (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .reset_port_n(rst_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
@@ -311,7 +389,7 @@ module ste_partition
 
   ste_lane_array u_lanes (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .compute_run(compute_run),
@@ -323,7 +401,7 @@ module ste_partition
 
   ste_running_sum u_running_sum (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .compute_run(compute_run),
@@ -351,12 +429,21 @@ module ste_partition
     .write(sums_write),
     .write_addr(sums_write_addr),
     .write_data(sums_write_data),
-    .read_data(sums_read_data)
+    .read_data(sums_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access[2]),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch[2])
   );
 
   ste_normalizer u_normalizer (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .normalize_run(normalize_run),
@@ -389,12 +476,21 @@ module ste_partition
     .write(lag_valid),
     .write_addr(lag_index),
     .write_data(lag_r2),
-    .read_data(map_read_data)
+    .read_data(map_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access[3]),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch[3])
   );
 
   ste_peak_finder u_peak (
     .clk(core_clk),
-    .rst_n(rst_sync_n),
+    .rst_n(rst_held_n),
     .reset_port_n(rst_n),
     .scan_en(scan_en),
     .lag_valid(lag_valid),

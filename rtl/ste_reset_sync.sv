@@ -3,7 +3,9 @@ module ste_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  input  logic hold,
+  output logic rst_sync_n,
+  output logic rst_held_n
 );
 
   logic stage1_q;
@@ -20,5 +22,8 @@ module ste_reset_sync (
   end
 
   assign rst_sync_n = test_mode ? rst_n : stage2_q;
+
+  // also asserted while the memory self-test holds the level, but never in test_mode
+  assign rst_held_n = test_mode ? rst_n : (stage2_q & ~hold);
 
 endmodule

@@ -9,12 +9,36 @@ module ste_sram_search (
   input  logic [31:0] write_data,
   input  logic        read,
   input  logic [7:0]  read_addr,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_invert,
+  input  logic        bist_alternate,
+  input  logic        bist_swap,
+  input  logic        expect_invert,
+  input  logic        expect_alternate,
+  output logic        bist_mismatch
 );
 
   logic        read_q;
   logic        read_clk;
+  logic [31:0] dout_a;
   logic [31:0] dout_b;
+  logic        bist_read;
+  logic        bist_port_a;
+  logic        bist_read_q;
+  logic        read_port_a_q;
+  logic        compare_q;
+  logic [31:0] bist_data;
+  logic [31:0] expected;
+
+  // Self-test writes go to port A and reads to port B, or the other way round in the passes with
+  // bist_swap set. Only one port has an operation in a cycle.
+  assign bist_read = bist_access & ~bist_write;
+  assign bist_port_a = bist_write ^ bist_swap;
+  assign bist_data = ({16{2'b01}} & {32{bist_alternate}}) ^ {32{bist_invert}};
 
   // port A writes the free half, port B reads the half in use
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -25,16 +49,16 @@ module ste_sram_search (
     .A_ADDR(write_addr),
     .A_DIN(write_data),
     .A_DLY(1'b1),
-    .A_DOUT(),
+    .A_DOUT(dout_a),
     .A_BM({32{1'b1}}),
-    .A_BIST_CLK(1'b0),
-    .A_BIST_EN(1'b0),
-    .A_BIST_MEN(1'b0),
-    .A_BIST_WEN(1'b0),
-    .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(8'd0),
-    .A_BIST_DIN(32'd0),
-    .A_BIST_BM(32'd0),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable),
+    .A_BIST_MEN(bist_access & bist_port_a),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_data),
+    .A_BIST_BM({32{1'b1}}),
     .B_CLK(clk),
     .B_MEN(read | stress),
     .B_WEN(1'b0),
@@ -44,29 +68,35 @@ module ste_sram_search (
     .B_DLY(1'b1),
     .B_DOUT(dout_b),
     .B_BM({32{1'b1}}),
-    .B_BIST_CLK(1'b0),
-    .B_BIST_EN(1'b0),
-    .B_BIST_MEN(1'b0),
-    .B_BIST_WEN(1'b0),
-    .B_BIST_REN(1'b0),
-    .B_BIST_ADDR(8'd0),
-    .B_BIST_DIN(32'd0),
-    .B_BIST_BM(32'd0)
+    .B_BIST_CLK(clk),
+    .B_BIST_EN(bist_enable),
+    .B_BIST_MEN(bist_access & ~bist_port_a),
+    .B_BIST_WEN(bist_write),
+    .B_BIST_REN(bist_read),
+    .B_BIST_ADDR(bist_address),
+    .B_BIST_DIN(bist_data),
+    .B_BIST_BM({32{1'b1}})
   );
 
-  // read register beside the macro
+  // read register beside the macro, loaded by functional and self-test reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      read_port_a_q <= 1'b0;
+      compare_q <= 1'b0;
     end else begin
       read_q <= read;
+      bist_read_q <= bist_read;
+      read_port_a_q <= bist_read & bist_swap;
+      compare_q <= bist_read_q;
     end
   end
 
   ste_clock_gate u_read_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(read_q),
+    .enable(read_q | bist_read_q),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -75,8 +105,12 @@ module ste_sram_search (
     if (!rst_n) begin
       read_data <= '0;
     end else begin
-      read_data <= dout_b;
+      read_data <= read_port_a_q ? dout_a : dout_b;
     end
   end
+
+  // self-test compare
+  assign expected = ({16{2'b01}} & {32{expect_alternate}}) ^ {32{expect_invert}};
+  assign bist_mismatch = compare_q & (read_data != expected);
 
 endmodule

@@ -9,7 +9,16 @@ module ste_sram_sums (
   input  logic        write,
   input  logic [7:0]  write_addr,
   input  logic [47:0] write_data,
-  output logic [47:0] read_data
+  output logic [47:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_invert,
+  input  logic        bist_alternate,
+  input  logic        expect_invert,
+  input  logic        expect_alternate,
+  output logic        bist_mismatch
 );
 
   logic        access_read;
@@ -17,10 +26,19 @@ module ste_sram_sums (
   logic        read_clk;
   logic [7:0]  addr;
   logic [47:0] dout;
+  logic        bist_read;
+  logic        bist_read_q;
+  logic        compare_q;
+  logic [47:0] bist_data;
+  logic [47:0] expected;
 
   // the write wins
   assign access_read = read & ~write;
   assign addr = write ? write_addr : read_addr;
+
+  // self-test background, solid or alternating with bit 0 set
+  assign bist_read = bist_access & ~bist_write;
+  assign bist_data = ({24{2'b01}} & {48{bist_alternate}}) ^ {48{bist_invert}};
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -32,29 +50,33 @@ module ste_sram_sums (
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BM({48{1'b1}}),
-    .A_BIST_CLK(1'b0),
-    .A_BIST_EN(1'b0),
-    .A_BIST_MEN(1'b0),
-    .A_BIST_WEN(1'b0),
-    .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(8'd0),
-    .A_BIST_DIN(48'd0),
-    .A_BIST_BM(48'd0)
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable),
+    .A_BIST_MEN(bist_access),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_data),
+    .A_BIST_BM({48{1'b1}})
   );
 
-  // read register beside the macro
+  // read register beside the macro, loaded by functional and self-test reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      compare_q <= 1'b0;
     end else begin
       read_q <= access_read;
+      bist_read_q <= bist_read;
+      compare_q <= bist_read_q;
     end
   end
 
   ste_clock_gate u_read_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(read_q),
+    .enable(read_q | bist_read_q),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -66,5 +88,9 @@ module ste_sram_sums (
       read_data <= dout;
     end
   end
+
+  // self-test compare
+  assign expected = ({24{2'b01}} & {48{expect_alternate}}) ^ {48{expect_invert}};
+  assign bist_mismatch = compare_q & (read_data != expected);
 
 endmodule

@@ -10,13 +10,31 @@ module ste_sram_track (
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_invert,
+  input  logic        bist_alternate,
+  input  logic        expect_invert,
+  input  logic        expect_alternate,
+  output logic        bist_mismatch
 );
 
   logic [63:0] macro_dout;
   logic [63:0] read_data_q;
   logic        keep_q;
   logic        read_clk;
+  logic        bist_read;
+  logic        bist_read_q;
+  logic        compare_q;
+  logic [63:0] bist_data;
+  logic [63:0] expected;
+
+  // self-test background, solid or alternating with bit 0 set
+  assign bist_read = bist_access & ~bist_write;
+  assign bist_data = ({32{2'b01}} & {64{bist_alternate}}) ^ {64{bist_invert}};
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -28,29 +46,33 @@ module ste_sram_track (
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
     .A_BM(write_mask),
-    .A_BIST_CLK(1'b0),
-    .A_BIST_EN(1'b0),
-    .A_BIST_MEN(1'b0),
-    .A_BIST_WEN(1'b0),
-    .A_BIST_REN(1'b0),
-    .A_BIST_ADDR(9'd0),
-    .A_BIST_DIN(64'd0),
-    .A_BIST_BM(64'd0)
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable),
+    .A_BIST_MEN(bist_access),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_data),
+    .A_BIST_BM({64{1'b1}})
   );
 
-  // read data register beside the macro; only reads that are kept load it
+  // read data register beside the macro; only reads that are kept, and self-test reads, load it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       keep_q <= 1'b0;
+      bist_read_q <= 1'b0;
+      compare_q <= 1'b0;
     end else begin
       keep_q <= keep;
+      bist_read_q <= bist_read;
+      compare_q <= bist_read_q;
     end
   end
 
   ste_clock_gate u_read_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(keep_q),
+    .enable(keep_q | bist_read_q),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -64,5 +86,9 @@ module ste_sram_track (
   end
 
   assign read_data = read_data_q;
+
+  // self-test compare
+  assign expected = ({32{2'b01}} & {64{expect_alternate}}) ^ {64{expect_invert}};
+  assign bist_mismatch = compare_q & (read_data_q != expected);
 
 endmodule

@@ -22,10 +22,38 @@ module ste_top (
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  output logic [19:0]  scan_out,
+  input  logic         mbist_start,
+  output logic         mbist_done,
+  output logic         mbist_fail
 );
 
   logic core_rst_n;
+  logic core_held_rst_n;
+
+  // memory self-test
+  logic       mbist_start_sync;
+  logic       mbist_start_level;
+  logic       mbist_starting;
+  logic       mbist_hold;
+  logic       top_done;
+  logic       top_fail;
+  logic [3:0] partition_done;
+  logic [3:0] partition_fail;
+  logic [3:0] partition_done_q;
+  logic [3:0] partition_fail_q;
+  logic       all_done;
+  logic       mbist_done_q;
+  logic       mbist_fail_q;
+  logic       bist_enable;
+  logic [1:0] bist_access;
+  logic       bist_write;
+  logic [8:0] bist_address;
+  logic       bist_invert;
+  logic       bist_alternate;
+  logic       expect_invert;
+  logic       expect_alternate;
+  logic [1:0] bist_mismatch;
 
   // partition ports
   logic [3:0]       treq_valid;
@@ -97,16 +125,89 @@ module ste_top (
   logic [59:0] output_word;
   logic [59:0] stream_word;
 
+  // the functional logic stays in reset from a self-test start until rst_n
   ste_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_sync_n(core_rst_n)
+    .hold(mbist_hold),
+    .rst_sync_n(core_rst_n),
+    .rst_held_n(core_held_rst_n)
   );
+
+  // Self-test start. The synchronizer and the edge detector reset to 1, so that a start that is high when
+  // the reset ends is not taken as an edge.
+  ste_signal_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_mbist_start_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .signal_in(mbist_start),
+    .signal_sync(mbist_start_sync)
+  );
+
+  ste_mbist #(
+    .MEMORIES(2),
+    .ADDRESS_W(9),
+    .PASSES(2)
+  ) u_mbist (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .start_level(mbist_start_sync),
+    .start(mbist_starting),
+    .start_previous(mbist_start_level),
+    .hold(mbist_hold),
+    .done(top_done),
+    .fail(top_fail),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .bist_swap(),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch)
+  );
+
+  // partitions' results, then the level's
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      partition_done_q <= '0;
+      partition_fail_q <= '0;
+    end else if (mbist_starting) begin
+      partition_done_q <= '0;
+      partition_fail_q <= '0;
+    end else begin
+      partition_done_q <= partition_done;
+      partition_fail_q <= partition_fail;
+    end
+  end
+
+  assign all_done = top_done & (&partition_done_q);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mbist_done_q <= 1'b0;
+      mbist_fail_q <= 1'b0;
+    end else if (mbist_starting) begin
+      mbist_done_q <= 1'b0;
+      mbist_fail_q <= 1'b0;
+    end else begin
+      mbist_done_q <= all_done;
+      mbist_fail_q <= all_done & (top_fail | (|partition_fail_q));
+    end
+  end
+
+  assign mbist_done = mbist_done_q;
+  assign mbist_fail = mbist_fail_q;
 
   ste_packet_parser u_parser (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
     .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -141,7 +242,7 @@ module ste_top (
 
   ste_request_arbiter u_request_arbiter (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
     .scan_en(scan_en),
     .treq_valid(treq_valid),
     .treq_ready(treq_ready),
@@ -157,7 +258,7 @@ module ste_top (
 
   ste_config u_config (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
     .scan_en(scan_en),
     .write_valid(write_valid),
     .write_address(write_address),
@@ -186,7 +287,7 @@ module ste_top (
 
   ste_regularizer u_regularizer (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
     .scan_en(scan_en),
     .reset_port_n(rst_n),
     .columns(columns),
@@ -221,7 +322,8 @@ module ste_top (
 
   ste_track_store u_track_store (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
+    .sram_rst_n(core_rst_n),
     .scan_en(scan_en),
     .stress(stress),
     .swap(swap),
@@ -231,14 +333,23 @@ module ste_top (
     .read_valid(store_read),
     .read_keep(store_read_keep),
     .read_word(store_read_word),
-    .read_data(store_read_data)
+    .read_data(store_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch)
   );
 
   ste_output_fifo #(
     .WIDTH(44)
   ) u_output_fifo (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
     .scan_en(scan_en),
     .reset_port_n(rst_n),
     .reserve(reserve),
@@ -264,7 +375,7 @@ module ste_top (
     .WIDTH(60)
   ) u_output (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_held_rst_n),
     .scan_en(scan_en),
     .in_valid(fifo_valid),
     .in_ready(output_ready),
@@ -302,7 +413,10 @@ module ste_top (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3:0]),
-    .scan_out(partition_scan_out[3:0])
+    .scan_out(partition_scan_out[3:0]),
+    .mbist_start(mbist_start_level),
+    .mbist_done(partition_done[0]),
+    .mbist_fail(partition_fail[0])
   );
 
   ste_partition u_partition_1 (
@@ -328,7 +442,10 @@ module ste_top (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:4]),
-    .scan_out(partition_scan_out[7:4])
+    .scan_out(partition_scan_out[7:4]),
+    .mbist_start(mbist_start_level),
+    .mbist_done(partition_done[1]),
+    .mbist_fail(partition_fail[1])
   );
 
   ste_partition u_partition_2 (
@@ -354,7 +471,10 @@ module ste_top (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[11:8]),
-    .scan_out(partition_scan_out[11:8])
+    .scan_out(partition_scan_out[11:8]),
+    .mbist_start(mbist_start_level),
+    .mbist_done(partition_done[2]),
+    .mbist_fail(partition_fail[2])
   );
 
   ste_partition u_partition_3 (
@@ -380,7 +500,10 @@ module ste_top (
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:12]),
-    .scan_out(partition_scan_out[15:12])
+    .scan_out(partition_scan_out[15:12]),
+    .mbist_start(mbist_start_level),
+    .mbist_done(partition_done[3]),
+    .mbist_fail(partition_fail[3])
   );
 
   // the top's own chains are stitched in the layout
@@ -414,10 +537,11 @@ module ste_top (
   end
 
   property loop_closes(logic start, logic held, logic [9:0] point, logic valid, logic [9:0] center);
-    @(posedge core_clk) disable iff (!rst_n || !core_rst_n)
-      $past(start, 10) && !$past(held, 11) && $past(core_rst_n, 1) && $past(core_rst_n, 2)
-      && $past(core_rst_n, 3) && $past(core_rst_n, 4) && $past(core_rst_n, 5) && $past(core_rst_n, 6)
-      && $past(core_rst_n, 7) && $past(core_rst_n, 8) && $past(core_rst_n, 9) && $past(core_rst_n, 10)
+    @(posedge core_clk) disable iff (!rst_n || !core_held_rst_n)
+      $past(start, 10) && !$past(held, 11) && $past(core_held_rst_n, 1) && $past(core_held_rst_n, 2)
+      && $past(core_held_rst_n, 3) && $past(core_held_rst_n, 4) && $past(core_held_rst_n, 5)
+      && $past(core_held_rst_n, 6) && $past(core_held_rst_n, 7) && $past(core_held_rst_n, 8)
+      && $past(core_held_rst_n, 9) && $past(core_held_rst_n, 10)
       |-> (valid && center == $past(point, 10))
        || ($past(valid, 1) && $past(center, 1) == $past(point, 10))
        || ($past(valid, 2) && $past(center, 2) == $past(point, 10))

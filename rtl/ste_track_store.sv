@@ -2,10 +2,11 @@
 // The regularizer writes one half of a word of the current store with the bit mask, and the prefetch reads
 // whole words of the previous store. The two swap at the end of every frame. In stress mode each store
 // reads in every cycle in which it has no other access, and only the prefetch reads that are kept reach
-// the read data registers.
+// the read data registers. The macro wrappers take the reset that the memory self-test does not hold.
 module ste_track_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,
   input  logic        scan_en,
   input  logic        stress,
   input  logic        swap,
@@ -15,7 +16,16 @@ module ste_track_store (
   input  logic        read_valid,
   input  logic        read_keep,
   input  logic [8:0]  read_word,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic [1:0]  bist_access,
+  input  logic        bist_write,
+  input  logic [8:0]  bist_address,
+  input  logic        bist_invert,
+  input  logic        bist_alternate,
+  input  logic        expect_invert,
+  input  logic        expect_alternate,
+  output logic [1:0]  bist_mismatch
 );
 
   logic        current_b_q;
@@ -59,7 +69,7 @@ module ste_track_store (
 
   ste_sram_track u_store_a (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(sram_rst_n),
     .scan_en(scan_en),
     .enable(a_enable),
     .write(a_write),
@@ -68,12 +78,21 @@ module ste_track_store (
     .address(a_address),
     .write_data(word_data),
     .write_mask(word_mask),
-    .read_data(a_read_data)
+    .read_data(a_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access[0]),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch[0])
   );
 
   ste_sram_track u_store_b (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(sram_rst_n),
     .scan_en(scan_en),
     .enable(b_enable),
     .write(b_write),
@@ -82,7 +101,16 @@ module ste_track_store (
     .address(b_address),
     .write_data(word_data),
     .write_mask(word_mask),
-    .read_data(b_read_data)
+    .read_data(b_read_data),
+    .bist_enable(bist_enable),
+    .bist_access(bist_access[1]),
+    .bist_write(bist_write),
+    .bist_address(bist_address),
+    .bist_invert(bist_invert),
+    .bist_alternate(bist_alternate),
+    .expect_invert(expect_invert),
+    .expect_alternate(expect_alternate),
+    .bist_mismatch(bist_mismatch[1])
   );
 
   // previous store

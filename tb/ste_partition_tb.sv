@@ -32,6 +32,9 @@ module ste_partition_tb;
   logic                test_mode;
   logic [3:0]          scan_in;
   logic [3:0]          scan_out;
+  logic                mbist_start;
+  logic                mbist_done;
+  logic                mbist_fail;
 
   ste_partition dut (
     .core_clk(core_clk),
@@ -56,7 +59,10 @@ module ste_partition_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   // The first request of a frame must be offered within this many cycles of frame_start,
@@ -209,6 +215,7 @@ module ste_partition_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    mbist_start = 1'b0;
     period_ns = 8.474;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin

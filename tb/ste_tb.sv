@@ -31,6 +31,9 @@ module ste_tb;
   logic test_mode;
   logic [19:0] scan_in;
   logic [19:0] scan_out;
+  logic mbist_start;
+  logic mbist_done;
+  logic mbist_fail;
 
   ste_top dut (
     .core_clk(core_clk),
@@ -54,7 +57,10 @@ module ste_tb;
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   // run settings
@@ -386,6 +392,7 @@ module ste_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    mbist_start = 1'b0;
   endtask
 
   // core reset: rst_n falls now and rises after the given number of edges

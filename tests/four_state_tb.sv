@@ -60,7 +60,10 @@ module four_state_tb;
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(20'd0),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(1'b0),
+    .mbist_done(),
+    .mbist_fail()
   );
 
   function automatic void unknown(string name, logic [127:0] value, int width, string clock, int cycle);

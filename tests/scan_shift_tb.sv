@@ -46,7 +46,10 @@ module scan_shift_tb;
     .scan_en(1'b1),
     .test_mode(1'b1),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(1'b0),
+    .mbist_done(),
+    .mbist_fail()
   );
 `else
   ste_partition dut (
@@ -72,7 +75,10 @@ module scan_shift_tb;
     .scan_en(1'b1),
     .test_mode(1'b1),
     .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_out(scan_out),
+    .mbist_start(1'b0),
+    .mbist_done(),
+    .mbist_fail()
   );
 `endif
 
