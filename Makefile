@@ -10,7 +10,7 @@ ste_top_SDC := constraints/ste_top_func.sdc
 
 # Stage scripts of each level: the first file runs and sources the others.
 # The top is placed with its blocks' views, which are keyed with it.
-ste_partition_floorplan := flow/floorplan.tcl flow/pin_procs.tcl flow/pins/ste_partition.lef
+ste_partition_floorplan := flow/floorplan.tcl flow/pin_procs.tcl flow/pins/ste_partition.lef flow/pins/ste_partition.new flow/ste_partition_layer_rc.tcl
 ste_partition_scan := flow/scan.tcl
 ste_partition_pdn := flow/pdn.tcl
 ste_partition_place := flow/place.tcl flow/place_procs.tcl flow/spares.tcl
@@ -21,7 +21,7 @@ ste_partition_route := flow/detail_route.tcl flow/route_procs.tcl tools/router.t
 ste_partition_finish := flow/finish.tcl flow/route_procs.tcl tools/router.tcl
 ste_partition_eco := flow/eco.tcl flow/route_procs.tcl tools/router.tcl
 ste_top_BLOCKS := ste_partition
-ste_top_floorplan := flow/top_floorplan.tcl flow/pin_procs.tcl flow/pins/ste_top.lef
+ste_top_floorplan := flow/top_floorplan.tcl flow/pin_procs.tcl flow/pins/ste_top.lef flow/pins/ste_top.new flow/ste_top_layer_rc.tcl
 ste_top_scan := flow/scan.tcl
 ste_top_pdn := flow/top_pdn.tcl
 ste_top_place := flow/top_place.tcl flow/place_procs.tcl flow/spares.tcl
@@ -307,6 +307,14 @@ four-state-rejects:
 # older than the routed top is refused.
 PIN_REFERENCES := flow/pins
 TOP_ABSTRACT = $(HANDOFF)/ste_top/ste_top.lef
+# The estimates' wire resistance and capacitance, fitted to the extraction
+# of a level's routed layout (make layer-rc-LEVEL LAYER_RC_SOURCE="...",
+# then commit flow/LEVEL_layer_rc.tcl).
+LAYER_RC_SOURCE ?= the routed level in $(BUILD)
+layer-rc-%:
+	python3 scripts/layer_rc.py --source "$(LAYER_RC_SOURCE)" $(BUILD)/$*/8_route.def $(BUILD)/$*/8_route.spef \
+	  > flow/$*_layer_rc.tcl
+
 .PHONY: check-pins check-pins-rejects
 check-pins:
 	@status=0; \
@@ -318,13 +326,18 @@ check-pins:
 	fi; \
 	exit $$status
 
-# core_clk of a copy of the partition's reference, one track east
+# core_clk of a copy of the partition's reference, one track east, against
+# that reference alone; then release 1.x's abstract itself, which lacks the
+# pins added since.
 check-pins-rejects:
-	@mkdir -p $(OWN_CHECKS)
+	@mkdir -p $(OWN_CHECKS)/pins_reference
+	@cp $(PIN_REFERENCES)/ste_partition.lef $(OWN_CHECKS)/pins_reference/
 	@awk '/^  PIN core_clk$$/ { inside = 1 } inside && $$1 == "RECT" { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0 } \
 	  /^  END core_clk$$/ { inside = 0 } { print }' $(PIN_REFERENCES)/ste_partition.lef > $(OWN_CHECKS)/pins_moved.lef
 	@$(call expect_rejected,$(OWN_CHECKS)/pins_moved,python3 scripts/check_pins.py $(OWN_CHECKS)/pins_moved.lef \
-	  $(PIN_REFERENCES)/ste_partition.lef,^pins: ste_partition: FAIL: 1 pin differs (core_clk)$$)
+	  $(OWN_CHECKS)/pins_reference/ste_partition.lef,^pins: ste_partition: FAIL: 1 pin differs (core_clk)$$)
+	@$(call expect_rejected,$(OWN_CHECKS)/pins_unadded,python3 scripts/check_pins.py $(PIN_REFERENCES)/ste_partition.lef \
+	  $(PIN_REFERENCES)/ste_partition.lef,^pins: ste_partition: FAIL: 3 pins differ (mbist_done, mbist_fail, mbist_start)$$)
 
 # Spare cells of each level, listed with their places from its final DEF.
 # The list fails on a spare that is not fixed or whose output is connected.
@@ -454,7 +467,7 @@ breakdown = python3 scripts/power_breakdown.py --timer "$(POWER_TIMER)" --activi
   --top-spef $(1)/ste_top/final.spef --partition-spef $(1)/ste_partition/final.spef --name "$(3)" --out $(4)
 
 # Release 3.0's target: 10% below release 2.0's 184.85 mW
-POWER_TARGET_MW := 166.3
+POWER_TARGET_MW := 140.8
 .PHONY: power-breakdown power-baseline release-2.0-layout power-target power-target-rejects
 power-target:
 	python3 scripts/power_target.py --summary $(POWER_RUN)/virus_power.json --max-mw $(POWER_TARGET_MW)

@@ -69,6 +69,14 @@ set_input_delay {*}$outside -min 0.0 [get_ports frame_start]
 set_output_delay {*}$outside -max $port_budget [get_ports frame_done]
 set_output_delay {*}$outside -min 0.0 [get_ports frame_done]
 
+# memory self-test
+# The start comes from a flop of the top and the results go to its flops,
+# like every other crossing of the spine edge.
+set_input_delay {*}$outside -max $port_budget [get_ports mbist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports mbist_start]
+set_output_delay {*}$outside -max $port_budget [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$outside -min 0.0 [get_ports {mbist_done mbist_fail}]
+
 # scan
 set scan_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $port_budget $scan_inputs

@@ -75,6 +75,19 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {m_axis_tvalid m_axis_tdat
 set_input_delay {*}$core_outside -max $result_budget [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
 
+# core_clk: memory self-test
+# mbist_start is asynchronous and enters through a two-flop synchronizer,
+# so its path to the first stage gets a bound of one period instead of a
+# setup check, and no hold check.
+set_input_delay {*}$core_outside -max $reset_budget [get_ports mbist_start]
+set_input_delay {*}$core_outside -min 0.0 [get_ports mbist_start]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports mbist_start]
+set_false_path -hold -from [get_ports mbist_start]
+# mbist_done and mbist_fail are levels that the tester reads after the
+# test, so they take the scan ports' budget.
+set_output_delay {*}$core_outside -max $scan_budget [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {mbist_done mbist_fail}]
+
 # core_clk: scan
 set core_test_inputs [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core_outside -max $scan_budget $core_test_inputs

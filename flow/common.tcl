@@ -87,6 +87,26 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   lenient_queries
   source $::platform/setRC.tcl
+  if {[info exists ::layer_rc]} {
+    apply_layer_rc
+  }
+}
+
+# Wire estimates from the resistance and capacitance that the level's fit
+# gives each layer. Once the corners are defined, each corner takes the
+# capacitance with the scale that its extraction takes.
+proc apply_layer_rc {} {
+  uplevel #0 [list source $::layer_rc]
+  dict for {layer values} $::layer_rc_fit {
+    lassign $values resistance capacitance
+    if {[info exists ::capacitance_scale]} {
+      dict for {corner scale} $::capacitance_scale {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      }
+    } else {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
 }
 
 proc load_stage {name} {

@@ -57,12 +57,41 @@ proc reference_pins {path macro} {
   return $pins
 }
 
+# Pins added after the reference, one a line: name, layer and rectangle in
+# microns. A level without added pins has no such file.
+proc added_pins {path} {
+  set pins {}
+  if {![file exists $path]} {
+    return $pins
+  }
+  set channel [open $path r]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {![llength $words]} continue
+    if {[llength $words] != 6 || [llength [lmap value [lrange $words 2 end] { if {[string is double -strict $value]} continue; set value }]]} {
+      error "$path line $number: not a pin with a layer and a rectangle"
+    }
+    dict set pins [lindex $words 0] [lrange $words 1 end]
+  }
+  close $channel
+  return $pins
+}
+
 # Every signal port gets the layer and rectangle of its reference pin, and
 # each pin is read back, since place_pin may lengthen a pin below the
 # layer's least area.
 proc place_reference_pins {path} {
   set block [ord::get_db_block]
   set pins [reference_pins $path [$block getName]]
+  set added [added_pins [file rootname $path].new]
+  dict for {name pin} $added {
+    if {[dict exists $pins $name]} {
+      error "pin $name is both in $path and among the added pins"
+    }
+    dict set pins $name $pin
+  }
 
   set ports [lmap bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -100,5 +129,5 @@ proc place_reference_pins {path} {
   if {[llength $moved]} {
     error "[llength $moved] pins differ from $path once placed: [join $moved {, }]"
   }
-  puts "pins: [dict size $pins] placed as in $path"
+  puts "pins: [dict size $pins] placed as in $path, [dict size $added] of them added: [join [dict keys $added] {, }]"
 }

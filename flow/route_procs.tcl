@@ -430,10 +430,17 @@ proc hold_endpoints {bound} {
   return $slacks
 }
 
+# Each endpoint is written with the margin that hold repair kept for it: the
+# SRAMs' pins have their own.
 proc write_hold_endpoints {file bound} {
   set channel [open $file w]
   dict for {pin slack} [hold_endpoints $bound] {
-    puts $channel "$pin $slack"
+    set margin $::hold_margin
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] in $::macros} {
+      set margin [expr {$::hold_margin + $::sram_hold_margin}]
+    }
+    puts $channel "$pin $slack $margin"
   }
   close $channel
 }
@@ -441,8 +448,13 @@ proc write_hold_endpoints {file bound} {
 proc report_hold_loss {file stage} {
   set channel [open $file r]
   set before [dict create]
+  set margins [dict create]
   foreach line [split [string trim [read $channel]] "\n"] {
+    if {[llength $line] != 3} {
+      error "$file: '$line' is not an endpoint with its slack and margin"
+    }
     dict set before [lindex $line 0] [lindex $line 1]
+    dict set margins [lindex $line 0] [lindex $line 2]
   }
   close $channel
   if {![dict size $before]} {
@@ -462,13 +474,21 @@ proc report_hold_loss {file stage} {
   set losses [lsort -real -decreasing -index 0 $losses]
   set near [lsort -real -decreasing -index 0 $near]
   set over 0
+  set beyond 0
   foreach entry $losses {
-    if {[lindex $entry 0] <= $::hold_margin} break
-    incr over
+    lassign $entry loss pin
+    if {$loss > $::hold_margin} {
+      incr over
+    }
+    if {$loss > [dict get $margins $pin]} {
+      incr beyond
+    }
   }
   set count [llength $losses]
   puts [format "%s: hold loss from global route, fast: %d endpoints compared, %d lost more than the margin of %.3f ns" \
     $stage $count $over $::hold_margin]
+  puts [format "%s: hold loss beyond the endpoint's own margin (SRAM pins %.3f ns): %d of %d endpoints, %.2f%%" \
+    $stage [expr {$::hold_margin + $::sram_hold_margin}] $beyond $count [expr {100.0 * $beyond / $count}]]
   foreach share {0.5 0.99 0.999} {
     puts [format "%s: hold loss %.1f%% of endpoints at most %.3f ns" $stage [expr {100 * $share}] \
       [lindex $losses [expr {int((1 - $share) * $count)}] 0]]

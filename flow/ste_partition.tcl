@@ -83,6 +83,10 @@ set lane_array_under RM_IHPSG13_2P_256x32_c2_bm_bist
 set place_density 0.60
 set report_paths 20
 set near_critical 0.5
+# Placement and repair take each layer's resistance and capacitance from
+# the partition's own extraction, since the platform's resistance is 1.4 to
+# 5.8 times it (see the top's settings).
+set layer_rc flow/ste_partition_layer_rc.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves too. Clusters of up

@@ -89,7 +89,7 @@ set scan_flops {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set scan_exclude {*reset_sync.stage1_q*}
+set scan_exclude {*reset_sync.stage1_q* *u_mbist_start_sync.stage1_q*}
 
 # power grid
 set rail_width 0.44
@@ -113,6 +113,12 @@ set tap_size 10.0
 set place_density 0.55
 set report_paths 20
 set near_critical 0.5
+# The platform's wire resistance is 1.4 (Metal4, Metal5) to 5.8 (Metal2)
+# times what the extraction gives. An unbroken port wire across a channel
+# then read 0.322 ns at global route and 0.044 ns routed (s_axis_tdata[20],
+# fast corner), and hold repair left too little on such paths. Placement and
+# repair take the layers' resistance from the extraction instead.
+set layer_rc flow/ste_top_layer_rc.tcl
 
 # clock tree
 # core_clk reaches the top's registers, the track stores and the four

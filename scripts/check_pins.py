@@ -228,7 +228,25 @@ def compare_pin(name, new, reference):
     return lines
 
 
-def compare(new, reference):
+def read_added(path):
+    """Pins added after the reference: name, layer and rectangle a line."""
+    added = {}
+    if not path.exists():
+        return added
+    for number_of_line, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            if len(words) != 6:
+                raise InvalidOperation
+            added[words[0]] = (words[1], *(Decimal(value) for value in words[2:]))
+        except InvalidOperation:
+            raise LefError(f"{path} line {number_of_line}: not a pin with a layer and a rectangle") from None
+    return added
+
+
+def compare(new, reference, added):
     """Lines naming each difference, the differing header fields and the differing pins."""
     lines = []
     fields = []
@@ -248,6 +266,10 @@ def compare(new, reference):
     for name in sorted(reference["pins"].keys() | new["pins"].keys(), key=natural):
         if name not in new["pins"]:
             pin_lines = [f"{name}: missing, reference {place(reference['pins'][name])}"]
+        elif name not in reference["pins"] and name in added:
+            shapes = [shape for port in new["pins"][name]["ports"] for shape in port]
+            pin_lines = [] if shapes == [added[name]] else [
+                f"{name}: added pin {place(new['pins'][name])}, listed at {shape_text(added[name])}"]
         elif name not in reference["pins"]:
             pin_lines = [f"{name}: extra, {place(new['pins'][name])}"]
         else:
@@ -255,13 +277,16 @@ def compare(new, reference):
         if pin_lines:
             differing.append(name)
             lines += pin_lines
+    for name in sorted(added.keys() - new["pins"].keys(), key=natural):
+        differing.append(name)
+        lines.append(f"{name}: added pin missing, listed at {shape_text(added[name])}")
     return lines, fields, differing
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("new", help="abstract LEF to check")
-    parser.add_argument("reference", help="reference abstract LEF")
+    parser.add_argument("reference", help="reference abstract LEF; pins added since stand beside it in a .new file")
     args = parser.parse_args()
 
     level = Path(args.reference).stem
@@ -269,15 +294,17 @@ def main():
         reference = read_lef(args.reference)
         level = reference["name"]
         new = read_lef(args.new)
+        added = read_added(Path(args.reference).with_suffix(".new"))
     except LefError as error:
         print(f"pins: {level}: FAIL: {error}")
         return 1
 
-    lines, fields, differing = compare(new, reference)
+    lines, fields, differing = compare(new, reference, added)
     for line in lines:
         print(f"pins: {level}: {line}")
     if not lines:
-        print(f"pins: {level}: PASS: {len(reference['pins'])} pins equal")
+        listed = f", {len(added)} added where listed ({', '.join(added)})" if added else ""
+        print(f"pins: {level}: PASS: {len(reference['pins'])} pins equal{listed}")
         return 0
     reasons = [f"{', '.join(fields)} {'differs' if len(fields) == 1 else 'differ'}"] if fields else []
     if differing:

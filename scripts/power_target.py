@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The sustained workload's power against release 3.0's target, from the virus power check's summary."""
+"""The sustained workload's power against its bound, from the virus power check's summary."""
 
 import argparse
 import json

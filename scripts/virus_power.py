@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of the virus run against the sustained workload, from gate-level runs of the final netlists."""
+"""Power of the virus run against the sustained workload and the memory self-test, from gate-level runs of the
+final netlists."""
 
 import argparse
 import hashlib
@@ -251,12 +252,14 @@ def add_netlist_arguments(parser):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_netlist_arguments(parser)
-    parser.add_argument("--tests", nargs=2, default=["virus", "workload"], metavar=("HIGH", "LOW"),
-                        help="the run that must draw more, then the other")
+    parser.add_argument("--tests", nargs="+", default=["virus", "workload", "mbist_power"], metavar="TEST",
+                        help="the run that must draw more, then the others")
     parser.add_argument("--design", default=DESIGN, help="design file that lists the RTL package and the bench")
     parser.add_argument("--out", default="build/hier_checks/virus_power")
     args = parser.parse_args()
 
+    if len(args.tests) < 2:
+        fail("--tests needs the run that must draw more and at least one other")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     # Only a passing run writes the summary, so that the IR solve cannot take a stale figure.
@@ -304,15 +307,17 @@ def main():
         if share < args.min_pins:
             fail(f"the {test} run gives the activity of only {100 * share:.1f}% of the pins")
 
-    high, low = args.tests
+    high, low = args.tests[:2]
     ratio = powers[high] / powers[low] if powers[low] > 0 else float("inf")
-    if powers[high] <= powers[low]:
-        fail(f"{high} draws {1e3 * powers[high]:.2f} mW, not more than {low} at {1e3 * powers[low]:.2f} mW")
+    for other in args.tests[1:]:
+        if powers[high] <= powers[other]:
+            fail(f"{high} draws {1e3 * powers[high]:.2f} mW, not more than {other} at {1e3 * powers[other]:.2f} mW")
     summary.write_text(json.dumps(dict(
         result="PASS", high=high, low=low, ratio=ratio, design=args.design,
         netlists=[args.top_netlist, args.partition_netlist], spefs=[args.top_spef, args.partition_spef],
         runs=runs), indent=1) + "\n")
-    print(f"virus power: PASS: {high} {1e3 * powers[high]:.2f} mW, {low} {1e3 * powers[low]:.2f} mW, ratio {ratio:.2f}")
+    others = ", ".join(f"{test} {1e3 * powers[test]:.2f} mW" for test in args.tests[1:])
+    print(f"virus power: PASS: {high} {1e3 * powers[high]:.2f} mW, {others}, ratio to {low} {ratio:.2f}")
 
 
 if __name__ == "__main__":

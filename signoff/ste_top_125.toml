@@ -28,6 +28,15 @@ modes = ["func"]
 input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 
+# The self-test's ports have no locked budget. mbist_done and mbist_fail
+# are static levels read after the test and get the scan ports' budget;
+# mbist_start is asynchronous (its crossing is listed below).
+[[timing.port]]
+name = "mbist_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -48,6 +57,11 @@ scheme = "reset"
 from = ["rst_n", "iq_rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+reason = "the tester's asynchronous start of the memory self-test, taken through the two-flop synchronizer u_mbist_start_sync, whose stages reset to 1"
 
 # In test_mode the resets bypass their synchronizers, and the tester raises
 # them as scan inputs, away from any clock edge.
