@@ -179,6 +179,23 @@ clock-pictures:
 	    --title "$$level" --out $(BUILD)/$$level/clock_tree.png || exit 1; done
 
 # the worst clock-gating checks of each routed level, slow corner, 5% OCV
+.PHONY: bist-paths bist-paths-rejects
+bist-paths:
+	@mkdir -p $(HIER_CHECKS)/bist_paths
+	@for level in $(LEVELS); do for corner in slow fast; do \
+	  LEVEL=$$level CORNER=$$corner BUILD=$(BUILD) $(IR_POWER_TIMER) scripts/bist_paths.tcl \
+	    > $(HIER_CHECKS)/bist_paths/$${level}_$$corner.log 2>&1 || \
+	    { echo "bist paths: $$level $$corner: FAIL, see $(HIER_CHECKS)/bist_paths/$${level}_$$corner.log"; exit 1; }; \
+	  grep -q "^bist paths: $$level $$corner: [1-9][0-9]* BIST pins" $(HIER_CHECKS)/bist_paths/$${level}_$$corner.log || \
+	    { echo "bist paths: $$level $$corner: FAIL: no BIST pin found"; exit 1; }; \
+	  sed -n '/^bist paths: [a-z_]* /p; /Endpoint  *Delay/,/^$$/p' $(HIER_CHECKS)/bist_paths/$${level}_$$corner.log; done; done
+
+# a bound on BIST_EN's arrival that the partition cannot meet
+bist-paths-rejects:
+	@mkdir -p $(HIER_CHECKS)/rejects
+	@$(call expect_rejected,$(HIER_CHECKS)/rejects/bist_enable_late,env LEVEL=ste_partition CORNER=slow BUILD=$(BUILD) \
+	  BIST_EN_BOUND=0.5 $(IR_POWER_TIMER) scripts/bist_paths.tcl,^bist paths: ste_partition slow: FAIL: BIST_EN arrives)
+
 .PHONY: gate-paths
 gate-paths:
 	@mkdir -p $(HIER_CHECKS)/gate_paths
@@ -582,7 +599,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
 	$(MAKE) --no-print-directory power-target power-breakdown
-	$(MAKE) --no-print-directory check-pins
+	$(MAKE) --no-print-directory check-pins bist-paths gate-paths
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
 # configuration, all six draws side by side. The partition is drawn with its
