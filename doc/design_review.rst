@@ -23,7 +23,10 @@ Rows P1 to P6 come from a review of release 3.0's power plan (document
 "Power recovery plan"), made against the requirements, that plan, the run
 record of release 2.0's power and the RTL before the change. Row P7 was
 found by the top's gate-level runs in the first sign-off run of the gated
-design.
+design. Rows M1 to M15 come from a review of release 4.0's memory self-test
+plan (specification, section "Memory self-test"), made against the
+requirements, that plan and the SRAMs' datasheets, Liberty views and models.
+Rows M16 and M17 were found while building release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +601,135 @@ design.
        gate level with the first random start (sign-off ``gatesim``, 0 of 24).
      - ``ste_clock_gate`` holds its gate open while the reset is asserted
        (enable OR not ``rst_n``), so every gated register sees clock edges in
-       reset, as a register on the free clock does.
+       reset, as a register on the free clock does. The fault lay only in the
+       simulation's start: these registers have an asynchronous reset, which
+       in silicon clears them by its level with or without a clock edge.
+       The gates stay open because the sign-off's gate-level runs, which
+       start from random states with the reset already low, are the check of
+       record and must see what silicon does, and the open gate changes no
+       function, since the reset overrides the data. It costs clock power
+       in reset and, since release 4.0, during the self-test's hold.
      - Sign-off ``gatesim`` of both levels, four starts a test (random 1 to 3
        and all ones)
+   * - M1
+     - high
+     - The result registers cannot be read: an unload needs ``test_mode``,
+       which may change only while ``rst_n`` is asserted, and the plan
+       cleared the records on ``rst_n``.
+     - The records have no reset, are cleared by a start and loaded at a
+       memory's first mismatch; the unload sequence is written in the
+       specification.
+     - test=mbist_faults (records read after a reset); scan shift of the
+       final netlists
+   * - M2
+     - high
+     - Held in reset as by ``rst_n``, the wrappers' read registers would
+       stay 0, and every read of ones would fail on a good die.
+     - The wrappers' read registers, gates and comparisons take the un-held
+       reset; only the functional logic is held.
+     - test=mbist, fault-free, at RTL and gate level
+   * - M3
+     - medium
+     - Passes 2 and 3 read the search tile's port A, which had no read
+       register.
+     - The search tile's read register takes port A's data in passes 2 and
+       3.
+     - test=mbist_faults, a stuck read bit on port A of the search tile
+   * - M4
+     - medium
+     - The record holds no failing bit, so a failing cell, column or word
+       look alike.
+     - Not changed, since the flag, first address and element are what the
+       test must give. Written in the specification as a limit.
+     - \-
+   * - M5
+     - medium
+     - The new logic might not fit the partition's frozen outline at 52%.
+     - Measured: 385,885 um2 of cells synthesized (+3.3%), 51.2% as sized
+       at the floorplan, the outline unchanged.
+     - Floorplan stage; the floorplan checks in CI
+   * - M6
+     - medium
+     - The test's SRAM power is about 78 mW, not 15 mW, so the test draws
+       about 175 mW, near the virus's 216.83 mW.
+     - Estimate corrected; ``make virus-power`` runs ``test=mbist_power``
+       and fails unless the virus draws more.
+     - ``make virus-power``
+   * - M7
+     - medium
+     - No Liberty view times ``BIST_EN``, so a late ``BIST_EN`` would break
+       the datasheet's rule unseen.
+     - ``BIST_EN`` changes two cycles from any operation by the sequence,
+       an assertion in the controller checks the idle cycles, and ``make
+       bist-paths`` holds its latest arrival to two periods.
+     - Assertion ``bist_enable_idle`` in every bench run; ``make bist-
+       paths``
+   * - M8
+     - medium
+     - No bench run covered the self-test.
+     - Bench runs test=mbist and test=mbist_faults at both levels.
+     - Sign-off ``bench``, ``gatesim``, ``mutants``
+   * - M9
+     - low
+     - ``rst_n`` in mid-test, or a capture, changes ``BIST_EN`` next to an
+       operation.
+     - ``BIST_EN`` is also off in ``test_mode``, so a capture never
+       switches a macro. A reset in mid-test may write the word under
+       access, which does no harm, since the test has lost the contents.
+     - test=mbist (reset in mid-test)
+   * - M10
+     - low
+     - A start drops ``m_axis_tvalid`` or ``req_valid`` without a transfer.
+     - The interface and the specification state it, as for a reset.
+     - test=mbist
+   * - M11
+     - low
+     - The two-port never has both ports busy in one cycle, so a fault
+       between them escapes.
+     - Not changed; written as a limit of the test.
+     - \-
+   * - M12
+     - low
+     - A write then read of one word across the two ports also happens from
+       M4 to M5 at address 0.
+     - Both boundaries listed.
+     - test=mbist_faults (two-port faults)
+   * - M13
+     - low
+     - The counts were approximate and the start had no pulse width.
+     - Exact counts (10,253 edges at the top's port, 10,248 at a
+       partition's); ``mbist_start`` high and low for at least three
+       periods; a new start only after ``mbist_done``.
+     - test=mbist
+   * - M14
+     - low
+     - The top's self-test ports had no budget.
+     - ``mbist_start`` is a listed asynchronous crossing with a one-period
+       bound; ``mbist_done`` and ``mbist_fail`` take the scan ports'
+       budget.
+     - Sign-off ``constrained``, ``ports``, ``crossings``
+   * - M15
+     - low
+     - The records shared the sequencer's gate, against the rule that
+       registers share a gate only when they load together.
+     - Each memory's records have their own gate, enabled by a start or
+       that memory's first mismatch.
+     - Synthesis; sign-off ``equiv``
+   * - M16
+     - medium
+     - Synthesis removed the result registers, which nothing but a scan
+       unload reads.
+     - They are kept by an attribute in the RTL.
+     - Synthesis cell count; scan shift of the final netlists
+   * - M17
+     - medium
+     - At the top, 1% of hold endpoints lost more than the 0.10 ns margin
+       from global to detailed route (release 3.0). The platform's wire
+       resistance is 1.4 to 5.8 times the extraction's, so a 1.1 mm port
+       wire across a channel, where no row takes a repeater, read 0.322 ns
+       at global route and 0.044 ns routed.
+     - Each level's estimates take resistance and capacitance fitted to its
+       own extraction, with capacitance scaled by corner as the
+       extraction's is; each endpoint's loss is judged against the margin
+       its repair kept.
+     - Route stage's hold-loss report

@@ -26,6 +26,7 @@ PARTITION_UNITS = {
     "u_peak": "peak finder",
     "u_kernel_strip": "kernel strip SRAM", "u_search_tile": "search tile SRAM",
     "u_sums": "running sums SRAM", "u_map": "correlation map SRAM",
+    "u_mbist": "memory self-test", "mbist_start_q": "memory self-test",
 }
 TOP_UNITS = {
     "u_parser": "packet parser", "u_request_arbiter": "tile-request arbiter",
@@ -33,6 +34,9 @@ TOP_UNITS = {
     "u_config": "configuration", "u_core_reset_sync": "configuration",
     "u_track_store.u_store_a": "track store A", "u_track_store.u_store_b": "track store B",
     "u_track_store": "track-store control", "u_iq_passthrough": "I/Q pass-through",
+    "u_mbist": "memory self-test", "u_mbist_start_sync": "memory self-test",
+    "partition_done_q": "memory self-test", "partition_fail_q": "memory self-test",
+    "mbist_done_q": "memory self-test", "mbist_fail_q": "memory self-test",
 }
 CLASSES = ["register clock pins", "register data", "clock buffers and gates", "combinational", "SRAMs"]
 REGISTER = re.compile(r"^sg13g2_s?dfr|^sg13g2_s?df|^sg13g2_dl")
