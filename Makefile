@@ -661,6 +661,9 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: backend-%
 	@$(if $(filter $*,$(BLOCK_LEVELS)),true,for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(call handoff_env,$*) $(call handoff_run,$*,flow/handoff_views.tcl,$*_views_$$corner); done)
 	@$(MAKE) --no-print-directory spare-list-$*
+	@$(if $(filter $*,$(BLOCK_LEVELS)),true,python3 scripts/scan_chains.py --top $(BUILD)/ste_top/final.v \
+	  --partition $(BUILD)/ste_partition/final.v --positions $(BUILD)/ste_top/mbist_results.csv \
+	  --select 'u_mbist\.fail(_address|_pass|_element)?_q' > $(HANDOFF_LOGS)/$*_chains.log)
 	@python3 scripts/handoff.py level $* --build $(BUILD) --out $(HANDOFF) $(if $(filter $*,$(BLOCK_LEVELS)),--block) \
 	  --forbid $(HANDOFF_TOOL_NAMES)
 

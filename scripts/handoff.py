@@ -154,6 +154,14 @@ def level_files(args):
     add(f"{level}_spare_cells.csv", results / "spare_cells.csv", f"spare-list-{level} (scripts/spare_cells.py)", True,
         "spare cells of the final layout, for metal-only changes")
 
+    # the chains' places of the memory self-test's result registers, traced
+    # through the partitions, on the top alone
+    if not args.block and args.level == "ste_top":
+        add(f"{level}_mbist_results.csv", results / "mbist_results.csv",
+            f"{handoff_stage} (scripts/scan_chains.py)", True,
+            "scan-chain places of every self-test result register; unload_shift is the shift after which "
+            "scan_out shows it")
+
     # constraints of each mode, as written and as resolved on the layout
     (folder / "constraints").mkdir(exist_ok=True)
     for sdc in sorted(Path("constraints").glob(f"{level}_*.sdc")):

@@ -109,21 +109,24 @@ def trace(netlist, chains):
         element = netlist.next_element(f"scan_in[{chain}]", stop)
         flops = []
         blocks = []
+        order = []
         while element and element[0] != "port":
             if element[0] == "flop":
                 flops.append(element[1])
+                order.append(element[1])
                 element = netlist.next_element(netlist.pins[element[1]]["Q"], stop)
             else:
                 _, name, pin = element
                 index = int(pin[len("scan_in["):-1])
                 blocks.append((name, index))
+                order.append((name, index))
                 out = netlist.pins[name][f"scan_out[{index}]"]
                 element = netlist.next_element(out, stop)
         if element is None:
-            rows.append((chain, None, [], blocks, ""))
+            rows.append((chain, None, [], blocks, "", order))
             continue
         clocks = sorted({netlist.clock_of(flop) for flop in flops})
-        rows.append((chain, stop, flops, blocks, " ".join(clocks)))
+        rows.append((chain, stop, flops, blocks, " ".join(clocks), order))
     return rows
 
 
@@ -131,6 +134,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="build/ste_top/final.v")
     parser.add_argument("--partition", default="build/ste_partition/final.v")
+    parser.add_argument("--positions", metavar="CSV",
+                        help="also write every flop's chain and place, counted from scan_in, and the shift after "
+                             "which an unload shows it at scan_out")
+    parser.add_argument("--select", metavar="REGEX", help="write only the flops whose names match")
     args = parser.parse_args()
 
     partition = Netlist(args.partition, {})
@@ -140,7 +147,8 @@ def main():
     failed = False
     chained = 0
     print("chain  flops  clock      first flop -> last flop")
-    for chain, stop, flops, blocks, clock in trace(top, 20):
+    places = []
+    for chain, stop, flops, blocks, clock, order in trace(top, 20):
         if stop is None:
             print(f"{chain:5}  chain does not reach scan_out[{chain}]")
             failed = True
@@ -148,7 +156,7 @@ def main():
         count = len(flops)
         first, last = (flops[0], flops[-1]) if flops else ("", "")
         for name, index in blocks:
-            _, inner_stop, inner_flops, _, inner_clock = inner[index]
+            _, inner_stop, inner_flops, _, inner_clock, _ = inner[index]
             if inner_stop is None:
                 print(f"{chain:5}  {name} chain {index} does not reach its scan_out")
                 failed = True
@@ -158,6 +166,14 @@ def main():
             last = f"{name}/{inner_flops[-1]}"
             clock = clock or top.clock_of(name, "core_clk")
         chained += count
+        sequence = []
+        for item in order:
+            if isinstance(item, tuple):
+                sequence += [f"{item[0]}/{flop}" for flop in inner[item[1]][2]]
+            else:
+                sequence.append(item)
+        for position, flop in enumerate(sequence, 1):
+            places.append((chain, position, len(sequence), len(sequence) - position, flop))
         where = f" via {', '.join(f'{name} chain {index}' for name, index in blocks)}" if blocks else ""
         print(f"{chain:5}  {count:5}  {clock:10} {first} -> {last}{where}")
 
@@ -166,6 +182,15 @@ def main():
     flops = sum(1 for name in top.cells if top.is_flop(name)) + \
         blocks * sum(1 for name in partition.cells if partition.is_flop(name))
     print(f"{chained} of {flops} scan flops on the chains")
+    if args.positions:
+        with open(args.positions, "w") as channel:
+            channel.write("chain,position,length,unload_shift,flop\n")
+            selected = [row for row in places if not args.select or re.search(args.select, row[4])]
+            if not selected:
+                print(f"no flop on the chains matches {args.select}")
+                sys.exit(1)
+            for row in selected:
+                channel.write(",".join(str(value) for value in row) + "\n")
     if chained != flops:
         failed = True
     sys.exit(1 if failed else 0)
