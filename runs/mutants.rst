@@ -504,3 +504,156 @@ The survivors are those of the first draws, renumbered, or fewer, with two
 that are new: the partition's default 33, the loader's ``search_seq_q``
 never reset (not proved; it is loaded at each restart), and the top's
 seed 2 110, the window's coarse gate term held at 1 (design review P3).
+
+Survivors of release 3.0, answered
+==================================
+
+The six draws of the final RTL left 29 survivors: 6 in the top's default
+draw, 8 in its seed-2 draw and 3 in its seed-3 draw, and 3, 7 and 2 in the
+partition's. Each was read against the RTL and the specification for every
+input that the interface allows at the ports of the level that drew it, so
+a top mutant counts as seen only at the top's ports. None of them changes a
+port or a register that an output can see, except three that change the
+order of a partition's kernel and search requests. The specification fixes
+no such order, so a test that caught them would test the loader's choice
+and not the specification. No bench test was added, and the bench times
+stay as they were: 2.5 to 2.9 s of simulation for the partition bench's
+eight runs and 70 to 89 s for the top's twelve, in two sign-off runs of
+each on this RTL as the machine's load varied.
+
+The reasons were checked in simulation on copies of the RTL outside the
+repository, built with Verilator as the sign-off builds its benches. The
+copies were not kept.
+
+* The four mutations that need inputs the top never gives a partition (top
+  default 99, seed 2 6 and 105, seed 3 7), applied to the partition, are
+  caught by its own bench: 99 in seven runs ("no request offered 24 cycles
+  after frame_start with treq_ready low"), 6 in seven runs ("request
+  withdrawn or changed before its transfer"), 105 and 7 in ``test=centers``
+  (the watchdog).
+* Twelve mutations that are argued to reach nothing were applied
+  together (top default 0, 13, 97, 100, seed 2 34, 93, 109, seed 3 98,
+  and partition default 3, 4, seed 2 27, 99), and staging word 5 was
+  loaded in every cycle with inverted data in place of top seed 2 110 and
+  partition seed 2 95. All 20 runs of both benches pass. The sample
+  window's own assertion on port B fails on mutant 0 in every run, but
+  mutant runs leave assertions out.
+* The seven lost resets, together, pass every run of the partition bench
+  from random and all-ones starts (``+verilator+rand+reset+2`` and ``+1``)
+  with three seeds, and every run of the top's from random starts with
+  two.
+* Each of the three order mutations passes every run of both benches, and
+  the workload's point time stays at 1,152 cycles.
+* ``make virus-figures`` on a copy with mutant 98 of the top's seed-3 draw
+  fails (kernel strip 0.265, search tile A 0.112 and B 0.688, running sums
+  0.391, correlation map 0.198, each against 1.0), and passes on the true
+  RTL. No bench run sees it, since stress reads are discarded.
+
+Partition seed-2 mutants 95 and 99 are the staging-word survivors that
+section "Clock gates (release 3.0)" left unexplained. Reasons that rest on
+the schedule are marked "not proved". The others follow from the RTL
+lines they name and the 4-cycle minimum of ``rst_n``.
+
+===============  ============================================  ====================================================
+Draw, No.        Mutant                                        Why no output sees it
+===============  ============================================  ====================================================
+Top default 0    ``search_read`` stuck at 1 in the sample      Port B also reads outside the fetch, and staging
+                 window (partition 1)                          word 5 is loaded in the second pass of a lateral
+                                                               lag. That word reaches only tap 19, which only lane
+                                                               12 reads, and lane 12 is idle and gated in that
+                                                               pass. The other words are loaded again before the
+                                                               window takes them. Not proved
+Top default 13   ``fetch_kernel_slot[1]`` inverted at a        The slot is read only while ``fetch_run`` is high.
+                 restart (partition 3)                         In ``ste_top`` a restart comes only after the
+                                                               partition's last hand-over, with ``fetch_run`` low,
+                                                               and the next point's start loads the slot. Not
+                                                               proved
+Top default 93   Bit 2 of ``search_seq_q`` held at 0           The count wraps at 4, so from the fifth search on a
+                 (partition 0)                                 search whose center is held goes ahead of any
+                                                               kernel. Only the order of requests at ``req_*``
+                                                               changes, which the specification leaves free.
+                                                               Results and the point time are unchanged. Not
+                                                               proved
+Top default 97   ``div_last_q[0]`` stuck at 0 (partition 2)    A pass issues a lag every 4 cycles and a division
+                                                               takes 7, so divider 0 takes the even lags of a pass.
+                                                               A point's last lag is lane 11 of its second pass,
+                                                               an odd one. Not proved
+Top default 99,  ``~treq_valid`` inverted, and                 They differ only while ``treq_ready`` is low and an
+top s2 6         ``~treq_valid | treq_ready`` stuck at 1, in   entry is pending. In ``ste_top`` the ready is low
+                 the loader's request load (partitions 2, 0)   only while the arbiter holds two requests of the
+                                                               partition, which are both of its entries. The
+                                                               partition bench catches both. Not proved
+Top default      ``lag_valid`` or ``|stage_valid_q`` stuck at  The normalizer's clock then runs while it is idle.
+100, part.       1, or ``stage_valid_q[9]`` inverted, in the   Its valids, setup flags and dividers are 0 then and
+default 3,       normalizer's busy term                        stay 0. Only ``product_q`` changes, and every
+part. s3 19                                                    register that reads it loads one cycle after a busy
+                                                               cycle that reloaded it. Bit 9 is set only while
+                                                               ``normalize_run`` is high, so s3 19 keeps busy high
+                                                               too. Not proved
+Part. default 4  Bit 1 of the running-sum write limit 24       Lane 12 of the second pass also writes its stale
+                 inverted (26)                                 sums to lag 0 of the next lateral lag, which the
+                                                               next slot rewrites in cycle 1 before the normalizer
+                                                               reads it in cycle 2, or to word 225, which nothing
+                                                               reads. Not proved
+Part. default    ``search_seq_q`` never reset                  It is read only while ``frame_active`` is high, and
+33                                                             ``frame_active`` rises only at a restart, which
+                                                               clears the count on the same edge
+Part. s2 13      The kernel strip's ``read_data`` never reset  Only the first kernel word of a fetch that starts
+                                                               from idle takes it, and that word reaches the lanes
+                                                               in slot cycles 60 to 63, before the pass, with the
+                                                               lanes and the kernel sums gated. Not proved
+Part. s2 106     The kernel strip's ``read_q`` never reset     Its input is 0 while ``fetch_run`` is held in reset,
+                                                               so it is 0 from the reset's first edge
+Part. s3 9       The search tile's ``read_data`` never reset   A staging word loads only two cycles after a read,
+                                                               one cycle after that read has loaded ``read_data``
+Top s2 15        Track store A's ``keep_q`` never reset        Its input is ``current_b_q & read_keep``, and
+                                                               ``current_b_q`` is held at 0 in reset, so it is 0
+                                                               from the reset's first edge
+Part. s2 25      ``info_point`` never reset                    Its gate is open in reset and its input
+                                                               ``compute_point_q`` is held at 0, so it takes 0 on
+                                                               the reset's first edge
+Top s2 4         The sample window's ``window_q`` never reset  The lanes and the running sums read the taps only
+                 (partition 2)                                 with their gates open, in a pass, and the window is
+                                                               loaded in full at slot cycle 63 before a point's
+                                                               first pass. Not proved
+Part. s2 27      Bit 0 of the constant in ``curvature <= 0``   With c = 1 in the lateral axis the mutant clears
+                 inverted, for ``frac_x_q``                    ``frac_x_q`` in SETUP, but the true test still goes
+                                                               on to DIVIDE, and STORE writes the fraction before
+                                                               RESULT reads it
+Part. s2 29,     ``search_eligible`` stuck at 1, and           Only the order of kernel and search requests
+top s3 29        ``kernel_seq_q <= search_seq_q`` stuck at 0,  changes. A kernel is still asked for at least a
+                 in the loader's kernel allocation             point's time before its pass, so results and the
+                 (partition 0 at the top)                      point time are unchanged. Not proved
+Part. s2 95,     Staging word 5's gate enable stuck at 0, and  With 13 lanes word 5 holds rows 20 to 23 in the
+top s2 110       its ``window_busy`` term stuck at 1           first pass, past tap 19, and row 32 in the second,
+                 (partition 3)                                 where it reaches only tap 19 of idle lane 12
+Part. s2 99      ``read_q2`` stuck at 1 in staging word 1's    Word 1 then also loads in slot cycle 58 after a
+                 enable                                        fetch ends. The window takes it at cycle 63, where
+                                                               ``compute_run`` falls, and the next fetch reloads
+                                                               every word first. Not proved
+Top s2 34        Bit 1 of ``product_q`` stuck at 0 in the      The bit reaches the mantissa only for a product
+                 normalizer's mantissa shift (partition 0)     under 2^17. ``ma * ma`` has bit 1 clear. ``vk`` and
+                                                               ``vs`` are 0 or 3 modulo 4 and never 1 to 3, so
+                                                               ``mk * ms`` under 2^17 is 0 or 1 modulo 4
+Top s2 93        The ``SETUP`` match inverted for              The clear then acts in READ instead, from the last
+                 ``good_z_q`` (partition 1)                    READ cycle with the final neighbours, and STORE
+                                                               still sets the flag. It is read only in RESULT. Not
+                                                               proved
+Top s2 105,      The center skid buffer's hold of              In ``ste_top`` the loader never refuses a center,
+top s3 7         ``main_valid_q`` inverted, and its drain      since a slot's next center is sent only after the
+                 held high (partition 3)                       slot's previous point was searched, so the drain is
+                                                               always high. The partition bench catches both. Not
+                                                               proved
+Top s2 109       The restart condition lost for                At a restart in ``ste_top`` ``frame_active`` is
+                 ``fetch_half`` (partition 2)                  low, so the slot-54 branch does not load
+                                                               ``fetch_half`` either. Not proved
+Top s3 98        Every configuration beat loads ``stress``     Beat 1 clears partition 2's stress mode. Stress
+                 (partition 2)                                 reads are discarded, so no port shows it, but
+                                                               ``make virus-figures`` catches it
+===============  ============================================  ====================================================
+
+The draws keep their counts, and the seed-2 draws still meet the 26-of-30
+bar with no margin at both levels. The weaknesses that remain: no bench run
+catches a lost stress mode, which only ``make virus-figures`` measures, and
+the order of a partition's requests is checked by no test, since the
+specification leaves it free.
