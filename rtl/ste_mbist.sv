@@ -21,6 +21,7 @@ module ste_mbist #(
   output logic                 done,
   output logic                 fail,
   output logic                 bist_enable,
+  output logic                 bist_clock_enable,
   output logic [MEMORIES-1:0]  bist_access,
   output logic                 bist_write,
   output logic [ADDRESS_W-1:0] bist_address,
@@ -209,6 +210,7 @@ module ste_mbist #(
 
   // operation to the macros
   assign bist_enable = enable_q & ~scan_en & ~test_mode;
+  assign bist_clock_enable = running_q;
   assign bist_write = (element_q == 3'd0) | phase_q;
   assign bist_address = address_q;
   assign bist_invert = phase_q ^ ((element_q == 3'd2) | (element_q == 3'd4));

@@ -40,6 +40,7 @@ module ste_partition
   logic                       mbist_start_q;
   logic                       mbist_hold;
   logic                       bist_enable;
+  logic                       bist_clock_enable;
   logic [3:0]                 bist_access;
   logic                       bist_write;
   logic [7:0]                 bist_address;
@@ -184,6 +185,7 @@ module ste_partition
     .done(mbist_done),
     .fail(mbist_fail),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access),
     .bist_write(bist_write),
     .bist_address(bist_address),
@@ -332,6 +334,7 @@ module ste_partition
     .write_data(kernel_write_data),
     .read_data(kernel_read_data),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access[0]),
     .bist_write(bist_write),
     .bist_address(bist_address),
@@ -354,6 +357,7 @@ module ste_partition
     .read_addr(search_read_addr),
     .read_data(search_read_data),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access[1]),
     .bist_write(bist_write),
     .bist_address(bist_address),
@@ -431,6 +435,7 @@ module ste_partition
     .write_data(sums_write_data),
     .read_data(sums_read_data),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access[2]),
     .bist_write(bist_write),
     .bist_address(bist_address),
@@ -478,6 +483,7 @@ module ste_partition
     .write_data(lag_r2),
     .read_data(map_read_data),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access[3]),
     .bist_write(bist_write),
     .bist_address(bist_address),

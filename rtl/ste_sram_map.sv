@@ -11,6 +11,7 @@ module ste_sram_map (
   input  logic [15:0] write_data,
   output logic [15:0] read_data,
   input  logic        bist_enable,
+  input  logic        bist_clock_enable,
   input  logic        bist_access,
   input  logic        bist_write,
   input  logic [7:0]  bist_address,
@@ -28,6 +29,7 @@ module ste_sram_map (
   logic [15:0] dout;
   logic        bist_read;
   logic        bist_read_q;
+  logic        bist_clk;
   logic        compare_q;
   logic [15:0] bist_data;
   logic [15:0] expected;
@@ -50,7 +52,7 @@ module ste_sram_map (
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BM({16{1'b1}}),
-    .A_BIST_CLK(clk),
+    .A_BIST_CLK(bist_clk),
     .A_BIST_EN(bist_enable),
     .A_BIST_MEN(bist_access),
     .A_BIST_WEN(bist_write),
@@ -64,10 +66,29 @@ module ste_sram_map (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
+    end else begin
+      read_q <= access_read;
+    end
+  end
+
+  // The BIST clock pins run only from the start to the end of a test (and in
+  // reset and shift), through a gate of their own. It is open whenever
+  // BIST_EN can change, so the macro's clock multiplexer always switches
+  // between two copies of one clock.
+  ste_clock_gate u_bist_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(bist_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  // self-test reads, two cycles to their comparison
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bist_read_q <= 1'b0;
       compare_q <= 1'b0;
     end else begin
-      read_q <= access_read;
       bist_read_q <= bist_read;
       compare_q <= bist_read_q;
     end

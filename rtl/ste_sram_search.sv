@@ -11,6 +11,7 @@ module ste_sram_search (
   input  logic [7:0]  read_addr,
   output logic [31:0] read_data,
   input  logic        bist_enable,
+  input  logic        bist_clock_enable,
   input  logic        bist_access,
   input  logic        bist_write,
   input  logic [7:0]  bist_address,
@@ -29,6 +30,7 @@ module ste_sram_search (
   logic        bist_read;
   logic        bist_port_a;
   logic        bist_read_q;
+  logic        bist_clk;
   logic        read_port_a_q;
   logic        compare_q;
   logic [31:0] bist_data;
@@ -51,7 +53,7 @@ module ste_sram_search (
     .A_DLY(1'b1),
     .A_DOUT(dout_a),
     .A_BM({32{1'b1}}),
-    .A_BIST_CLK(clk),
+    .A_BIST_CLK(bist_clk),
     .A_BIST_EN(bist_enable),
     .A_BIST_MEN(bist_access & bist_port_a),
     .A_BIST_WEN(bist_write),
@@ -68,7 +70,7 @@ module ste_sram_search (
     .B_DLY(1'b1),
     .B_DOUT(dout_b),
     .B_BM({32{1'b1}}),
-    .B_BIST_CLK(clk),
+    .B_BIST_CLK(bist_clk),
     .B_BIST_EN(bist_enable),
     .B_BIST_MEN(bist_access & ~bist_port_a),
     .B_BIST_WEN(bist_write),
@@ -82,11 +84,30 @@ module ste_sram_search (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
+    end else begin
+      read_q <= read;
+    end
+  end
+
+  // The BIST clock pins run only from the start to the end of a test (and in
+  // reset and shift), through a gate of their own. It is open whenever
+  // BIST_EN can change, so the macro's clock multiplexer always switches
+  // between two copies of one clock.
+  ste_clock_gate u_bist_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(bist_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  // self-test reads, two cycles to their comparison
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bist_read_q <= 1'b0;
       read_port_a_q <= 1'b0;
       compare_q <= 1'b0;
     end else begin
-      read_q <= read;
       bist_read_q <= bist_read;
       read_port_a_q <= bist_read & bist_swap;
       compare_q <= bist_read_q;

@@ -12,6 +12,7 @@ module ste_sram_track (
   input  logic [63:0] write_mask,
   output logic [63:0] read_data,
   input  logic        bist_enable,
+  input  logic        bist_clock_enable,
   input  logic        bist_access,
   input  logic        bist_write,
   input  logic [8:0]  bist_address,
@@ -28,6 +29,7 @@ module ste_sram_track (
   logic        read_clk;
   logic        bist_read;
   logic        bist_read_q;
+  logic        bist_clk;
   logic        compare_q;
   logic [63:0] bist_data;
   logic [63:0] expected;
@@ -46,7 +48,7 @@ module ste_sram_track (
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
     .A_BM(write_mask),
-    .A_BIST_CLK(clk),
+    .A_BIST_CLK(bist_clk),
     .A_BIST_EN(bist_enable),
     .A_BIST_MEN(bist_access),
     .A_BIST_WEN(bist_write),
@@ -60,10 +62,29 @@ module ste_sram_track (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       keep_q <= 1'b0;
+    end else begin
+      keep_q <= keep;
+    end
+  end
+
+  // The BIST clock pins run only from the start to the end of a test (and in
+  // reset and shift), through a gate of their own. It is open whenever
+  // BIST_EN can change, so the macro's clock multiplexer always switches
+  // between two copies of one clock.
+  ste_clock_gate u_bist_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(bist_clock_enable),
+    .scan_en(scan_en),
+    .gated_clk(bist_clk)
+  );
+
+  // self-test reads, two cycles to their comparison
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bist_read_q <= 1'b0;
       compare_q <= 1'b0;
     end else begin
-      keep_q <= keep;
       bist_read_q <= bist_read;
       compare_q <= bist_read_q;
     end

@@ -46,6 +46,7 @@ module ste_top (
   logic       mbist_done_q;
   logic       mbist_fail_q;
   logic       bist_enable;
+  logic       bist_clock_enable;
   logic [1:0] bist_access;
   logic       bist_write;
   logic [8:0] bist_address;
@@ -162,6 +163,7 @@ module ste_top (
     .done(top_done),
     .fail(top_fail),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access),
     .bist_write(bist_write),
     .bist_address(bist_address),
@@ -335,6 +337,7 @@ module ste_top (
     .read_word(store_read_word),
     .read_data(store_read_data),
     .bist_enable(bist_enable),
+    .bist_clock_enable(bist_clock_enable),
     .bist_access(bist_access),
     .bist_write(bist_write),
     .bist_address(bist_address),
