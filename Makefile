@@ -275,6 +275,7 @@ ci-function:
 	$(SIGNOFF) run signoff/ste_partition_125.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/ste_partition_125
 	$(SIGNOFF) run signoff/ste_top_125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(CI)/ste_top_125
 	$(MAKE) --no-print-directory bench-wrap
+	$(MAKE) --no-print-directory bench-mbist
 
 ci-early: ci-flow views-ste_partition synth-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition_125.early
@@ -427,6 +428,77 @@ bench-wrap-rejects:
 	@$(call expect_rejected,$(WRAP_REJECTS)/frame_stops,$(call bench_wrap_run,rejects/frame_stops,\
 	  $(patsubst rtl/%,$(WRAP_REJECTS)/rtl/%,$(call design_list,designs/ste_top.json,design["files"])),\
 	  $(call design_list,designs/ste_top.json,design["bench"]["files"])),$(WRAP_STOPPED))
+
+# The self-test's macro and fault checks. Bench modules bound into the kit's SRAM
+# macros watch every BIST operation and inject the faults, and one bound into each
+# controller reads the result registers. The sign-off's bench may not reach inside the
+# design, so these runs are our own checks, on the benches built with those modules.
+BENCH_MBIST := $(BUILD)/bench_mbist
+MBIST_SITES := tb/ste_mbist_sites.sv
+
+# $(call bench_mbist_run,NAME,DESIGN FILE,RTL FILES[,STARTS]) builds the design's bench
+# with the bench modules and runs test=mbist and test=mbist_faults, once from each start
+# (random1 to random3, ones; none given: the bench's own). It exits 1 unless each run's
+# last line is BENCH PASS and nothing failed before it.
+bench_mbist_run = ( folder=$(BENCH_MBIST)/$(1); mkdir -p $$folder && \
+  python3 scripts/liberty_models.py $(BENCH_CELLS) $$folder/cells.sv --cells $(3) > /dev/null && \
+  printf '%s\n' $$folder/cells.sv $(BENCH_SRAMS) $(3) $(call design_list,$(2),design["bench"]["files"]) \
+    $(MBIST_SITES) > $$folder/files.f || exit 1; \
+  echo "bench mbist: $(1): building the bench"; \
+  $(call build_bench,$(call design_list,$(2),[design["bench"]["top"]]),$$folder/files.f,$$folder/obj,$$folder/build.log) || \
+    { echo "bench mbist: $(1): FAIL: the bench was not built, see $$folder/build.log"; exit 1; }; \
+  result=0; \
+  for begin in $(or $(4),own); do \
+  case $$begin in \
+    own) options="$(BENCH_RUN_OPTIONS)";; \
+    random*) options="+verilator+seed+`expr $$begin : 'random\(.*\)'` +verilator+rand+reset+2";; \
+    ones) options="+verilator+seed+1 +verilator+rand+reset+1";; \
+  esac; \
+  for run in mbist mbist_faults; do \
+    log=$$folder/$$run.$$begin.log; \
+    start=`date +%s.%N`; $$folder/obj/bench $$options +test=$$run > $$log 2>&1; status=$$?; \
+    wall=`awk -v start=$$start -v end=\`date +%s.%N\` 'BEGIN { printf "%.1f", end - start }'`; \
+    last=`grep -v '$(BENCH_REPORT)' $$log | tail -1`; \
+    grep "^info: BIST pins\|^info: .*mbist_done after\|^FIGURE" $$log | sort | uniq -c; \
+    if [ $$status = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL\|$(BENCH_ERROR)' $$log; then \
+      echo "bench mbist: $(1): test=$$run, start $$begin: PASS, wall time $$wall s"; \
+    else \
+      grep -m 8 -i "^mismatch" $$log; \
+      echo "bench mbist: $(1): test=$$run, start $$begin: FAIL, see $$log"; result=1; \
+    fi; \
+  done; done; exit $$result )
+
+.PHONY: bench-mbist bench-mbist-rejects
+bench-mbist:
+	@status=0; \
+	$(call bench_mbist_run,ste_partition,designs/ste_partition.json,\
+	  $(call design_list,designs/ste_partition.json,design["files"])) || status=1; \
+	$(call bench_mbist_run,ste_top,designs/ste_top.json,\
+	  $(call design_list,designs/ste_top.json,design["files"])) || status=1; \
+	exit $$status
+
+# Both runs on the final netlists from the sign-off's four starts. The result registers
+# have no name in a netlist, so there a level is judged by its ports and its macros' pins.
+MBIST_STARTS := random1 random2 random3 ones
+.PHONY: bench-mbist-gates
+bench-mbist-gates:
+	@status=0; \
+	$(call bench_mbist_run,gates/ste_partition,designs/ste_partition.json,$(BUILD)/ste_partition/final.v,$(MBIST_STARTS)) || status=1; \
+	$(call bench_mbist_run,gates/ste_top,designs/ste_top.json,$(BUILD)/ste_partition/final.v $(BUILD)/ste_top/final.v,$(MBIST_STARTS)) || status=1; \
+	exit $$status
+
+# A controller that ignores the mismatches of its memory 1 (the search tile of every
+# partition and track store B), in a copy of the RTL. Every fault of the search tile, of
+# each kind, must then fail the partition's fault run.
+MBIST_REJECTS := $(BENCH_MBIST)/rejects
+MBIST_IGNORED := search_tile.* with .*: fail 0 address 0 pass 0 M0, address
+bench-mbist-rejects:
+	@rm -rf $(MBIST_REJECTS) && mkdir -p $(MBIST_REJECTS) && cp -r rtl $(MBIST_REJECTS)/
+	@sed -i 's/bist_mismatch\[m\] & ~fail_q\[m\]/bist_mismatch[m] \& ~fail_q[m] \& (m != 1)/' \
+	  $(MBIST_REJECTS)/rtl/ste_mbist.sv
+	@! cmp -s rtl/ste_mbist.sv $(MBIST_REJECTS)/rtl/ste_mbist.sv || { echo "bench mbist: the controller was not changed"; exit 1; }
+	@$(call expect_rejected,$(MBIST_REJECTS)/search_ignored,$(call bench_mbist_run,rejects/ste_partition,designs/ste_partition.json,\
+	  $(patsubst rtl/%,$(MBIST_REJECTS)/rtl/%,$(call design_list,designs/ste_partition.json,design["files"]))),$(MBIST_IGNORED))
 
 # checks across the hierarchy: flat timing, the summed IR drop, and the
 # virus run's power against the workload's

@@ -46,6 +46,7 @@
     "files": [
       "model/ste_model_pkg.sv",
       "tb/ste_tb_pkg.sv",
+      "tb/ste_mbist_tb_pkg.sv",
       "tb/ste_partition_tb.sv"
     ],
     "inc": [],
@@ -60,7 +61,8 @@
       "+test=grid",
       "+test=reset",
       "+test=errors",
-      "+test=centers"
+      "+test=centers",
+      "+test=mbist"
     ]
   },
   "macros": [

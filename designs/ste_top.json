@@ -68,6 +68,7 @@
     "files": [
       "model/ste_model_pkg.sv",
       "tb/ste_tb_pkg.sv",
+      "tb/ste_mbist_tb_pkg.sv",
       "tb/ste_tb.sv"
     ],
     "inc": [],
@@ -85,8 +86,8 @@
       "+test=grid",
       "+test=patterns",
       "+test=full",
-      "+test=gated",
-      "+test=unknown_writes"
+      "+test=gated,unknown_writes",
+      "+test=mbist"
     ]
   },
   "macros": [

@@ -1060,7 +1060,22 @@ test=unknown_writes    Writes to unknown addresses in one-beat and many-beat
                        behind it, tiles cut by a first beat, saturation under
                        unknown writes, and rst_n in mid-packet and while a
                        count waits
+test=mbist             Self-test after a reset: core outputs at their reset
+                       values and a beat held unaccepted each cycle, the I/Q
+                       path running, ``mbist_done`` 10,253 cycles after the
+                       start with ``mbist_fail`` low (``FIGURE mbist_cycles``),
+                       a second rising edge ignored, done and fail held, a
+                       second test, an abort by ``rst_n``, a start held high
+                       through a reset, then a frame
+test=mbist_faults      Faults in the SRAM models of all 18 macros, each first
+                       failure checked in the result registers, then a test
+                       without faults. A run of our own (``make bench-mbist``)
 =====================  ==========================================================
+
+A run may list several tests (``+test=gated,unknown_writes``), which then
+follow each other in one simulation with ``rst_n`` between them, each from
+the draws it has alone. The sign-off takes at most twelve runs of a bench,
+so it runs test=gated and test=unknown_writes that way.
 
 The partition has a bench of its own (``ste_partition_tb``), which is the
 bench of the partition's sign-off. It acts as the top toward one partition
@@ -1099,6 +1114,10 @@ test=errors            Tiles that end early with ``tile_error``, a withheld
 test=centers           Every center of a frame offered at its start, so each
                        is taken as soon as the slot's previous search tile is
                        asked for, well ahead of that point's result
+test=mbist             As at the top, for one partition: ``mbist_done``
+                       10,248 cycles after the start, outputs at 0 meanwhile
+test=mbist_faults      As at the top, 11 tests of the four macros, then one
+                       without faults. A run of our own
 =====================  ==========================================================
 
 The partition's sign-off also runs the top-level bench, with the partition
@@ -1119,3 +1138,35 @@ and the status record of frame number 2, the first with points (16).
 stops at 65,535, and the run fails at the status record of frame 0. The
 mutants that the bench cannot catch, and why, are recorded with the mutant
 runs in runs/.
+
+The sign-off's bench may not reach inside the design, so there test=mbist
+judges the ports alone, at the RTL and in the netlists. ``make
+bench-mbist`` builds both benches with the modules of
+``tb/ste_mbist_sites.sv``, which are bound into every SRAM macro of the kit
+and into each controller, and runs test=mbist and test=mbist_faults on each.
+In these runs every BIST input of every macro is compared in each cycle
+with the bench's own March C- sequence (operation, address, data, mask and
+port, ``BIST_EN`` from edge 1 to edge P + 5), and the controllers' result
+registers are read. The faults are written into the kit model's array or,
+for a read port, into its read register: a cell stuck at 0 or at 1, a cell
+that cannot rise or cannot fall, two addresses on one word, a change of a
+word that inverts a bit of the next word, two bridged bits of one word,
+which only the alternating background finds, and on the two-port a stuck
+read bit of each port. Every kind of macro gets each of these but the
+bridge, which goes into the kernel strip, the search tile and a track
+store. A faulty
+macro's array is cleared before its test, so the bench's reference can
+predict the first failing read (address, pass and element) of each memory,
+and every other memory must stay unflagged. The records must be cleared
+20 cycles into the next test and still hold their failure after the
+``rst_n`` that follows each test. For example a cell of word 37
+stuck at 0 fails at the r1 of M2 in pass 0, and a stuck bit of port A
+first fails in pass 2, the first pass read on that port. ``make
+bench-mbist-rejects`` runs the partition's fault run on a copy of the RTL
+whose controller ignores the mismatches of its memory 1, and the search
+tile's faults fail the run. ``make bench-mbist-gates`` runs both runs on the final
+netlists of both levels from the sign-off's four starts (three random and
+all ones), where the records have no names and each level is judged by its
+ports and its macros' BIST inputs. The run
+test=mbist_power, of our own, is the self-test alone after a reset, whose
+activity gives the test's power in ``make virus-power``.

@@ -80,7 +80,9 @@ set strap_tm1 {width 4.4 pitch 75.6 offset 13.6}
 set lane_array_under RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # placement
-set place_density 0.60
+# With the self-test at 0.60, one Metal2 edge in the middle of the west half
+# overflowed by a track at global route, whatever the layer's share.
+set place_density 0.58
 set report_paths 20
 set near_critical 0.5
 # Placement and repair take each layer's resistance and capacitance from

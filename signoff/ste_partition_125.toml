@@ -69,8 +69,8 @@ reason = "column and row of a center are checked by an assertion only; the parti
 # top-level bench. A release counts the partition's own bench alone.
 [[extra_bench]]
 top = "ste_tb"
-files = ["rtl/ste_top.sv", "rtl/ste_signal_sync.sv", "rtl/ste_packet_parser.sv", "rtl/ste_request_arbiter.sv", "rtl/ste_regularizer.sv", "rtl/ste_output_fifo.sv", "rtl/ste_track_store.sv", "rtl/ste_sram_track.sv", "rtl/ste_config.sv", "rtl/ste_iq_passthrough.sv", "model/ste_model_pkg.sv", "tb/ste_tb_pkg.sv", "tb/ste_tb.sv"]
-plusargs = ["+test=workload", "+test=virus", "+test=reset_core", "+test=reset_iq", "+test=backpressure", "+test=errors", "+test=exact", "+test=grid", "+test=patterns", "+test=full"]
+files = ["rtl/ste_top.sv", "rtl/ste_signal_sync.sv", "rtl/ste_packet_parser.sv", "rtl/ste_request_arbiter.sv", "rtl/ste_regularizer.sv", "rtl/ste_output_fifo.sv", "rtl/ste_track_store.sv", "rtl/ste_sram_track.sv", "rtl/ste_config.sv", "rtl/ste_iq_passthrough.sv", "model/ste_model_pkg.sv", "tb/ste_tb_pkg.sv", "tb/ste_mbist_tb_pkg.sv", "tb/ste_tb.sv"]
+plusargs = ["+test=workload", "+test=virus", "+test=reset_core", "+test=reset_iq", "+test=backpressure", "+test=errors", "+test=exact", "+test=grid", "+test=patterns", "+test=full", "+test=mbist"]
 
 # Hand-off views, committed under handoff/ and rebuilt by make handoff
 [[rebuilt]]

@@ -7,6 +7,7 @@ module ste_partition_tb;
   import ste_pkg::*;
   import ste_model_pkg::*;
   import ste_tb_pkg::*;
+  import ste_mbist_tb_pkg::*;
 
   // ports
   logic                core_clk;
@@ -74,6 +75,13 @@ module ste_partition_tb;
   localparam int RESET_CYCLES = 4;
   localparam int IDLE_LIMIT = 20000;
   localparam longint VIRUS_CYCLES = 49900;
+
+  // Self-test, counted from the edge after which mbist_start rises: the input flop, the start
+  // taken at edge 0 one edge later, BIST_EN at edge 1 and its first sample at edge 2, and
+  // mbist_done at edge P + 6.
+  localparam int MBIST_BUDGET = 100000;
+  localparam int MBIST_SAMPLE = 4;
+  localparam int MBIST_CYCLES = 2 + LEVEL_OPERATIONS + 6;
 
   // zero-sum texture for a single row
   localparam int TEXTURE_ROW[8] = '{5, -3, 9, -7, 2, -6, 4, -4};
@@ -163,6 +171,14 @@ module ste_partition_tb;
   bit frame_done_before;
   bit releasing;
   int since_release;
+
+  // memory self-test
+  bit mbist_requested;
+  longint mbist_start_cycle;
+  realtime mbist_start_edge;
+  longint mbist_hold_from;
+  longint mbist_done_cycle;
+  bit mbist_fail_seen;
 
   // work for the port drivers
   logic [63:0] config_queue[$];
@@ -513,6 +529,47 @@ module ste_partition_tb;
     end
   endfunction
 
+  // Self-test ports in every run. While rst_n is low done and fail are low. Without a start
+  // since rst_n they stay low; from edge 0 of a test until rst_n every core output is 0, and
+  // once done has risen, done and fail hold until rst_n or the next start.
+  function automatic void check_mbist_ports();
+    if (!rst_n) begin
+      if (reset_judged && (mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
+        mismatch($sformatf("mbist_done %b mbist_fail %b while rst_n is low", mbist_done, mbist_fail));
+      end
+      return;
+    end
+    if (!mbist_requested) begin
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        mismatch($sformatf("mbist_done %b mbist_fail %b without a self-test since rst_n",
+                           mbist_done, mbist_fail));
+      end
+      return;
+    end
+
+    if (cycle >= mbist_hold_from &&
+        (treq_valid !== 1'b0 || treq_data !== '0 || tile_ready !== 1'b0 || disp_valid !== 1'b0 ||
+         disp_data !== '0 || center_ready !== 1'b0 || frame_done !== 1'b0)) begin
+      mismatch($sformatf("self-test, %0d cycles after the start: treq %b %08h, tile_ready %b, disp %b %011h, center_ready %b, frame_done %b",
+                         cycle - mbist_start_cycle, treq_valid, treq_data, tile_ready, disp_valid,
+                         disp_data, center_ready, frame_done));
+    end
+    if (cycle == mbist_hold_from && mbist_done) begin
+      mismatch("self-test: mbist_done not cleared at edge 0 of the test");
+    end
+
+    if (mbist_done_cycle < 0) begin
+      if (cycle > mbist_hold_from && mbist_done) begin
+        mbist_done_cycle = cycle;
+        mbist_fail_seen = mbist_fail;
+      end
+    end else if (!mbist_done || mbist_fail != mbist_fail_seen) begin
+      mismatch($sformatf("self-test: mbist_done %b mbist_fail %b, %0d cycles after done rose with fail %b",
+                         mbist_done, mbist_fail, cycle - mbist_done_cycle, mbist_fail_seen));
+      mbist_fail_seen = mbist_fail;
+    end
+  endfunction
+
   // port monitor, on the values that the partition samples at this edge
   always @(posedge core_clk) begin
     cycle++;
@@ -526,6 +583,7 @@ module ste_partition_tb;
     end
     if (checking) begin
       check_reset_window();
+      check_mbist_ports();
     end
     if (checking && rst_n) begin
       // outputs hold their last transfer while not valid
@@ -951,6 +1009,8 @@ module ste_partition_tb;
   // rst_n alone, asserted on a falling clock edge; what the partition held is lost
   function automatic void assert_reset();
     rst_n = 1'b0;
+    mbist_requested = 1'b0;
+    mbist_done_cycle = -1;
     epoch++;
     resets_total++;
     frame_open = 1'b0;
@@ -1653,6 +1713,274 @@ module ste_partition_tb;
     wait_frames();
   endtask
 
+  // memory self-test
+
+  // Arms the faults (the faulty arrays are cleared at the next falling edge) and raises
+  // mbist_start at a falling edge.
+  task automatic start_mbist(site_faults_t plan);
+    arm(plan);
+    begin_test();
+    wait_cycles(2);
+    mbist_start = 1'b1;
+    mbist_requested = 1'b1;
+    mbist_start_cycle = cycle;
+    mbist_start_edge = $realtime - period_ns / 2.0;
+    mbist_hold_from = cycle + 3;
+    mbist_done_cycle = -1;
+  endtask
+
+  // Waits for mbist_done and judges the port, the four macros' BIST pins and, at the RTL,
+  // the result registers.
+  task automatic finish_mbist(string label, site_faults_t plan);
+    bit fail_due;
+    int figure;
+    int sample;
+    first_fail_t due;
+    string checked;
+    while (mbist_done_cycle < 0 && cycle < mbist_start_cycle + MBIST_BUDGET) begin
+      @(negedge core_clk);
+    end
+    if (mbist_done_cycle < 0) begin
+      mismatch($sformatf("%s: no mbist_done within %0d cycles", label, MBIST_BUDGET));
+      return;
+    end
+    figure = int'(mbist_done_cycle - 1 - mbist_start_cycle);
+    $display("FIGURE mbist_cycles %0d", figure);
+    if (figure != MBIST_CYCLES) begin
+      mismatch($sformatf("%s: mbist_done rose %0d cycles after mbist_start, %0d due", label,
+                         figure, MBIST_CYCLES));
+    end
+
+    fail_due = 1'b0;
+    for (int site = 0; site < 4; site++) begin
+      if (plan[site].kind != NO_FAULT) begin
+        fail_due = 1'b1;
+      end
+    end
+    if (mbist_fail_seen != fail_due) begin
+      mismatch($sformatf("%s: mbist_fail %b with mbist_done, %b due", label, mbist_fail_seen,
+                         fail_due));
+    end
+
+    for (int site = 0; site < 4 && sites_bound() > 0; site++) begin
+      if (!registered[site]) begin
+        mismatch($sformatf("%s: no macro at site %0d", label, site));
+        continue;
+      end
+      sample = $rtoi((rise_time[site] - mbist_start_edge) / period_ns + 0.5);
+      if (rises[site] != 1 || high_samples[site] != LEVEL_OPERATIONS + 4) begin
+        mismatch($sformatf("%s: %s: BIST_EN rose %0d times and was high for %0d samples, once and %0d due",
+                           label, site_path[site], rises[site], high_samples[site],
+                           LEVEL_OPERATIONS + 4));
+      end else if (sample != MBIST_SAMPLE) begin
+        mismatch($sformatf("%s: %s: first BIST_EN sample %0d edges after mbist_start, %0d due",
+                           label, site_path[site], sample, MBIST_SAMPLE));
+      end
+
+      if (!reader_seen[0]) begin
+        continue;
+      end
+      if (plan[site].kind == NO_FAULT) begin
+        if (result_fail[site]) begin
+          mismatch($sformatf("%s: %s flagged without a fault (address %0d pass %0d M%0d)", label,
+                             site_path[site], result_address[site], result_pass[site],
+                             result_element[site]));
+        end
+        continue;
+      end
+      due = predict(site_kind[site], plan[site]);
+      if (!due.found) begin
+        mismatch($sformatf("%s: bench: the reference finds no failure for %s", label,
+                           fault_name(plan[site])));
+      end else if (!result_fail[site] || result_address[site] != due.address ||
+                   result_pass[site] != due.pass || result_element[site] != due.element) begin
+        mismatch($sformatf("%s: %s with %s: fail %b address %0d pass %0d M%0d, address %0d pass %0d M%0d due",
+                           label, site_path[site], fault_name(plan[site]), result_fail[site],
+                           result_address[site], result_pass[site], result_element[site],
+                           due.address, due.pass, due.element));
+      end else begin
+        $display("info: %s: site %0d (%s) %s: first failure at address %0d, pass %0d, M%0d",
+                 label, site, kind_name(site_kind[site]), fault_name(plan[site]), due.address,
+                 due.pass, due.element);
+      end
+    end
+    checked = reader_seen[0] ? "result registers read" : "no result reader, port alone";
+    $display("info: %s: mbist_done after %0d cycles, mbist_fail %b; %s", label, figure,
+             mbist_fail_seen, checked);
+  endtask
+
+  function automatic void expect_quiet(string label);
+    for (int site = 0; site < 4; site++) begin
+      if (rises[site] != 0) begin
+        mismatch($sformatf("%s: %s: BIST_EN rose", label, site_path[site]));
+      end
+    end
+  endfunction
+
+  task automatic expect_no_test(string label, int idle);
+    begin_test();
+    wait_cycles(idle);
+    expect_quiet(label);
+  endtask
+
+  // rst_n in mid-test: BIST_EN falls at once and nothing starts again
+  task automatic abort_mbist(string label, int idle);
+    int frozen[4];
+    assert_reset();
+    for (int site = 0; site < 4; site++) begin
+      frozen[site] = high_samples[site];
+    end
+    wait_cycles(2);
+    for (int site = 0; site < 4; site++) begin
+      if (high_samples[site] != frozen[site]) begin
+        mismatch($sformatf("%s: %s: BIST_EN still high after rst_n", label, site_path[site]));
+      end
+      frozen[site] = high_samples[site];
+    end
+    wait_cycles(RESET_CYCLES - 2);
+    rst_n = 1'b1;
+    wait_cycles(idle);
+    for (int site = 0; site < 4; site++) begin
+      if (rises[site] > 1 || high_samples[site] != frozen[site] ||
+          high_samples[site] >= LEVEL_OPERATIONS + 4) begin
+        mismatch($sformatf("%s: %s: %0d rises and %0d samples of BIST_EN after the abort", label,
+                           site_path[site], rises[site], high_samples[site]));
+      end
+    end
+  endtask
+
+  // One test with a second rising edge in it and a beat offered, a second test after done,
+  // an abort by rst_n, a start held high through a reset, then a frame.
+  task automatic run_mbist();
+    site_faults_t none;
+    none = no_faults();
+    if (sites_bound() > 0) begin
+      $display("info: BIST pins watched at %0d macros", sites_bound());
+    end else begin
+      $display("info: BIST pins not watched, no bench modules in the macros; ports alone");
+    end
+    start_mbist(none);
+    wait_cycles(8);
+    config_queue.push_back(first_beat());
+    wait_cycles(3000);
+    mbist_start = 1'b0;
+    wait_cycles(12);
+    mbist_start = 1'b1;
+    finish_mbist("test with a second start", none);
+    wait_cycles(300);
+
+    mbist_start = 1'b0;
+    wait_cycles(6);
+    start_mbist(none);
+    finish_mbist("test after done", none);
+    wait_cycles(40);
+
+    // rst_n in mid-test with mbist_start still high: the start is not taken again
+    mbist_start = 1'b0;
+    wait_cycles(6);
+    start_mbist(none);
+    wait_cycles(4000);
+    abort_mbist("rst_n in mid-test", 2000);
+    mbist_start = 1'b0;
+    wait_cycles(10);
+
+    // mbist_start raised while rst_n is low
+    assert_reset();
+    wait_cycles(2);
+    mbist_start = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    expect_no_test("start held high through rst_n", 600);
+    mbist_start = 1'b0;
+    wait_cycles(10);
+
+    pulse_reset(RESET_CYCLES);
+    wait_cycles(6);
+    disarm();
+    random_job(1, 8, 2, 0);
+    wait_frames();
+  endtask
+
+  // a start clears every result register that a reader reports
+  function automatic void expect_results_clear(string label);
+    string text;
+    text = "";
+    for (int slot = 0; slot < 1; slot++) begin
+      if (!reader_seen[slot]) begin
+        continue;
+      end
+      for (int site = 0; site < 4; site++) begin
+        if (result_fail[site] || result_address[site] != 0 || result_pass[site] != 0 ||
+            result_element[site] != 0) begin
+          text = {text, $sformatf(" %0d (fail %b address %0d pass %0d M%0d)", site,
+                                  result_fail[site], result_address[site], result_pass[site],
+                                  result_element[site])};
+        end
+      end
+    end
+    if (text.len() > 0) begin
+      mismatch($sformatf("%s: result registers not cleared by the start at sites%s", label, text));
+    end
+  endfunction
+
+  // The records have no reset, so the chip can unload them after one: after rst_n
+  // every record that a reader reports still holds the first failure of the last test.
+  function automatic void expect_results_kept(string label, site_faults_t plan);
+    first_fail_t due;
+    for (int slot = 0; slot < 1; slot++) begin
+      if (!reader_seen[slot]) begin
+        continue;
+      end
+      for (int site = 0; site < 4; site++) begin
+        if (plan[site].kind == NO_FAULT) begin
+          if (result_fail[site]) begin
+            mismatch($sformatf("%s: %s flagged without a fault", label, site_path[site]));
+          end
+          continue;
+        end
+        due = predict(site_kind[site], plan[site]);
+        if (!result_fail[site] || result_address[site] != due.address ||
+            result_pass[site] != due.pass || result_element[site] != due.element) begin
+          mismatch($sformatf("%s: %s: fail %b address %0d pass %0d M%0d, address %0d pass %0d M%0d kept due",
+                             label, site_path[site], result_fail[site], result_address[site],
+                             result_pass[site], result_element[site], due.address, due.pass,
+                             due.element));
+        end
+      end
+    end
+  endfunction
+
+  // Faults in every kind of the partition's macros, one a macro and test, then a test
+  // without faults
+  task automatic run_mbist_faults();
+    site_faults_t plan[$];
+    int tests;
+    if (sites_bound() == 0) begin
+      mismatch("mbist_faults: no bench modules in the macros to inject faults (tb/ste_mbist_sites.sv)");
+      return;
+    end
+    tests = fault_tests(1'b0, plan);
+    plan.push_back(no_faults());
+    foreach (plan[test]) begin
+      pulse_reset(RESET_CYCLES);
+      wait_cycles(6);
+      if (test > 0) begin
+        expect_results_kept($sformatf("after rst_n, test %0d", test), plan[test - 1]);
+      end
+      start_mbist(plan[test]);
+      wait_cycles(20);
+      expect_results_clear($sformatf("test %0d, 20 cycles after its start", test + 1));
+      finish_mbist((test < tests) ? $sformatf("fault test %0d of %0d", test + 1, tests) :
+                                    "test without faults", plan[test]);
+      mbist_start = 1'b0;
+      disarm();
+      wait_cycles(4);
+    end
+    pulse_reset(RESET_CYCLES);
+    wait_cycles(6);
+    expect_results_kept("after rst_n, the last test", plan[plan.size() - 1]);
+  endtask
+
   // scenario
   initial begin
     test_name = "random";
@@ -1723,6 +2051,12 @@ module ste_partition_tb;
     partition_index = 0;
     frame_number = 0;
     cfg = config_reset();
+    mbist_requested = 1'b0;
+    mbist_start_cycle = 0;
+    mbist_start_edge = 0.0;
+    mbist_hold_from = 0;
+    mbist_done_cycle = -1;
+    mbist_fail_seen = 1'b0;
 
     // reset from time 0; ports are judged once the synchronized reset is released
     wait_cycles(8);
@@ -1731,6 +2065,7 @@ module ste_partition_tb;
     running = 1'b1;
     checking = 1'b1;
     reset_judged = 1'b1;
+    watching = 1'b1;
 
     case (test_name)
       "random": run_random();
@@ -1740,8 +2075,23 @@ module ste_partition_tb;
       "reset": run_reset();
       "errors": run_errors();
       "centers": run_centers();
+      "mbist": run_mbist();
+      "mbist_faults": run_mbist_faults();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name.substr(0, 4) != "mbist") begin
+      expect_quiet(test_name);
+    end
+
+    // with the bench modules bound, each of the four macros has one, at a site of its own
+    for (int site = 0; site < 4; site++) begin
+      if (sites_bound() > 0 && !registered[site]) begin
+        mismatch($sformatf("no macro at self-test site %0d", site));
+      end
+    end
+    if (ste_mbist_tb_pkg::errors > 0) begin
+      mismatch($sformatf("%0d self-test mismatches", ste_mbist_tb_pkg::errors));
+    end
     finish_run();
   end
 

@@ -7,6 +7,7 @@ module ste_tb;
   import ste_pkg::*;
   import ste_model_pkg::*;
   import ste_tb_pkg::*;
+  import ste_mbist_tb_pkg::*;
 
   // ports
   logic core_clk;
@@ -63,8 +64,10 @@ module ste_tb;
     .mbist_fail(mbist_fail)
   );
 
-  // run settings
+  // run settings; test_name may list several runs, which follow each other after a reset
   string test_name;
+  string run_name;
+  string run_names[$];
   int seed;
   real period_ns;
   longint cycle_limit;
@@ -139,6 +142,8 @@ module ste_tb;
   logic seen_m_ready;
   logic [63:0] seen_m_data;
   logic seen_m_last;
+  logic seen_mbist_done;
+  logic seen_mbist_fail;
 
   always_ff @(posedge core_clk) begin
     seen_rst_n <= rst_n;
@@ -154,6 +159,8 @@ module ste_tb;
     seen_m_ready <= m_axis_tready;
     seen_m_data <= m_axis_tdata;
     seen_m_last <= m_axis_tlast;
+    seen_mbist_done <= mbist_done;
+    seen_mbist_fail <= mbist_fail;
   end
 
   // state of the core side
@@ -236,6 +243,26 @@ module ste_tb;
   int errors;
   bit finished;
 
+  // memory self-test
+  localparam int MBIST_BUDGET = 100000;
+  // Counted from the edge after which mbist_start rises: two synchronizer flops, the start
+  // taken at edge 0 one edge later, BIST_EN at edge 1 and the top's first BIST_EN sample at
+  // edge 2. The partitions start two edges after the top, and their mbist_done (edge P + 6
+  // of their own) reaches the port through the top's input flop and output flop.
+  localparam int MBIST_TOP_SAMPLE = 5;
+  localparam int MBIST_PARTITION_SAMPLE = 7;
+  localparam int MBIST_CYCLES = 3 + LEVEL_OPERATIONS + 10;
+  bit mbist_requested;
+  longint mbist_start_cycle;
+  realtime mbist_start_edge;
+  longint mbist_hold_from;
+  longint mbist_done_cycle;
+  bit mbist_fail_seen;
+  bit reset_values_taken;
+  logic [31:0] reset_req_data;
+  logic [63:0] reset_m_data;
+  logic reset_m_last;
+
   function automatic void mismatch(string text);
     errors++;
     $display("MISMATCH at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
@@ -286,14 +313,79 @@ module ste_tb;
   // setup
 
   task automatic setup();
+    string name;
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    name = "";
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test_name.substr(position, position)};
+      end
+    end
+    run_name = run_names[0];
+    iq_rng = new(longint'(seed) + 2000);
+    cycle_limit = 200000;
+
+    errors = 0;
+    finished = 1'b0;
+    cycle = 0;
+    judging = 1'b0;
+    reset_samples = 0;
+    edges_since_release = 0;
+    core_reset_left = 0;
+    packet_at_release = null;
+    release_packet = 1'b0;
+    iq_judging = 1'b0;
+    iq_checked = 0;
+    fresh_run();
+
+    last_req_valid = 1'b0;
+    last_req_ready = 1'b0;
+    last_req_data = '0;
+    last_m_valid = 1'b0;
+    last_m_ready = 1'b0;
+    last_m_data = '0;
+    last_m_last = 1'b0;
+    last_s_valid = 1'b0;
+    last_s_ready = 1'b0;
+    last_s_data = '0;
+    last_s_last = 1'b0;
+    last_s_user = '0;
+
+    // every input driven from time 0
+    rst_n = 1'b1;
+    iq_rst_n = 1'b1;
+    req_ready = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tuser = '0;
+    m_axis_tready = 1'b0;
+    iq_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    mbist_start = 1'b0;
+    mbist_requested = 1'b0;
+    mbist_start_cycle = 0;
+    mbist_start_edge = 0.0;
+    mbist_hold_from = 0;
+    mbist_done_cycle = -1;
+    mbist_fail_seen = 1'b0;
+    reset_values_taken = 1'b0;
+  endtask
+
+  // Knobs, draws and bookkeeping of one run. A later run of a list starts from the same
+  // draws as it would alone.
+  function automatic void fresh_run();
     rng = new(longint'(seed));
     ready_rng = new(longint'(seed) + 1000);
-    iq_rng = new(longint'(seed) + 2000);
 
     req_ready_percent = 100;
     m_ready_percent = 100;
@@ -309,17 +401,7 @@ module ste_tb;
     slow_latency = 0;
     slot_b_latency = 0;
     req_ready_forced_low = 1'b0;
-    cycle_limit = 200000;
 
-    errors = 0;
-    finished = 1'b0;
-    cycle = 0;
-    judging = 1'b0;
-    reset_samples = 0;
-    edges_since_release = 0;
-    core_reset_left = 0;
-    packet_at_release = null;
-    release_packet = 1'b0;
     model = new();
     parser = new();
     shadow = config_reset();
@@ -363,43 +445,15 @@ module ste_tb;
     count_tally = 0;
     unsettled_counts = 0;
     sent.delete();
-    iq_judging = 1'b0;
-    iq_checked = 0;
-
-    last_req_valid = 1'b0;
-    last_req_ready = 1'b0;
-    last_req_data = '0;
-    last_m_valid = 1'b0;
-    last_m_ready = 1'b0;
-    last_m_data = '0;
-    last_m_last = 1'b0;
-    last_s_valid = 1'b0;
-    last_s_ready = 1'b0;
-    last_s_data = '0;
-    last_s_last = 1'b0;
-    last_s_user = '0;
-
-    // every input driven from time 0
-    rst_n = 1'b1;
-    iq_rst_n = 1'b1;
-    req_ready = 1'b0;
-    s_axis_tvalid = 1'b0;
-    s_axis_tdata = '0;
-    s_axis_tlast = 1'b0;
-    s_axis_tuser = '0;
-    m_axis_tready = 1'b0;
-    iq_in_data = '0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    mbist_start = 1'b0;
-  endtask
+  endfunction
 
   // core reset: rst_n falls now and rises after the given number of edges
   function automatic void core_reset(int edges);
     rst_n = 1'b0;
     core_reset_left = edges;
     core_resets++;
+    mbist_requested = 1'b0;
+    mbist_done_cycle = -1;
     beats_left_at_reset = packet_open ? current_packet.length() - beat_position : 0;
     frames.delete();
     parser.reset();
@@ -465,6 +519,7 @@ module ste_tb;
 
     if (judging) begin
       check_protocol(in_reset_window);
+      check_mbist_ports();
       if (!in_reset_window) begin
         if (seen_req_valid && seen_req_ready) begin
           take_request(seen_req_data);
@@ -554,6 +609,61 @@ module ste_tb;
     last_s_data = seen_s_data;
     last_s_last = seen_s_last;
     last_s_user = seen_s_user;
+  endfunction
+
+  // Self-test ports in every run. While rst_n is low done and fail are low and the core
+  // outputs show their reset values. Without a start since rst_n they stay low; from edge 0
+  // of a test until rst_n the core outputs stand at their reset values, and once done has
+  // risen, done and fail hold until rst_n or the next start.
+  function automatic void check_mbist_ports();
+    if (!seen_rst_n) begin
+      if (reset_samples >= 2) begin
+        if (seen_mbist_done || seen_mbist_fail) begin
+          mismatch($sformatf("mbist_done %b mbist_fail %b while rst_n is low", seen_mbist_done,
+                             seen_mbist_fail));
+        end
+        reset_req_data = seen_req_data;
+        reset_m_data = seen_m_data;
+        reset_m_last = seen_m_last;
+        reset_values_taken = 1'b1;
+      end
+      return;
+    end
+    if (!mbist_requested) begin
+      if (seen_mbist_done || seen_mbist_fail) begin
+        mismatch($sformatf("mbist_done %b mbist_fail %b without a self-test since rst_n",
+                           seen_mbist_done, seen_mbist_fail));
+      end
+      return;
+    end
+
+    if (cycle >= mbist_hold_from) begin
+      if (seen_s_ready || seen_req_valid || seen_m_valid) begin
+        mismatch($sformatf("self-test: s_axis_tready %b req_valid %b m_axis_tvalid %b, %0d cycles after the start",
+                           seen_s_ready, seen_req_valid, seen_m_valid, cycle - mbist_start_cycle));
+      end
+      if (reset_values_taken && (seen_req_data !== reset_req_data ||
+                                 seen_m_data !== reset_m_data || seen_m_last !== reset_m_last)) begin
+        mismatch($sformatf("self-test: req_data %08h m_axis_tdata %016h m_axis_tlast %b, reset values %08h %016h %b",
+                           seen_req_data, seen_m_data, seen_m_last, reset_req_data, reset_m_data,
+                           reset_m_last));
+      end
+    end
+    if (cycle == mbist_hold_from && seen_mbist_done) begin
+      mismatch("self-test: mbist_done not cleared at edge 0 of the test");
+    end
+
+    if (mbist_done_cycle < 0) begin
+      if (cycle > mbist_hold_from && seen_mbist_done) begin
+        mbist_done_cycle = cycle;
+        mbist_fail_seen = seen_mbist_fail;
+      end
+    end else if (!seen_mbist_done || seen_mbist_fail != mbist_fail_seen) begin
+      mismatch($sformatf("self-test: mbist_done %b mbist_fail %b, %0d cycles after done rose with fail %b",
+                         seen_mbist_done, seen_mbist_fail, cycle - mbist_done_cycle,
+                         mbist_fail_seen));
+      mbist_fail_seen = seen_mbist_fail;
+    end
   endfunction
 
   // requests
@@ -2674,6 +2784,321 @@ module ste_tb;
     end
   endtask
 
+  // memory self-test
+
+  // Arms the faults (the faulty arrays are cleared at the next falling edge) and raises
+  // mbist_start just after an edge.
+  task automatic start_mbist(site_faults_t plan);
+    arm(plan);
+    begin_test();
+    wait_cycles(2);
+    mbist_start = 1'b1;
+    mbist_requested = 1'b1;
+    mbist_start_cycle = cycle;
+    mbist_start_edge = $realtime - 1.0;
+    mbist_hold_from = cycle + 4;
+    mbist_done_cycle = -1;
+  endtask
+
+  function automatic int sample_of(realtime moment);
+    return $rtoi((moment - mbist_start_edge) / period_ns + 0.5);
+  endfunction
+
+  // Waits for mbist_done and judges the ports, every macro's BIST pins and, where a reader
+  // reports in, the result registers.
+  task automatic finish_mbist(string label, site_faults_t plan);
+    bit fail_due;
+    int figure;
+    int sample;
+    first_fail_t due;
+    string checked;
+    while (mbist_done_cycle < 0 && cycle < mbist_start_cycle + MBIST_BUDGET) begin
+      @(stepped);
+    end
+    if (mbist_done_cycle < 0) begin
+      mismatch($sformatf("%s: no mbist_done within %0d cycles", label, MBIST_BUDGET));
+      return;
+    end
+    figure = int'(mbist_done_cycle - 1 - mbist_start_cycle);
+    $display("FIGURE mbist_cycles %0d", figure);
+    if (figure != MBIST_CYCLES) begin
+      mismatch($sformatf("%s: mbist_done rose %0d cycles after mbist_start, %0d due", label,
+                         figure, MBIST_CYCLES));
+    end
+
+    fail_due = 1'b0;
+    foreach (plan[site]) begin
+      if (plan[site].kind != NO_FAULT) begin
+        fail_due = 1'b1;
+      end
+    end
+    if (mbist_fail_seen != fail_due) begin
+      mismatch($sformatf("%s: mbist_fail %b with mbist_done, %b due", label, mbist_fail_seen,
+                         fail_due));
+    end
+
+    foreach (plan[site]) begin
+      if (sites_bound() == 0) begin
+        break;
+      end
+      if (!registered[site]) begin
+        mismatch($sformatf("%s: no macro at site %0d", label, site));
+        continue;
+      end
+      sample = sample_of(rise_time[site]);
+      if (rises[site] != 1 || high_samples[site] != LEVEL_OPERATIONS + 4) begin
+        mismatch($sformatf("%s: %s: BIST_EN rose %0d times and was high for %0d samples, once and %0d due",
+                           label, site_path[site], rises[site], high_samples[site],
+                           LEVEL_OPERATIONS + 4));
+      end else if (sample != ((site >= TRACK_SITE) ? MBIST_TOP_SAMPLE : MBIST_PARTITION_SAMPLE)) begin
+        mismatch($sformatf("%s: %s: first BIST_EN sample %0d edges after mbist_start, %0d due",
+                           label, site_path[site], sample,
+                           (site >= TRACK_SITE) ? MBIST_TOP_SAMPLE : MBIST_PARTITION_SAMPLE));
+      end
+    end
+
+    checked = "";
+    for (int slot = 0; slot < 5; slot++) begin
+      if (!reader_seen[slot]) begin
+        continue;
+      end
+      if (slot == 4) begin
+        checked = {checked, " top"};
+      end else begin
+        checked = {checked, $sformatf(" partition_%0d", slot)};
+      end
+      for (int site = sites_of(slot); site < sites_of(slot) + ((slot == 4) ? 2 : 4); site++) begin
+        if (plan[site].kind == NO_FAULT) begin
+          if (result_fail[site]) begin
+            mismatch($sformatf("%s: %s flagged without a fault (address %0d pass %0d M%0d)",
+                               label, site_path[site], result_address[site], result_pass[site],
+                               result_element[site]));
+          end
+          continue;
+        end
+        due = predict(site_kind[site], plan[site]);
+        if (!due.found) begin
+          mismatch($sformatf("%s: bench: the reference finds no failure for %s", label,
+                             fault_name(plan[site])));
+        end else if (!result_fail[site] || result_address[site] != due.address ||
+                     result_pass[site] != due.pass || result_element[site] != due.element) begin
+          mismatch($sformatf("%s: %s with %s: fail %b address %0d pass %0d M%0d, address %0d pass %0d M%0d due",
+                             label, site_path[site], fault_name(plan[site]), result_fail[site],
+                             result_address[site], result_pass[site], result_element[site],
+                             due.address, due.pass, due.element));
+        end else begin
+          $display("info: %s: site %0d (%s) %s: first failure at address %0d, pass %0d, M%0d",
+                   label, site, kind_name(site_kind[site]), fault_name(plan[site]),
+                   due.address, due.pass, due.element);
+        end
+      end
+    end
+    if (checked.len() == 0) begin
+      checked = " none";
+    end
+    $display("info: %s: mbist_done after %0d cycles, mbist_fail %b; result registers read of:%s; levels without a reader judged by their ports alone",
+             label, figure, mbist_fail_seen, checked);
+  endtask
+
+  // BIST_EN falls at once with rst_n and nothing starts again
+  task automatic expect_aborted(string label, int idle);
+    int frozen[SITES];
+    foreach (frozen[site]) begin
+      frozen[site] = high_samples[site];
+    end
+    wait_cycles(2);
+    foreach (frozen[site]) begin
+      if (high_samples[site] != frozen[site]) begin
+        mismatch($sformatf("%s: %s: BIST_EN still high after rst_n", label, site_path[site]));
+      end
+      frozen[site] = high_samples[site];
+    end
+    wait_released();
+    wait_cycles(idle);
+    foreach (frozen[site]) begin
+      if (rises[site] > 1 || high_samples[site] != frozen[site] ||
+          high_samples[site] >= LEVEL_OPERATIONS + 4) begin
+        mismatch($sformatf("%s: %s: %0d rises and %0d samples of BIST_EN after the abort",
+                           label, site_path[site], rises[site], high_samples[site]));
+      end
+    end
+  endtask
+
+  function automatic void expect_quiet(string label);
+    foreach (rises[site]) begin
+      if (rises[site] != 0) begin
+        mismatch($sformatf("%s: %s: BIST_EN rose", label, site_path[site]));
+      end
+    end
+  endfunction
+
+  task automatic expect_no_test(string label, int idle);
+    begin_test();
+    wait_cycles(idle);
+    expect_quiet(label);
+  endtask
+
+  // One test with a second rising edge in it and traffic offered, a second test after done,
+  // an abort by rst_n, a start held high through a reset, then a frame.
+  // One self-test after the reset and nothing else, whose activity gives the test's power
+  task automatic run_mbist_power();
+    start_mbist(no_faults());
+    finish_mbist("test for power", no_faults());
+  endtask
+
+  task automatic run_mbist();
+    site_faults_t none;
+    ste_frame envelope[2];
+    ste_motion motion;
+    ste_config_t cfg;
+    longint iq_before;
+    none = no_faults();
+    envelope[0] = speckle_frame(96, 112, rng);
+    motion = new(70, -30, 40, 20, 48, 56);
+    envelope[1] = moved_frame(envelope[0], motion, 3, rng);
+    cfg = geometry(8, 2, 20, 12, 12, 10, 64, 3, 1'b0);
+
+    if (sites_bound() > 0) begin
+      $display("info: BIST pins watched at %0d macros", sites_bound());
+    end else begin
+      $display("info: BIST pins not watched, no bench modules in the macros; ports alone");
+    end
+    iq_before = iq_checked;
+    start_mbist(none);
+    wait_cycles(8);
+    host_configure(cfg);
+    wait_cycles(3000);
+    mbist_start = 1'b0;
+    wait_cycles(12);
+    mbist_start = 1'b1;
+    finish_mbist("test with a second start", none);
+    if (iq_checked - iq_before < 8000) begin
+      mismatch($sformatf("self-test: %0d I/Q cycles checked during the test", iq_checked - iq_before));
+    end
+    wait_cycles(300);
+
+    mbist_start = 1'b0;
+    wait_cycles(6);
+    start_mbist(none);
+    finish_mbist("test after done", none);
+    wait_cycles(40);
+
+    // rst_n in mid-test with mbist_start still high: the start is not taken again
+    mbist_start = 1'b0;
+    wait_cycles(6);
+    start_mbist(none);
+    wait_cycles(4000);
+    core_reset(4);
+    expect_aborted("rst_n in mid-test", 2000);
+    mbist_start = 1'b0;
+    wait_cycles(10);
+
+    // mbist_start raised while rst_n is low
+    core_reset(6);
+    wait_cycles(2);
+    mbist_start = 1'b1;
+    wait_released();
+    expect_no_test("start held high through rst_n", 600);
+    mbist_start = 1'b0;
+    wait_cycles(10);
+
+    core_reset(4);
+    wait_released();
+    wait_cycles(4);
+    disarm();
+    host_configure(cfg);
+    host_start(envelope[0], envelope[1]);
+    wait_completed(frames_completed + 1);
+  endtask
+
+  // a start clears every result register that a reader reports
+  function automatic void expect_results_clear(string label);
+    string text;
+    text = "";
+    for (int slot = 0; slot < 5; slot++) begin
+      if (!reader_seen[slot]) begin
+        continue;
+      end
+      for (int site = sites_of(slot); site < sites_of(slot) + ((slot == 4) ? 2 : 4); site++) begin
+        if (result_fail[site] || result_address[site] != 0 || result_pass[site] != 0 ||
+            result_element[site] != 0) begin
+          text = {text, $sformatf(" %0d (fail %b address %0d pass %0d M%0d)", site,
+                                  result_fail[site], result_address[site], result_pass[site],
+                                  result_element[site])};
+        end
+      end
+    end
+    if (text.len() > 0) begin
+      mismatch($sformatf("%s: result registers not cleared by the start at sites%s", label, text));
+    end
+  endfunction
+
+  // The records have no reset, so the chip can unload them after one: after rst_n
+  // every record that a reader reports still holds the first failure of the last test.
+  function automatic void expect_results_kept(string label, site_faults_t plan);
+    first_fail_t due;
+    for (int slot = 0; slot < 5; slot++) begin
+      if (!reader_seen[slot]) begin
+        continue;
+      end
+      for (int site = sites_of(slot); site < sites_of(slot) + ((slot == 4) ? 2 : 4); site++) begin
+        if (plan[site].kind == NO_FAULT) begin
+          if (result_fail[site]) begin
+            mismatch($sformatf("%s: %s flagged without a fault", label, site_path[site]));
+          end
+          continue;
+        end
+        due = predict(site_kind[site], plan[site]);
+        if (!result_fail[site] || result_address[site] != due.address ||
+            result_pass[site] != due.pass || result_element[site] != due.element) begin
+          mismatch($sformatf("%s: %s: fail %b address %0d pass %0d M%0d, address %0d pass %0d M%0d kept due",
+                             label, site_path[site], result_fail[site], result_address[site],
+                             result_pass[site], result_element[site], due.address, due.pass,
+                             due.element));
+        end
+      end
+    end
+  endfunction
+
+  // Faults in every kind of macro, one a macro and test, then a test without faults
+  task automatic run_mbist_faults();
+    site_faults_t plan[$];
+    int tests;
+    if (sites_bound() == 0) begin
+      mismatch("mbist_faults: no bench modules in the macros to inject faults (tb/ste_mbist_sites.sv)");
+      return;
+    end
+    tests = fault_tests(1'b1, plan);
+    plan.push_back(no_faults());
+    foreach (plan[test]) begin
+      core_reset(4);
+      wait_released();
+      wait_cycles(4);
+      if (test > 0) begin
+        expect_results_kept($sformatf("after rst_n, test %0d", test), plan[test - 1]);
+      end
+      start_mbist(plan[test]);
+      wait_cycles(20);
+      expect_results_clear($sformatf("test %0d, 20 cycles after its start", test + 1));
+      finish_mbist((test < tests) ? $sformatf("fault test %0d of %0d", test + 1, tests) :
+                                    "test without faults", plan[test]);
+      mbist_start = 1'b0;
+      disarm();
+      wait_cycles(4);
+    end
+    core_reset(4);
+    wait_released();
+    expect_results_kept("after rst_n, the last test", plan[plan.size() - 1]);
+  endtask
+
+  // Between the runs of a list: rst_n, then a fresh start of the bench's draws and knobs
+  task automatic next_run();
+    core_reset(8);
+    wait_released();
+    wait_cycles(4);
+    fresh_run();
+  endtask
+
   // end of a run
 
   function automatic void finish_run();
@@ -2681,6 +3106,9 @@ module ste_tb;
       return;
     end
     finished = 1'b1;
+    if (ste_mbist_tb_pkg::errors > 0) begin
+      mismatch($sformatf("%0d self-test mismatches", ste_mbist_tb_pkg::errors));
+    end
     $display("info: test %s seed %0d: %0d cycles, %0d frames, %0d records, %0d I/Q cycles checked",
              test_name, seed, cycle, frames_completed, records_seen, iq_checked);
     if (errors == 0) begin
@@ -2700,27 +3128,48 @@ module ste_tb;
     wait_released();
     wait_cycles(4);
 
-    case (test_name)
-      "workload": run_workload();
-      "virus": run_virus();
-      "reset_core": run_reset_core();
-      "reset_iq": run_reset_iq();
-      "backpressure": run_backpressure();
-      "errors": run_errors();
-      "exact": run_exact();
-      "wrap": run_wrap();
-      "grid": run_grid();
-      "patterns": run_patterns();
-      "full": run_full();
-      "gated": run_gated();
-      "unknown_writes": run_unknown_writes();
-      default: mismatch($sformatf("unknown test %s", test_name));
-    endcase
+    watching = 1'b1;
+    foreach (run_names[index]) begin
+      run_name = run_names[index];
+      if (index > 0) begin
+        next_run();
+      end
+      begin_test();
+      case (run_name)
+        "workload": run_workload();
+        "virus": run_virus();
+        "reset_core": run_reset_core();
+        "reset_iq": run_reset_iq();
+        "backpressure": run_backpressure();
+        "errors": run_errors();
+        "exact": run_exact();
+        "wrap": run_wrap();
+        "grid": run_grid();
+        "patterns": run_patterns();
+        "full": run_full();
+        "gated": run_gated();
+        "unknown_writes": run_unknown_writes();
+        "mbist": run_mbist();
+        "mbist_faults": run_mbist_faults();
+        "mbist_power": run_mbist_power();
+        default: mismatch($sformatf("unknown test %s", run_name));
+      endcase
 
-    if (test_name != "virus") begin
-      if (frames.size() > 0 || host_queue.size() > 0 || start_previous.size() > 0) begin
-        mismatch($sformatf("%0d frames open and %0d host packets unsent at the end", frames.size(),
-                           host_queue.size()));
+      if (run_name != "virus") begin
+        if (frames.size() > 0 || host_queue.size() > 0 || start_previous.size() > 0) begin
+          mismatch($sformatf("%s: %0d frames open and %0d host packets unsent at the end", run_name,
+                             frames.size(), host_queue.size()));
+        end
+      end
+      if (run_name.substr(0, 4) != "mbist") begin
+        expect_quiet(run_name);
+      end
+    end
+
+    // with the bench modules bound, every macro has one, each at a site of its own
+    foreach (registered[site]) begin
+      if (sites_bound() > 0 && !registered[site]) begin
+        mismatch($sformatf("no macro at self-test site %0d", site));
       end
     end
     wait_cycles(20);
@@ -2729,11 +3178,14 @@ module ste_tb;
 
   initial begin
     setup();
-    case (test_name)
-      "virus": cycle_limit = 50000;
-      "full": cycle_limit = 700000;
-      default: cycle_limit = 200000;
-    endcase
+    cycle_limit = 0;
+    foreach (run_names[index]) begin
+      case (run_names[index])
+        "virus": cycle_limit += 50000;
+        "full": cycle_limit += 700000;
+        default: cycle_limit += 200000;
+      endcase
+    end
 
     #1;
     rst_n = 1'b0;
