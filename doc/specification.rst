@@ -944,11 +944,17 @@ top     track store A (0),   fail         1
 Clocks, shift and capture
 -------------------------
 
-Each macro's ``A_BIST_CLK`` (and the search tile's ``B_BIST_CLK``) is tied
-to the net of its functional clock pin, so the macro's internal clock
-multiplexer selects between two copies of one clock and a change of
-``BIST_EN`` cannot cut a clock pulse. Both pins are sinks of one leaf of the
-tree. Every ``BIST_EN`` is a flop's output ANDed with ``~scan_en`` and
+Each macro's ``A_BIST_CLK`` (and the search tile's ``B_BIST_CLK``) takes
+``core_clk`` through a clock gate of its own in the wrapper, whose enable is
+the controller's running flag, set at edge 0 and cleared at edge ``P + 6``.
+The gate is therefore open at every edge around which ``BIST_EN`` can change
+(edges 1 and ``P + 5``), and in reset and shift as every gate is, so the
+macro's internal clock multiplexer always selects between two copies of
+one clock and a change of ``BIST_EN`` cannot cut a clock pulse. Idle, the
+BIST clock pins do not toggle, which the first layout showed to cost
+1.39 mW of the workload. The BIST clock pin is a sink of the tree behind
+its gate, balanced with the others by the tree builder, and the self-test's
+read and compare flops of the wrapper sit behind the same gate. Every ``BIST_EN`` is a flop's output ANDed with ``~scan_en`` and
 ``~test_mode``, so in shift and capture every macro stays on its functional
 inputs and the controllers' flops only shift or capture. The functional
 reset comes from the ``rst_n`` port in ``test_mode`` as before, and
