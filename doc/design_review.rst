@@ -608,7 +608,9 @@ Rows M16 and M17 were found while building release 4.0.
        start from random states with the reset already low, are the check of
        record and must see what silicon does, and the open gate changes no
        function, since the reset overrides the data. It costs clock power
-       in reset and, since release 4.0, during the self-test's hold.
+       in reset only. Since release 4.0 a gate opens on the synchronized
+       ``rst_n`` and not on the self-test's hold, in which every gate open
+       had made the test draw 222.21 mW against the virus's 217.57 mW.
      - Sign-off ``gatesim`` of both levels, four starts a test (random 1 to 3
        and all ones)
    * - M1

@@ -458,7 +458,9 @@ regularizer's contexts), and registers share a gate only when they load
 under the same condition. Every gate takes the ungated clock, so the tree
 has one level of gates, and every gate is held open while its domain's
 synchronized reset is asserted, so that its registers also take their reset
-values on clock edges. The lanes and the running-sum unit keep the coarse
+values on clock edges. The gates take the synchronized reset before the
+memory self-test's hold (``gate_rst_n`` of each unit), so they stay shut
+while the test holds the functional logic in reset. The lanes and the running-sum unit keep the coarse
 gates that stop them between points, since their registers change in about
 half the cycles. A partition has 108 gates and the top 72. Which registers
 are gated, and why, is in the document "Power recovery plan".
@@ -989,13 +991,13 @@ Power
 
 During a test every macro of a level is accessed in each cycle of passes
 0 and 1 and the search tile alone in passes 2 and 3, and the functional
-logic is held in reset, where every clock gate is open. The test's power is
-therefore about the clock power of release 2.0's ungated registers and
-tree (about 100 mW) and the SRAMs' (about 75 mW from their typical views
-with all 18 busy), about 175 mW, below the virus's 216.83 mW (release 3.0)
-but not far. It is measured from ``test=mbist`` by the same script as the
-workload and the virus (``make virus-power``), which fails if it is not
-below the virus's.
+logic is held in reset with its clock gates shut. The test's power is
+then mostly the SRAMs' (about 50 mW from the final netlists with all 18
+busy) and the clock of the registers that have no gate. With the gates open
+in the hold, as a first layout had them, the test drew 222.21 mW, more than
+the virus's 217.57 mW. It is measured from ``test=mbist_power`` by the same
+script as the workload and the virus (``make virus-power``), which fails
+unless the virus draws more.
 
 
 Verification

@@ -6,6 +6,7 @@
 module ste_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
   input  logic        scan_en,
   // register writes
   input  logic        write_valid,
@@ -102,7 +103,7 @@ module ste_config (
   // clock gates
   ste_clock_gate u_grid_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(grid_write),
     .scan_en(scan_en),
     .gated_clk(grid_clk)
@@ -110,7 +111,7 @@ module ste_config (
 
   ste_clock_gate u_origin_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(origin_write),
     .scan_en(scan_en),
     .gated_clk(origin_clk)
@@ -118,7 +119,7 @@ module ste_config (
 
   ste_clock_gate u_spacing_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(spacing_write),
     .scan_en(scan_en),
     .gated_clk(spacing_clk)
@@ -126,7 +127,7 @@ module ste_config (
 
   ste_clock_gate u_quality_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(quality_write),
     .scan_en(scan_en),
     .gated_clk(quality_clk)
@@ -134,7 +135,7 @@ module ste_config (
 
   ste_clock_gate u_active_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(load),
     .scan_en(scan_en),
     .gated_clk(active_clk)
@@ -269,7 +270,7 @@ module ste_config (
 
   ste_clock_gate u_number_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(frame_end),
     .scan_en(scan_en),
     .gated_clk(number_clk)

@@ -2,6 +2,7 @@
 module ste_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
   input  logic        scan_en,
   input  logic        mac_enable,
   input  logic        acc_enable,
@@ -20,7 +21,7 @@ module ste_lane (
 
   ste_clock_gate u_mac_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(mac_enable | acc_enable),
     .scan_en(scan_en),
     .gated_clk(mac_clk)
@@ -28,7 +29,7 @@ module ste_lane (
 
   ste_clock_gate u_hold_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(acc_enable & last),
     .scan_en(scan_en),
     .gated_clk(hold_clk)

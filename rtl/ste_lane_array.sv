@@ -9,6 +9,7 @@ module ste_lane_array
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       gate_rst_n,
   input  logic                       scan_en,
   input  logic [5:0]                 slot_cycle,
   input  logic                       compute_run,
@@ -33,6 +34,7 @@ module ste_lane_array
     ste_lane u_lane (
       .clk(clk),
       .rst_n(rst_n),
+      .gate_rst_n(gate_rst_n),
       .scan_en(scan_en),
       .mac_enable(mac_enable[n]),
       .acc_enable(acc_enable_q[n]),

@@ -14,6 +14,7 @@ module ste_normalizer
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   gate_rst_n,
   input  logic                   scan_en,
   input  logic [5:0]             slot_cycle,
   input  logic                   normalize_run,
@@ -177,7 +178,7 @@ module ste_normalizer
 
   ste_clock_gate u_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(busy),
     .scan_en(scan_en),
     .gated_clk(norm_clk)
@@ -205,7 +206,7 @@ module ste_normalizer
 
   ste_clock_gate u_capture_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(capture),
     .scan_en(scan_en),
     .gated_clk(capture_clk)
@@ -243,7 +244,7 @@ module ste_normalizer
 
   ste_clock_gate u_kernel_sums_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(setup),
     .scan_en(scan_en),
     .gated_clk(kernel_sums_clk)
@@ -261,7 +262,7 @@ module ste_normalizer
 
   ste_clock_gate u_kernel_variance_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(busy & setup_q[1]),
     .scan_en(scan_en),
     .gated_clk(kernel_variance_clk)
@@ -277,7 +278,7 @@ module ste_normalizer
 
   ste_clock_gate u_kernel_mantissa_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(busy & setup_q[2]),
     .scan_en(scan_en),
     .gated_clk(kernel_mantissa_clk)
@@ -335,7 +336,7 @@ module ste_normalizer
 
   ste_clock_gate u_cov_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(stage_valid_q[1]),
     .scan_en(scan_en),
     .gated_clk(cov_clk)
@@ -351,7 +352,7 @@ module ste_normalizer
 
   ste_clock_gate u_variance_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(stage_valid_q[2]),
     .scan_en(scan_en),
     .gated_clk(variance_clk)
@@ -373,7 +374,7 @@ module ste_normalizer
 
   ste_clock_gate u_mantissa_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(stage_valid_q[3]),
     .scan_en(scan_en),
     .gated_clk(mantissa_clk)
@@ -413,7 +414,7 @@ module ste_normalizer
 
   ste_clock_gate u_numerator_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(stage_valid_q[7]),
     .scan_en(scan_en),
     .gated_clk(numerator_clk)
@@ -447,7 +448,7 @@ module ste_normalizer
 
   ste_clock_gate u_denominator_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(stage_valid_q[8]),
     .scan_en(scan_en),
     .gated_clk(denominator_clk)
@@ -507,7 +508,7 @@ module ste_normalizer
     // operands and tags of the lag
     ste_clock_gate u_start_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(start),
       .scan_en(scan_en),
       .gated_clk(start_clk)
@@ -540,7 +541,7 @@ module ste_normalizer
     // remainder and quotient, two bits a cycle
     ste_clock_gate u_step_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(start | div_busy_q[d]),
       .scan_en(scan_en),
       .gated_clk(step_clk)
@@ -591,7 +592,7 @@ module ste_normalizer
 
   ste_clock_gate u_result_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(|div_done_q),
     .scan_en(scan_en),
     .gated_clk(result_clk)

@@ -8,6 +8,7 @@ module ste_output_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_en,
   // the top's reset port, read only by the assertions
   input  logic             reset_port_n,
@@ -42,7 +43,7 @@ module ste_output_fifo #(
 
     ste_clock_gate u_entry_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(entry_load[w]),
       .scan_en(scan_en),
       .gated_clk(entry_clk)

@@ -9,6 +9,7 @@
 module ste_packet_parser (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_en,
   // input stream
   input  logic             s_axis_tvalid,
@@ -128,6 +129,7 @@ module ste_packet_parser (
   ) u_input_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_rst_n(gate_rst_n),
     .scan_en(scan_en),
     .in_valid(s_axis_tvalid),
     .in_ready(s_axis_tready),
@@ -292,7 +294,7 @@ module ste_packet_parser (
 
       ste_clock_gate u_entry_gate (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(gate_rst_n),
         .enable(entry_load[p][e]),
         .scan_en(scan_en),
         .gated_clk(entry_clk)
@@ -370,7 +372,7 @@ module ste_packet_parser (
 
     ste_clock_gate u_port_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(push[k]),
       .scan_en(scan_en),
       .gated_clk(port_clk)
@@ -407,7 +409,7 @@ module ste_packet_parser (
 
   ste_clock_gate u_write_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(register_write),
     .scan_en(scan_en),
     .gated_clk(write_clk)
@@ -446,7 +448,7 @@ module ste_packet_parser (
 
   ste_clock_gate u_dropped_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(dropped_load),
     .scan_en(scan_en),
     .gated_clk(dropped_clk)

@@ -202,6 +202,7 @@ module ste_partition
   ) u_tile_skid (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .in_valid(tile_valid),
     .in_ready(tile_ready),
@@ -216,6 +217,7 @@ module ste_partition
   ) u_center_skid (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .in_valid(center_valid),
     .in_ready(center_ready),
@@ -228,6 +230,7 @@ module ste_partition
   ste_partition_control u_control (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .frame_start(frame_start),
     .frame_done(frame_done),
@@ -278,6 +281,7 @@ module ste_partition
   ste_tile_loader u_loader (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .reset_port_n(rst_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
@@ -372,6 +376,7 @@ module ste_partition
   ste_sample_window u_window (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .reset_port_n(rst_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
@@ -394,6 +399,7 @@ module ste_partition
   ste_lane_array u_lanes (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .compute_run(compute_run),
@@ -406,6 +412,7 @@ module ste_partition
   ste_running_sum u_running_sum (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .compute_run(compute_run),
@@ -449,6 +456,7 @@ module ste_partition
   ste_normalizer u_normalizer (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .scan_en(scan_en),
     .slot_cycle(slot_cycle),
     .normalize_run(normalize_run),
@@ -497,6 +505,7 @@ module ste_partition
   ste_peak_finder u_peak (
     .clk(core_clk),
     .rst_n(rst_held_n),
+    .gate_rst_n(rst_sync_n),
     .reset_port_n(rst_n),
     .scan_en(scan_en),
     .lag_valid(lag_valid),

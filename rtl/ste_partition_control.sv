@@ -10,6 +10,7 @@ module ste_partition_control
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       gate_rst_n,
   input  logic                       scan_en,
   input  logic                       frame_start,
   output logic                       frame_done,
@@ -91,7 +92,7 @@ module ste_partition_control
   // configuration beats
   ste_clock_gate u_config_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(config_write),
     .scan_en(scan_en),
     .gated_clk(config_clk)
@@ -145,7 +146,7 @@ module ste_partition_control
 
   ste_clock_gate u_size_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(size_load),
     .scan_en(scan_en),
     .gated_clk(size_clk)
@@ -256,7 +257,7 @@ module ste_partition_control
 
   ste_clock_gate u_context_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(slot_end),
     .scan_en(scan_en),
     .gated_clk(context_clk)
@@ -299,7 +300,7 @@ module ste_partition_control
 
   ste_clock_gate u_point_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(point_load),
     .scan_en(scan_en),
     .gated_clk(point_clk)

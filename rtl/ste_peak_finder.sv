@@ -8,6 +8,7 @@ module ste_peak_finder
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gate_rst_n,
   // the partition's reset port, read only by the assertions
   input  logic                  reset_port_n,
   input  logic                  scan_en,
@@ -110,7 +111,7 @@ module ste_peak_finder
 
   ste_clock_gate u_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(busy),
     .scan_en(scan_en),
     .gated_clk(peak_clk)
@@ -144,7 +145,7 @@ module ste_peak_finder
   // point of the first lag
   ste_clock_gate u_track_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(lag_valid & lag_first),
     .scan_en(scan_en),
     .gated_clk(track_clk)
@@ -167,7 +168,7 @@ module ste_peak_finder
 
   ste_clock_gate u_point_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(point_load),
     .scan_en(scan_en),
     .gated_clk(point_clk)
@@ -220,7 +221,7 @@ module ste_peak_finder
   for (genvar k = 0; k < 4; k++) begin : g_neighbour
     ste_clock_gate u_neighbour_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(busy & read_q2 & (read_slot_q2 == 2'(k))),
       .scan_en(scan_en),
       .gated_clk(neighbour_clk[k])
@@ -391,7 +392,7 @@ module ste_peak_finder
 
   ste_clock_gate u_disp_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(disp_load),
     .scan_en(scan_en),
     .gated_clk(disp_clk)

@@ -5,6 +5,7 @@ module ste_point_cursor
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 gate_rst_n,
   input  logic                 scan_en,
   input  logic                 restart,
   input  logic                 step,
@@ -56,7 +57,7 @@ module ste_point_cursor
 
   ste_clock_gate u_row_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(restart | next_row),
     .scan_en(scan_en),
     .gated_clk(row_clk)
@@ -77,7 +78,7 @@ module ste_point_cursor
 
   ste_clock_gate u_pair_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(restart | next_pair),
     .scan_en(scan_en),
     .gated_clk(pair_clk)

@@ -11,6 +11,7 @@
 module ste_regularizer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_en,
   // the top's reset port, read only by the assertions
   input  logic             reset_port_n,
@@ -193,7 +194,7 @@ module ste_regularizer (
 
     ste_clock_gate u_capture_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(grant_q[k]),
       .scan_en(scan_en),
       .gated_clk(capture_clk)
@@ -248,7 +249,7 @@ module ste_regularizer (
 
   ste_clock_gate u_product_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(capture_valid_q),
     .scan_en(scan_en),
     .gated_clk(product_clk)
@@ -293,7 +294,7 @@ module ste_regularizer (
 
   ste_clock_gate u_sum_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(product_valid_q),
     .scan_en(scan_en),
     .gated_clk(sum_clk)
@@ -374,7 +375,7 @@ module ste_regularizer (
 
   ste_clock_gate u_offset_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(center_new),
     .scan_en(scan_en),
     .gated_clk(offset_clk)
@@ -413,7 +414,7 @@ module ste_regularizer (
 
     ste_clock_gate u_center_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(center_load[k]),
       .scan_en(scan_en),
       .gated_clk(center_clk)
@@ -484,7 +485,7 @@ module ste_regularizer (
 
     ste_clock_gate u_neighbour_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(neighbour_load[c]),
       .scan_en(scan_en),
       .gated_clk(neighbour_clk)
@@ -492,7 +493,7 @@ module ste_regularizer (
 
     ste_clock_gate u_next_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(next_load[c]),
       .scan_en(scan_en),
       .gated_clk(next_clk)

@@ -8,6 +8,7 @@
 module ste_request_arbiter (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_en,
   input  logic [3:0]       treq_valid,
   output logic [3:0]       treq_ready,
@@ -41,6 +42,7 @@ module ste_request_arbiter (
     ) u_skid (
       .clk(clk),
       .rst_n(rst_n),
+      .gate_rst_n(gate_rst_n),
       .scan_en(scan_en),
       .in_valid(treq_valid[k]),
       .in_ready(treq_ready[k]),
@@ -89,6 +91,7 @@ module ste_request_arbiter (
   ) u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_rst_n(gate_rst_n),
     .scan_en(scan_en),
     .in_valid(found),
     .in_ready(output_ready),
@@ -111,7 +114,7 @@ module ste_request_arbiter (
   // req_valid high, so the copy still equals req_data of the cycle before, and req_ready stays off the gate.
   ste_clock_gate u_sent_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(req_valid),
     .scan_en(scan_en),
     .gated_clk(sent_clk)

@@ -11,6 +11,7 @@ module ste_running_sum
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   gate_rst_n,
   input  logic                   scan_en,
   input  logic [5:0]             slot_cycle,
   input  logic                   compute_run,
@@ -63,7 +64,7 @@ module ste_running_sum
 
     ste_clock_gate u_mac_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(mac_enable[n] | acc_enable_q[n]),
       .scan_en(scan_en),
       .gated_clk(mac_clk)
@@ -71,7 +72,7 @@ module ste_running_sum
 
     ste_clock_gate u_hold_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(acc_enable_q[n] & last),
       .scan_en(scan_en),
       .gated_clk(hold_clk)
@@ -120,7 +121,7 @@ module ste_running_sum
 
   ste_clock_gate u_kernel_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(kernel_enable | kernel_acc_enable_q),
     .scan_en(scan_en),
     .gated_clk(kernel_clk)

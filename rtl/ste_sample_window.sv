@@ -12,6 +12,7 @@ module ste_sample_window
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   gate_rst_n,
   // the partition's reset port, read only by the assertions
   input  logic                   reset_port_n,
   input  logic                   scan_en,
@@ -99,7 +100,7 @@ module ste_sample_window
 
   ste_clock_gate u_window_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(window_busy),
     .scan_en(scan_en),
     .gated_clk(window_clk)
@@ -109,7 +110,7 @@ module ste_sample_window
   for (genvar g = 0; g < SEG_WORDS; g++) begin : g_stage
     ste_clock_gate u_stage_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(window_busy & read_q2 & (read_word_q2 == 3'(g))),
       .scan_en(scan_en),
       .gated_clk(stage_clk[g])
@@ -157,7 +158,7 @@ module ste_sample_window
 
   ste_clock_gate u_kernel_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(kernel_load),
     .scan_en(scan_en),
     .gated_clk(kernel_clk)

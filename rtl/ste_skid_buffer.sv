@@ -4,6 +4,7 @@ module ste_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gate_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -62,7 +63,7 @@ module ste_skid_buffer #(
 
   ste_clock_gate u_main_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(main_load),
     .scan_en(scan_en),
     .gated_clk(main_clk)
@@ -70,7 +71,7 @@ module ste_skid_buffer #(
 
   ste_clock_gate u_skid_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(skid_load),
     .scan_en(scan_en),
     .gated_clk(skid_clk)

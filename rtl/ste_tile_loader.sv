@@ -8,6 +8,7 @@ module ste_tile_loader
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gate_rst_n,
   // the partition's reset port, read only by the assertions
   input  logic                  reset_port_n,
   input  logic                  scan_en,
@@ -129,6 +130,7 @@ module ste_tile_loader
   ste_point_cursor u_kernel_cursor (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_rst_n(gate_rst_n),
     .scan_en(scan_en),
     .restart(restart),
     .step(allocate_kernel),
@@ -149,6 +151,7 @@ module ste_tile_loader
   ste_point_cursor u_search_cursor (
     .clk(clk),
     .rst_n(rst_n),
+    .gate_rst_n(gate_rst_n),
     .scan_en(scan_en),
     .restart(restart),
     .step(allocate_search),
@@ -270,7 +273,7 @@ module ste_tile_loader
 
     ste_clock_gate u_entry_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(entry_load),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
@@ -352,7 +355,7 @@ module ste_tile_loader
 
     ste_clock_gate u_half_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(~restart & allocate_search & (search_seq_q[0] == 1'(h))),
       .scan_en(scan_en),
       .gated_clk(half_clk)
@@ -378,7 +381,7 @@ module ste_tile_loader
 
   ste_clock_gate u_used_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(restart | allocate_kernel | release_point),
     .scan_en(scan_en),
     .gated_clk(used_clk)
@@ -396,7 +399,7 @@ module ste_tile_loader
 
   ste_clock_gate u_ready_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(gate_rst_n),
     .enable(restart | (tile_done & ~current_kind) | release_point),
     .scan_en(scan_en),
     .gated_clk(ready_clk)
@@ -433,7 +436,7 @@ module ste_tile_loader
 
     ste_clock_gate u_center_gate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(gate_rst_n),
       .enable(center_ready & (center_data[19] == 1'(c))),
       .scan_en(scan_en),
       .gated_clk(center_clk)

@@ -210,6 +210,7 @@ module ste_top (
   ste_packet_parser u_parser (
     .clk(core_clk),
     .rst_n(core_held_rst_n),
+    .gate_rst_n(core_rst_n),
     .scan_en(scan_en),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -245,6 +246,7 @@ module ste_top (
   ste_request_arbiter u_request_arbiter (
     .clk(core_clk),
     .rst_n(core_held_rst_n),
+    .gate_rst_n(core_rst_n),
     .scan_en(scan_en),
     .treq_valid(treq_valid),
     .treq_ready(treq_ready),
@@ -261,6 +263,7 @@ module ste_top (
   ste_config u_config (
     .clk(core_clk),
     .rst_n(core_held_rst_n),
+    .gate_rst_n(core_rst_n),
     .scan_en(scan_en),
     .write_valid(write_valid),
     .write_address(write_address),
@@ -290,6 +293,7 @@ module ste_top (
   ste_regularizer u_regularizer (
     .clk(core_clk),
     .rst_n(core_held_rst_n),
+    .gate_rst_n(core_rst_n),
     .scan_en(scan_en),
     .reset_port_n(rst_n),
     .columns(columns),
@@ -353,6 +357,7 @@ module ste_top (
   ) u_output_fifo (
     .clk(core_clk),
     .rst_n(core_held_rst_n),
+    .gate_rst_n(core_rst_n),
     .scan_en(scan_en),
     .reset_port_n(rst_n),
     .reserve(reserve),
@@ -379,6 +384,7 @@ module ste_top (
   ) u_output (
     .clk(core_clk),
     .rst_n(core_held_rst_n),
+    .gate_rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(fifo_valid),
     .in_ready(output_ready),
