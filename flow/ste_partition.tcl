@@ -95,9 +95,11 @@ set layer_rc flow/ste_partition_layer_rc.tcl
 # to 100 um put about 6 registers on a leaf instead of 3. On release 2.0's
 # placement the tree then had 923 buffers instead of 1,638 and 0.21 ns of
 # skew instead of 0.28, and the lane array's leaf buffers stayed spread
-# (at most 5 in a 50 um square).
+# (at most 5 in a 50 um square). With the self-test's sinks, 100 um gave
+# 1,030 buffers and the workload 142.22 mW; 130 um gives 953, still at most 5
+# leaf drivers of the lanes in a 50 um square, and 140.14 mW.
 set cts_cluster_size 8
-set cts_cluster_diameter 100
+set cts_cluster_diameter 130
 # The bound takes in what routing may add. At 0.15 ns the tree came out with
 # 201 ps of skew, at 0.10 ns with 113 ps for 0.3% more cell area.
 set cts_max_skew 0.10
