@@ -382,14 +382,12 @@ spare-list-rejects:
 
 # The frame number's wrap at 65,536 frames. The run takes over a million cycles, more than the sign-off's
 # bench budget has room for, so it is one of our own checks. Each bench is
-# built from its design file's lists, with the kit's SRAM models and a model of
-# the clock gate cell.
+# built from its design file's lists, with the bench's SRAM models that the
+# sign-off also uses and a model of the clock gate cell.
 BENCH_WRAP := $(BUILD)/bench_wrap
 BENCH_CELLS := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 design_list = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
-BENCH_SRAMS = $(patsubst %,$(SRAM_MODELS)/%.v,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
-  $(filter RM_%,$(call design_list,designs/ste_top.json,design["macros"])))
+BENCH_SRAMS := tb/ste_sram_fault_pkg.sv tb/ste_sram_models.sv
 
 # $(call bench_wrap_run,NAME,RTL FILES,BENCH FILES) builds the bench in its own
 # folder and runs test=wrap. It exits 1 unless the bench's last line is
@@ -429,10 +427,11 @@ bench-wrap-rejects:
 	  $(patsubst rtl/%,$(WRAP_REJECTS)/rtl/%,$(call design_list,designs/ste_top.json,design["files"])),\
 	  $(call design_list,designs/ste_top.json,design["bench"]["files"])),$(WRAP_STOPPED))
 
-# The self-test's macro and fault checks. Bench modules bound into the kit's SRAM
-# macros watch every BIST operation and inject the faults, and one bound into each
-# controller reads the result registers. The sign-off's bench may not reach inside the
-# design, so these runs are our own checks, on the benches built with those modules.
+# The self-test's macro and fault checks. Bench modules bound into the SRAM models
+# watch every BIST operation, and one bound into each controller reads the result
+# registers, whose first failures are then checked against the bench's reference. The
+# models inject the faults in the sign-off's runs too, but the sign-off's bench may not
+# reach inside the design, so these runs are our own checks.
 BENCH_MBIST := $(BUILD)/bench_mbist
 MBIST_SITES := tb/ste_mbist_sites.sv
 

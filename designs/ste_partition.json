@@ -46,6 +46,7 @@
     "files": [
       "model/ste_model_pkg.sv",
       "tb/ste_tb_pkg.sv",
+      "tb/ste_sram_fault_pkg.sv",
       "tb/ste_mbist_tb_pkg.sv",
       "tb/ste_partition_tb.sv"
     ],
@@ -62,7 +63,8 @@
       "+test=reset",
       "+test=errors",
       "+test=centers",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_faults"
     ]
   },
   "macros": [

@@ -68,6 +68,7 @@
     "files": [
       "model/ste_model_pkg.sv",
       "tb/ste_tb_pkg.sv",
+      "tb/ste_sram_fault_pkg.sv",
       "tb/ste_mbist_tb_pkg.sv",
       "tb/ste_tb.sv"
     ],
@@ -87,7 +88,7 @@
       "+test=patterns",
       "+test=full",
       "+test=gated,unknown_writes",
-      "+test=mbist"
+      "+test=mbist,mbist_faults"
     ]
   },
   "macros": [

@@ -1075,15 +1075,19 @@ test=mbist             Self-test after a reset: core outputs at their reset
                        a second rising edge ignored, done and fail held, a
                        second test, an abort by ``rst_n``, a start held high
                        through a reset, then a frame
-test=mbist_faults      Faults in the SRAM models of all 18 macros, each first
-                       failure checked in the result registers, then a test
-                       without faults. A run of our own (``make bench-mbist``)
+test=mbist_faults      Faults injected by the SRAM models into all 18 macros in
+                       eight tests, at most one a macro, then a test without
+                       faults: ``mbist_fail`` with ``mbist_done`` in exactly
+                       the tests with a fault, each after 10,253 cycles. The
+                       first five tests each hold the faults of one kind of
+                       memory alone. Run in one simulation after test=mbist
 =====================  ==========================================================
 
 A run may list several tests (``+test=gated,unknown_writes``), which then
 follow each other in one simulation with ``rst_n`` between them, each from
 the draws it has alone. The sign-off takes at most twelve runs of a bench,
-so it runs test=gated and test=unknown_writes that way.
+so it runs test=gated with test=unknown_writes, and test=mbist with
+test=mbist_faults, that way.
 
 The partition has a bench of its own (``ste_partition_tb``), which is the
 bench of the partition's sign-off. It acts as the top toward one partition
@@ -1124,8 +1128,9 @@ test=centers           Every center of a frame offered at its start, so each
                        asked for, well ahead of that point's result
 test=mbist             As at the top, for one partition: ``mbist_done``
                        10,248 cycles after the start, outputs at 0 meanwhile
-test=mbist_faults      As at the top, 11 tests of the four macros, then one
-                       without faults. A run of our own
+test=mbist_faults      As at the top, 14 tests of the four macros, the first
+                       four with one faulty macro each, then one without
+                       faults, each 10,248 cycles
 =====================  ==========================================================
 
 The partition's sign-off also runs the top-level bench, with the partition
@@ -1134,8 +1139,9 @@ bench alone.
 
 The twelve runs of the top-level bench take 30 to 42 seconds together in
 the RTL simulation that the sign-off uses, as the machine's load varies
-(release 2.1's sign-off runs), and the partition bench's eight about 2
-seconds. The run test=wrap is left out of the sign-off, because it
+(release 2.1's sign-off runs), and the partition bench's ten about 6
+seconds. The top's run of test=mbist and test=mbist_faults alone takes
+about 17 seconds. The run test=wrap is left out of the sign-off, because it
 takes 1,119,618 cycles (65,539 frames, about 17 cycles an empty frame).
 ``make bench-wrap`` builds the top's bench and runs it, in about a
 minute. As in every run, each
@@ -1147,20 +1153,32 @@ stops at 65,535, and the run fails at the status record of frame 0. The
 mutants that the bench cannot catch, and why, are recorded with the mutant
 runs in runs/.
 
-The sign-off's bench may not reach inside the design, so there test=mbist
-judges the ports alone, at the RTL and in the netlists. ``make
-bench-mbist`` builds both benches with the modules of
-``tb/ste_mbist_sites.sv``, which are bound into every SRAM macro of the kit
-and into each controller, and runs test=mbist and test=mbist_faults on each.
-In these runs every BIST input of every macro is compared in each cycle
-with the bench's own March C- sequence (operation, address, data, mask and
-port, ``BIST_EN`` from edge 1 to edge P + 5), and the controllers' result
-registers are read. The faults are written into the kit model's array or,
-for a read port, into its read register: a cell stuck at 0 or at 1, a cell
-that cannot rise or cannot fall, two addresses on one word, a change of a
-word that inverts a bit of the next word, two bridged bits of one word,
-which only the alternating background finds, and on the two-port a stuck
-read bit of each port. Every kind of macro gets each of these but the
+The SRAMs of both benches run on bench models of our own
+(``tb/ste_sram_models.sv``), written from the kit's datasheets, which the
+sign-off takes in place of the kit's models. Without a fault they behave
+exactly as the kit's models, and every run gives the same output with
+either. Each model finds its memory from its instance path (the partition
+index and ``kernel_strip``, ``search_tile``, ``sums``, ``map``, ``store_a``
+or ``store_b``, which the netlists keep in their flattened names) and reads
+its fault from the package ``ste_sram_fault_pkg``, which the bench fills
+before each test. The faults are applied at every write or, for a read
+port, at every read: a cell stuck at 0 or at 1, a cell that cannot rise or
+cannot fall, two addresses on one word, a change of a word that inverts a
+bit of the next word, two bridged bits of one word, which only the
+alternating background finds, and on the two-port a stuck read bit of each
+port. The sign-off's bench may not reach inside the design, so there
+test=mbist and test=mbist_faults judge the ports alone, at the RTL and in
+the netlists. The ports show only the OR of the memories' fail flags, so
+the first test of each kind of memory holds that kind's faults alone, and a
+wrapper whose comparison never fires fails the sign-off's fault run there.
+
+``make bench-mbist`` builds both benches with the modules of
+``tb/ste_mbist_sites.sv``, which are bound into every SRAM model and into
+each controller, and runs test=mbist and test=mbist_faults on each. In
+these runs every BIST input of every macro is compared in each cycle with
+the bench's own March C- sequence (operation, address, data, mask and port,
+``BIST_EN`` from edge 1 to edge P + 5), and the controllers' result
+registers are read. Every kind of macro gets each fault but the
 bridge, which goes into the kernel strip, the search tile and a track
 store. A faulty
 macro's array is cleared before its test, so the bench's reference can

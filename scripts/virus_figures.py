@@ -10,7 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_models import ModelError, write_models  # noqa: E402
-from virus_power import (CELL_LIBERTY, DESIGN, MACROS, PERIOD_NS, SRAM_CORES, SRAM_MODELS,  # noqa: E402
+from virus_power import (CELL_LIBERTY, DESIGN, PERIOD_NS, SRAM_MODELS,  # noqa: E402
                          fail as power_fail, include_options, run)
 
 LABEL = "virus figures"
@@ -78,7 +78,7 @@ def main():
         write_models(CELL_LIBERTY, out / "cells.sv", design["files"])
     except ModelError as error:
         fail(str(error))
-    srams = [SRAM_MODELS / name for name in SRAM_CORES] + [SRAM_MODELS / f"{name}.v" for name in MACROS]
+    srams = SRAM_MODELS
     files = [str(out / "cells.sv")] + [str(path) for path in srams] + sources
     files.append("tests/virus_monitor.sv")
     for name in files:

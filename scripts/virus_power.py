@@ -22,11 +22,10 @@ MACROS = [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
 ]
-PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_LIBERTY = FLOW_HOME / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-SRAM_MODELS = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+# the benches' SRAM models, as the sign-off runs them
+SRAM_MODELS = [Path("tb/ste_sram_fault_pkg.sv"), Path("tb/ste_sram_models.sv")]
 PARTITIONS = [f"u_partition_{k}" for k in range(4)]
 
 WRAPPER = """module power_tb;
@@ -123,7 +122,7 @@ def build_bench(compiler, out, netlists, label="virus power", design=DESIGN):
         fail(str(error), label)
     wrapper = out / "power_tb.sv"
     wrapper.write_text(WRAPPER)
-    srams = [SRAM_MODELS / name for name in SRAM_CORES] + [SRAM_MODELS / f"{name}.v" for name in MACROS]
+    srams = SRAM_MODELS
     for path in srams:
         if not path.is_file():
             fail(f"no model {path}", label)

@@ -54,9 +54,28 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer; the tester drives rst_n as a static scan input and releases it away from the shift clock's edges"
 
-# The top-level bench, an extra bench here, holds the top's track stores.
+# The benches run the SRAMs on models of their own, which inject the faults of
+# the self-test's fault runs. The top-level bench, an extra bench here, holds the
+# top's track stores.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
 
 # The partition follows its own point order and checks the column and row of
 # each center only by an assertion, so these bits reach no logic.
@@ -69,8 +88,8 @@ reason = "column and row of a center are checked by an assertion only; the parti
 # top-level bench. A release counts the partition's own bench alone.
 [[extra_bench]]
 top = "ste_tb"
-files = ["rtl/ste_top.sv", "rtl/ste_signal_sync.sv", "rtl/ste_packet_parser.sv", "rtl/ste_request_arbiter.sv", "rtl/ste_regularizer.sv", "rtl/ste_output_fifo.sv", "rtl/ste_track_store.sv", "rtl/ste_sram_track.sv", "rtl/ste_config.sv", "rtl/ste_iq_passthrough.sv", "model/ste_model_pkg.sv", "tb/ste_tb_pkg.sv", "tb/ste_mbist_tb_pkg.sv", "tb/ste_tb.sv"]
-plusargs = ["+test=workload", "+test=virus", "+test=reset_core", "+test=reset_iq", "+test=backpressure", "+test=errors", "+test=exact", "+test=grid", "+test=patterns", "+test=full", "+test=mbist"]
+files = ["rtl/ste_top.sv", "rtl/ste_signal_sync.sv", "rtl/ste_packet_parser.sv", "rtl/ste_request_arbiter.sv", "rtl/ste_regularizer.sv", "rtl/ste_output_fifo.sv", "rtl/ste_track_store.sv", "rtl/ste_sram_track.sv", "rtl/ste_config.sv", "rtl/ste_iq_passthrough.sv", "model/ste_model_pkg.sv", "tb/ste_tb_pkg.sv", "tb/ste_sram_fault_pkg.sv", "tb/ste_mbist_tb_pkg.sv", "tb/ste_tb.sv"]
+plusargs = ["+test=workload", "+test=virus", "+test=reset_core", "+test=reset_iq", "+test=backpressure", "+test=errors", "+test=exact", "+test=grid", "+test=patterns", "+test=full", "+test=mbist,mbist_faults"]
 
 # Hand-off views, committed under handoff/ and rebuilt by make handoff
 [[rebuilt]]

@@ -82,6 +82,28 @@ sources.VSS = [["TopMetal2", 483.29, 40.24], ["TopMetal2", 1459.92, 40.24], ["To
 [decks]
 extra_rules = false
 
+# The benches run the SRAMs on models of their own, which inject the faults of
+# the self-test's fault runs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]
+
 [[macro]]
 name = "ste_partition"
 lef = "build/ste_partition/views/ste_partition.lef"

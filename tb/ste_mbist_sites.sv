@@ -1,4 +1,4 @@
-// Bench modules bound into the kit's SRAM macros and the self-test controllers
+// Bench modules bound into the SRAM models and the self-test controllers
 
 // Watches one macro's BIST pins against the March C- reference. Samples are taken at the
 // BIST clock's rising edge, as the macro takes them; sample 0 is the first with BIST_EN high
@@ -116,181 +116,6 @@ module ste_tb_macro_monitor #(
 
 endmodule
 
-// Fault injection into a single-port macro's array. A BIST write seen at a rising edge is
-// corrected at the next falling edge, before the macro can read the word again.
-module ste_tb_fault_1p #(
-  parameter int KIND = 0,
-  parameter int ADDRESS_W = 8,
-  parameter int WIDTH = 32
-) (
-  input logic                 clk,
-  input logic                 bist_en,
-  input logic                 bist_men,
-  input logic                 bist_wen,
-  input logic [ADDRESS_W-1:0] bist_addr
-);
-
-  import ste_mbist_tb_pkg::*;
-
-  localparam memory_kind_t MEMORY = memory_kind_t'(KIND);
-  localparam int WORDS = 1 << ADDRESS_W;
-
-  int site = -1;
-  int seen_generation = 0;
-  bit written = 1'b0;
-  int written_address = 0;
-  logic [63:0] earlier = '0;
-
-  initial begin
-    site = site_for(MEMORY, $sformatf("%m"));
-    if (site >= SITES) begin
-      site = -1;
-    end
-  end
-
-  always @(posedge clk) begin
-    written = 1'b0;
-    if (site >= 0 && armed[site].kind != NO_FAULT && bist_en && bist_men && bist_wen) begin
-      written = 1'b1;
-      written_address = int'(bist_addr);
-      earlier = 64'(i_SRAM_1P_behavioral_bm_bist.memory[bist_addr]);
-    end
-  end
-
-  always @(negedge clk) begin
-    fault_t fault;
-    logic [63:0] word;
-    if (site >= 0) begin
-      fault = armed[site];
-      if (seen_generation != generation) begin
-        seen_generation = generation;
-        if (fault.kind != NO_FAULT) begin
-          for (int address = 0; address < WORDS; address++) begin
-            i_SRAM_1P_behavioral_bm_bist.memory[address] = WIDTH'(faulty_word(fault, address, '0, '0));
-          end
-        end
-      end
-      if (written && fault.kind != NO_FAULT) begin
-        word = 64'(i_SRAM_1P_behavioral_bm_bist.memory[written_address]);
-        word = faulty_word(fault, written_address, earlier, word);
-        i_SRAM_1P_behavioral_bm_bist.memory[written_address] = WIDTH'(word);
-        if (fault.kind == ALIAS && written_address == fault.address) begin
-          i_SRAM_1P_behavioral_bm_bist.memory[fault.other] = WIDTH'(word);
-        end else if (fault.kind == ALIAS && written_address == fault.other) begin
-          i_SRAM_1P_behavioral_bm_bist.memory[fault.address] = WIDTH'(word);
-        end else if (fault.kind == COUPLING && written_address == fault.address &&
-                     earlier[fault.bit_index] != word[fault.bit_index]) begin
-          i_SRAM_1P_behavioral_bm_bist.memory[written_address + 1][fault.bit_index] =
-            ~i_SRAM_1P_behavioral_bm_bist.memory[written_address + 1][fault.bit_index];
-        end
-      end
-      written = 1'b0;
-    end
-  end
-
-endmodule
-
-// Fault injection into the two-port macro: the array faults as above, and a stuck bit in
-// the read data of one port, set after each read of that port.
-module ste_tb_fault_2p #(
-  parameter int KIND = 1,
-  parameter int ADDRESS_W = 8,
-  parameter int WIDTH = 32
-) (
-  input logic                 clk,
-  input logic                 a_bist_en,
-  input logic                 a_bist_men,
-  input logic                 a_bist_wen,
-  input logic                 a_bist_ren,
-  input logic [ADDRESS_W-1:0] a_bist_addr,
-  input logic                 b_bist_en,
-  input logic                 b_bist_men,
-  input logic                 b_bist_wen,
-  input logic                 b_bist_ren,
-  input logic [ADDRESS_W-1:0] b_bist_addr
-);
-
-  import ste_mbist_tb_pkg::*;
-
-  localparam memory_kind_t MEMORY = memory_kind_t'(KIND);
-  localparam int WORDS = 1 << ADDRESS_W;
-
-  int site = -1;
-  int seen_generation = 0;
-  bit written = 1'b0;
-  int written_address = 0;
-  logic [63:0] earlier = '0;
-  bit read_a = 1'b0;
-  bit read_b = 1'b0;
-
-  initial begin
-    site = site_for(MEMORY, $sformatf("%m"));
-    if (site >= SITES) begin
-      site = -1;
-    end
-  end
-
-  always @(posedge clk) begin
-    written = 1'b0;
-    read_a = 1'b0;
-    read_b = 1'b0;
-    if (site >= 0 && armed[site].kind != NO_FAULT) begin
-      if (a_bist_en && a_bist_men && a_bist_wen) begin
-        written = 1'b1;
-        written_address = int'(a_bist_addr);
-      end else if (b_bist_en && b_bist_men && b_bist_wen) begin
-        written = 1'b1;
-        written_address = int'(b_bist_addr);
-      end
-      if (written) begin
-        earlier = 64'(i_SRAM_2P_behavioral_bm_bist.mem_arr[written_address]);
-      end
-      read_a = a_bist_en && a_bist_men && !a_bist_wen && a_bist_ren;
-      read_b = b_bist_en && b_bist_men && !b_bist_wen && b_bist_ren;
-    end
-  end
-
-  always @(negedge clk) begin
-    fault_t fault;
-    logic [63:0] word;
-    if (site >= 0) begin
-      fault = armed[site];
-      if (seen_generation != generation) begin
-        seen_generation = generation;
-        if (fault.kind != NO_FAULT) begin
-          for (int address = 0; address < WORDS; address++) begin
-            i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = WIDTH'(faulty_word(fault, address, '0, '0));
-          end
-        end
-      end
-      if (written && fault.kind != NO_FAULT) begin
-        word = 64'(i_SRAM_2P_behavioral_bm_bist.mem_arr[written_address]);
-        word = faulty_word(fault, written_address, earlier, word);
-        i_SRAM_2P_behavioral_bm_bist.mem_arr[written_address] = WIDTH'(word);
-        if (fault.kind == ALIAS && written_address == fault.address) begin
-          i_SRAM_2P_behavioral_bm_bist.mem_arr[fault.other] = WIDTH'(word);
-        end else if (fault.kind == ALIAS && written_address == fault.other) begin
-          i_SRAM_2P_behavioral_bm_bist.mem_arr[fault.address] = WIDTH'(word);
-        end else if (fault.kind == COUPLING && written_address == fault.address &&
-                     earlier[fault.bit_index] != word[fault.bit_index]) begin
-          i_SRAM_2P_behavioral_bm_bist.mem_arr[written_address + 1][fault.bit_index] =
-            ~i_SRAM_2P_behavioral_bm_bist.mem_arr[written_address + 1][fault.bit_index];
-        end
-      end
-      if (read_a && fault.kind == READ_A_STUCK) begin
-        i_SRAM_2P_behavioral_bm_bist.dr_a_r[fault.bit_index] = fault.value;
-      end
-      if (read_b && fault.kind == READ_B_STUCK) begin
-        i_SRAM_2P_behavioral_bm_bist.dr_b_r[fault.bit_index] = fault.value;
-      end
-      written = 1'b0;
-      read_a = 1'b0;
-      read_b = 1'b0;
-    end
-  end
-
-endmodule
-
 // macros by kind
 
 bind RM_IHPSG13_1P_256x32_c2_bm_bist ste_tb_macro_monitor #(
@@ -303,13 +128,6 @@ bind RM_IHPSG13_1P_256x32_c2_bm_bist ste_tb_macro_monitor #(
   .b_bist_din(32'd0), .b_bist_bm(32'd0)
 );
 
-bind RM_IHPSG13_1P_256x32_c2_bm_bist ste_tb_fault_1p #(
-  .KIND(0), .ADDRESS_W(8), .WIDTH(32)
-) u_bench_fault (
-  .clk(A_BIST_CLK), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN),
-  .bist_addr(A_BIST_ADDR)
-);
-
 bind RM_IHPSG13_2P_256x32_c2_bm_bist ste_tb_macro_monitor #(
   .KIND(1), .ADDRESS_W(8), .WIDTH(32), .TWO_PORT(1'b1)
 ) u_bench_monitor (
@@ -318,15 +136,6 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist ste_tb_macro_monitor #(
   .a_bist_din(A_BIST_DIN), .a_bist_bm(A_BIST_BM), .b_men(B_MEN), .b_bist_en(B_BIST_EN),
   .b_bist_men(B_BIST_MEN), .b_bist_wen(B_BIST_WEN), .b_bist_ren(B_BIST_REN),
   .b_bist_addr(B_BIST_ADDR), .b_bist_din(B_BIST_DIN), .b_bist_bm(B_BIST_BM)
-);
-
-bind RM_IHPSG13_2P_256x32_c2_bm_bist ste_tb_fault_2p #(
-  .KIND(1), .ADDRESS_W(8), .WIDTH(32)
-) u_bench_fault (
-  .clk(A_BIST_CLK), .a_bist_en(A_BIST_EN), .a_bist_men(A_BIST_MEN), .a_bist_wen(A_BIST_WEN),
-  .a_bist_ren(A_BIST_REN), .a_bist_addr(A_BIST_ADDR), .b_bist_en(B_BIST_EN),
-  .b_bist_men(B_BIST_MEN), .b_bist_wen(B_BIST_WEN), .b_bist_ren(B_BIST_REN),
-  .b_bist_addr(B_BIST_ADDR)
 );
 
 bind RM_IHPSG13_1P_256x48_c2_bm_bist ste_tb_macro_monitor #(
@@ -339,13 +148,6 @@ bind RM_IHPSG13_1P_256x48_c2_bm_bist ste_tb_macro_monitor #(
   .b_bist_din(48'd0), .b_bist_bm(48'd0)
 );
 
-bind RM_IHPSG13_1P_256x48_c2_bm_bist ste_tb_fault_1p #(
-  .KIND(2), .ADDRESS_W(8), .WIDTH(48)
-) u_bench_fault (
-  .clk(A_BIST_CLK), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN),
-  .bist_addr(A_BIST_ADDR)
-);
-
 bind RM_IHPSG13_1P_256x16_c2_bm_bist ste_tb_macro_monitor #(
   .KIND(3), .ADDRESS_W(8), .WIDTH(16), .TWO_PORT(1'b0)
 ) u_bench_monitor (
@@ -356,13 +158,6 @@ bind RM_IHPSG13_1P_256x16_c2_bm_bist ste_tb_macro_monitor #(
   .b_bist_din(16'd0), .b_bist_bm(16'd0)
 );
 
-bind RM_IHPSG13_1P_256x16_c2_bm_bist ste_tb_fault_1p #(
-  .KIND(3), .ADDRESS_W(8), .WIDTH(16)
-) u_bench_fault (
-  .clk(A_BIST_CLK), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN),
-  .bist_addr(A_BIST_ADDR)
-);
-
 bind RM_IHPSG13_1P_512x64_c2_bm_bist ste_tb_macro_monitor #(
   .KIND(4), .ADDRESS_W(9), .WIDTH(64), .TWO_PORT(1'b0)
 ) u_bench_monitor (
@@ -371,13 +166,6 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist ste_tb_macro_monitor #(
   .a_bist_din(A_BIST_DIN), .a_bist_bm(A_BIST_BM), .b_men(1'b0), .b_bist_en(1'b0),
   .b_bist_men(1'b0), .b_bist_wen(1'b0), .b_bist_ren(1'b0), .b_bist_addr(9'd0),
   .b_bist_din(64'd0), .b_bist_bm(64'd0)
-);
-
-bind RM_IHPSG13_1P_512x64_c2_bm_bist ste_tb_fault_1p #(
-  .KIND(4), .ADDRESS_W(9), .WIDTH(64)
-) u_bench_fault (
-  .clk(A_BIST_CLK), .bist_en(A_BIST_EN), .bist_men(A_BIST_MEN), .bist_wen(A_BIST_WEN),
-  .bist_addr(A_BIST_ADDR)
 );
 
 // Copies a controller's result registers into the package. The registers exist by name in

@@ -1,9 +1,8 @@
-// Memory self-test of the benches: March C- reference, SRAM faults and the per-macro records
+// Memory self-test of the benches: March C- reference, the fault list and the per-macro records
 package ste_mbist_tb_pkg;
 
-  // sites 4k to 4k + 3 are partition k's memories by kind, 16 and 17 the track stores
-  localparam int SITES = 18;
-  localparam int TRACK_SITE = 16;
+  import ste_sram_fault_pkg::*;
+  export ste_sram_fault_pkg::*;
 
   // operation cycles P of either level's test
   localparam int LEVEL_OPERATIONS = 10240;
@@ -16,28 +15,6 @@ package ste_mbist_tb_pkg;
     TRACK_STORE
   } memory_kind_t;
 
-  typedef enum int {
-    NO_FAULT,
-    STUCK_AT_0,
-    STUCK_AT_1,
-    NO_RISE,
-    NO_FALL,
-    ALIAS,
-    COUPLING,
-    BRIDGE,
-    READ_A_STUCK,
-    READ_B_STUCK
-  } fault_kind_t;
-
-  // fault of one macro; address is the cell, the aggressor or the first of two aliases
-  typedef struct {
-    fault_kind_t kind;
-    int address;
-    int other;
-    int bit_index;
-    bit value;
-  } fault_t;
-
   typedef struct {
     bit write;
     bit port_b;
@@ -46,9 +23,6 @@ package ste_mbist_tb_pkg;
     int pass;
     int element;
   } march_op_t;
-
-  // one fault a site
-  typedef fault_t site_faults_t[SITES];
 
   typedef struct {
     bit found;
@@ -164,31 +138,7 @@ package ste_mbist_tb_pkg;
     return op;
   endfunction
 
-  // fault semantics, shared by the reference and the injection
-
-  function automatic logic [63:0] faulty_word(fault_t fault, int address, logic [63:0] earlier,
-                                              logic [63:0] after);
-    logic [63:0] word;
-    logic joined;
-    word = after;
-    if (address == fault.address) begin
-      case (fault.kind)
-        STUCK_AT_0: word[fault.bit_index] = 1'b0;
-        STUCK_AT_1: word[fault.bit_index] = 1'b1;
-        NO_RISE: if (!earlier[fault.bit_index]) word[fault.bit_index] = 1'b0;
-        NO_FALL: if (earlier[fault.bit_index]) word[fault.bit_index] = 1'b1;
-        BRIDGE: begin
-          joined = word[fault.bit_index] & word[fault.bit_index + 1];
-          word[fault.bit_index] = joined;
-          word[fault.bit_index + 1] = joined;
-        end
-        default: ;
-      endcase
-    end
-    return word;
-  endfunction
-
-  // The reference starts from the cleared array that the injection leaves, and returns
+  // The reference starts from the cleared array that the models leave, and returns
   // the first read that differs from the March C- expectation.
   function automatic first_fail_t predict(memory_kind_t kind, fault_t fault);
     first_fail_t result;
@@ -312,17 +262,26 @@ package ste_mbist_tb_pkg;
     return plan;
   endfunction
 
-  // The faults of a kind fill that kind's sites test by test, so each test has at most one
-  // fault a macro. Returns the number of tests.
+  // test of the n-th fault of a kind: the first test of each kind has that kind's faults
+  // alone, and the later faults of every kind share the tests after them
+  function automatic int test_of(memory_kind_t memory, int n, int slots, int kinds);
+    return (n < slots) ? int'(memory) : kinds + (n - slots) / slots;
+  endfunction
+
+  // Each test has at most one fault a macro. The ports show only the OR of all fail
+  // flags, so a kind's test of its own is what shows a comparison that never fires.
+  // Returns the number of tests.
   function automatic int fault_tests(bit top_level, ref site_faults_t plan[$]);
     planned_fault_t list[$];
     site_faults_t none;
     int used[5];
     int slots;
+    int kinds;
     int test;
     int site;
     int tests;
     fault_list(list);
+    kinds = top_level ? 5 : 4;
     tests = 0;
     used = '{default: 0};
     foreach (list[index]) begin
@@ -330,7 +289,7 @@ package ste_mbist_tb_pkg;
         continue;
       end
       slots = (list[index].memory == TRACK_STORE) ? 2 : (top_level ? 4 : 1);
-      test = used[int'(list[index].memory)] / slots;
+      test = test_of(list[index].memory, used[int'(list[index].memory)], slots, kinds);
       if (test + 1 > tests) begin
         tests = test + 1;
       end
@@ -346,7 +305,7 @@ package ste_mbist_tb_pkg;
         continue;
       end
       slots = (list[index].memory == TRACK_STORE) ? 2 : (top_level ? 4 : 1);
-      test = used[int'(list[index].memory)] / slots;
+      test = test_of(list[index].memory, used[int'(list[index].memory)], slots, kinds);
       if (list[index].memory == TRACK_STORE) begin
         site = TRACK_SITE + used[int'(list[index].memory)] % slots;
       end else begin
@@ -358,16 +317,14 @@ package ste_mbist_tb_pkg;
     return tests;
   endfunction
 
-  // sites, faults and records, shared with the modules bound into the macros
+  // sites and records, shared with the modules bound into the macros
 
   int errors = 0;
   bit watching = 1'b0;
-  int generation = 0;
   bit registered[SITES] = '{default: 1'b0};
   string site_path[SITES] = '{default: ""};
   memory_kind_t site_kind[SITES] = '{default: KERNEL_STRIP};
   int unplaced = 0;
-  site_faults_t armed = no_faults();
 
   int rises[SITES] = '{default: 0};
   int high_samples[SITES] = '{default: 0};
@@ -387,26 +344,6 @@ package ste_mbist_tb_pkg;
     if (errors <= 40) begin
       $display("MISMATCH at %0.3f ns: self-test: %s", $realtime, text);
     end
-  endfunction
-
-  function automatic int partition_in(string path);
-    string key;
-    key = "u_partition_";
-    for (int position = 0; position + key.len() < path.len(); position++) begin
-      if (path.substr(position, position + key.len() - 1) == key) begin
-        return path.getc(position + key.len()) - "0";
-      end
-    end
-    return 0;
-  endfunction
-
-  function automatic bit contains(string path, string key);
-    for (int position = 0; position + key.len() <= path.len(); position++) begin
-      if (path.substr(position, position + key.len() - 1) == key) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
   endfunction
 
   // A macro's kind comes from its module and the partition from the instance path, which
@@ -457,16 +394,32 @@ package ste_mbist_tb_pkg;
     return (slot == 4) ? TRACK_SITE : 4 * slot;
   endfunction
 
-  // a new generation clears the faulty macros' arrays before the faults act
+  // The models take up a new generation between two clock edges and clear the
+  // arrays that have a fault.
   function automatic void arm(site_faults_t plan);
-    armed = plan;
+    faults = plan;
     generation++;
   endfunction
 
   function automatic void disarm();
-    foreach (armed[site]) begin
-      armed[site].kind = NO_FAULT;
+    faults = no_faults();
+    generation++;
+  endfunction
+
+  // every site of the level has a model with fault hooks, and no model is left without one
+  function automatic string hooks_missing(int first, int count);
+    string text;
+    text = "";
+    for (int site = first; site < first + count; site++) begin
+      if (!hooked[site]) begin
+        text = {text, $sformatf(" site %0d (%s) has no model with fault hooks;", site,
+                                kind_name(memory_kind_t'((site >= TRACK_SITE) ? TRACK_STORE : site % 4)))};
+      end
     end
+    foreach (unhooked[index]) begin
+      text = {text, $sformatf(" %s found no site of its own;", unhooked[index])};
+    end
+    return text;
   endfunction
 
   function automatic void begin_test();

@@ -2786,7 +2786,7 @@ module ste_tb;
 
   // memory self-test
 
-  // Arms the faults (the faulty arrays are cleared at the next falling edge) and raises
+  // Arms the faults (the SRAM models clear their faulty arrays at once) and raises
   // mbist_start just after an edge.
   task automatic start_mbist(site_faults_t plan);
     arm(plan);
@@ -3064,8 +3064,10 @@ module ste_tb;
   task automatic run_mbist_faults();
     site_faults_t plan[$];
     int tests;
-    if (sites_bound() == 0) begin
-      mismatch("mbist_faults: no bench modules in the macros to inject faults (tb/ste_mbist_sites.sv)");
+    string missing;
+    missing = hooks_missing(0, SITES);
+    if (missing.len() > 0) begin
+      mismatch($sformatf("mbist_faults: no faults can be injected:%s", missing));
       return;
     end
     tests = fault_tests(1'b1, plan);
