@@ -482,8 +482,8 @@ MBIST_STARTS := random1 random2 random3 ones
 .PHONY: bench-mbist-gates
 bench-mbist-gates:
 	@status=0; \
-	$(call bench_mbist_run,gates/ste_partition,designs/ste_partition.json,$(BUILD)/ste_partition/final.v,$(MBIST_STARTS)) || status=1; \
-	$(call bench_mbist_run,gates/ste_top,designs/ste_top.json,$(BUILD)/ste_partition/final.v $(BUILD)/ste_top/final.v,$(MBIST_STARTS)) || status=1; \
+	$(call bench_mbist_run,gates/ste_partition,designs/ste_partition.json,rtl/ste_pkg.sv $(BUILD)/ste_partition/final.v,$(MBIST_STARTS)) || status=1; \
+	$(call bench_mbist_run,gates/ste_top,designs/ste_top.json,rtl/ste_pkg.sv $(BUILD)/ste_partition/final.v $(BUILD)/ste_top/final.v,$(MBIST_STARTS)) || status=1; \
 	exit $$status
 
 # A controller that ignores the mismatches of its memory 1 (the search tile of every
@@ -741,10 +741,12 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: backend-%
 handoff-virus: virus-activity
 	@python3 scripts/handoff.py virus --source $(VIRUS_ACTIVITY) --out $(HANDOFF) --forbid $(HANDOFF_TOOL_NAMES)
 
-# The manifest lists what is built and fails on anything missing.
+# The manifest lists what is built and fails on anything missing, and marks each
+# file against the hand-off of the release before.
+PREVIOUS_RELEASE := 3.0=189f387
 handoff-manifest:
 	@python3 scripts/handoff.py manifest --out $(HANDOFF) --committed handoff \
-	  $(foreach part,$(LEVELS) virus,--part $(part)) $(HANDOFF_VERSIONS)
+	  $(foreach part,$(LEVELS) virus,--part $(part)) $(HANDOFF_VERSIONS) --previous $(PREVIOUS_RELEASE)
 
 # handoff/ takes the committed files of the last hand-off, for a commit.
 handoff-update:

@@ -241,6 +241,26 @@ def manifest(args):
                 continue
             entry["changed"] = before["sha256"] != entry["sha256"]
 
+    # Each file against the manifest of an earlier release, read from its commit.
+    for pair in args.previous:
+        label, revision = pair.split("=", 1)
+        try:
+            text = git("show", f"{revision}:handoff/manifest.txt")
+        except subprocess.CalledProcessError:
+            fail(f"no handoff/manifest.txt at {revision} (release {label})")
+        earlier = {entry["path"]: entry["sha256"] for entry in tomllib.loads(text).get("file", [])}
+        for entry in files:
+            if entry["path"] not in earlier:
+                entry["since_previous"] = f"new since release {label}"
+            elif earlier[entry["path"]] != entry["sha256"]:
+                entry["since_previous"] = f"differs from release {label}"
+            else:
+                entry["since_previous"] = f"as in release {label}"
+        counts = {}
+        for entry in files:
+            counts[entry["since_previous"]] = counts.get(entry["since_previous"], 0) + 1
+        print("handoff: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
+
     commit = git("rev-parse", "HEAD").strip()
     changed = sorted(line[3:] for line in git("status", "--porcelain").splitlines())
 
@@ -260,7 +280,7 @@ def manifest(args):
     lines += [f"{step} = {toml_string(version)}" for step, version in versions.items()]
     for entry in files:
         lines += ["", "[[file]]"]
-        for key in ("path", "bytes", "sha256", "stage", "source", "committed", "changed", "note"):
+        for key in ("path", "bytes", "sha256", "stage", "source", "committed", "changed", "since_previous", "note"):
             if key not in entry:
                 continue
             value = entry[key]
@@ -336,6 +356,8 @@ def main():
     listing.add_argument("--version", action="append", default=[], help="STEP=VERSION")
     listing.add_argument("--changed", action="append", default=[], metavar="PART=START",
                          help="mark each file of PART that differs from the same file of START")
+    listing.add_argument("--previous", action="append", default=[], metavar="RELEASE=COMMIT",
+                         help="mark each file as new, changed or the same against that commit's manifest")
     listing.set_defaults(run=manifest)
 
     refresh = commands.add_parser("update", help="copy the committed files to the committed folder")
