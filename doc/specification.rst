@@ -1171,6 +1171,13 @@ test=mbist and test=mbist_faults judge the ports alone, at the RTL and in
 the netlists. The ports show only the OR of the memories' fail flags, so
 the first test of each kind of memory holds that kind's faults alone, and a
 wrapper whose comparison never fires fails the sign-off's fault run there.
+At the top that first test holds one fault, in the partition whose index
+is the kind's (kernel strip 0, search tile 1, running sums 2, correlation
+map 3, track store A), so that each partition's flag must reach
+``mbist_fail`` by itself. The models also hold the datasheet's rule on
+``BIST_EN``: an operation at the clock edge that changes it, or at the next
+edge, stops the run with an error. A change between edges comes from an
+asynchronous reset and is not judged.
 
 ``make bench-mbist`` builds both benches with the modules of
 ``tb/ste_mbist_sites.sv``, which are bound into every SRAM model and into

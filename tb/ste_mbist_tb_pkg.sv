@@ -264,8 +264,24 @@ package ste_mbist_tb_pkg;
 
   // test of the n-th fault of a kind: the first test of each kind has that kind's faults
   // alone, and the later faults of every kind share the tests after them
+  // At the top a kind's own test holds one fault, in the partition whose index is
+  // the kind's (the track store's in store A), so that each partition's fail reaches
+  // mbist_fail alone; the later faults fill one macro of each partition a test.
   function automatic int test_of(memory_kind_t memory, int n, int slots, int kinds);
+    if (kinds == 5) begin
+      return (n == 0) ? int'(memory) : kinds + (n - 1) / slots;
+    end
     return (n < slots) ? int'(memory) : kinds + (n - slots) / slots;
+  endfunction
+
+  function automatic int slot_of(memory_kind_t memory, int n, int slots, int kinds);
+    if (kinds == 5) begin
+      if (n == 0) begin
+        return (memory == TRACK_STORE) ? 0 : int'(memory);
+      end
+      return (n - 1) % slots;
+    end
+    return n % slots;
   endfunction
 
   // Each test has at most one fault a macro. The ports show only the OR of all fail
@@ -307,9 +323,10 @@ package ste_mbist_tb_pkg;
       slots = (list[index].memory == TRACK_STORE) ? 2 : (top_level ? 4 : 1);
       test = test_of(list[index].memory, used[int'(list[index].memory)], slots, kinds);
       if (list[index].memory == TRACK_STORE) begin
-        site = TRACK_SITE + used[int'(list[index].memory)] % slots;
+        site = TRACK_SITE + slot_of(list[index].memory, used[int'(list[index].memory)], slots, kinds);
       end else begin
-        site = 4 * (used[int'(list[index].memory)] % slots) + int'(list[index].memory);
+        site = 4 * slot_of(list[index].memory, used[int'(list[index].memory)], slots, kinds) +
+               int'(list[index].memory);
       end
       plan[test][site] = list[index].fault;
       used[int'(list[index].memory)]++;

@@ -37,6 +37,31 @@ module ste_sram_select #(
   assign port_din = bist_en ? bist_din : din;
   assign port_bm = bist_en ? bist_bm : bm;
 
+  // The datasheet allows no operation in the cycle before and the cycle after a
+  // change of BIST_EN. A change at a clock edge is checked. One between edges
+  // comes from an asynchronous reset, which may spoil the word under access.
+  realtime last_edge = -1.0;
+  bit last_operation = 1'b0;
+  bit after_change = 1'b0;
+
+  always @(posedge clk) begin
+    if (after_change && port_men === 1'b1) begin
+      $error("%m: an operation in the cycle after BIST_EN changed");
+    end
+    after_change = 1'b0;
+    last_operation = port_men === 1'b1;
+    last_edge = $realtime;
+  end
+
+  always @(bist_en) begin
+    if ($realtime > 0 && $realtime == last_edge) begin
+      if (last_operation) begin
+        $error("%m: an operation in the cycle before BIST_EN changed");
+      end
+      after_change = 1'b1;
+    end
+  end
+
 endmodule
 
 // Array of a macro with one or two ports. A write merges the data under the bit
