@@ -178,6 +178,15 @@ clock-pictures:
 	  python3 scripts/clock_picture.py $(BUILD)/$$level/final.def --lef $(CLOCK_PICTURE_LEFS) \
 	    --title "$$level" --out $(BUILD)/$$level/clock_tree.png || exit 1; done
 
+# pictures of each routed level with the memory self-test's controller and
+# its wrappers' BIST logic marked
+.PHONY: mbist-pictures
+mbist-pictures:
+	@for level in $(LEVELS); do \
+	  python3 scripts/unit_picture.py $(BUILD)/$$level/final.def --lef $(CLOCK_PICTURE_LEFS) --title "$$level" \
+	    --mark 'controller=^u_mbist[._]' 'BIST clock gates=u_bist_gate' \
+	    --out $(BUILD)/$$level/mbist.png || exit 1; done
+
 # the worst clock-gating checks of each routed level, slow corner, 5% OCV
 .PHONY: bist-paths bist-paths-rejects
 bist-paths:
