@@ -40,9 +40,13 @@ module ste_sram_select #(
   // The datasheet allows no operation in the cycle before and the cycle after a
   // change of BIST_EN. A change at a clock edge is checked. One between edges
   // comes from an asynchronous reset, which may spoil the word under access.
+  // The check starts once BIST_EN has been low at eight edges in a row, since
+  // a start from a random state may change it at the first edges, before any
+  // reset; a test starts at least ten edges after a reset.
   realtime last_edge = -1.0;
   bit last_operation = 1'b0;
   bit after_change = 1'b0;
+  int idle_edges = 0;
 
   always @(posedge clk) begin
     if (after_change && port_men === 1'b1) begin
@@ -51,10 +55,13 @@ module ste_sram_select #(
     after_change = 1'b0;
     last_operation = port_men === 1'b1;
     last_edge = $realtime;
+    if (idle_edges < 8) begin
+      idle_edges = (bist_en === 1'b0) ? idle_edges + 1 : 0;
+    end
   end
 
   always @(bist_en) begin
-    if ($realtime > 0 && $realtime == last_edge) begin
+    if (idle_edges >= 8 && $realtime == last_edge) begin
       if (last_operation) begin
         $error("%m: an operation in the cycle before BIST_EN changed");
       end
