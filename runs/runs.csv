@@ -74,3 +74,17 @@ route,ste_partition release 3.0 (8.0 ns),0.583,0.000,0.058,0,0,482794
 route,ste_top release 3.0 (8.0 ns),0.416,0.000,0.085,0,0,303362
 signoff,ste_partition_125 release 3.0,0.649,0.000,0.049,,0,482794
 signoff,ste_top_125 release 3.0,0.412,0.000,0.090,,0,303362
+route,ste_partition release 4.0 first layout (platform wire RC),0.615,0.000,0.048,0,0,497824
+route,ste_top release 4.0 first layout (platform wire RC),0.561,0.000,0.090,0,0,319815
+route,ste_top release 4.0 wire RC fitted to the extraction,0.502,0.000,0.097,0,0,318317
+grt,ste_partition release 4.0 BIST clocks gated (density 0.60),0.525,0.000,0.056,1,,
+grt,ste_partition release 4.0 Metal4 share 0.12,0.525,0.000,0.056,2,,
+grt,ste_partition release 4.0 Metal2 share 0.60,,,,1,,
+route,ste_partition release 4.0 density 0.58,0.769,0.000,0.057,0,0,500965
+route,ste_partition release 4.0 tree clusters 130 um,0.795,0.000,0.069,0,0,
+route,ste_partition release 4.0 gates shut in the hold,0.765,0.000,0.068,0,0,495384
+route,ste_top release 4.0 gates shut in the hold,0.518,0.000,0.086,0,0,319646
+route,ste_partition release 4.0 (record),0.765,0.000,0.068,0,0,495384
+route,ste_top release 4.0 (record),0.503,0.000,0.090,0,0,322459
+signoff,ste_partition_125 release 4.0,0.773,0.000,0.056,,0,495384
+signoff,ste_top_125 release 4.0,0.490,0.000,0.084,,0,322459

@@ -13,20 +13,21 @@ ste_partition,setup_slack_ns,0.884948
 ste_partition,synth_cells,24267
 ste_partition,timed_endpoints,25675
 ste_partition,wire_length_um,1.34103e+06
+ste_partition_125,bench_mbist_cycles,10248
 ste_partition_125,bench_virus_end_ns,399200
-ste_partition_125,cell_area_um2,482794
+ste_partition_125,cell_area_um2,495384
 ste_partition_125,core_area_um2,1.42922e+06
 ste_partition_125,die_area_um2,1.44968e+06
-ste_partition_125,excepted_endpoints,8586
+ste_partition_125,excepted_endpoints,8736
 ste_partition_125,exceptions,4
-ste_partition_125,hold_slack_ns,0.049248
+ste_partition_125,hold_slack_ns,0.056128
 ste_partition_125,max_delays_ns,48
 ste_partition_125,period_ns,8
-ste_partition_125,power_mw,46.7432
-ste_partition_125,setup_slack_ns,0.649434
-ste_partition_125,synth_cells,21813
-ste_partition_125,timed_endpoints,30066
-ste_partition_125,wire_length_um,1.2507e+06
+ste_partition_125,power_mw,46.6042
+ste_partition_125,setup_slack_ns,0.772939
+ste_partition_125,synth_cells,22369
+ste_partition_125,timed_endpoints,31291
+ste_partition_125,wire_length_um,1.32652e+06
 ste_top,bench_lanes,13
 ste_top,bench_point_cycles,1152
 ste_top,bench_virus_end_ns,422849
@@ -64,23 +65,24 @@ ste_top-gated_count,synth_cells,14470
 ste_top-gated_count,timed_endpoints,20021
 ste_top-gated_count,wire_length_um,1.98579e+06
 ste_top_125,bench_lanes,13
+ste_top_125,bench_mbist_cycles,10253
 ste_top_125,bench_point_cycles,1152
 ste_top_125,bench_virus_end_ns,399197
 ste_top_125,bench_virus_iq_toggle,1
-ste_top_125,cell_area_um2,303362
+ste_top_125,cell_area_um2,322459
 ste_top_125,core_area_um2,1.12407e+06
 ste_top_125,die_area_um2,7.39479e+06
-ste_top_125,excepted_endpoints,6270
-ste_top_125,exceptions,6
+ste_top_125,excepted_endpoints,6492
+ste_top_125,exceptions,8
 ste_top_125,frames_per_s,423.855
-ste_top_125,hold_slack_ns,0.089709
+ste_top_125,hold_slack_ns,0.08449
 ste_top_125,max_delays_ns,58
 ste_top_125,period_ns,8
-ste_top_125,power_mw,217.28
-ste_top_125,setup_slack_ns,0.411529
-ste_top_125,synth_cells,9065
-ste_top_125,timed_endpoints,23275
-ste_top_125,wire_length_um,1.81077e+06
+ste_top_125,power_mw,216.779
+ste_top_125,setup_slack_ns,0.489901
+ste_top_125,synth_cells,9420
+ste_top_125,timed_endpoints,24479
+ste_top_125,wire_length_um,1.89132e+06
 ste_top_125-unknown_writes,bench_lanes,13
 ste_top_125-unknown_writes,bench_point_cycles,1152
 ste_top_125-unknown_writes,bench_virus_end_ns,399197
