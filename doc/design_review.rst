@@ -647,8 +647,8 @@ Rows M16 and M17 were found while building release 4.0.
    * - M5
      - medium
      - The new logic might not fit the partition's frozen outline at 52%.
-     - Measured: 385,885 um2 of cells synthesized (+3.3%), 51.2% as sized
-       at the floorplan, the outline unchanged.
+     - Measured on the final RTL: 385,101 um2 of cells synthesized (+3.1%),
+       51.3% as sized at the floorplan, the outline unchanged.
      - Floorplan stage; the floorplan checks in CI
    * - M6
      - medium

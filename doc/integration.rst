@@ -144,6 +144,28 @@ the chip:
   same flops in a new order, so patterns must be generated again; in
   capture a gate follows its functional enable.
 
+Release 4.0
+===========
+
+Release 4.0 adds a memory self-test of all 18 SRAMs inside both levels
+(specification, section "Memory self-test"; run record "Release 4.0").
+For the chip:
+
+* Three new pins on the south edge beside the scan pins: ``mbist_start``
+  (input, asynchronous) at x = 1,318.56 um, ``mbist_done`` at 1,319.52 um
+  and ``mbist_fail`` at 1,320.48 um, each Metal2, 0.20 x 0.72 um. Every
+  earlier pin keeps release 1.x's place, layer and size (``make
+  check-pins``), and the die is unchanged.
+* ``mbist_start`` must be driven, low in functional use. ``mbist_done`` and
+  ``mbist_fail`` are 0 after a reset and may be left open.
+* After a self-test the core stays in reset until the next ``rst_n``, and
+  the SRAMs' contents are lost (section "Memory self-test").
+* The sustained workload draws 139.33 mW (139.41 mW in release 3.0), the
+  virus 216.74 mW and the self-test 76.55 mW, at the typical corner.
+* The Liberty views, abstracts and the scan chains' order are new, with 632
+  more scan flops (20,395); patterns must be generated again.
+
+
 Clocks and resets
 =================
 
@@ -151,14 +173,18 @@ Clocks and resets
 independent. No data crosses between them, so the chip may start and stop
 them in any order. Each clock is buffered inside the macro, and the chip's
 tree should be balanced to the mean arrival at the macro's port registers,
-from the top's sign-off run (``build/signoff/ste_top_125``, ``func``):
+from the top's sign-off run (``build/signoff/ste_top_125``, ``func``) of
+release 4.0:
 
-=========  =========  ===========  ========  ===========================
-Clock      Slow (ns)  Typical      Fast      Worst offset from the mean
-=========  =========  ===========  ========  ===========================
-core_clk   2.521      1.562        1.012     59 ps (242 registers)
-iq_clk     1.094      0.717        0.499     29 ps (256 registers)
-=========  =========  ===========  ========  ===========================
+=========  =========  ===========  ========
+Clock      Slow (ns)  Typical      Fast
+=========  =========  ===========  ========
+core_clk   2.078      1.302        0.862
+iq_clk     1.303      0.853        0.597
+=========  =========  ===========  ========
+
+The sign-off reads a port skew of 89 ps, the widest spread of the port
+registers' arrivals about that mean (release 4.0's run of record).
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. The sequence after power-up is:
@@ -264,8 +290,9 @@ Floorplan and pins
 ==================
 
 The macro is 2,919.84 x 2,532.60 um, with its origin at the lower left
-corner. Its 472 signal pins are placed on the die edge, 0.72 um long,
-exactly where release 1.x has them: requests, both streams, the core clock
+corner. Its 475 signal pins are placed on the die edge, 0.72 um long,
+the 472 of release 1.x exactly where it has them and the self-test's three
+beside the scan pins: requests, both streams, the core clock
 and reset on the north edge within 150 um of the centre line (x = 1,459.92
 um), scan and test on the south edge in the same stretch, the I/Q input
 with its clock and reset on the west edge and the I/Q output on the east
@@ -283,6 +310,7 @@ Displacement stream    North  Metal2, Metal4  x 1,310.9-1,609.4   67
 scan_en, test_mode     South  Metal2          x 1,317.6-1,402.1   2
 scan_in                South  Metal2, Metal4  x 1,309.9-1,608.5   20
 scan_out               South  Metal2, Metal4  x 1,313.8-1,609.4   20
+mbist_*                South  Metal2          x 1,318.6-1,320.5   3
 iq_clk, iq_rst_n       West   Metal3          y 1,150.4-1,183.1   2
 iq_in_data             West   Metal3          y 1,074.8-1,182.3   128
 iq_out_data            East   Metal3          y 1,074.8-1,181.5   128
@@ -322,9 +350,9 @@ Supply taps
 
 Supply enters at six TopMetal2 taps a rail, 10 um squares on the first and
 last straps of each net, and the chip grid must reach each of them. Their
-current at the virus power (217.3 mW, 181.1 mA a rail at 1.2 V) is summed
+current at the virus power (216.8 mW, 180.6 mA a rail at 1.2 V) is summed
 over the branches that leave each tap's square in the static IR solve of
-the top's sign-off run of record "Release 3.0" (``ir/VDD.current.csv`` and
+the top's sign-off run of record "Release 4.0" (``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``),
 by ``scripts/tap_currents.py``:
 
@@ -334,15 +362,16 @@ taps at 40.24 and 2,500.24 um, and each rail's taps at the same three x:
 ====  ========  ==========  ==========
 Rail  x (um)    South (mA)  North (mA)
 ====  ========  ==========  ==========
-VDD   483.29    28.1        31.6
-VDD   1,459.92  29.7        32.0
-VDD   2,436.55  28.1        31.6
-VSS   483.29    31.4        28.0
-VSS   1,459.92  32.0        30.2
-VSS   2,436.55  31.2        28.3
+VDD   483.29    28.0        31.6
+VDD   1,459.92  29.6        31.9
+VDD   2,436.55  28.0        31.5
+VSS   483.29    31.3        28.0
+VSS   1,459.92  31.9        30.1
+VSS   2,436.55  31.1        28.2
 ====  ========  ==========  ==========
 
-No tap carries more than 32.0 mA (39.1 mA in release 2.0). Note
+No tap carries more than 31.9 mA (32.0 mA in release 3.0, 39.1 mA in
+release 2.0). Note
 that the VDD taps lie 30 um inside the VSS strap at each edge, so a
 TopMetal2 wire from outside the die cannot reach them without crossing
 VSS. They suit a connection from above, such as a pad opening. Feeding the
@@ -355,11 +384,11 @@ IR-drop budget
 The static drop is 2% a rail over the whole macro at 1.25 times the power of
 the virus run, of which 1.1% is the top's and 0.5% each partition's. The
 chip grid above the taps is outside this budget. The sign-off runs give
-0.500% for the top (VSS) and 0.035% for the partition (VDD) at the virus
-power. The levels summed at their worst node, times 1.25, give 0.624%
-(VSS), and the flat solve of both grids from the six taps gives 0.868% on
-VDD and 1.125% on VSS at 1.25 times the virus power, 271.0 mW (run record
-"Release 3.0").
+0.574% for the top and 0.035% for the partition at the virus power. The
+levels summed at their worst node, times 1.25, give 0.717% (VSS), and the
+flat solve of both grids from the six taps gives 0.880% on VDD and 1.217%
+on VSS at 1.25 times the virus power, 270.9 mW (run record "Release
+4.0"). The self-test draws 76.55 mW, so the virus's budget covers it.
 
 Corners
 =======
@@ -390,25 +419,27 @@ The design is fully scanned, with 20 chains. ``scan_in[4k+j]`` and
 ``scan_out[4k+j]`` serve chain ``j`` of ``u_partition_k``, and 16 to 19 are
 the top's own. The chains below were traced from each ``scan_in`` to its
 ``scan_out`` in the final netlists by ``scripts/scan_chains.py``, and match
-the scan stage's report of each level. All 19,763 scan flops of release
-3.0 are on a chain. The first stage of each reset synchronizer (one in each
-partition, two at the top), the spare flops and the SRAMs are not.
+the scan stage's report of each level. All 20,395 scan flops of release
+4.0 are on a chain, the self-test's 252 result flops among them. The first
+stage of each reset synchronizer (one in each partition, two at the top)
+and of the top's ``mbist_start`` synchronizer, the spare flops and the
+SRAMs are not.
 
-============  =====  ========  ===========================================  ===========================================
-Chain         Flops  Clock     First flop                                   Last flop
-============  =====  ========  ===========================================  ===========================================
-0, 4, 8, 12   1,046  core_clk  ``u_reset_sync.stage2_q``                    ``u_normalizer.index_q[1]``
-1, 5, 9, 13   1,046  core_clk  ``u_normalizer.index_1q[4]``                 ``u_running_sum.kernel_squares[1]``
-2, 6, 10, 14  1,046  core_clk  ``u_running_sum.kernel_squares[9]``          ``u_running_sum.g_lane[4].squares_q[8]``
-3, 7, 11, 15  1,043  core_clk  ``u_running_sum.g_lane[4].squares_q[7]``     ``u_running_sum.window_sum[41]``
-16            928    core_clk  ``u_track_store.u_store_a.read_data_q[10]``  ``u_config.quality_q[5]``
-17            928    core_clk  ``u_config.active_quality_q[5]``             ``u_regularizer.next_x_q[26]``
-18            926    core_clk  ``u_regularizer.next_z_q[26]``               ``u_track_store.u_store_b.read_data_q[63]``
-19            257    iq_clk    ``u_iq_passthrough.stage1_q[78]``            ``u_iq_passthrough.stage2_q[94]``
-============  =====  ========  ===========================================  ===========================================
+============  =====  ========  =========================================================  ========================================================
+Chain         Flops  Clock     First flop                                                 Last flop
+============  =====  ========  =========================================================  ========================================================
+0, 4, 8, 12   1,077  core_clk  ``u_peak.rem_q[10]``                                       ``u_normalizer.div_index_q[15]``
+1, 5, 9, 13   1,077  core_clk  ``u_normalizer.div_index_q[7]``                            ``u_running_sum.g_lane[6].square_q[11]``
+2, 6, 10, 14  1,077  core_clk  ``u_running_sum.g_lane[6].square_q[9]``                    ``u_lanes.g_lane[4].u_lane.product_q[6]``
+3, 7, 11, 15  1,075  core_clk  ``u_running_sum.g_lane[11].squares_q[0]``                  ``u_running_sum.g_lane[2].squares_q[8]``
+16            972    core_clk  ``u_track_store.u_store_a.read_data_q[0]``                 ``u_parser.u_input_skid.skid_data_q[6]``
+17            972    core_clk  ``u_regularizer.capture_q[18]``                            ``u_request_arbiter.gen_input[3].u_skid.skid_data_q[0]``
+18            970    core_clk  ``u_request_arbiter.gen_input[3].u_skid.skid_data_q[14]``  ``u_track_store.u_store_b.read_data_q[62]``
+19            257    iq_clk    ``u_iq_passthrough.stage1_q[80]``                          ``u_iq_passthrough.stage2_q[85]``
+============  =====  ========  =========================================================  ========================================================
 
-The names of chains 0 to 15 are inside their partition. A load takes 1,046
-shift cycles, 41.8 us at 25 MHz. A scan test runs as follows:
+The names of chains 0 to 15 are inside their partition. A load takes 1,077
+shift cycles, 43.1 us at 25 MHz. A scan test runs as follows:
 
 #. With both resets asserted, raise ``test_mode``. It may change only
    while both resets are asserted.
@@ -423,15 +454,63 @@ shift cycles, 41.8 us at 25 MHz. A scan test runs as follows:
 The clock gates take their test enable from ``scan_en``, so every gated
 register is clocked while shifting.
 
+Memory self-test
+================
+
+The self-test runs on ``core_clk`` at 125 MHz in the functional mode, with
+``test_mode`` and ``scan_en`` low, and needs no other clock or setting. A
+tester runs it as follows:
+
+#. Hold ``rst_n`` for at least 4 cycles with ``mbist_start`` low, and
+   release it. Keep ``mbist_start`` low up to the fourth rising edge of
+   ``core_clk`` after ``rst_n`` rises.
+#. Raise ``mbist_start`` and keep it high for at least three cycles. It is
+   synchronized by two flops, so it needs no timing to the clock.
+#. ``mbist_done`` rises 10,253 rising edges of ``core_clk`` after
+   ``mbist_start`` rises (one more if the synchronizer misses the first),
+   82 us at 125 MHz. ``mbist_fail`` is valid with it. Both hold until
+   ``rst_n`` or the next start.
+#. To learn which memory failed, where, and in which pass and element:
+   assert ``rst_n`` and ``iq_rst_n``, raise ``test_mode``, release the
+   resets, raise ``scan_en`` and shift the chains out at 25 MHz. The result
+   registers have no reset, so they hold the test's records through these
+   steps.
+#. Assert ``rst_n`` before the block is used again.
+
+During the test every core port stands at its reset value and no transfer
+is taken or offered. The I/Q pass-through runs on. The test draws 76.55 mW
+at the typical corner (``make virus-power``, run ``test=mbist_power``),
+below the virus's 216.74 mW, so the supply and IR budgets of the virus
+cover it.
+
+Each partition holds four records (memory 0 the kernel strip, 1 the search
+tile, 2 the running sums, 3 the correlation map) and the top two (0 track
+store A, 1 track store B). A record is a fail flag, the first failing
+address, its pass and its element (1 to 5 for M1 to M5). In the netlist
+the fields of all memories of a level form one vector each:
+``fail_q[m]``, ``fail_address_q[8m + b]`` (partition) or ``[9m + b]``
+(top), ``fail_pass_q[2m + b]`` (partition) or ``[m]`` (top) and
+``fail_element_q[3m + b]``, under ``u_mbist`` of each level.
+``handoff/ste_top/ste_top_mbist_results.csv`` lists all 252 of these flops
+with their chain, their place counted from ``scan_in`` and the shift after
+which ``scan_out`` shows them. They lie in chains 0 and 1 of each partition
+(``scan_out[4k]`` and ``scan_out[4k + 1]``) and chain 16 of the top.
+
+
 Known limits
 ============
 
 * Only ``func`` and ``shift`` are timed. A capture cycle (``test_mode``
   high, ``scan_en`` low) is not a sign-off mode, and shift is timed at
   25 MHz only.
-* The worst hold slack is +0.090 ns at the top (an ``iq_in_data`` input)
-  and +0.049 ns in the partition at the fast corner, and +0.048 ns in the
-  flat hierarchy (release 3.0).
+* The worst hold slack is +0.084 ns at the top and +0.056 ns in the
+  partition at the fast corner, and +0.081 ns in the flat hierarchy
+  (release 4.0).
+* The self-test finds what March C- finds in each memory (stuck cells,
+  transitions, two addresses on one word, coupling between words, a stuck
+  read bit of either port of the two-port). It records no failing bit, and
+  it never works both ports of the search tile in one cycle, so a fault
+  that shows only then is not covered.
 * The SRAMs' fast Liberty is at -55 C against the cells' -40 C (section
   "Corners").
 * Mutants that no bench test reaches survive in the three fixed draws of

@@ -325,8 +325,9 @@ A rising edge of ``mbist_start`` starts the memory self-test of both levels
 of ``core_clk`` after it, since a start that is high when the reset ends
 starts nothing. From the start until the next ``rst_n`` the core logic is
 held in reset, so no port accepts or offers a transfer and every output of
-the core interfaces stands at its reset value. ``mbist_done`` rises about
-10,260 cycles after the start and stays high, with ``mbist_fail``, until
+the core interfaces stands at its reset value. ``mbist_done`` rises 10,253
+rising edges of ``core_clk`` after ``mbist_start`` rises (10,254 if the
+synchronizer misses the first) and stays high, with ``mbist_fail``, until
 ``rst_n`` or the next start. A rising edge during a test is ignored, and
 ``rst_n`` aborts the test. The memories' contents are lost, so ``rst_n``
 must follow before frames are processed again.

@@ -818,8 +818,9 @@ Pass   Background            Partition                          Top
 
 The macros of a level run side by side, each with its own address range:
 256 words in a partition, 512 in the top. A partition's test takes
-4 x 2,560 operations and the top's 2 x 5,120, so both end about 10,250
-cycles after the start, well inside the budget of 100,000 cycles for all
+4 x 2,560 operations and the top's 2 x 5,120, so a partition's
+``mbist_done`` rises 10,248 edges after its ``mbist_start`` and the top's
+10,253 after its port's, well inside the budget of 100,000 cycles for all
 18 macros. Every write uses the full bit mask.
 
 Sequence
