@@ -336,6 +336,40 @@ At a partition ``mbist_start`` is synchronous to ``core_clk``, and the
 partition starts on its rising edge in the same way.
 
 
+Scan test
+=========
+
+The block is tested through its 20 scan chains (specification, section
+"Manufacturing test of the logic"). The tester drives ``core_clk`` and
+``iq_clk`` at 25 MHz, rising at 20 ns of each 40 ns cycle, changes every
+input at 0 ns and compares ``scan_out`` and the measured outputs at 35 ns.
+
+================  ==========  =========  ==========================================
+Port              Chain test  Shift      Capture
+================  ==========  =========  ==========================================
+rst_n, iq_rst_n   1           1          1 (asserted only before ``test_mode`` rises)
+test_mode         1           1          1
+scan_en           1           1          0
+mbist_start       0           0          0
+scan_in           0011...     load data  don't care
+other inputs      don't care  held       forced by the pattern
+outputs           \-          \-         measured before the capture pulse
+core_clk, iq_clk  25 MHz      25 MHz     one pulse each, in the same cycle
+================  ==========  =========  ==========================================
+
+``test_mode`` changes only while both resets are asserted, as in the
+interface's section "Resets", and the resets are released away from any
+clock edge. Chain ``j`` of partition ``k`` runs from ``scan_in[4k+j]`` to
+``scan_out[4k+j]``; chains 16 to 18 are the top's core chains and 19 its
+I/Q chain. The top's patterns test the whole block. A partition's patterns
+take its data inputs as unknown and measure none of its outputs, since in
+the block those ports are wired to the top's flops, so they can be applied
+to all four partitions at once by driving the same data into
+``scan_in[4k+j]`` for every ``k`` and comparing each ``scan_out[4k+j]``,
+whatever the top's own chains are loaded with. Bits that a pattern cannot
+predict are marked X and are not compared.
+
+
 Resets
 ======
 

@@ -1001,6 +1001,166 @@ script as the workload and the virus (``make virus-power``), which fails
 unless the virus draws more.
 
 
+Manufacturing test of the logic
+===============================
+
+The logic is tested for stuck-at faults by scan patterns that the chip's
+tester applies through the 20 chains. Patterns are generated for each level
+on its final netlist by the project's own ATPG (``dft/``): the partition's
+on a partition alone, with its data inputs unknown and its outputs not
+measured, so that the chip can broadcast them to the four partitions in
+the block, and the top's on the full hierarchy with the four partitions'
+netlists, which test the whole block. The target is a stuck-at test coverage of at
+least 98% at each level.
+
+Fault model
+-----------
+
+A fault is a single stuck-at 0 or 1 on one pin of one standard cell of the
+routed netlist. The SRAM macros are black boxes: their pins carry no
+faults, their outputs are unknown and their inputs are not observed.
+Filler, tap and decap cells have no logic pins. The antenna diode's pin has
+no function, so its two faults can change no output.
+
+Faults are collapsed by equivalence before they are counted: the input and
+output faults of a buffer or inverter, an input fault at the controlling
+value of an AND, NAND, OR or NOR with the matching output fault, and the
+driver's output fault with its only load's input fault on a net without
+fanout. Each collapsed fault stands for the faults of its class, and both
+counts are reported. Coverage is computed on the collapsed faults.
+
+Every fault ends in exactly one class:
+
+=====  =======================  ===================================================
+Class  Name                     Rule
+=====  =======================  ===================================================
+DT     detected                 a pattern's expected response differs in a bit that
+                                is compared; DI (by implication) when only the chain
+                                test detects it, on the shift path or the clocks
+PT     possibly detected        the good response is known and the faulty one
+                                unknown; counted as half
+UT     untestable               by proof: unused (no path to any observed bit or
+                                macro input), tied (held at its stuck value by
+                                constants), redundant (no input assignment detects
+                                it with every input and flop free, proved by a
+                                complete search and again by a formal run)
+AU     untestable here          only under the test's constraints: blocked by a
+                                macro, by an unknown, by a held input or by a
+                                non-scan flop, each with its cause
+UD     undetected               none of the above, aborted searches included
+=====  =======================  ===================================================
+
+Test coverage is (DT + PT/2) / (all − UT) and fault coverage is
+(DT + PT/2) / all. A fault whose redundancy proof is undecided is counted
+AU, never UT.
+
+Capture mode
+------------
+
+Patterns are applied in a third mode, ``capture``: ``test_mode`` = 1,
+``scan_en`` = 0, both clocks at 40 ns, the resets from their ports and held
+released, ``mbist_start`` held low. Every ``BIST_EN`` is then 0, since it is
+ANDed with ``~test_mode``, and every clock gate follows its functional
+enable, so a register behind a closed gate keeps its loaded value through
+the capture pulse. No data crosses between ``core_clk`` and ``iq_clk``, so
+one pulse on each clock in the same cycle captures both domains, and
+their order does not matter.
+
+The protocol, in the terms of the interface specification:
+
+====  ========================================================================
+Step  Action
+====  ========================================================================
+1     ``rst_n`` and ``iq_rst_n`` asserted, ``test_mode`` raised, the resets
+      released away from any clock edge, ``mbist_start`` low
+2     Chain test: ``scan_en`` = 1, a 0011 sequence shifted through every
+      chain at 25 MHz and shifted out again, every ``scan_out`` bit compared
+3     For each pattern: ``scan_en`` = 1 and a load of every chain at 25 MHz,
+      the previous pattern's response shifted out at the same time
+4     ``scan_en`` = 0, the free inputs forced, the outputs measured
+5     One capture pulse on ``core_clk`` and on ``iq_clk``
+6     ``scan_en`` = 1, back to step 3; after the last pattern one more
+      unload
+====  ========================================================================
+
+A pattern takes as many shift cycles as the longest chain, plus the
+capture cycle. The capture mode is timed at the slow corner for setup and
+at the fast corner for hold, with the sign-off's derates and uncertainties.
+
+Unknowns
+--------
+
+An unknown value in an expected response is masked (written X) and
+counted. The sources are:
+
+* the SRAM outputs, which reach only their read registers, so a read
+  register whose gate opens in capture captures an unknown;
+* the non-scan flops, which are the first stages of the reset and start
+  synchronizers and the second stage of each reset synchronizer, since no
+  chain ends on a synchronizer's first stage. In ``test_mode`` the reset
+  ports bypass the reset synchronizers, and ``mbist_start`` is held low,
+  so their unknown reaches no observed bit unless a fault puts it there.
+
+The self-test's result registers have no reset but are scan flops, so a
+load sets them like any other. Asynchronous resets are held released in
+capture, and each flop's reset pin is computed from the logic, so a fault
+that asserts one is seen as a reset of that flop.
+
+Logic in front of the macros
+----------------------------
+
+The address, data and control inputs of the SRAMs, functional and BIST,
+are observed only through the macros, and a black box observes nothing.
+A structural count on release 4.0's partition netlist found 6,928 of its
+192,416 pin faults (3.6%) whose every path ends at a macro input, more
+than the 2% that the target leaves, so patterns alone cannot reach it.
+Patterns that write and read through a model of each macro would need
+three capture cycles (write, read, read register) and a sequential search
+through the memories' state. Observe points are simpler: each wrapper
+folds every distinct signal that drives its macro's inputs into a few
+scan flops through XOR trees (section "Observe points"), so a fault in
+front of a macro changes an observed bit. Only the buffers that the
+layout places between a tap and the macro pin stay unobserved, with the
+constant inputs (``A_DLY``, the bit masks tied high), whose tie cells'
+opposite faults are blocked by the macro.
+
+Patterns and their checks
+-------------------------
+
+The patterns are written in STIL 1.0 with the protocol, and in a plain
+text file of the project (``LEVEL.patterns``) that the gate-level benches
+read. Both are rebuilt by ``make patterns`` from the committed sources and
+the level's final netlist, and are part of the hand-off. They are checked
+on the final netlists with the kit's cell models in zero-delay simulation:
+
+* every pattern by a parallel load of the chains, the capture, and a
+  compare of every flop and output;
+* the chain test, the first 32 patterns and 32 drawn at random, fully
+  serially from the ports, every ``scan_out`` bit compared;
+* 500 faults drawn from the detected ones, each forced into the netlist
+  and caught at a ``scan_out`` by the pattern that the ATPG names;
+* 100 faults drawn from the redundant ones (all, if fewer), each proved
+  by a formal run that shares nothing with the ATPG.
+
+The ATPG
+--------
+
+The ATPG is the project's own C++ program, built by make from ``dft/``
+without any CPU-specific flags. The one ATPG package known to install here
+had not finished a 2,700-cell netlist in four minutes, against 124,000
+cells for the top's hierarchy. It reads the kit's Liberty and builds every
+cell's logic from the ``function``, ``ff`` and clock-gate groups, so its
+model of a cell is the library's. It first fault-simulates random patterns,
+64 at a time in three-valued logic, dropping each fault at its first
+detection, then targets every remaining fault with PODEM and a backtrack
+limit, fills the unassigned bits at random and fault-simulates the new
+patterns. An exhausted search without a hit of the limit proves a fault
+redundant; a search that hits it leaves the fault UD. Its own test
+(``make atpg-test``, part of ``make ci``) compares its classes on a small
+netlist of the design with an exhaustive fault simulation that does not
+use its code, and fails when a fault is planted in its cell model.
+
+
 Verification
 ============
 
