@@ -637,6 +637,42 @@ hierarchy-rejects:
 	  --out $(HIER_CHECKS)/rejects/power_order,^virus power: FAIL: workload draws)
 	@$(MAKE) --no-print-directory virus-figures-rejects
 
+# Scan capture mode on each level alone and on the flat hierarchy, at the
+# slow and the fast corner with the routed extraction. The sign-off cannot
+# time it as a mode of its own while its limits give no capture clocks.
+CAPTURE_TIMING := python3 scripts/capture_timing.py --timer "$(CHECK_TIMER)"
+CAPTURE_REJECTS := $(HIER_CHECKS)/capture_rejects
+.PHONY: capture-timing capture-timing-rejects
+capture-timing:
+	$(CAPTURE_TIMING) --out $(HIER_CHECKS)/capture_timing
+
+# A period too short for the partition, a hold violation from a delay
+# planted on a register's clock, outputs left without a delay, a constraint
+# on a port that does not exist, and an exception from the held scan_en
+capture-timing-rejects:
+	@rm -rf $(CAPTURE_REJECTS) && mkdir -p $(addprefix $(CAPTURE_REJECTS)/,period open unmatched pathless)
+	@sed 's/^set core_period 40.0$$/set core_period 4.0/' constraints/ste_partition_capture.sdc > $(CAPTURE_REJECTS)/period/ste_partition_capture.sdc
+	@cp constraints/ste_partition_common.sdc $(CAPTURE_REJECTS)/period/
+	@! cmp -s constraints/ste_partition_capture.sdc $(CAPTURE_REJECTS)/period/ste_partition_capture.sdc
+	@$(call expect_rejected,$(CAPTURE_REJECTS)/period,$(CAPTURE_TIMING) --scope partition --corners slow \
+	  --partition-sdc $(CAPTURE_REJECTS)/period/ste_partition_capture.sdc --out $(CAPTURE_REJECTS)/period,^capture timing: FAIL: partition slow: setup -)
+	@$(call expect_rejected,$(CAPTURE_REJECTS)/planted,$(CAPTURE_TIMING) --scope partition --corners fast --plant-hold 1.0 \
+	  --out $(CAPTURE_REJECTS)/planted,^capture timing: FAIL: partition fast: hold -)
+	@cp constraints/ste_partition_capture.sdc $(CAPTURE_REJECTS)/open/
+	@sed '/^set_output_delay .*get_ports scan_out\*\]$$/d' constraints/ste_partition_common.sdc > $(CAPTURE_REJECTS)/open/ste_partition_common.sdc
+	@! cmp -s constraints/ste_partition_common.sdc $(CAPTURE_REJECTS)/open/ste_partition_common.sdc
+	@$(call expect_rejected,$(CAPTURE_REJECTS)/open,$(CAPTURE_TIMING) --scope partition --corners slow \
+	  --partition-sdc $(CAPTURE_REJECTS)/open/ste_partition_capture.sdc --out $(CAPTURE_REJECTS)/open,^capture timing: FAIL: .*partition slow: 4 unconstrained endpoints, first scan_out)
+	@cp constraints/ste_partition_capture.sdc $(CAPTURE_REJECTS)/unmatched/
+	@sed 's/get_ports frame_done\]/get_ports frame_end]/' constraints/ste_partition_common.sdc > $(CAPTURE_REJECTS)/unmatched/ste_partition_common.sdc
+	@! cmp -s constraints/ste_partition_common.sdc $(CAPTURE_REJECTS)/unmatched/ste_partition_common.sdc
+	@$(call expect_rejected,$(CAPTURE_REJECTS)/unmatched,$(CAPTURE_TIMING) --scope partition --corners slow \
+	  --partition-sdc $(CAPTURE_REJECTS)/unmatched/ste_partition_capture.sdc --out $(CAPTURE_REJECTS)/unmatched,^capture timing: FAIL: a constraint matches nothing: get_ports frame_end)
+	@cp constraints/ste_partition_capture.sdc constraints/ste_partition_common.sdc $(CAPTURE_REJECTS)/pathless/
+	@echo 'set_false_path -from [get_ports scan_en]' >> $(CAPTURE_REJECTS)/pathless/ste_partition_common.sdc
+	@$(call expect_rejected,$(CAPTURE_REJECTS)/pathless,$(CAPTURE_TIMING) --scope partition --corners slow \
+	  --partition-sdc $(CAPTURE_REJECTS)/pathless/ste_partition_capture.sdc --out $(CAPTURE_REJECTS)/pathless,^capture timing: FAIL: partition slow: set_false_path -from scan_en matches no path)
+
 # The IR checks' bad inputs: no top run, a top run with one hot cell of
 # its own logic, and a tap moved off its strap.
 IR_REJECTS := $(HIER_CHECKS)/ir_rejects
@@ -677,7 +713,7 @@ signoff:
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
-	$(MAKE) --no-print-directory flat-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
+	$(MAKE) --no-print-directory flat-timing capture-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
 	$(MAKE) --no-print-directory power-target power-breakdown
 	$(MAKE) --no-print-directory check-pins bist-paths gate-paths
 

@@ -1,4 +1,4 @@
-# Erdre-STE partition constraints, read by both modes
+# Erdre-STE partition constraints, read by every mode
 
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -16,13 +16,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # test mode
-# Both modes hold test_mode, and func holds scan_en at 0. Shift leaves
-# scan_en free, so that its own paths to the scan flops and clock gates are
-# timed at the shift clock, at which the tester changes it. The flow sets
-# free_scan_enable to time and repair shift paths beside the functional ones
-# in one run.
-if {!$test_value && (![info exists ::free_scan_enable] || !$::free_scan_enable)} {
-  set_case_analysis 0 [get_ports scan_en]
+# Every mode holds test_mode, and func and capture hold scan_en at 0. Shift
+# leaves scan_en free, so that its own paths to the scan flops and clock
+# gates are timed at the shift clock, at which the tester changes it. The
+# flow sets free_scan_enable to time and repair shift paths beside the
+# functional ones in one run.
+if {$scan_value ne "free" && (![info exists ::free_scan_enable] || !$::free_scan_enable)} {
+  set_case_analysis $scan_value [get_ports scan_en]
 }
 set_case_analysis $test_value [get_ports test_mode]
 
@@ -30,6 +30,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # reset
+# In test_mode the synchronizer is bypassed. The tester then releases rst_n
+# away from the clock's edges before the first load and holds it high
+# through shift and capture, so the bound below still serves and the
+# release's recovery and removal are the tester's to keep.
 set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the partition's own

@@ -9,5 +9,6 @@ set core_period 8.0
 set port_budget 5.0
 
 set test_value 0
+set scan_value 0
 
 source [file join [file dirname [info script]] ste_partition_common.sdc]

@@ -1,4 +1,4 @@
-# Erdre-STE top constraints, read by both modes
+# Erdre-STE top constraints, read by every mode
 
 # core_clk
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -23,13 +23,13 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # test mode
-# Both modes hold test_mode, and func holds scan_en at 0. Shift leaves
-# scan_en free, so that its own paths to the scan flops and clock gates are
-# timed at the shift clock, at which the tester changes it. The flow sets
-# free_scan_enable to time and repair shift paths beside the functional ones
-# in one run.
-if {!$test_value && (![info exists ::free_scan_enable] || !$::free_scan_enable)} {
-  set_case_analysis 0 [get_ports scan_en]
+# Every mode holds test_mode, and func and capture hold scan_en at 0. Shift
+# leaves scan_en free, so that its own paths to the scan flops and clock
+# gates are timed at the shift clock, at which the tester changes it. The
+# flow sets free_scan_enable to time and repair shift paths beside the
+# functional ones in one run.
+if {$scan_value ne "free" && (![info exists ::free_scan_enable] || !$::free_scan_enable)} {
+  set_case_analysis $scan_value [get_ports scan_en]
 }
 set_case_analysis $test_value [get_ports test_mode]
 
@@ -47,6 +47,10 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 
 # core_clk: reset
+# In test_mode both synchronizers are bypassed. The tester then releases
+# rst_n and iq_rst_n away from their clocks' edges before the first load and
+# holds them high through shift and capture, so the bounds below still serve
+# and the releases' recovery and removal are the tester's to keep.
 set_input_delay {*}$core_outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through a synchronizer in the
@@ -76,13 +80,19 @@ set_input_delay {*}$core_outside -max $result_budget [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
 
 # core_clk: memory self-test
-# mbist_start is asynchronous and enters through a two-flop synchronizer,
-# so its path to the first stage gets a bound of one period instead of a
-# setup check, and no hold check.
 set_input_delay {*}$core_outside -max $reset_budget [get_ports mbist_start]
 set_input_delay {*}$core_outside -min 0.0 [get_ports mbist_start]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports mbist_start]
-set_false_path -hold -from [get_ports mbist_start]
+if {$mbist_start_value eq "free"} {
+  # mbist_start is asynchronous and enters through a two-flop synchronizer,
+  # so its path to the first stage gets a bound of one period instead of a
+  # setup check, and no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports mbist_start]
+  set_false_path -hold -from [get_ports mbist_start]
+} else {
+  # The tester holds mbist_start low through every capture pattern, so that
+  # no pattern starts the self-test.
+  set_case_analysis $mbist_start_value [get_ports mbist_start]
+}
 # mbist_done and mbist_fail are levels that the tester reads after the
 # test, so they take the scan ports' budget.
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {mbist_done mbist_fail}]

@@ -3,6 +3,8 @@
 set core_period 8.0
 set iq_period 10.0
 set test_value 0
+set scan_value 0
+set mbist_start_value free
 
 # budgets outside the chip, from the interface specification
 set stream_budget 4.2

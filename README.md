@@ -175,11 +175,11 @@ final netlists of both levels from four starts, outside CI.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 partition and then on the top, then the project's own checks (`scan-shift`,
-`four-state`, `flat-timing`, `ir-hierarchy`, `virus-power`, `ir-flat`,
-`virus-figures`, `ir-maps`, `power-target`, `power-breakdown`,
-`check-pins`, `bist-paths`, `gate-paths`), and `make handoff`. Build
-results go to `build/`, which is best made a link to a scratch folder.
-`make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
+`four-state`, `flat-timing`, `capture-timing`, `ir-hierarchy`,
+`virus-power`, `ir-flat`, `virus-figures`, `ir-maps`, `power-target`,
+`power-breakdown`, `check-pins`, `bist-paths`, `gate-paths`), and
+`make handoff`. Build results go to `build/`, which is best made a link to
+a scratch folder. `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
 `runs/signoff.csv`, and a release then runs
 
     make signoff SIGNOFF_FLAGS=--release
@@ -195,9 +195,10 @@ built against the partition's views from before its route.
 script (it builds release 2.0's levels from their commit first unless
 `POWER_BASELINE` names a build of them), `make gate-paths` reports the
 worst clock-gating checks of each routed level, `make bist-paths` the
-worst paths of the self-test, `make clock-pictures` draws each level's
-clock tree and `make mbist-pictures` each level with its self-test's cells
-marked.
+worst paths of the self-test, `make capture-timing` times the scan
+capture mode on each level and on the flat hierarchy, `make clock-pictures`
+draws each level's clock tree and `make mbist-pictures` each level with its
+self-test's cells marked.
 
 `make handoff` writes the hand-off views of both levels (GDS, DEF,
 netlists, LEF, Liberty at three corners, SPEF, SDC by mode, spare cells)
