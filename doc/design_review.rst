@@ -26,7 +26,11 @@ found by the top's gate-level runs in the first sign-off run of the gated
 design. Rows M1 to M15 come from a review of release 4.0's memory self-test
 plan (specification, section "Memory self-test"), made against the
 requirements, that plan and the SRAMs' datasheets, Liberty views and models.
-Rows M16 and M17 were found while building release 4.0.
+Rows M16 and M17 were found while building release 4.0. Rows F1 to F9
+come from a review of release 5.0's plan of the logic's manufacturing test
+(specification, section "Manufacturing test of the logic", and the
+interface's section "Scan test"), made against the requirements, that
+plan, release 4.0's RTL and final netlists and the kit's Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -735,3 +739,103 @@ Rows M16 and M17 were found while building release 4.0.
        extraction's is; each endpoint's loss is judged against the margin
        its repair kept.
      - Route stage's hold-loss report
+   * - F1
+     - high
+     - A fault in front of a macro fits both "redundant" (UT) and "blocked by
+       a macro" (AU), since a black box shows it under no assignment, and the
+       plan gave no order. A search exhausted under the capture constraints
+       would also have been called redundant: the ``sg13g2_tiehi`` on
+       ``A_BM[0]`` of the kernel strip stuck at 0, or input ``A0`` of the
+       reset multiplexer of 4,058 partition flops, which ``test_mode``
+       blocks. Up to 7,860 pin faults (4.1%) would have left the count.
+     - Classes are judged in the order DT, PT, AU, UT, UD. Redundancy is
+       proved with every input, ``test_mode`` and ``scan_en`` free and
+       every macro input taken as observed; a search exhausted only under
+       the constraints gives AU.
+     - ``make atpg-test`` (a tie into a macro and a multiplexer blocked by
+       ``test_mode``, both AU); UT counts by cause in the coverage reports
+   * - F2
+     - high
+     - The tester strobed at 35 ns, after the clocks' rising edge at 20 ns,
+       while the outputs were to be measured before the capture pulse.
+       ``iq_out_data`` comes from the second I/Q stage, so it would show the
+       captured first stage and fail good dies, and the first bit of each
+       unload (the chain's last flop, one buffer before ``scan_out``) would
+       never be compared. The clocks' falling edge was not given.
+     - Outputs and ``scan_out`` are strobed at 15 ns, before the edge at
+       20 ns; the clocks are high from 20 ns to 30 ns.
+     - The serial pattern runs (``make patterns-serial``), which follow the
+       tester's cycle
+   * - F3
+     - high
+     - The count in front of the macros is 8,230 pin faults (4.28%), not
+       6,928, by a count that follows every path from each cell pin. With a
+       tap on every distinct signal, 1,992 faults of buffers and delay cells,
+       792 of inverters and 370 of the tie cells' opposite values still lie
+       between tap and pin, and the ``BIST_DIN`` trees alone are 52 buffers
+       and inverters carrying two XOR outputs to 160 pins. That is 1.30 to
+       1.43% of the collapsed faults, leaving about 0.6% for every other
+       loss.
+     - Coverage is counted on collapsed faults. Taps sit on the signal that
+       drives the pins, and the residue between tap and pin is measured by
+       the ATPG as its own AU cause and budgeted against 2%.
+     - ATPG coverage reports of both levels, AU listed by cause and unit
+   * - F4
+     - high
+     - A partition's ``mbist_start`` comes from the top's scan flop
+       ``u_mbist.previous_q``, which holds its inverse, so a load of 0 there
+       drives 1 into every partition and a capture can start the
+       partitions' self-tests, while the plan took ``mbist_start`` as held
+       low for a partition's patterns broadcast in the block.
+     - The partition's patterns force its ports, ``mbist_start`` included,
+       and the chip applies the top's patterns, in which ``mbist_start`` is
+       the partitions' internal net. A broadcast is left open, with what
+       it would need.
+     - The top's patterns on the full hierarchy (parallel and serial runs)
+   * - F5
+     - medium
+     - XOR trees cancel even over distinct signals: in the search tile
+       ``A_BIST_MEN`` is ``active`` and ``port_a``, ``B_BIST_MEN`` is
+       ``active`` and not ``port_a``, so their XOR is ``active`` and the 14
+       faults of the gate that makes ``port_a`` cancel. The even and odd
+       ``BIST_DIN`` bits cancel the invert term in the same way. The section
+       "Observe points" was cited but missing.
+     - Signals that share a source go to different observe flops; the
+       section "Observe points" lists the taps and flops.
+     - ATPG run on the netlists with the taps; AU in front of the macros
+       listed by cause
+   * - F6
+     - medium
+     - ``sg13g2_slgcp_1`` has no ``function``, ``ff`` or latch group: its
+       ``GCLK`` is a ``state_function`` of ``CLK`` and an internal state set
+       by a ``statetable`` on ``CLK``, ``GATE`` and ``SCE``. A model read from
+       ``function`` and ``ff`` alone has no gate.
+     - The ATPG reads the statetable as a latch on ``GATE | SCE``,
+       transparent while ``CLK`` is low, and fails on a used cell whose
+       output it cannot model.
+     - ``make atpg-test`` with a gated register, and a planted fault in the
+       gate model that it must reject
+   * - F7
+     - low
+     - The list of non-scan flops was wrong: the synchronizers' second
+       stages are scan flops that capture the non-scan first stage in every
+       pattern, and the spare flops were missing.
+     - Each first stage is held constant by the protocol (a reset stage at
+       1 once its port has risen, the start stage at ``mbist_start`` = 0);
+       the spare flops are unused.
+     - Serial pattern runs, which compare the second stages
+   * - F8
+     - low
+     - The shift constraints gave the inputs 10 ns where the tester's
+       waveform leaves 20 ns (inputs change 20 ns after the edge before),
+       and the resets in ``test_mode`` had only the 40 ns bound.
+     - The top's shift and capture budgets are 20 ns in and out, from the
+       waveform.
+     - Sign-off ``slack`` in shift; ``make capture-timing``
+   * - F9
+     - low
+     - The specification gave 108 gates a partition and 72 at the top,
+       against 117 and 77 in the netlists, and the interface cited the wrong
+       section for the rule that ``test_mode`` changes only in reset.
+     - Counts and the reference corrected.
+     - Reading against the netlists' cell counts

@@ -340,9 +340,13 @@ Scan test
 =========
 
 The block is tested through its 20 scan chains (specification, section
-"Manufacturing test of the logic"). The tester drives ``core_clk`` and
-``iq_clk`` at 25 MHz, rising at 20 ns of each 40 ns cycle, changes every
-input at 0 ns and compares ``scan_out`` and the measured outputs at 35 ns.
+"Manufacturing test of the logic"). Every tester cycle is 40 ns long. The
+tester changes its inputs at 0 ns, compares ``scan_out`` and the measured
+outputs at 15 ns, and drives ``core_clk`` and ``iq_clk`` high from 20 ns to
+30 ns. A value is therefore read before the edge that changes it: the
+first bit of an unload, which the last flop of a chain holds after the
+capture, is compared at 15 ns of the first shift cycle, and the outputs of
+a capture cycle before its pulse.
 
 ================  ==========  =========  ==========================================
 Port              Chain test  Shift      Capture
@@ -357,17 +361,18 @@ outputs           \-          \-         measured before the capture pulse
 core_clk, iq_clk  25 MHz      25 MHz     one pulse each, in the same cycle
 ================  ==========  =========  ==========================================
 
-``test_mode`` changes only while both resets are asserted, as in the
-interface's section "Resets", and the resets are released away from any
-clock edge. Chain ``j`` of partition ``k`` runs from ``scan_in[4k+j]`` to
+``test_mode`` changes only while both resets are asserted (specification,
+section "Clocks, resets and modes"), and the resets are released at 0 ns
+of a cycle, away from the clock edges. Chain ``j`` of partition ``k`` runs from ``scan_in[4k+j]`` to
 ``scan_out[4k+j]``; chains 16 to 18 are the top's core chains and 19 its
-I/Q chain. The top's patterns test the whole block. A partition's patterns
-take its data inputs as unknown and measure none of its outputs, since in
-the block those ports are wired to the top's flops, so they can be applied
-to all four partitions at once by driving the same data into
-``scan_in[4k+j]`` for every ``k`` and comparing each ``scan_out[4k+j]``,
-whatever the top's own chains are loaded with. Bits that a pattern cannot
-predict are marked X and are not compared.
+I/Q chain. The chip applies the top's patterns, which test the whole block
+from its ports. A partition's patterns force and measure the partition's
+own ports, which in the block are wired to the top's flops, so the four
+partitions can take them at once (the same data into ``scan_in[4k+j]``
+for every ``k``, each ``scan_out[4k+j]`` compared) only with the top's
+chains loaded so that those flops hold the forced values. Note that the
+partition's ``mbist_start`` comes from a top flop that holds its inverse.
+Bits that a pattern cannot predict are marked X and are not compared.
 
 
 Resets

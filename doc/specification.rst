@@ -462,7 +462,7 @@ values on clock edges. The gates take the synchronized reset before the
 memory self-test's hold (``gate_rst_n`` of each unit), so they stay shut
 while the test holds the functional logic in reset. The lanes and the running-sum unit keep the coarse
 gates that stop them between points, since their registers change in about
-half the cycles. A partition has 108 gates and the top 72. Which registers
+half the cycles. A partition has 117 gates and the top 77. Which registers
 are gated, and why, is in the document "Power recovery plan".
 
 Most enables come from flops through a few gates. Those of the skid
@@ -1007,10 +1007,12 @@ Manufacturing test of the logic
 The logic is tested for stuck-at faults by scan patterns that the chip's
 tester applies through the 20 chains. Patterns are generated for each level
 on its final netlist by the project's own ATPG (``dft/``): the partition's
-on a partition alone, with its data inputs unknown and its outputs not
-measured, so that the chip can broadcast them to the four partitions in
-the block, and the top's on the full hierarchy with the four partitions'
-netlists, which test the whole block. The target is a stuck-at test coverage of at
+on a partition alone, with its inputs forced and its outputs measured at
+its own ports, and the top's on the full hierarchy with the four
+partitions' netlists, which test the whole block from its ports. In the
+block a partition's ports are wired to the top's flops, so the chip
+applies the top's patterns; the interface specification's section "Scan
+test" says what a broadcast of the partition's patterns would need. The target is a stuck-at test coverage of at
 least 98% at each level.
 
 Fault model
@@ -1039,20 +1041,25 @@ DT     detected                 a pattern's expected response differs in a bit t
                                 test detects it, on the shift path or the clocks
 PT     possibly detected        the good response is known and the faulty one
                                 unknown; counted as half
-UT     untestable               by proof: unused (no path to any observed bit or
-                                macro input), tied (held at its stuck value by
-                                constants), redundant (no input assignment detects
-                                it with every input and flop free, proved by a
-                                complete search and again by a formal run)
-AU     untestable here          only under the test's constraints: blocked by a
-                                macro, by an unknown, by a held input or by a
+AU     untestable here          untestable under the test's constraints: blocked
+                                by a macro, by an unknown, by a held input or by a
                                 non-scan flop, each with its cause
+UT     untestable               by proof, with every input, ``test_mode`` and
+                                ``scan_en`` free and every macro input taken as
+                                observed: unused (no path to any flop, output or
+                                macro input), tied (held at its stuck value by the
+                                tie cells alone), redundant (no assignment detects
+                                it, proved by a complete search and again by a
+                                formal run)
 UD     undetected               none of the above, aborted searches included
 =====  =======================  ===================================================
 
-Test coverage is (DT + PT/2) / (all − UT) and fault coverage is
-(DT + PT/2) / all. A fault whose redundancy proof is undecided is counted
-AU, never UT.
+A fault is judged in the order DT, PT, AU, UT, UD, so a fault that no
+pattern can detect through a macro is AU, never UT, and only a fault that
+no assignment detects in the unconstrained circuit leaves the count. Test
+coverage is (DT + PT/2) / (all − UT) and fault coverage is (DT + PT/2) /
+all, both on the collapsed faults. A fault whose redundancy proof is
+undecided is counted AU, never UT.
 
 Capture mode
 ------------
@@ -1083,8 +1090,11 @@ Step  Action
       unload
 ====  ========================================================================
 
-A pattern takes as many shift cycles as the longest chain, plus the
-capture cycle. The capture mode is timed at the slow corner for setup and
+Each tester cycle is 40 ns: inputs change at 0 ns, outputs and
+``scan_out`` are strobed at 15 ns, and the clocks are high from 20 ns to
+30 ns, so every value is read before the edge that changes it (interface
+specification, section "Scan test"). A pattern takes as many shift cycles
+as the longest chain, plus the capture cycle. The capture mode is timed at the slow corner for setup and
 at the fast corner for hold, with the sign-off's derates and uncertainties.
 
 Unknowns
@@ -1096,10 +1106,12 @@ counted. The sources are:
 * the SRAM outputs, which reach only their read registers, so a read
   register whose gate opens in capture captures an unknown;
 * the non-scan flops, which are the first stages of the reset and start
-  synchronizers and the second stage of each reset synchronizer, since no
-  chain ends on a synchronizer's first stage. In ``test_mode`` the reset
-  ports bypass the reset synchronizers, and ``mbist_start`` is held low,
-  so their unknown reaches no observed bit unless a fault puts it there.
+  synchronizers (one a partition's reset and start, three at the top) and
+  the spare flops, whose inputs are tied. A first stage is held constant
+  by the protocol: a reset stage loads 1 at the first edge after its reset
+  port rises, and the start stage follows ``mbist_start`` = 0, so each
+  second stage, a scan flop, captures a known value in every pattern. The
+  spare flops drive nothing, so their faults are unused.
 
 The self-test's result registers have no reset but are scan flops, so a
 load sets them like any other. Asynchronous resets are held released in
