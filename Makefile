@@ -329,6 +329,21 @@ four-state-rejects:
 	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
 	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)
 
+# Sequential equivalence of the argued mutant survivors with their own units,
+# from reset, with a time bound a mutant. The table goes to table.txt.
+MUTANT_EQUIVALENCE := $(BUILD)/mutant_equivalence
+MUTANT_SECONDS := 300
+
+.PHONY: mutant-equivalence mutant-equivalence-rejects
+mutant-equivalence:
+	python3 scripts/mutant_equivalence.py tests/cases/mutant_survivors.txt --time $(MUTANT_SECONDS) \
+	  --jobs $(THREADS) --out $(MUTANT_EQUIVALENCE)/survivors
+
+mutant-equivalence-rejects:
+	@mkdir -p $(MUTANT_EQUIVALENCE)
+	@$(call expect_rejected,$(MUTANT_EQUIVALENCE)/caught,python3 scripts/mutant_equivalence.py \
+	  tests/cases/mutant_caught.txt --time 60 --jobs 1 --out $(MUTANT_EQUIVALENCE)/caught,^mutant equivalence: 1 differ at the unit's ports)
+
 # Both levels' abstracts against release 1.x's, whose pins every later
 # grade keeps. The top's abstract is written only by its hand-off, so one
 # older than the routed top is refused.
