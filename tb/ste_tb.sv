@@ -3060,9 +3060,11 @@ module ste_tb;
     end
   endfunction
 
-  // Faults in every kind of macro, one a macro and test, then a test without faults
+  // Faults in every kind of macro, one a macro and test, then each track store alone, then a
+  // test without faults
   task automatic run_mbist_faults();
     site_faults_t plan[$];
+    site_faults_t lone;
     int tests;
     string missing;
     missing = hooks_missing(0, SITES);
@@ -3071,6 +3073,20 @@ module ste_tb;
       return;
     end
     tests = fault_tests(1'b1, plan);
+
+    // Each track store alone with a fault, so that its own flag must raise
+    // mbist_fail with every other memory passing.
+    for (int store = 0; store < 2; store++) begin
+      lone = no_faults();
+      foreach (plan[test]) begin
+        if (lone[TRACK_SITE + store].kind == NO_FAULT && plan[test][TRACK_SITE + store].kind != NO_FAULT) begin
+          lone[TRACK_SITE + store] = plan[test][TRACK_SITE + store];
+        end
+      end
+      plan.push_back(lone);
+      tests++;
+    end
+
     plan.push_back(no_faults());
     foreach (plan[test]) begin
       core_reset(4);
