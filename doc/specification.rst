@@ -369,6 +369,9 @@ Word layouts: the kernel of ring slot ``s`` holds ``K[4h..4h+3][v]`` at
 address ``16s + 2v + h``; search half ``H`` holds ``S[4g..4g+3][b]`` at
 ``128H + 8b + g``; the sample with the lowest index is in the low byte. The
 wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs inactive.
+Each wrapper also observes the nets on its macro's inputs for the scan
+patterns, through XOR trees into scan flops of its own (section "Test",
+"Observe points").
 
 In stress mode every SRAM port that has no access in a cycle reads, so every
 port is busy each cycle. The data of such reads, and of a prefetch while
@@ -462,7 +465,8 @@ values on clock edges. The gates take the synchronized reset before the
 memory self-test's hold (``gate_rst_n`` of each unit), so they stay shut
 while the test holds the functional logic in reset. The lanes and the running-sum unit keep the coarse
 gates that stop them between points, since their registers change in about
-half the cycles. A partition has 117 gates and the top 77. Which registers
+half the cycles. A partition has 121 gates and the top 79, with those of the SRAMs'
+observe points (section "Observe points"). Which registers
 are gated, and why, is in the document "Power recovery plan".
 
 Most enables come from flops through a few gates. Those of the skid
@@ -761,6 +765,63 @@ lockup latch is needed, and none ends on a synchronizer's first stage. Clock
 gates are ``sg13g2_slgcp_1`` behind ``ste_clock_gate``, with the test enable
 on ``scan_en``. SRAMs are not in the chains. The scan ports stand in the RTL,
 with the outputs tied low until the flow stitches the chains.
+
+Observe points
+--------------
+
+The SRAMs are black boxes to the scan patterns: their outputs are unknown
+and their inputs are observed by nothing, so logic whose only paths end at a
+macro's inputs could not be tested. Each SRAM wrapper therefore takes the
+nets that drive its macro's inputs into XOR trees, each of which a scan flop
+of the wrapper (``observe_q``) captures. The flops share a clock gate whose
+enable is ``test_mode``, so in the func mode they take no clock once the
+reset is released, and in shift the gate opens as every gate does. They take
+the wrapper's reset, lie on the scan chains, and no logic reads them.
+
+Every net that drives an input is observed: the functional enables, address
+and write data, and ``BIST_EN``, ``BIST_MEN``, ``BIST_WEN``, ``BIST_REN``,
+``BIST_ADDR`` and the two background nets, which drive the even and the odd
+BIST data pins. The tied inputs (``A_DLY``, ``B_DLY``, the bit masks of the
+256-word macros and the BIST bit masks, and the search tile's ``B_WEN`` and
+``B_DIN``) are constants and cannot be observed. The track store writes the
+same 32 bits into both halves of a word and has one mask net for each half,
+so its wrappers observe the lower data half and one mask bit of each half.
+A tree that took both copies of a net would cancel it.
+
+The observed nets are kept through synthesis, so each tree reads the very
+net that drives the pins, and only the buffers that the layout puts between
+a tap and its pins stay unobserved (481 in a partition and 321 at the top,
+against 597 and 447 unobserved cells in front of the pins without the
+observe points). Every tree also takes a net of its own macro alone (an
+address bit or an enable), because the kernel strip and the search tile
+share their write data and the wrappers of a level share the self-test's
+nets: two trees of shared nets alone would be equal, and synthesis would
+join their flops. Nets that share a term go to different trees, since
+their XOR would cancel it: the even and the odd background net (the even
+one also carries the invert term), and the search tile's two self-test
+enables (both carry the running test's term).
+
+=================  =============  ======  ===========================================
+Wrapper            Nets observed  Flops   Trees
+=================  =============  ======  ===========================================
+Kernel strip       57             4       data and address (3), self-test and read
+                                          enable (1)
+Search tile        67             4       port A data (2), addresses and enables (1),
+                                          self-test and port B enable (1)
+Running sums       73             5       data and address (4), self-test and read
+                                          enable (1); 12 data bits are tied low by
+                                          the running-sum unit
+Correlation map    41             3       data and address (2), self-test and read
+                                          enable (1)
+Track stores A, B  61 each        4 each  data, mask and address (3), self-test and
+                                          read enable (1)
+=================  =============  ======  ===========================================
+
+As measured on the final netlists, a partition has 16 observe flops, 4
+clock gates and 213 XOR cells, and the top 8 flops, 2 clock gates and 114
+XOR cells. The trees are not gated in the func mode. On the workload they
+and the flops' data pins draw 0.26 mW in the four partitions together and
+nothing measurable at the top, whose track stores are seldom accessed.
 
 
 Memory self-test

@@ -81,8 +81,9 @@ set lane_array_under RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # placement
 # With the self-test at 0.60, one Metal2 edge in the middle of the west half
-# overflowed by a track at global route, whatever the layer's share.
-set place_density 0.58
+# overflowed by a track at global route, whatever the layer's share. With the
+# SRAMs' observe points the same spot overflowed by a track at 0.58.
+set place_density 0.57
 set report_paths 20
 set near_critical 0.5
 # Placement and repair take each layer's resistance and capacitance from

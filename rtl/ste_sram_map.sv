@@ -3,6 +3,7 @@ module ste_sram_map (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        stress,
   input  logic        read,
   input  logic [7:0]  read_addr,
@@ -25,39 +26,75 @@ module ste_sram_map (
   logic        access_read;
   logic        read_q;
   logic        read_clk;
-  logic [7:0]  addr;
   logic [15:0] dout;
-  logic        bist_read;
   logic        bist_read_q;
   logic        bist_clk;
   logic        compare_q;
-  logic [15:0] bist_data;
   logic [15:0] expected;
+  logic [2:0]  observe;
+  logic        observe_clk;
+
+  // The nets on the macro's inputs are kept, so that the observe points
+  // read the very nets that drive the pins.
+  (* keep *)
+  logic        macro_enable;
+  (* keep *)
+  logic        macro_write;
+  (* keep *)
+  logic        macro_read;
+  (* keep *)
+  logic [7:0]  addr;
+  (* keep *)
+  logic [15:0] macro_data;
+  (* keep *)
+  logic        macro_bist_enable;
+  (* keep *)
+  logic        macro_bist_access;
+  (* keep *)
+  logic        macro_bist_write;
+  (* keep *)
+  logic        bist_read;
+  (* keep *)
+  logic [7:0]  macro_bist_address;
+  (* keep *)
+  logic [15:0] bist_data;
+
+  // observe points, read only by a scan unload
+  (* keep *)
+  logic [2:0]  observe_q;
 
   // the write wins
   assign access_read = read & ~write;
   assign addr = write ? write_addr : read_addr;
+  assign macro_enable = read | write | stress;
+  assign macro_write = write;
+  assign macro_read = access_read | (stress & ~write);
+  assign macro_data = write_data;
 
   // self-test background, solid or alternating with bit 0 set
+  assign macro_bist_enable = bist_enable;
+  assign macro_bist_access = bist_access;
+  assign macro_bist_write = bist_write;
   assign bist_read = bist_access & ~bist_write;
+  assign macro_bist_address = bist_address;
   assign bist_data = ({8{2'b01}} & {16{bist_alternate}}) ^ {16{bist_invert}};
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(read | write | stress),
-    .A_WEN(write),
-    .A_REN(access_read | (stress & ~write)),
+    .A_MEN(macro_enable),
+    .A_WEN(macro_write),
+    .A_REN(macro_read),
     .A_ADDR(addr),
-    .A_DIN(write_data),
+    .A_DIN(macro_data),
     .A_DLY(1'b1),
     .A_DOUT(dout),
     .A_BM({16{1'b1}}),
     .A_BIST_CLK(bist_clk),
-    .A_BIST_EN(bist_enable),
-    .A_BIST_MEN(bist_access),
-    .A_BIST_WEN(bist_write),
+    .A_BIST_EN(macro_bist_enable),
+    .A_BIST_MEN(macro_bist_access),
+    .A_BIST_WEN(macro_bist_write),
     .A_BIST_REN(bist_read),
-    .A_BIST_ADDR(bist_address),
+    .A_BIST_ADDR(macro_bist_address),
     .A_BIST_DIN(bist_data),
     .A_BIST_BM({16{1'b1}})
   );
@@ -113,5 +150,33 @@ module ste_sram_map (
   // self-test compare
   assign expected = ({8{2'b01}} & {16{expect_alternate}}) ^ {16{expect_invert}};
   assign bist_mismatch = compare_q & (read_data != expected);
+
+  // Observe points on the macro's inputs, the two background nets standing
+  // for the 16 BIST data pins. The other wrappers share the self-test's
+  // nets, so every tree also takes a net of this macro alone, or two points
+  // would be equal and synthesis would join them.
+  // The two background nets go to different trees, because the even pins'
+  // net also carries the invert term and their XOR would cancel it.
+  assign observe[0] = ^{macro_data[11:0], addr[1:0], bist_data[1]};
+  assign observe[1] = ^{macro_data[15:12], addr[7:2], macro_enable, macro_write};
+  assign observe[2] = ^{macro_bist_enable, macro_bist_access, macro_bist_write, bist_read, macro_bist_address,
+                        bist_data[0], macro_read};
+
+  // in test_mode only
+  ste_clock_gate u_observe_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(test_mode),
+    .scan_en(scan_en),
+    .gated_clk(observe_clk)
+  );
+
+  always_ff @(posedge observe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      observe_q <= '0;
+    end else begin
+      observe_q <= observe;
+    end
+  end
 
 endmodule

@@ -3,6 +3,7 @@ module ste_sram_track (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -27,33 +28,75 @@ module ste_sram_track (
   logic [63:0] read_data_q;
   logic        keep_q;
   logic        read_clk;
-  logic        bist_read;
   logic        bist_read_q;
   logic        bist_clk;
   logic        compare_q;
-  logic [63:0] bist_data;
   logic [63:0] expected;
+  logic [3:0]  observe;
+  logic        observe_clk;
+
+  // The nets on the macro's inputs are kept, so that the observe points
+  // read the very nets that drive the pins.
+  (* keep *)
+  logic        macro_enable;
+  (* keep *)
+  logic        macro_write;
+  (* keep *)
+  logic        macro_read;
+  (* keep *)
+  logic [8:0]  macro_address;
+  (* keep *)
+  logic [63:0] macro_data;
+  (* keep *)
+  logic [63:0] macro_mask;
+  (* keep *)
+  logic        macro_bist_enable;
+  (* keep *)
+  logic        macro_bist_access;
+  (* keep *)
+  logic        macro_bist_write;
+  (* keep *)
+  logic        bist_read;
+  (* keep *)
+  logic [8:0]  macro_bist_address;
+  (* keep *)
+  logic [63:0] bist_data;
+
+  // observe points, read only by a scan unload
+  (* keep *)
+  logic [3:0]  observe_q;
+
+  assign macro_enable = enable;
+  assign macro_write = write;
+  assign macro_read = read;
+  assign macro_address = address;
+  assign macro_data = write_data;
+  assign macro_mask = write_mask;
 
   // self-test background, solid or alternating with bit 0 set
+  assign macro_bist_enable = bist_enable;
+  assign macro_bist_access = bist_access;
+  assign macro_bist_write = bist_write;
   assign bist_read = bist_access & ~bist_write;
+  assign macro_bist_address = bist_address;
   assign bist_data = ({32{2'b01}} & {64{bist_alternate}}) ^ {64{bist_invert}};
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(enable),
-    .A_WEN(write),
-    .A_REN(read),
-    .A_ADDR(address),
-    .A_DIN(write_data),
+    .A_MEN(macro_enable),
+    .A_WEN(macro_write),
+    .A_REN(macro_read),
+    .A_ADDR(macro_address),
+    .A_DIN(macro_data),
     .A_DLY(1'b1),
     .A_DOUT(macro_dout),
-    .A_BM(write_mask),
+    .A_BM(macro_mask),
     .A_BIST_CLK(bist_clk),
-    .A_BIST_EN(bist_enable),
-    .A_BIST_MEN(bist_access),
-    .A_BIST_WEN(bist_write),
+    .A_BIST_EN(macro_bist_enable),
+    .A_BIST_MEN(macro_bist_access),
+    .A_BIST_WEN(macro_bist_write),
     .A_BIST_REN(bist_read),
-    .A_BIST_ADDR(bist_address),
+    .A_BIST_ADDR(macro_bist_address),
     .A_BIST_DIN(bist_data),
     .A_BIST_BM({64{1'b1}})
   );
@@ -111,5 +154,36 @@ module ste_sram_track (
   // self-test compare
   assign expected = ({32{2'b01}} & {64{expect_alternate}}) ^ {64{expect_invert}};
   assign bist_mismatch = compare_q & (read_data_q != expected);
+
+  // Observe points on the macro's inputs, the two background nets standing
+  // for the 64 BIST data pins. The track store writes the same 32 bits into
+  // both halves of a word and masks one half, so the lower data half and
+  // one mask bit of each half are the distinct nets. A tree that took both
+  // copies of a net would cancel it. The other store shares the data, mask
+  // and self-test nets, so every tree also takes a net of this macro alone.
+  // The two background nets go to different trees, because the even pins'
+  // net also carries the invert term and their XOR would cancel it.
+  assign observe[0] = ^{macro_data[13:0], macro_address[1:0], macro_mask[0], bist_data[1]};
+  assign observe[1] = ^{macro_data[27:14], macro_address[3:2], macro_mask[32]};
+  assign observe[2] = ^{macro_data[31:28], macro_address[8:4], macro_enable, macro_write};
+  assign observe[3] = ^{macro_bist_enable, macro_bist_access, macro_bist_write, bist_read, macro_bist_address,
+                        bist_data[0], macro_read};
+
+  // in test_mode only
+  ste_clock_gate u_observe_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(test_mode),
+    .scan_en(scan_en),
+    .gated_clk(observe_clk)
+  );
+
+  always_ff @(posedge observe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      observe_q <= '0;
+    end else begin
+      observe_q <= observe;
+    end
+  end
 
 endmodule

@@ -331,6 +331,7 @@ module ste_top (
     .rst_n(core_held_rst_n),
     .sram_rst_n(core_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .stress(stress),
     .swap(swap),
     .write_valid(store_write),

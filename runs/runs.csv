@@ -88,3 +88,10 @@ route,ste_partition release 4.0 (record),0.765,0.000,0.068,0,0,495384
 route,ste_top release 4.0 (record),0.503,0.000,0.090,0,0,322459
 signoff,ste_partition_125 release 4.0,0.773,0.000,0.056,,0,495384
 signoff,ste_top_125 release 4.0,0.490,0.000,0.084,,0,322459
+grt,ste_partition observe points (density 0.58),0.371,0.000,0.054,1,,503748
+grt,ste_partition observe points fenced at the macros (density 0.58),,,,1,,
+route,ste_partition observe points density 0.57,0.694,0.000,0.072,0,0,502005
+route,ste_top observe points,0.528,0.000,0.075,0,0,325725
+grt,ste_top observe points hold margin 0.11,,,,1,,
+signoff,ste_partition_125 observe points (slack and electrical only),0.946,0.000,0.075,,,502005
+signoff,ste_top_125 observe points (slack and electrical only),0.522,0.000,0.087,,,325725
