@@ -1219,9 +1219,11 @@ The ATPG
 --------
 
 The ATPG is the project's own C++ program, built by make from ``dft/``
-without any CPU-specific flags. The one ATPG package known to install here
-had not finished a 2,700-cell netlist in four minutes, against 124,000
-cells for the top's hierarchy. It reads the kit's Liberty and builds every
+without any CPU-specific flags. The one ATPG package that installs from
+the registries (``fault-dft`` 0.9.4) was measured first: on this machine
+its pattern generation stops on an illegal instruction within 20 s, even
+on a netlist of two cells, and elsewhere it had not finished a 2,700-cell
+netlist in four minutes, against 124,000 cells for the top's hierarchy. It reads the kit's Liberty and builds every
 cell's logic from the ``function``, ``ff`` and clock-gate groups, so its
 model of a cell is the library's. It first fault-simulates random patterns,
 64 at a time in three-valued logic, dropping each fault at its first
