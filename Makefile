@@ -510,6 +510,57 @@ bench-mbist-gates:
 	$(call bench_mbist_run,gates/ste_top,designs/ste_top.json,rtl/ste_pkg.sv $(BUILD)/ste_partition/final.v $(BUILD)/ste_top/final.v,$(MBIST_STARTS)) || status=1; \
 	exit $$status
 
+# A self-test with faults in some memories of every partition, then the specification's
+# unload on the final netlists: each record bit is read at scan_out after the shift that
+# the hand-off's list of result-register places gives it. The partition alone shifts out
+# through its own chains, which are those of u_partition_0 in that list.
+MBIST_UNLOAD := $(BUILD)/mbist_unload
+MBIST_PLACES := handoff/ste_top/ste_top_mbist_results.csv
+mbist_unload = python3 scripts/mbist_unload.py $(1) --cells $(BENCH_CELLS) --build "$(CHECK_BENCH_COMPILER) $(BENCH_OPTIONS)" \
+  --start "own=$(BENCH_RUN_OPTIONS)" --start "random1=+verilator+seed+1 +verilator+rand+reset+2"
+unload_partition = ste_partition --netlist $(BUILD)/ste_partition/final.v
+unload_top = ste_top --netlist $(BUILD)/ste_top/final.v --block-netlist $(BUILD)/ste_partition/final.v
+
+.PHONY: mbist-unload mbist-unload-rejects
+mbist-unload:
+	@status=0; \
+	$(call mbist_unload,$(unload_partition) --places $(MBIST_PLACES) --out $(MBIST_UNLOAD)/ste_partition) || status=1; \
+	$(call mbist_unload,$(unload_top) --places $(MBIST_PLACES) --out $(MBIST_UNLOAD)/ste_top) || status=1; \
+	exit $$status
+
+# the search tile's fail flag one place nearer scan_out in a copy of the list
+UNLOAD_REJECTS := $(MBIST_UNLOAD)/rejects
+UNLOAD_MOVED := ^mbist unload: ste_partition: FAIL: start own: site 1 (partition 0 search tile): fail bit 0 .* reads 0, 1 due
+mbist-unload-rejects:
+	@mkdir -p $(UNLOAD_REJECTS)
+	@awk -F, -v OFS=, '$$5 ~ /^u_partition_0\/u_mbist\.fail_q\[1\]/ { $$2 += 1; $$4 -= 1 } { print }' \
+	  $(MBIST_PLACES) > $(UNLOAD_REJECTS)/places_moved.csv
+	@! cmp -s $(MBIST_PLACES) $(UNLOAD_REJECTS)/places_moved.csv || { echo "mbist unload: no place was moved"; exit 1; }
+	@$(call expect_rejected,$(UNLOAD_REJECTS)/place_moved,$(call mbist_unload,$(unload_partition) \
+	  --places $(UNLOAD_REJECTS)/places_moved.csv --out $(UNLOAD_REJECTS)/ste_partition),$(UNLOAD_MOVED))
+
+# Every run of the sign-off's benches but the fault runs, at the RTL and on the final
+# netlists, once on the bench's own SRAM models and once on the kit's. The kit's have no
+# fault hooks, so the fault runs stay on the bench's. Both must pass with the same lines.
+SRAM_DRIFT := $(BUILD)/sram_model_drift
+sram_drift = python3 scripts/sram_model_drift.py --build "$(CHECK_BENCH_COMPILER) $(BENCH_OPTIONS)" --cells $(BENCH_CELLS) \
+  --rtl-start "$(BENCH_RUN_OPTIONS)" --gate-start "+verilator+seed+1 +verilator+rand+reset+2" --jobs $(THREADS) $(1)
+
+.PHONY: sram-model-drift sram-model-drift-rejects
+sram-model-drift:
+	@$(call sram_drift,--partition-netlist $(BUILD)/ste_partition/final.v --top-netlist $(BUILD)/ste_top/final.v --out $(SRAM_DRIFT))
+
+# bench models that invert bit 0 of every BIST write, against the kit's at the partition's RTL
+SRAM_DRIFT_REJECTS := $(SRAM_DRIFT)/rejects
+SRAM_DRIFTED := ^sram model drift: FAIL: ste_partition rtl test=mbist: the output differs between the models
+sram-model-drift-rejects:
+	@mkdir -p $(SRAM_DRIFT_REJECTS)
+	@sed 's/assign port_din = bist_en ? bist_din : din;/assign port_din = bist_en ? {bist_din[WIDTH-1:1], ~bist_din[0]} : din;/' \
+	  tb/ste_sram_models.sv > $(SRAM_DRIFT_REJECTS)/ste_sram_models.sv
+	@! cmp -s tb/ste_sram_models.sv $(SRAM_DRIFT_REJECTS)/ste_sram_models.sv || { echo "sram model drift: the models were not changed"; exit 1; }
+	@$(call expect_rejected,$(SRAM_DRIFT_REJECTS)/bist_data,$(call sram_drift,--levels ste_partition --kinds rtl \
+	  --bench-models tb/ste_sram_fault_pkg.sv $(SRAM_DRIFT_REJECTS)/ste_sram_models.sv --out $(SRAM_DRIFT_REJECTS)/run),$(SRAM_DRIFTED))
+
 # A controller that ignores the mismatches of its memory 1 (the search tile of every
 # partition and track store B), in a copy of the RTL. Every fault of the search tile, of
 # each kind, must then fail the partition's fault run.
@@ -522,6 +573,21 @@ bench-mbist-rejects:
 	@! cmp -s rtl/ste_mbist.sv $(MBIST_REJECTS)/rtl/ste_mbist.sv || { echo "bench mbist: the controller was not changed"; exit 1; }
 	@$(call expect_rejected,$(MBIST_REJECTS)/search_ignored,$(call bench_mbist_run,rejects/ste_partition,designs/ste_partition.json,\
 	  $(patsubst rtl/%,$(MBIST_REJECTS)/rtl/%,$(call design_list,designs/ste_partition.json,design["files"]))),$(MBIST_IGNORED))
+
+# Release 4.0's mutant survivor "Top s3 110" in a copy of the RTL: the gate of track
+# store B's record takes its first-mismatch term inverted, so that record is never
+# written. mbist_fail still rises from the other memories' flags, and only the records
+# that the top's fault run reads show it.
+MBIST_SURVIVOR := $(BENCH_MBIST)/survivor
+MBIST_UNWRITTEN := u_store_b.* with .*: fail 0 address 0 pass 0 M0, address
+.PHONY: bench-mbist-survivor
+bench-mbist-survivor:
+	@rm -rf $(MBIST_SURVIVOR) && mkdir -p $(MBIST_SURVIVOR) && cp -r rtl $(MBIST_SURVIVOR)/
+	@sed -i 's/\.enable(start | (bist_mismatch\[m\] & ~fail_q\[m\])),/.enable(start | (bist_mismatch[m] \& ~(fail_q[m] ^ (MEMORIES == 2 \&\& m == 1)))),/' \
+	  $(MBIST_SURVIVOR)/rtl/ste_mbist.sv
+	@! cmp -s rtl/ste_mbist.sv $(MBIST_SURVIVOR)/rtl/ste_mbist.sv || { echo "bench mbist: the controller was not changed"; exit 1; }
+	@$(call expect_rejected,$(MBIST_SURVIVOR)/store_b_unwritten,$(call bench_mbist_run,survivor/ste_top,designs/ste_top.json,\
+	  $(patsubst rtl/%,$(MBIST_SURVIVOR)/rtl/%,$(call design_list,designs/ste_top.json,design["files"]))),$(MBIST_UNWRITTEN))
 
 # checks across the hierarchy: flat timing, the summed IR drop, and the
 # virus run's power against the workload's
@@ -731,6 +797,7 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing capture-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
 	$(MAKE) --no-print-directory power-target power-breakdown
 	$(MAKE) --no-print-directory check-pins bist-paths gate-paths
+	$(MAKE) --no-print-directory bench-mbist-gates mbist-unload sram-model-drift
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
 # configuration, all six draws side by side. The partition is drawn with its

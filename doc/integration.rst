@@ -494,7 +494,10 @@ the fields of all memories of a level form one vector each:
 ``handoff/ste_top/ste_top_mbist_results.csv`` lists all 252 of these flops
 with their chain, their place counted from ``scan_in`` and the shift after
 which ``scan_out`` shows them. They lie in chains 0 and 1 of each partition
-(``scan_out[4k]`` and ``scan_out[4k + 1]``) and chain 16 of the top.
+(``scan_out[4k]`` and ``scan_out[4k + 1]``) and chain 18 of the top. On
+the final netlists of release 4.0 a self-test with injected faults and
+this unload gave every record bit at its listed place (``make
+mbist-unload``).
 
 
 Known limits

@@ -1393,9 +1393,12 @@ The SRAMs of both benches run on bench models of our own
 (``tb/ste_sram_models.sv``), written from the kit's datasheets, which the
 sign-off takes in place of the kit's models. Without a fault they behave
 exactly as the kit's models, and every run gives the same output with
-either. Each model finds its memory from its instance path (the partition
-index and ``kernel_strip``, ``search_tile``, ``sums``, ``map``, ``store_a``
-or ``store_b``, which the netlists keep in their flattened names) and reads
+either: ``make sram-model-drift`` runs every run of both benches but the
+fault runs, at the RTL and on the final netlists, once on each set of
+models and compares the lines that the runs print. Each model finds its
+memory from its instance path (the partition index and ``kernel_strip``,
+``search_tile``, ``sums``, ``map``, ``store_a`` or ``store_b``, which the
+netlists keep in their flattened names) and reads
 its fault from the package ``ste_sram_fault_pkg``, which the bench fills
 before each test. The faults are applied at every write or, for a read
 port, at every read: a cell stuck at 0 or at 1, a cell that cannot rise or
@@ -1436,6 +1439,12 @@ whose controller ignores the mismatches of its memory 1, and the search
 tile's faults fail the run. ``make bench-mbist-gates`` runs both runs on the final
 netlists of both levels from the sign-off's four starts (three random and
 all ones), where the records have no names and each level is judged by its
-ports and its macros' BIST inputs. The run
+ports and its macros' BIST inputs. There the records are read as the
+tester reads them: ``make mbist-unload`` runs one test with faults in
+nine of the top's 18 memories (three of four when the partition runs
+alone), then the unload sequence of section "Result registers", and
+compares every record bit at the shift that the hand-off's list of result
+registers gives it with the first failure that the bench's reference
+predicts. The run
 test=mbist_power, of our own, is the self-test alone after a reset, whose
 activity gives the test's power in ``make virus-power``.

@@ -50,7 +50,7 @@ in the record on the same build.
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Memory self-test | all 18 SRAMs, March C-, within 100,000 cycles of the synchronized start | `mbist_done` 10,253 cycles after `mbist_start` rises at the top, 10,248 at a partition; no fault flagged on the good memories | bench `FIGURE mbist_cycles`, sign-off `bench`, `gatesim` |
-| Injected faults | each kind of macro: stuck at 0 and 1, transition, two addresses on one word, coupling of neighbouring words, a stuck read bit of each port of the two-port | all 37 faults caught with the right memory's flag and first failing address, pass and element, and no other memory flagged, at RTL; each test's `mbist_fail` at RTL and gate level | `make bench-mbist`, `make bench-mbist-gates`; sign-off test=mbist_faults |
+| Injected faults | each kind of macro: stuck at 0 and 1, transition, two addresses on one word, coupling of neighbouring words, a stuck read bit of each port of the two-port | all 37 faults caught with the right memory's flag and first failing address, pass and element, and no other memory flagged, at RTL; each test's `mbist_fail` at RTL and gate level; nine faulty memories' records (and nine clean ones) read by a scan unload of the final netlists, all 252 bits at their listed places | `make bench-mbist`, `make bench-mbist-gates`, `make mbist-unload`; sign-off test=mbist_faults |
 | Workload power | at most 140.8 mW (1% above release 3.0's 139.41 mW), gate level, typical, 8.0 ns | 139.33 mW | `make virus-power`, `make power-target`, `make power-breakdown` |
 | Self-test power | below the virus's | 76.55 mW | `make virus-power` (`test=mbist_power`) |
 | Core clock, setup | 125 MHz (8.0 ns) at slow, 1.08 V, 125 C, 5% OCV | partition +0.773 ns, top +0.490 ns, flat hierarchy +0.503 ns | sign-off `slack`; `make flat-timing` |
@@ -124,10 +124,13 @@ instead:
   bench catches. The partition's seed 2 meets its bar with no margin (26 of
   30). No test was added after these draws.
 * The sign-off's bench may not reach inside the design, so its self-test
-  runs judge the ports alone; the records of each memory (flag, address,
-  pass, element) are checked by `make bench-mbist` at the RTL, and at gate
-  level only by the ports and BIST inputs (`make bench-mbist-gates`). A
-  scan unload of the records is not simulated.
+  runs judge the ports alone. The records of each memory (flag, address,
+  pass, element) are checked by `make bench-mbist` at the RTL for all 37
+  faults, and on the final netlists only for the one fault test that `make
+  mbist-unload` unloads through the scan chains (nine faulty memories of
+  18 at the top, three of four in the partition alone). The element's
+  top bit is 0 in every record of that test, since no injected fault is
+  first seen in M4 or M5.
 * The self-test records no failing bit, and it never works both ports of
   the search tile in one cycle.
 * The top's RTL bench takes about 114 s of simulation (the sign-off notes
@@ -171,22 +174,34 @@ alone and for the top, all six side by side with their own output folders
 under `build/draws/`, and fails if any draw misses a bar. It took 49
 minutes on twelve cores at release 4.0, and runs outside CI and outside
 `make signoff`. `make bench-mbist-gates` runs the self-test's runs on the
-final netlists of both levels from four starts, outside CI.
+final netlists of both levels from four starts. `make mbist-unload` runs
+one self-test with injected faults on the final netlists of each level,
+then the specification's unload sequence, and reads every record bit at
+the place that the hand-off's list of result registers gives it. `make
+sram-model-drift` runs every sign-off bench run but the fault runs, at the
+RTL and on the final netlists, on the kit's SRAM models and on the bench's
+own, and fails unless both pass with the same lines (17 to 24 minutes on
+four threads, most of it the top's test=full on its netlist). `make
+bench-mbist-survivor` runs the top's fault run on release 4.0's surviving
+mutant "Top s3 110" and sees it fail. These run outside CI.
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 partition and then on the top, then the project's own checks (`scan-shift`,
 `four-state`, `flat-timing`, `capture-timing`, `ir-hierarchy`,
 `virus-power`, `ir-flat`, `virus-figures`, `ir-maps`, `power-target`,
-`power-breakdown`, `check-pins`, `bist-paths`, `gate-paths`), and
-`make handoff`. Build results go to `build/`, which is best made a link to
-a scratch folder. `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
+`power-breakdown`, `check-pins`, `bist-paths`, `gate-paths`,
+`bench-mbist-gates`, `mbist-unload`, `sram-model-drift`), and `make
+handoff`. Build results go to `build/`, which is best made a link to a
+scratch folder. `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
 `runs/signoff.csv`, and a release then runs
 
     make signoff SIGNOFF_FLAGS=--release
 
 which compares every figure with that record (the sign-off command refuses
 both flags at once). From an empty `build/` the whole run took 65 minutes
-at release 4.0 on this machine's 15 cores, beside other runs. To build the layouts alone, run
+at release 4.0 on this machine's 15 cores, beside other runs, before
+`bench-mbist-gates`, `mbist-unload` and `sram-model-drift` joined it
+(about 4 minutes, 10 seconds and 17 to 24 minutes on their own). To build the layouts alone, run
 `make backend-ste_partition` and then `make backend-ste_top` as two
 separate commands (about a minute each): in one command the top would be
 built against the partition's views from before its route.
