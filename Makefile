@@ -793,11 +793,32 @@ signoff:
 	$(MAKE) --no-print-directory backend-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory drc-macro-markers
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
 	$(MAKE) --no-print-directory flat-timing capture-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
 	$(MAKE) --no-print-directory power-target power-breakdown
 	$(MAKE) --no-print-directory check-pins bist-paths gate-paths
 	$(MAKE) --no-print-directory bench-mbist-gates mbist-unload sram-model-drift
+
+# The kit's deck at the top flags the off-grid Metal1 pin vertices of the kit's own
+# SRAMs inside the partitions, which the sign-off takes as black boxes only at the
+# level that places them. Each marker of that rule must lie inside one of them.
+DRC_MACRO_MARKERS = python3 scripts/drc_macro_markers.py --rule metal1_pin_Offgrid \
+  --top-def $(BUILD)/ste_top/final.def --block-def $(BUILD)/ste_partition/final.def --lef-dir $(SRAM_VIEWS)/lef
+DRC_MACRO_REJECTS := $(HIER_CHECKS)/drc_macro_rejects
+.PHONY: drc-macro-markers drc-macro-markers-rejects
+drc-macro-markers:
+	$(DRC_MACRO_MARKERS) --reports '$(BUILD)/signoff/ste_top_125/drc/*.lyrdb'
+
+# one marker moved to the middle of the spine, out of every macro
+drc-macro-markers-rejects:
+	@rm -rf $(DRC_MACRO_REJECTS) && mkdir -p $(DRC_MACRO_REJECTS)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(metal1_pin_Offgrid</category>.*?<value>edge-pair: \()[\d.]+,[\d.]+", \
+	    lambda m: m.group(1) + "1460.000,1250.000", text, count=1, flags=re.S); \
+	  assert moved != text; open(sys.argv[2], "w").write(moved)' \
+	  $(firstword $(shell grep -l metal1_pin_Offgrid $(BUILD)/signoff/ste_top_125/drc/*.lyrdb)) $(DRC_MACRO_REJECTS)/moved.lyrdb
+	@$(call expect_rejected,$(DRC_MACRO_REJECTS)/moved,$(DRC_MACRO_MARKERS) --reports '$(DRC_MACRO_REJECTS)/moved.lyrdb',^drc macro markers: FAIL: 1 markers outside every kit macro)
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
 # configuration, all six draws side by side. The partition is drawn with its

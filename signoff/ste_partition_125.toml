@@ -57,6 +57,10 @@ reason = "test_mode bypasses the reset synchronizer; the tester drives rst_n as 
 # The benches run the SRAMs on models of their own, which inject the faults of
 # the self-test's fault runs. The top-level bench, an extra bench here, holds the
 # top's track stores.
+# The kit's full deck, its extra rules included, runs on every run.
+[decks]
+extra_rules = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/ste_sram_fault_pkg.sv", "tb/ste_sram_models.sv"]

@@ -77,10 +77,10 @@ reason = "test_mode bypasses the reset synchronizers; the tester drives both res
 sources.VDD = [["TopMetal2", 483.29, 70.24], ["TopMetal2", 1459.92, 70.24], ["TopMetal2", 2436.55, 70.24], ["TopMetal2", 483.29, 2470.24], ["TopMetal2", 1459.92, 2470.24], ["TopMetal2", 2436.55, 2470.24]]
 sources.VSS = [["TopMetal2", 483.29, 40.24], ["TopMetal2", 1459.92, 40.24], ["TopMetal2", 2436.55, 40.24], ["TopMetal2", 483.29, 2500.24], ["TopMetal2", 1459.92, 2500.24], ["TopMetal2", 2436.55, 2500.24]]
 
-# The extra rules take over an hour on a die of this size and a release of
-# over 10,000 cells leaves them out too.
+# The kit's full deck, its extra rules included, runs on every run. It takes
+# about 80 minutes on this die.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # The benches run the SRAMs on models of their own, which inject the faults of
 # the self-test's fault runs.
