@@ -82,8 +82,10 @@ set lane_array_under RM_IHPSG13_2P_256x32_c2_bm_bist
 # placement
 # With the self-test at 0.60, one Metal2 edge in the middle of the west half
 # overflowed by a track at global route, whatever the layer's share. With the
-# SRAMs' observe points the same spot overflowed by a track at 0.58.
-set place_density 0.57
+# SRAMs' observe points the same spot overflowed by a track at 0.58, and with
+# their trees regrouped one vertical edge at the west edge (x = 202 um)
+# overflowed by a track at 0.57 after repair.
+set place_density 0.56
 set report_paths 20
 set near_critical 0.5
 # Placement and repair take each layer's resistance and capacitance from

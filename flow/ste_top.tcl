@@ -109,8 +109,12 @@ set tap_size 10.0
 # 250,000. At 0.60 they packed the regularizer's corner into one overflowing
 # gcell edge after repair. At 0.50 they spread onto the rows along the
 # TopMetal1 strap west of the south channel, whose vias leave fewer
-# horizontal tracks, and overflowed there. At 0.55 the top routes clean.
-set place_density 0.55
+# horizontal tracks, and overflowed there. At 0.55 the top routed clean
+# until the SRAMs' observe trees were regrouped, after which one vertical
+# edge beside the south channel (x = 1,433 um) overflowed by a track. At
+# 0.54 it routes clean, and the hold loss from global to detailed route
+# stays inside the margin at 99% of the endpoints.
+set place_density 0.54
 set report_paths 20
 set near_critical 0.5
 # The platform's wire resistance is 1.4 (Metal4, Metal5) to 5.8 (Metal2)

@@ -95,3 +95,7 @@ route,ste_top observe points,0.528,0.000,0.075,0,0,325725
 grt,ste_top observe points hold margin 0.11,,,,1,,
 signoff,ste_partition_125 observe points (slack and electrical only),0.946,0.000,0.075,,,502005
 signoff,ste_top_125 observe points (slack and electrical only),0.522,0.000,0.087,,,325725
+grt,ste_partition observe trees regrouped (density 0.57),0.525,0.000,0.070,1,,505844
+route,ste_partition observe trees regrouped density 0.56,0.810,0.000,0.049,0,0,503242
+grt,ste_top observe trees regrouped,,,,1,,
+grt,ste_top observe cells under the store pins,,,,1,,
