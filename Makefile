@@ -875,7 +875,7 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: backend-%
 	@echo "hand-off files of $*"
 	@rm -rf $(HANDOFF)/$* $(HANDOFF)/work/$*.json && mkdir -p $(HANDOFF)/$* $(HANDOFF_LOGS)
 	@$(call handoff_env,$*) $(call handoff_run,$*,flow/handoff_netlist.tcl,$*_netlist)
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  MODE=$$mode $(call handoff_env,$*) $(call handoff_run,$*,flow/handoff_sdc.tcl,$*_sdc_$$mode); done
 	@$(if $(filter $*,$(BLOCK_LEVELS)),true,for corner in slow typ fast; do \
 	  VIEW_CORNER=$$corner $(call handoff_env,$*) $(call handoff_run,$*,flow/handoff_views.tcl,$*_views_$$corner); done)
@@ -883,15 +883,16 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: backend-%
 	@$(if $(filter $*,$(BLOCK_LEVELS)),true,python3 scripts/scan_chains.py --top $(BUILD)/ste_top/final.v \
 	  --partition $(BUILD)/ste_partition/final.v --positions $(BUILD)/ste_top/mbist_results.csv \
 	  --select 'u_mbist\.fail(_address|_pass|_element)?_q' > $(HANDOFF_LOGS)/$*_chains.log)
+	@$(MAKE) --no-print-directory atpg-$*
 	@python3 scripts/handoff.py level $* --build $(BUILD) --out $(HANDOFF) $(if $(filter $*,$(BLOCK_LEVELS)),--block) \
-	  --forbid $(HANDOFF_TOOL_NAMES)
+	  --patterns $(BUILD)/atpg --forbid $(HANDOFF_TOOL_NAMES)
 
 handoff-virus: virus-activity
 	@python3 scripts/handoff.py virus --source $(VIRUS_ACTIVITY) --out $(HANDOFF) --forbid $(HANDOFF_TOOL_NAMES)
 
 # The manifest lists what is built and fails on anything missing, and marks each
 # file against the hand-off of the release before.
-PREVIOUS_RELEASE := 3.0=189f387
+PREVIOUS_RELEASE := 4.0=4c3134b
 handoff-manifest:
 	@python3 scripts/handoff.py manifest --out $(HANDOFF) --committed handoff \
 	  $(foreach part,$(LEVELS) virus,--part $(part)) $(HANDOFF_VERSIONS) --previous $(PREVIOUS_RELEASE)
@@ -899,3 +900,68 @@ handoff-manifest:
 # handoff/ takes the committed files of the last hand-off, for a commit.
 handoff-update:
 	@python3 scripts/handoff.py update --out $(HANDOFF) --committed handoff
+
+# Scan patterns of the ATPG on the final netlists: every pattern with the
+# chains loaded in parallel, a sample shifted through the ports, faults
+# forced into the netlist, and redundant faults proved in a free frame. The
+# ATPG writes LEVEL.patterns and faults.csv into ATPG_RESULTS/LEVEL. An
+# undecided proof is listed in PATTERN_CHECKS/LEVEL/ut_undecided.txt for the
+# ATPG to count as AU.
+PATTERN_CHECKS := $(BUILD)/patterns
+ATPG_RESULTS ?= $(BUILD)/atpg
+PATTERN_SEED := 1
+FAULT_DRAW := 500
+FAULT_DRAW_CHAIN := 100
+UT_PROOF_DRAW := 200
+level_netlists = --netlist $(BUILD)/$(1)/final.v $(foreach block,$($(1)_BLOCKS),--block-netlist $(BUILD)/$(block)/final.v)
+pattern_check = python3 scripts/scan_patterns.py $(1) $(2) --patterns $(3) $(call level_netlists,$(2)) \
+  --seed $(PATTERN_SEED) --threads $(THREADS) --jobs $(THREADS) --simulator $(SIMULATE) --out $(4)
+ut_proofs = python3 scripts/ut_proofs.py $(1) --faults $(2) $(call level_netlists,$(1)) --seed $(PATTERN_SEED) \
+  --jobs $(THREADS) --out $(3)
+
+.PHONY: $(foreach check,patterns-parallel patterns-serial fault-injection ut-proofs patterns-sample,$(addprefix $(check)-,$(LEVELS)))
+.PHONY: patterns-rejects fault-injection-rejects ut-proofs-rejects
+$(addprefix patterns-parallel-,$(LEVELS)): patterns-parallel-%:
+	$(call pattern_check,parallel,$*,$(ATPG_RESULTS)/$*/$*.patterns,$(PATTERN_CHECKS)/$*)
+
+$(addprefix patterns-serial-,$(LEVELS)): patterns-serial-%:
+	$(call pattern_check,serial,$*,$(ATPG_RESULTS)/$*/$*.patterns,$(PATTERN_CHECKS)/$*)
+
+$(addprefix fault-injection-,$(LEVELS)): fault-injection-%:
+	$(call pattern_check,faults,$*,$(ATPG_RESULTS)/$*/$*.patterns,$(PATTERN_CHECKS)/$*) \
+	  --faults $(ATPG_RESULTS)/$*/faults.csv --count $(FAULT_DRAW) --implied $(FAULT_DRAW_CHAIN)
+
+$(addprefix ut-proofs-,$(LEVELS)): ut-proofs-%:
+	$(call ut_proofs,$*,$(ATPG_RESULTS)/$*/faults.csv,$(PATTERN_CHECKS)/$*) --count $(UT_PROOF_DRAW)
+
+# Patterns and faults of our own, from random loads and a parallel fault
+# run, to try the checks without the ATPG (ATPG_RESULTS=$(PATTERN_CHECKS)/sample).
+$(addprefix patterns-sample-,$(LEVELS)): patterns-sample-%:
+	python3 scripts/patterns_sample.py $* $(call level_netlists,$*) --patterns 40 \
+	  $(if $($*_BLOCKS),,--faults 800) --threads $(THREADS) --simulator $(SIMULATE) --out $(PATTERN_CHECKS)/sample/$*
+
+# One expected unload bit flipped must fail both the parallel and the serial
+# run, a redundant fault claimed detected must stay undetected, and detected
+# faults claimed redundant must be told apart by the solver.
+PATTERN_REJECTS := $(PATTERN_CHECKS)/rejects
+patterns-rejects:
+	@mkdir -p $(PATTERN_REJECTS)
+	@python3 scripts/patterns_flip.py $(ATPG_RESULTS)/ste_partition/ste_partition.patterns \
+	  $(PATTERN_REJECTS)/ste_partition.patterns --pattern 1
+	@$(call expect_rejected,$(PATTERN_REJECTS)/parallel,$(call pattern_check,parallel,ste_partition,\
+	  $(PATTERN_REJECTS)/ste_partition.patterns,$(PATTERN_REJECTS)),^  pattern 1 flop .*: expected)
+	@$(call expect_rejected,$(PATTERN_REJECTS)/serial,$(call pattern_check,serial,ste_partition,\
+	  $(PATTERN_REJECTS)/ste_partition.patterns,$(PATTERN_REJECTS)),^  pattern 1 chain 0 position .* at scan_out: expected)
+
+fault-injection-rejects:
+	@mkdir -p $(PATTERN_REJECTS)
+	@$(call expect_rejected,$(PATTERN_REJECTS)/faults,$(call pattern_check,faults,ste_partition,\
+	  $(ATPG_RESULTS)/ste_partition/ste_partition.patterns,$(PATTERN_REJECTS)) \
+	  --faults $(ATPG_RESULTS)/ste_partition/faults.csv --count 20 --implied 0 \
+	  --claim-redundant,^  fault .*claimed by pattern 1: not detected)
+
+ut-proofs-rejects:
+	@mkdir -p $(PATTERN_REJECTS)
+	@$(call expect_rejected,$(PATTERN_REJECTS)/ut_proofs,$(call ut_proofs,ste_partition,\
+	  $(ATPG_RESULTS)/ste_partition/faults.csv,$(PATTERN_REJECTS)) \
+	  --claim-detected 5,^proved: 0. different: 5. undecided: 0)

@@ -20,7 +20,7 @@ CORNERS = [
     ("typ", "typ_1p20V_25C", "final.spef", "*C_UNIT 1 PF"),
     ("fast", "fast_1p32V_m40C", "final_fast.spef", "*C_UNIT 0.88 PF"),
 ]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 VIRUS_FILES = ["ste_top_virus.saif.gz", "ste_top_virus_power.rpt", "virus_command.txt"]
 
 
@@ -161,6 +161,19 @@ def level_files(args):
             f"{handoff_stage} (scripts/scan_chains.py)", True,
             "scan-chain places of every self-test result register; unload_shift is the shift after which "
             "scan_out shows it")
+
+    # stuck-at patterns of the level's final netlist, with their faults and coverage
+    patterns = Path(args.patterns) / level if args.patterns else None
+    if patterns:
+        stage = f"atpg-{level} (dft/atpg)"
+        add(f"{level}.stil", patterns / f"{level}.stil", stage, False,
+            "scan patterns in STIL 1.0 with the test protocol")
+        add(f"{level}.patterns", patterns / f"{level}.patterns", stage, False,
+            "the same patterns in the project's text format, read by the gate-level benches")
+        add(f"{level}_faults.csv", patterns / "faults.csv", stage, False,
+            "every collapsed stuck-at fault with its class, cause, unit and detecting pattern")
+        add(f"{level}_coverage.rpt", patterns / "coverage.rpt", stage, False,
+            "fault counts by class and cause, coverage, pattern count and test time")
 
     # constraints of each mode, as written and as resolved on the layout
     (folder / "constraints").mkdir(exist_ok=True)
@@ -341,6 +354,7 @@ def main():
     level.add_argument("--change", help="stage of a functional change that wrote the final files")
     level.add_argument("--target", help="make's name of a functional change, for the stages of its files")
     level.add_argument("--forbid", nargs="*", default=[], help="names that no committed file may hold")
+    level.add_argument("--patterns", help="folder of the ATPG's results, one subfolder a level")
     level.set_defaults(run=level_files)
 
     virus = commands.add_parser("virus", help="copy the files of the virus run")
