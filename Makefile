@@ -290,7 +290,7 @@ ci-early: ci-flow views-ste_partition synth-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml --early $(BUILD)/ste_partition/5_place.def -j $(SIGNOFF_CORES) --out $(CI)/ste_partition_125.early
 	$(SIGNOFF) run signoff/ste_top_125.toml --early $(BUILD)/ste_top/1_synth.v -j $(SIGNOFF_CORES) --out $(CI)/ste_top_125.early
 
-ci: ci-function ci-early
+ci: ci-function ci-early atpg-test
 
 # scan shift through every chain, and four-state runs from X after the resets
 OWN_CHECKS := $(BUILD)/own_checks
@@ -965,3 +965,79 @@ ut-proofs-rejects:
 	@$(call expect_rejected,$(PATTERN_REJECTS)/ut_proofs,$(call ut_proofs,ste_partition,\
 	  $(ATPG_RESULTS)/ste_partition/faults.csv,$(PATTERN_REJECTS)) \
 	  --claim-detected 5,^proved: 0. different: 5. undecided: 0)
+
+# ---------------------------------------------------------------------------
+# Stuck-at test generation with the project's own tool (dft/atpg)
+
+ATPG_DIR := $(BUILD)/atpg
+ATPG := $(ATPG_DIR)/ste-atpg
+ATPG_SOURCES := $(sort $(wildcard dft/atpg/*.cpp))
+ATPG_THREADS := 8
+ATPG_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ATPG_MACRO_TYPES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+ATPG_LIBRARIES := --liberty $(ATPG_CELLS) $(foreach type,$(ATPG_MACRO_TYPES),--macro-liberty $(SRAM_VIEWS)/lib/$(type)_typ_1p20V_25C.lib)
+ste_partition_ATPG_NETLISTS := $(BUILD)/ste_partition/final.v
+ste_top_ATPG_NETLISTS := $(BUILD)/ste_top/final.v $(BUILD)/ste_partition/final.v
+
+.PHONY: atpg-tool atpg-test atpg-test-rejects atpg-target-rejects $(addprefix atpg-,$(LEVELS))
+atpg-tool: $(ATPG)
+$(ATPG): $(ATPG_SOURCES) $(wildcard dft/atpg/*.h)
+	@mkdir -p $(ATPG_DIR)
+	g++ -std=c++17 -O2 -Wall -pthread -o $@ $(ATPG_SOURCES)
+
+# Each level must reach the specification's test coverage on collapsed faults.
+ATPG_TARGET := 98.0
+atpg_target = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  found = re.search(r"^FIGURE test_coverage ([\d.]+)$$", text, re.M); \
+  found or sys.exit("atpg: FAIL: no test coverage in " + sys.argv[1]); value = float(found.group(1)); \
+  print("atpg: %s: test coverage %.3f%%, at least %s%%: %s" % (sys.argv[3], value, sys.argv[2], "PASS" if value >= float(sys.argv[2]) else "FAIL")); \
+  sys.exit(value < float(sys.argv[2]))' $(1) $(2) $(3)
+
+$(addprefix atpg-,$(LEVELS)): atpg-%: $(ATPG)
+	@mkdir -p $(ATPG_DIR)/$*
+	$(ATPG) --level $* $(foreach netlist,$($*_ATPG_NETLISTS),--netlist $(netlist)) $(ATPG_LIBRARIES) \
+	  --threads $(ATPG_THREADS) --out $(ATPG_DIR)/$* > $(ATPG_DIR)/$*/atpg.log 2>&1; \
+	  status=$$?; tail -5 $(ATPG_DIR)/$*/atpg.log; exit $$status
+	@$(call atpg_target,$(ATPG_DIR)/$*/coverage.rpt,$(ATPG_TARGET),$*)
+
+# the partition's report against a target above its figure
+atpg-target-rejects:
+	@mkdir -p $(ATPG_DIR)/rejects
+	@$(call expect_rejected,$(ATPG_DIR)/rejects/target,$(call atpg_target,$(ATPG_DIR)/ste_partition/coverage.rpt,99.9,ste_partition),^atpg: ste_partition: test coverage .* FAIL)
+
+# The tool's own test: a skid buffer three bits wide, synthesized alone and
+# stitched into one chain, whose every fault class and first detecting
+# pattern is checked by an exhaustive simulation of the Liberty functions.
+ATPG_TEST := $(ATPG_DIR)/test
+ATPG_UNIT := $(ATPG_TEST)/atpg_unit_scan.v
+ATPG_UNIT_RTL := dft/atpg/test/atpg_unit.sv rtl/ste_skid_buffer.sv rtl/ste_clock_gate.sv
+ATPG_PLANTED := sg13g2_mux2_1:5
+ATPG_PLANTED_GATE := sg13g2_slgcp_1:SCE
+ATPG_EXPECT_AU := atpg_test_mux:A0:0 atpg_test_mux:A0:1 atpg_test_tie:L_HI:0
+atpg_unit_run = $(ATPG) --level atpg_unit --netlist $(ATPG_UNIT) --liberty $(ATPG_CELLS) \
+  --macro-liberty $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib --threads 2
+atpg_unit_check = python3 dft/atpg/test/check_small.py $(ATPG_UNIT) $(ATPG_CELLS) $(1) --level atpg_unit \
+  $(addprefix --expect-au ,$(ATPG_EXPECT_AU))
+
+$(ATPG_UNIT): $(ATPG_UNIT_RTL) dft/atpg/test/stitch.py tools/tools.mk
+	@mkdir -p $(ATPG_TEST)
+	@$(call synthesize_unit,atpg_unit,$(ATPG_TEST)/atpg_unit.v,$(ATPG_UNIT_RTL),$(ATPG_TEST)/synth.log) || \
+	  { echo "synthesis of atpg_unit failed, see $(ATPG_TEST)/synth.log"; exit 1; }
+	python3 dft/atpg/test/stitch.py $(ATPG_TEST)/atpg_unit.v $@
+
+atpg-test: $(ATPG) $(ATPG_UNIT)
+	$(atpg_unit_run) --self-check > $(ATPG_TEST)/self_check.txt || { cat $(ATPG_TEST)/self_check.txt; exit 1; }
+	@tail -1 $(ATPG_TEST)/self_check.txt
+	$(atpg_unit_run) --out $(ATPG_TEST)/good > $(ATPG_TEST)/good.log || { cat $(ATPG_TEST)/good.log; exit 1; }
+	$(call atpg_unit_check,$(ATPG_TEST)/good)
+	@$(MAKE) --no-print-directory atpg-test-rejects
+
+# one row of a cell's compiled model inverted, and the clock gate's enable
+# without SCE: the self-check and the run or the exhaustive check must refuse both
+atpg-test-rejects: $(ATPG) $(ATPG_UNIT)
+	@$(call expect_rejected,$(ATPG_TEST)/planted_self_check,$(atpg_unit_run) --self-check --plant-model-fault $(ATPG_PLANTED),^self-check: sg13g2_mux2_1 X: 8 rows, FAIL)
+	@$(atpg_unit_run) --plant-model-fault $(ATPG_PLANTED) --out $(ATPG_TEST)/planted > $(ATPG_TEST)/planted.log
+	@$(call expect_rejected,$(ATPG_TEST)/planted_check,$(call atpg_unit_check,$(ATPG_TEST)/planted),^atpg check: FAIL: )
+	@$(call expect_rejected,$(ATPG_TEST)/planted_gate_self_check,$(atpg_unit_run) --self-check --plant-model-fault $(ATPG_PLANTED_GATE),^self-check: sg13g2_slgcp_1 enable: .* FAIL)
+	@$(call expect_rejected,$(ATPG_TEST)/planted_gate_run,$(atpg_unit_run) --plant-model-fault $(ATPG_PLANTED_GATE) --out $(ATPG_TEST)/planted_gate,^atpg: FAIL: chain 0 does not shift)
