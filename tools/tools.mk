@@ -31,3 +31,8 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CELL_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 stream = $(KLAYOUT) -zz -r $(1) $(2) > $(3) 2>&1
+
+# $(call synthesize_unit,TOP,NETLIST,RTL FILES,LOG): a small unit alone at the
+# typical corner, for the test generator's own test
+synthesize_unit = $(SYNTHESIS) --top $(1) --lib $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --lef $(PLATFORM)/lef/sg13g2_tech.lef --threads 1 --dont-use 'sg13g2_sdf*' --same-polarity -o $(2) $(3) > $(4) 2>&1
