@@ -792,13 +792,22 @@ signoff:
 	$(MAKE) --no-print-directory backend-ste_partition
 	$(MAKE) --no-print-directory backend-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j 2 signoff-top own-checks
+	$(MAKE) --no-print-directory drc-macro-markers ir-hierarchy ir-flat ir-maps
+
+# The top's run, whose deck takes over an hour, goes beside the checks that
+# do not read it.
+.PHONY: signoff-top own-checks
+signoff-top:
 	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory drc-macro-markers
+
+own-checks:
 	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
-	$(MAKE) --no-print-directory flat-timing capture-timing ir-hierarchy virus-power ir-flat virus-figures ir-maps
+	$(MAKE) --no-print-directory flat-timing capture-timing virus-power virus-figures
 	$(MAKE) --no-print-directory power-target power-breakdown
 	$(MAKE) --no-print-directory check-pins bist-paths gate-paths
 	$(MAKE) --no-print-directory bench-mbist-gates mbist-unload sram-model-drift
+	$(MAKE) --no-print-directory pattern-checks
 
 # The kit's deck at the top flags the off-grid Metal1 pin vertices of the kit's own
 # SRAMs inside the partitions, which the sign-off takes as black boxes only at the
@@ -905,13 +914,14 @@ handoff-update:
 # chains loaded in parallel, a sample shifted through the ports, faults
 # forced into the netlist, and redundant faults proved in a free frame. The
 # ATPG writes LEVEL.patterns and faults.csv into ATPG_RESULTS/LEVEL. An
-# undecided proof is listed in PATTERN_CHECKS/LEVEL/ut_undecided.txt for the
-# ATPG to count as AU.
+# undecided proof is listed in PATTERN_CHECKS/LEVEL/ut_undecided.txt, and the
+# level's test coverage is printed with it counted AU.
 PATTERN_CHECKS := $(BUILD)/patterns
 ATPG_RESULTS ?= $(BUILD)/atpg
 PATTERN_SEED := 1
 FAULT_DRAW := 500
 FAULT_DRAW_CHAIN := 100
+FAULT_DRAW_RESET := 50
 UT_PROOF_DRAW := 200
 level_netlists = --netlist $(BUILD)/$(1)/final.v $(foreach block,$($(1)_BLOCKS),--block-netlist $(BUILD)/$(block)/final.v)
 pattern_check = python3 scripts/scan_patterns.py $(1) $(2) --patterns $(3) $(call level_netlists,$(2)) \
@@ -919,32 +929,48 @@ pattern_check = python3 scripts/scan_patterns.py $(1) $(2) --patterns $(3) $(cal
 ut_proofs = python3 scripts/ut_proofs.py $(1) --faults $(2) $(call level_netlists,$(1)) --seed $(PATTERN_SEED) \
   --jobs $(THREADS) --out $(3)
 
-.PHONY: $(foreach check,patterns-parallel patterns-serial fault-injection ut-proofs patterns-sample,$(addprefix $(check)-,$(LEVELS)))
+# The ATPG runs first when its results are the build's own; results from
+# elsewhere are taken as they are.
+atpg_first = $(if $(filter $(BUILD)/atpg,$(ATPG_RESULTS)),atpg-$(1))
+
+PATTERN_LEVEL_CHECKS := patterns-parallel patterns-serial fault-injection ut-proofs
+.PHONY: pattern-checks $(foreach check,$(PATTERN_LEVEL_CHECKS) patterns-sample,$(addprefix $(check)-,$(LEVELS)))
 .PHONY: patterns-rejects fault-injection-rejects ut-proofs-rejects
-$(addprefix patterns-parallel-,$(LEVELS)): patterns-parallel-%:
+pattern-checks: $(foreach level,$(LEVELS),$(addsuffix -$(level),$(PATTERN_LEVEL_CHECKS)))
+
+$(addprefix patterns-parallel-,$(LEVELS)): patterns-parallel-%: | $(call atpg_first,%)
 	$(call pattern_check,parallel,$*,$(ATPG_RESULTS)/$*/$*.patterns,$(PATTERN_CHECKS)/$*)
 
-$(addprefix patterns-serial-,$(LEVELS)): patterns-serial-%:
+$(addprefix patterns-serial-,$(LEVELS)): patterns-serial-%: | $(call atpg_first,%)
 	$(call pattern_check,serial,$*,$(ATPG_RESULTS)/$*/$*.patterns,$(PATTERN_CHECKS)/$*)
 
-$(addprefix fault-injection-,$(LEVELS)): fault-injection-%:
+$(addprefix fault-injection-,$(LEVELS)): fault-injection-%: | $(call atpg_first,%)
 	$(call pattern_check,faults,$*,$(ATPG_RESULTS)/$*/$*.patterns,$(PATTERN_CHECKS)/$*) \
-	  --faults $(ATPG_RESULTS)/$*/faults.csv --count $(FAULT_DRAW) --implied $(FAULT_DRAW_CHAIN)
+	  --faults $(ATPG_RESULTS)/$*/faults.csv --count $(FAULT_DRAW) --implied $(FAULT_DRAW_CHAIN) --reset $(FAULT_DRAW_RESET)
 
-$(addprefix ut-proofs-,$(LEVELS)): ut-proofs-%:
-	$(call ut_proofs,$*,$(ATPG_RESULTS)/$*/faults.csv,$(PATTERN_CHECKS)/$*) --count $(UT_PROOF_DRAW)
+# An undecided proof counts its fault AU, and the level must still reach its target.
+$(addprefix ut-proofs-,$(LEVELS)): ut-proofs-%: | $(call atpg_first,%)
+	@mkdir -p $(PATTERN_CHECKS)/$*
+	$(call ut_proofs,$*,$(ATPG_RESULTS)/$*/faults.csv,$(PATTERN_CHECKS)/$*) --count $(UT_PROOF_DRAW) \
+	  > $(PATTERN_CHECKS)/$*/ut_proofs.txt 2>&1; status=$$?; cat $(PATTERN_CHECKS)/$*/ut_proofs.txt; exit $$status
+	@sed -n 's/^FIGURE ut_proofs_$*_test_coverage /FIGURE test_coverage /p' $(PATTERN_CHECKS)/$*/ut_proofs.txt \
+	  > $(PATTERN_CHECKS)/$*/ut_coverage.txt
+	@$(call atpg_target,$(PATTERN_CHECKS)/$*/ut_coverage.txt,$(ATPG_TARGET),$*)
 
 # Patterns and faults of our own, from random loads and a parallel fault
 # run, to try the checks without the ATPG (ATPG_RESULTS=$(PATTERN_CHECKS)/sample).
 $(addprefix patterns-sample-,$(LEVELS)): patterns-sample-%:
-	python3 scripts/patterns_sample.py $* $(call level_netlists,$*) --patterns 40 \
-	  $(if $($*_BLOCKS),,--faults 800) --threads $(THREADS) --simulator $(SIMULATE) --out $(PATTERN_CHECKS)/sample/$*
+	python3 scripts/patterns_sample.py $* $(call level_netlists,$*) --patterns 40 --reset-patterns 4 \
+	  $(if $($*_BLOCKS),,--faults 800 --reset-faults 40) --threads $(THREADS) --simulator $(SIMULATE) \
+	  --out $(PATTERN_CHECKS)/sample/$*
 
-# One expected unload bit flipped must fail both the parallel and the serial
-# run, a redundant fault claimed detected must stay undetected, and detected
-# faults claimed redundant must be told apart by the solver.
+# One expected unload bit of pattern 1 (the first reset pattern, where there
+# is one) flipped must fail both the parallel and the serial run, a redundant
+# fault claimed detected must stay undetected, detected faults claimed
+# redundant must be told apart by the solver, and proofs cut short must be
+# counted AU.
 PATTERN_REJECTS := $(PATTERN_CHECKS)/rejects
-patterns-rejects:
+patterns-rejects: | $(call atpg_first,ste_partition)
 	@mkdir -p $(PATTERN_REJECTS)
 	@python3 scripts/patterns_flip.py $(ATPG_RESULTS)/ste_partition/ste_partition.patterns \
 	  $(PATTERN_REJECTS)/ste_partition.patterns --pattern 1
@@ -953,18 +979,23 @@ patterns-rejects:
 	@$(call expect_rejected,$(PATTERN_REJECTS)/serial,$(call pattern_check,serial,ste_partition,\
 	  $(PATTERN_REJECTS)/ste_partition.patterns,$(PATTERN_REJECTS)),^  pattern 1 chain 0 position .* at scan_out: expected)
 
-fault-injection-rejects:
+fault-injection-rejects: | $(call atpg_first,ste_partition)
 	@mkdir -p $(PATTERN_REJECTS)
 	@$(call expect_rejected,$(PATTERN_REJECTS)/faults,$(call pattern_check,faults,ste_partition,\
 	  $(ATPG_RESULTS)/ste_partition/ste_partition.patterns,$(PATTERN_REJECTS)) \
-	  --faults $(ATPG_RESULTS)/ste_partition/faults.csv --count 20 --implied 0 \
-	  --claim-redundant,^  fault .*claimed by pattern 1: not detected)
+	  --faults $(ATPG_RESULTS)/ste_partition/faults.csv --count 20 --implied 0 --reset 0 \
+	  --claim-redundant,^  fault .*claimed by pattern [0-9]*: not detected)
 
-ut-proofs-rejects:
+ut-proofs-rejects: | $(call atpg_first,ste_partition)
 	@mkdir -p $(PATTERN_REJECTS)
 	@$(call expect_rejected,$(PATTERN_REJECTS)/ut_proofs,$(call ut_proofs,ste_partition,\
 	  $(ATPG_RESULTS)/ste_partition/faults.csv,$(PATTERN_REJECTS)) \
-	  --claim-detected 5,^proved: 0. different: 5. undecided: 0)
+  --claim-detected 5,^proved: 0. different: 5. undecided: 0)
+	@$(call ut_proofs,ste_partition,$(ATPG_RESULTS)/ste_partition/faults.csv,$(PATTERN_REJECTS)/cut_short) \
+	  --count 5 --timeout 0 > $(PATTERN_REJECTS)/ut_cut_short.txt; cat $(PATTERN_REJECTS)/ut_cut_short.txt; \
+	  grep -q "with the 5 undecided moved from UT to AU" $(PATTERN_REJECTS)/ut_cut_short.txt && \
+	  test $$(grep -vc "^#" $(PATTERN_REJECTS)/cut_short/ut_undecided.txt) = 5 || \
+	  { echo "proofs cut short were not counted AU"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Stuck-at test generation with the project's own tool (dft/atpg)

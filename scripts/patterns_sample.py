@@ -44,7 +44,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--block-netlist")
     parser.add_argument("--patterns", type=int, default=40, help="capture patterns")
+    parser.add_argument("--reset-patterns", type=int, default=4)
     parser.add_argument("--faults", type=int, default=0, help="fault sites drawn for the fault list")
+    parser.add_argument("--reset-faults", type=int, default=0, help="scan flop reset pins stuck at 1 among them")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--threads", type=int, default=4)
@@ -71,11 +73,12 @@ def main():
         patterns = [{"index": 0, "kind": "chaintest", "force": None, "measure": None,
                      "load": {chain: ("0011" * len(traced[chain][0]))[:len(traced[chain][0])] for chain in traced}}]
         patterns[0]["unload"] = {chain: flip(bits, traced[chain][2]) for chain, bits in patterns[0]["load"].items()}
-        for index in range(1, args.patterns + 1):
-            patterns.append({"index": index, "kind": "capture",
+        for index in range(1, args.reset_patterns + args.patterns + 1):
+            reset = index <= args.reset_patterns
+            patterns.append({"index": index, "kind": "reset" if reset else "capture",
                              "load": {chain: "".join(draw.choice("01") for _ in traced[chain][0]) for chain in traced},
-                             "force": "".join(draw.choice("01") for _ in inputs),
-                             "measure": "X" * len(outputs),
+                             "force": None if reset else "".join(draw.choice("01") for _ in inputs),
+                             "measure": None if reset else "X" * len(outputs),
                              "unload": {chain: "X" * len(traced[chain][0]) for chain in traced}})
         draft = out / f"{args.level}.draft.patterns"
         write_patterns(draft, lines + cells, patterns)
@@ -93,12 +96,13 @@ def main():
         for pattern in patterns[1:]:
             flops, measured = actual[pattern["index"]]
             flops = flops[::-1].upper().replace("Z", "X")
-            pattern["measure"] = measured[::-1].upper().replace("Z", "X")[:len(outputs)]
+            if pattern["kind"] == "capture":
+                pattern["measure"] = measured[::-1].upper().replace("Z", "X")[:len(outputs)]
             for chain in sorted(traced):
                 pattern["unload"][chain] = flops[offsets[chain]:offsets[chain] + len(traced[chain][0])]
         target = out / f"{args.level}.patterns"
         write_patterns(target, lines + cells, patterns)
-        print(f"sample: {target}, {len(patterns)} patterns, recorded in {seconds:.1f} s")
+        print(f"sample: {target}, {len(patterns)} patterns ({args.reset_patterns} reset), recorded in {seconds:.1f} s")
 
         if args.faults:
             write_fault_list(args, design, Patterns(target), traced, out, draw)
@@ -114,15 +118,18 @@ def write_patterns(path, head, patterns):
             handle.write(f"pattern {pattern['index']} {pattern['kind']}\n")
             for chain, bits in pattern["load"].items():
                 handle.write(f"load {chain} {bits}\n")
-            if pattern["kind"] == "capture":
-                handle.write(f"force {pattern['force']}\nmeasure {pattern['measure']}\n")
+            if pattern["force"] is not None:
+                handle.write(f"force {pattern['force']}\n")
+            if pattern["measure"] is not None:
+                handle.write(f"measure {pattern['measure']}\n")
             for chain, bits in pattern["unload"].items():
                 handle.write(f"unload {chain} {bits}\n")
             handle.write("end\n")
 
 
 def write_fault_list(args, design, patterns, traced, out, draw):
-    """Random pins of random cells, classed DT by the first stored pattern whose parallel compare shows them."""
+    """Random pins of random cells and reset pins of scan flops stuck at 1, classed DT by the first stored pattern
+    whose parallel compare shows them."""
     from scan_patterns import fault_sites
     candidates = []
     names = []
@@ -135,19 +142,21 @@ def write_fault_list(args, design, patterns, traced, out, draw):
                 # the parallel load holds SCD on the bench, so faults of the scan inputs are left out
                 names.append((prefix + name, cell, [pin for pin, nets in pins.items()
                                                     if len(nets) == 1 and nets[0] and pin not in ("SCD", "SCE")]))
+    resettable = [(name, cell) for name, cell, pins in names if "RESET_B" in pins and cell.startswith("sg13g2_sdf")]
     for number in range(args.faults):
-        name, cell, pins = draw.choice(names)
-        candidates.append({"id": str(number), "instance": name, "cell": cell, "pin": draw.choice(pins),
-                           "value": draw.choice("01")})
+        if number < args.reset_faults:
+            name, cell = draw.choice(resettable)
+            pin, value = "RESET_B", "1"
+        else:
+            name, cell, pins = draw.choice(names)
+            pin, value = draw.choice(pins), draw.choice("01")
+        candidates.append({"id": str(number), "instance": name, "cell": cell, "pin": pin, "value": value})
     (out / "search").mkdir(parents=True, exist_ok=True)
     sites, sources = fault_sites(design, candidates, out / "search")
     bench = Bench(design, patterns, traced, out / "search", with_flops=True, sites=sites,
                   search_patterns=len(patterns.patterns), sources=sources)
-    stored = [pattern for pattern in patterns.patterns if pattern["kind"] == "capture"]
-    records = [str(len(stored))]
-    for pattern in stored:
-        index, _, rest = parallel_record(bench, pattern).split(" ", 2)
-        records.append(f"{index} {rest}")
+    stored = [pattern for pattern in patterns.patterns if pattern["kind"] != "chaintest"]
+    records = [str(len(stored))] + [parallel_record(bench, pattern) for pattern in stored]
     records += [str(number) for number in range(len(candidates))]
     text, _, seconds = bench.run("search", records, args.simulator, 3600, args.threads)
     found = {int(number): int(pattern) for number, pattern in

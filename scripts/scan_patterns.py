@@ -9,6 +9,7 @@ import re
 import subprocess
 import sys
 import time
+from collections import defaultdict
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -21,6 +22,7 @@ PARTITION = "ste_partition"
 SERIAL_FIRST = 32
 SERIAL_DRAWN = 32
 RESET_PORT = re.compile(r"^\w*rst_n$")
+KINDS = {"chaintest": 0, "capture": 1, "reset": 2}
 
 
 def instance_ref(path):
@@ -84,7 +86,7 @@ class Patterns:
                     self.chains[int(words[1])] = (words[2], words[3], int(words[4]))
                 elif key == "cell" and len(words) == 4:
                     self.cells.setdefault(int(words[1]), {})[int(words[2])] = words[3]
-                elif key == "pattern" and len(words) == 3 and words[2] in ("chaintest", "capture"):
+                elif key == "pattern" and len(words) == 3 and words[2] in KINDS:
                     current = {"index": int(words[1]), "kind": words[2], "load": {}, "unload": {},
                                "force": None, "measure": None}
                 else:
@@ -101,6 +103,8 @@ class Patterns:
             raise CheckError(f"{self.path}: chains are not numbered from 0")
         if not self.patterns or self.patterns[0]["kind"] != "chaintest":
             raise CheckError(f"{self.path}: pattern 0 is not the chain test")
+        if any(pattern["kind"] == "chaintest" for pattern in self.patterns[1:]):
+            raise CheckError(f"{self.path}: a chain test past pattern 0")
         indices = [pattern["index"] for pattern in self.patterns]
         if indices != list(range(len(indices))):
             raise CheckError(f"{self.path}: patterns are not numbered 0, 1, 2 ...")
@@ -114,15 +118,18 @@ class Patterns:
                 allowed = "01" if key == "load" else "01X"
                 if len(bits) != self.chains[chain][2] or set(bits) - set(allowed):
                     raise CheckError(f"{name}: {key} {chain} is not {self.chains[chain][2]} of '{allowed}'")
-        if pattern["kind"] == "capture":
-            if pattern["force"] is None or pattern["measure"] is None:
-                raise CheckError(f"{name} has no force or measure line")
-            if len(pattern["force"]) != len(self.inputs) or set(pattern["force"]) - set("01"):
-                raise CheckError(f"{name}: force is not {len(self.inputs)} of '01'")
-            if len(pattern["measure"]) != len(self.outputs) or set(pattern["measure"]) - set("01X"):
-                raise CheckError(f"{name}: measure is not {len(self.outputs)} of '01X'")
-        elif pattern["force"] is not None or pattern["measure"] is not None:
+        if pattern["kind"] == "capture" and (pattern["force"] is None or pattern["measure"] is None):
+            raise CheckError(f"{name} has no force or measure line")
+        if pattern["kind"] == "chaintest" and (pattern["force"] is not None or pattern["measure"] is not None):
             raise CheckError(f"{name}: a chain test has no force or measure")
+        if pattern["kind"] == "reset" and pattern["measure"] is not None:
+            raise CheckError(f"{name}: a reset pattern measures no output")
+        if pattern["force"] is not None and (len(pattern["force"]) != len(self.inputs)
+                                             or set(pattern["force"]) - set("01")):
+            raise CheckError(f"{name}: force is not {len(self.inputs)} of '01'")
+        if pattern["measure"] is not None and (len(pattern["measure"]) != len(self.outputs)
+                                               or set(pattern["measure"]) - set("01X")):
+            raise CheckError(f"{name}: measure is not {len(self.outputs)} of '01X'")
 
     def flops(self):
         return [self.cells[chain][position] for chain in sorted(self.chains)
@@ -477,15 +484,15 @@ class Bench:
         lines = []
         for chain, length in zip(self.chains, self.lengths):
             bits = pattern["unload"][chain]
-            if pattern["kind"] == "capture":
+            if pattern["kind"] != "chaintest":
                 bits = flip(bits, self.traced[chain][2])
             lines.append(bits[::-1] + "X" * (self.shift - length))
         return lines
 
     def inputs_of(self, pattern):
-        if pattern["kind"] == "capture":
-            return pattern["force"], pattern["measure"]
-        return "0" * len(self.patterns.inputs), "X" * len(self.patterns.outputs)
+        """Inputs forced and outputs measured; a reset pattern holds the inputs at 0 unless it forces them."""
+        force = pattern["force"] or "0" * len(self.patterns.inputs)
+        return force, pattern["measure"] or "X" * len(self.patterns.outputs)
 
     def run(self, mode, records, simulator, timeout, threads):
         data = self.out / "data.txt"
@@ -516,7 +523,7 @@ class Bench:
 
 def parallel_record(bench, pattern):
     force, measure = bench.inputs_of(pattern)
-    return " ".join([str(pattern["index"]), "1" if pattern["kind"] == "capture" else "0",
+    return " ".join([str(pattern["index"]), str(KINDS[pattern["kind"]]),
                      vector(bench.flop_values(pattern, "load")), vector(force), vector(measure),
                      vector(bench.flop_values(pattern, "unload"))])
 
@@ -550,26 +557,34 @@ def run_parallel(args, design, patterns, traced, out):
     if mismatches and not problems:
         problems.append(f"{mismatches} mismatches")
     report = [f"Parallel run of {patterns.path} on {', '.join(str(source) for source in design.sources)}",
-              f"patterns applied: {runs} ({sum(p['kind'] == 'capture' for p in patterns.patterns)} capture)",
+              f"patterns applied: {runs} (the chain test, {count_kind(patterns, 'reset')} reset and "
+              f"{count_kind(patterns, 'capture')} capture)",
               f"flops loaded through their scan inputs: {len(bench.names)}",
-              f"bits compared (flops after capture, outputs before the pulse): {compared}",
+              f"bits compared (flops after the capture or reset, outputs before the pulse): {compared}",
               f"outputs measured: {len(patterns.outputs)}, not measured: {' '.join(bench.unmeasured) or 'none'}",
               f"mismatches: {mismatches}", f"simulation: {seconds:.1f} s on {args.threads} threads"]
-    figures = {"patterns": runs, "compared_bits": compared, "mismatches": mismatches, "seconds": round(seconds, 1)}
+    figures = {"patterns": runs, "reset_patterns": count_kind(patterns, "reset"), "compared_bits": compared,
+               "mismatches": mismatches, "seconds": round(seconds, 1)}
     return report, figures, problems
 
 
+def count_kind(patterns, kind):
+    return sum(1 for pattern in patterns.patterns if pattern["kind"] == kind)
+
+
 def serial_selection(patterns, seed):
+    """The chain test, the first reset patterns, the first capture patterns and capture patterns drawn."""
+    resets = [pattern["index"] for pattern in patterns.patterns if pattern["kind"] == "reset"][:SERIAL_FIRST]
     captures = [pattern["index"] for pattern in patterns.patterns if pattern["kind"] == "capture"]
     first_ones = captures[:SERIAL_FIRST]
     rest = captures[SERIAL_FIRST:]
     drawn = sorted(random.Random(seed).sample(rest, min(SERIAL_DRAWN, len(rest))))
-    return [0] + first_ones + drawn, drawn
+    return [0] + resets + first_ones + drawn, resets, first_ones, drawn
 
 
 def run_serial(args, design, patterns, traced, out):
     bench = Bench(design, patterns, traced, out / "serial", with_flops=False)
-    chosen, drawn = serial_selection(patterns, args.seed)
+    chosen, resets, first_ones, drawn = serial_selection(patterns, args.seed)
     by_index = {pattern["index"]: pattern for pattern in patterns.patterns}
     records = []
     previous = None
@@ -580,7 +595,7 @@ def run_serial(args, design, patterns, traced, out):
             force, measure, kind, label = "0" * len(patterns.inputs), "X" * len(patterns.outputs), 0, -1
         else:
             shifted_in = bench.serial_in(pattern)
-            (force, measure), kind, label = bench.inputs_of(pattern), int(pattern["kind"] == "capture"), index
+            (force, measure), kind, label = bench.inputs_of(pattern), KINDS[pattern["kind"]], index
         if previous is None:
             expected = ["X" * bench.shift] * len(bench.chains)
         else:
@@ -607,18 +622,23 @@ def run_serial(args, design, patterns, traced, out):
     if mismatches and not problems:
         problems.append(f"{mismatches} mismatches")
     shifts = runs * bench.shift
-    first_ones = chosen[1:len(chosen) - len(drawn)]
     report = [f"Serial run of {patterns.path} on {', '.join(str(source) for source in design.sources)}",
-              f"patterns applied: the chain test, the first {len(first_ones)} capture patterns "
-              f"({first_ones[0] if first_ones else '-'} to {first_ones[-1] if first_ones else '-'}), "
-              f"and {len(drawn)} drawn with seed {args.seed}:",
+              f"patterns applied: the chain test, {len(resets)} reset patterns ({span(resets)}), the first "
+              f"{len(first_ones)} capture patterns ({span(first_ones)}), and {len(drawn)} capture patterns drawn "
+              f"with seed {args.seed}:",
               "  " + " ".join(str(index) for index in drawn),
-              f"shift cycles at 40 ns: {shifts} ({bench.shift} a load, unload overlapped, and a final unload)",
+              "tester cycle of 40 ns: inputs at 0 ns, scan_out and outputs strobed at 15 ns, clocks high from 20 to "
+              "30 ns; a reset pattern asserts the resets for one cycle without a pulse",
+              f"shift cycles: {shifts} ({bench.shift} a load, unload overlapped, and a final unload)",
               f"scan_out bits compared: {compared} (measured outputs included)", f"mismatches: {mismatches}",
               f"simulation: {seconds:.1f} s on {args.threads} threads"]
-    figures = {"patterns": len(chosen), "compared_bits": compared, "mismatches": mismatches,
-               "seconds": round(seconds, 1)}
+    figures = {"patterns": len(chosen), "reset_patterns": len(resets), "compared_bits": compared,
+               "mismatches": mismatches, "seconds": round(seconds, 1)}
     return report, figures, problems
+
+
+def span(indices):
+    return f"{indices[0]} to {indices[-1]}" if indices else "none"
 
 
 def read_faults(path):
@@ -690,20 +710,29 @@ def fault_sites(design, faults, out):
 
 def run_faults(args, design, patterns, traced, out):
     rows = read_faults(args.faults)
+    by_index = {pattern["index"]: pattern for pattern in patterns.patterns}
+
+    def kind_of(row):
+        pattern = by_index.get(int(row["pattern"])) if row["pattern"].isdigit() else None
+        return pattern["kind"] if pattern else None
+
     detected = [row for row in rows if row["class"] == "DT"]
-    capture = [row for row in detected if row["subclass"] != "DI"]
     implied = [row for row in detected if row["subclass"] == "DI"]
+    by_reset = [row for row in detected if row["subclass"] != "DI" and kind_of(row) == "reset"]
+    capture = [row for row in detected if row["subclass"] != "DI" and kind_of(row) != "reset"]
     draw = random.Random(args.seed)
     chosen = draw.sample(capture, min(args.count, len(capture)))
     chosen_implied = draw.sample(implied, min(args.implied, len(implied)))
-    faults = sorted(chosen + chosen_implied, key=lambda row: int(row["id"]))
+    chosen_reset = draw.sample(by_reset, min(args.reset, len(by_reset)))
+    faults = sorted(chosen + chosen_implied + chosen_reset, key=lambda row: int(row["id"]))
     if args.claim_redundant:
         redundant = [row for row in rows if row["class"] == "UT" and row["subclass"] == "redundant"]
         if not redundant:
             raise CheckError(f"{args.faults} has no redundant fault to claim")
-        faults.append(dict(redundant[0], pattern="1", subclass="claimed"))
-        print(f"patterns: fault {redundant[0]['id']} of class UT, subclass redundant, claimed detected by pattern 1")
-    by_index = {pattern["index"]: pattern for pattern in patterns.patterns}
+        first_capture = next(pattern["index"] for pattern in patterns.patterns if pattern["kind"] == "capture")
+        faults.append(dict(redundant[0], pattern=str(first_capture), subclass="claimed"))
+        print(f"patterns: fault {redundant[0]['id']} of class UT, subclass redundant, claimed detected by "
+              f"pattern {first_capture}")
     for fault in faults:
         if not fault["pattern"].isdigit() or int(fault["pattern"]) not in by_index:
             raise CheckError(f"fault {fault['id']} names pattern '{fault['pattern']}', not in {patterns.path}")
@@ -722,7 +751,7 @@ def run_faults(args, design, patterns, traced, out):
         for number, fault in enumerate(group):
             pattern = by_index[int(fault["pattern"])]
             force, measure = bench.inputs_of(pattern)
-            kind = int(pattern["kind"] == "capture")
+            kind = KINDS[pattern["kind"]]
             records.append(f"{number} {pattern['index']} {kind} {vector(force)} {vector(measure)}")
             records.extend(shift_lines(bench, bench.serial_in(pattern), bench.serial_expect(pattern)))
         running.append((job, group, bench, records))
@@ -764,19 +793,29 @@ def run_faults(args, design, patterns, traced, out):
                             f"{fault['value']}, {fault['subclass'] or 'DT'} by pattern {fault['pattern']}: {verdict}")
     at_output = sum(1 for fault in faults if fault.get("seen", "").startswith("output"))
     report = [f"Fault injection from {args.faults} with {patterns.path}",
-              f"faults in class DT: {len(detected)} ({len(capture)} by capture, {len(implied)} by the chain test)",
-              f"drawn with seed {args.seed}: {len(chosen)} by capture and {len(chosen_implied)} by the chain test",
-              "each forced from before a serial load of its pattern, then capture, and the unload shifted out "
-              "until the first scan_out bit opposite to the expected one",
+              f"faults in class DT: {len(detected)} ({len(capture)} by capture, {len(by_reset)} by a reset pattern, "
+              f"{len(implied)} by the chain test)",
+              f"drawn with seed {args.seed}: {len(chosen)} by capture, {len(chosen_reset)} by a reset pattern and "
+              f"{len(chosen_implied)} by the chain test",
+              f"pins of those by a reset pattern: {reset_pins(chosen_reset)}",
+              "each forced from before a serial load of its pattern, then the capture or the reset pulse, and the "
+              "unload shifted out until the first scan_out bit opposite to the expected one",
               f"detected: {len(faults) - len(missed)} of {len(faults)} "
               f"({at_output} at a measured output, the rest at a scan_out)",
               f"simulation: {seconds:.1f} s in {len(running)} runs of one thread"]
     report.append("fault id, instance, cell, pin, stuck value, pattern, first seen")
     report += [f"  {fault['id']}, {fault['instance']}, {fault['cell']}, {fault['pin']}, {fault['value']}, "
                f"{fault['pattern']}, {fault.get('seen') or results.get(fault['id'], 'no result')}" for fault in faults]
-    figures = {"faults": len(faults), "detected": len(faults) - len(missed), "missed": len(missed),
-               "seconds": round(seconds, 1)}
+    figures = {"faults": len(faults), "reset_faults": len(chosen_reset), "detected": len(faults) - len(missed),
+               "missed": len(missed), "seconds": round(seconds, 1)}
     return report, figures, problems
+
+
+def reset_pins(faults):
+    counts = defaultdict(int)
+    for fault in faults:
+        counts[f"{fault['pin']} stuck-at {fault['value']}"] += 1
+    return ", ".join(f"{count} {name}" for name, count in sorted(counts.items())) or "none"
 
 
 def main():
@@ -789,6 +828,7 @@ def main():
     parser.add_argument("--faults", help="faults.csv of the ATPG")
     parser.add_argument("--count", type=int, default=500, help="faults drawn that capture detects")
     parser.add_argument("--implied", type=int, default=100, help="faults drawn that the chain test detects")
+    parser.add_argument("--reset", type=int, default=50, help="faults drawn that a reset pattern detects")
     parser.add_argument("--claim-redundant", action="store_true",
                         help="also apply the first redundant fault, claimed detected by pattern 1")
     parser.add_argument("--seed", type=int, default=1)

@@ -26,6 +26,7 @@ module scan_patterns_tb;
   logic [INPUTS-1:0]  store_force [SEARCH_PATTERNS];
   logic [OUTPUTS-1:0] store_measure [SEARCH_PATTERNS];
   int                 store_index [SEARCH_PATTERNS];
+  int                 store_kind [SEARCH_PATTERNS];
 
   // flop access and fault sites, written for each run
   `include "scan_patterns_flops.svh"
@@ -40,6 +41,9 @@ module scan_patterns_tb;
     return !$isunknown(expected) && actual !== expected && !$isunknown(actual);
   endfunction
 
+  localparam int CAPTURE = 1;
+  localparam int RESET = 2;
+
   // reset sequence: resets asserted, test_mode raised, resets released, all clocks low
   task automatic start_test();
     clock = 1'b0;
@@ -51,41 +55,48 @@ module scan_patterns_tb;
     #100;
   endtask
 
-  // one shift cycle: scan_out is sampled and scan_in driven before the rising edge
+  // The tester's cycle: inputs change at 0 ns, outputs and scan_out are
+  // strobed at 15 ns, and the clocks are high from 20 ns to 30 ns.
+  task automatic pulse();
+    #5 clock = 1'b1;
+    #10 clock = 1'b0;
+    #10;
+  endtask
+
+  // one shift cycle; a reset pattern's resets are released at its start
   task automatic shift_cycle(int cycle, int pattern, bit check, bit detect, output bit seen);
     seen = 1'b0;
-    #5;
+    shift = 1'b1;
+    reset_release = 1'b1;
+    for (int chain = 0; chain < CHAINS; chain++) chain_in[chain] = shift_in[chain][cycle];
+    #15;
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic expected = shift_expect[chain][cycle];
-      if (check && !$isunknown(expected)) begin
-        compared++;
-        if (detect) begin
-          if (hard_mismatch(chain_out[chain], expected)) begin
-            seen = 1'b1;
-            $display("patterns: detected at scan_out of chain %0d, shift %0d", chain, cycle);
-          end
-        end else if (chain_out[chain] !== expected) begin
-          report($sformatf("pattern %0d chain %0d shift %0d expected %b got %b",
-                           pattern, chain, cycle, expected, chain_out[chain]));
+      if (!check || $isunknown(expected)) continue;
+      compared++;
+      if (detect) begin
+        if (hard_mismatch(chain_out[chain], expected)) begin
+          seen = 1'b1;
+          $display("patterns: detected at scan_out of chain %0d, shift %0d", chain, cycle);
         end
+      end else if (chain_out[chain] !== expected) begin
+        report($sformatf("pattern %0d chain %0d shift %0d expected %b got %b",
+                         pattern, chain, cycle, expected, chain_out[chain]));
       end
-      chain_in[chain] = shift_in[chain][cycle];
     end
-    #15 clock = 1'b1;
-    #20 clock = 1'b0;
+    pulse();
   endtask
 
   task automatic shift_all(int pattern, bit check, bit detect, output bit seen);
     bit cycle_seen;
     seen = 1'b0;
-    shift = 1'b1;
     for (int cycle = 0; cycle < SHIFT && !(detect && seen); cycle++) begin
       shift_cycle(cycle, pattern, check, detect, cycle_seen);
       seen |= cycle_seen;
     end
   endtask
 
-  // capture: inputs forced, outputs measured, one pulse on every clock
+  // capture: inputs forced, outputs strobed before one pulse on every clock
   task automatic capture(int pattern, bit detect, output bit seen);
     seen = 1'b0;
     shift = 1'b0;
@@ -104,10 +115,22 @@ module scan_patterns_tb;
                          pattern, index, measure_bits[index], measured[index]));
       end
     end
-    #5 clock = 1'b1;
-    #20 clock = 1'b0;
-    #5 shift = 1'b1;
-    #15;
+    pulse();
+  endtask
+
+  // reset pattern: resets asserted for one cycle without a clock pulse, released
+  // at 0 ns of the next cycle
+  task automatic reset_pulse();
+    shift = 1'b0;
+    free_in = force_bits;
+    reset_release = 1'b0;
+    #40;
+  endtask
+
+  task automatic apply(int kind, int pattern, bit detect, output bit seen);
+    seen = 1'b0;
+    if (kind == CAPTURE) capture(pattern, detect, seen);
+    else if (kind == RESET) reset_pulse();
   endtask
 
   // Every chain flop of the netlist copies takes its own load variable through
@@ -118,9 +141,16 @@ module scan_patterns_tb;
   // the serial run keeps the chains as they are.
   task automatic parallel_load();
     shift = 1'b1;
+    reset_release = 1'b1;
     set_loads();
-    #5 clock = 1'b1;
-    #20 clock = 1'b0;
+    #15;
+    pulse();
+  endtask
+
+  // the flops are read at the strobe of the cycle after the capture or reset
+  task automatic strobe_next();
+    shift = 1'b1;
+    reset_release = 1'b1;
     #15;
   endtask
 
@@ -162,9 +192,11 @@ module scan_patterns_tb;
     if (mode == "parallel" || mode == "record") begin
       while ($fscanf(data, "%d %d %b %b %b %b", index, kind, load_bits, force_bits, measure_bits, unload_bits) == 6) begin
         parallel_load();
-        if (kind == 1) capture(index, 0, seen);
+        apply(kind, index, 0, seen);
+        strobe_next();
         if (mode == "record") $display("patterns: actual %0d %b %b", index, flop_q, measured_before);
         else compare_flops(index);
+        #25;
         count++;
       end
     end
@@ -174,7 +206,7 @@ module scan_patterns_tb;
       while ($fscanf(data, "%d %d %b %b", index, kind, force_bits, measure_bits) == 4) begin
         read_shift_lines();
         shift_all(index, 1, 0, seen);
-        if (kind == 1) capture(index, 0, seen);
+        apply(kind, index, 0, seen);
         count++;
       end
     end
@@ -185,8 +217,7 @@ module scan_patterns_tb;
         read_shift_lines();
         fault_set(fault, 1);
         shift_all(index, 0, 0, seen);
-        seen = 1'b0;
-        if (kind == 1) capture(index, 1, seen);
+        apply(kind, index, 1, seen);
         if (!seen) shift_all(index, 1, 1, seen);
         $display("patterns: fault %0d pattern %0d %s", fault, index, seen ? "detected" : "not detected");
         fault_set(fault, 0);
@@ -194,13 +225,13 @@ module scan_patterns_tb;
       end
     end
 
-    // search: the first stored capture pattern whose parallel compare shows the fault
+    // search: the first stored pattern whose parallel compare shows the fault
     if (mode == "search") begin
       void'($fscanf(data, "%d", patterns));
       if (patterns > SEARCH_PATTERNS) $fatal(1, "patterns: %0d patterns, room for %0d", patterns, SEARCH_PATTERNS);
       for (int stored = 0; stored < patterns; stored++) begin
-        void'($fscanf(data, "%d %b %b %b %b", store_index[stored], store_load[stored], store_force[stored],
-                      store_measure[stored], store_unload[stored]));
+        void'($fscanf(data, "%d %d %b %b %b %b", store_index[stored], store_kind[stored], store_load[stored],
+                      store_force[stored], store_measure[stored], store_unload[stored]));
       end
       while ($fscanf(data, "%d", fault) == 1) begin
         fault_set(fault, 1);
@@ -211,8 +242,10 @@ module scan_patterns_tb;
           measure_bits = store_measure[stored];
           unload_bits = store_unload[stored];
           parallel_load();
-          capture(store_index[stored], 1, seen);
+          apply(store_kind[stored], store_index[stored], 1, seen);
+          strobe_next();
           seen |= flops_differ();
+          #25;
           if (seen) $display("patterns: fault %0d pattern %0d detected", fault, store_index[stored]);
         end
         if (!seen) $display("patterns: fault %0d pattern -1 not detected", fault);
