@@ -1025,11 +1025,20 @@ atpg_target = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   print("atpg: %s: test coverage %.3f%%, at least %s%%: %s" % (sys.argv[3], value, sys.argv[2], "PASS" if value >= float(sys.argv[2]) else "FAIL")); \
   sys.exit(value < float(sys.argv[2]))' $(1) $(2) $(3)
 
+atpg_level_run = $(ATPG) --level $(1) $(foreach netlist,$($(1)_ATPG_NETLISTS),--netlist $(netlist)) $(ATPG_LIBRARIES) \
+  --threads $(ATPG_THREADS) --out $(ATPG_DIR)/$(1)
+
+# The sign-off asks for each level twice, so a report newer than the tool
+# and the netlists stands.
 $(addprefix atpg-,$(LEVELS)): atpg-%: $(ATPG)
 	@mkdir -p $(ATPG_DIR)/$*
-	$(ATPG) --level $* $(foreach netlist,$($*_ATPG_NETLISTS),--netlist $(netlist)) $(ATPG_LIBRARIES) \
-	  --threads $(ATPG_THREADS) --out $(ATPG_DIR)/$* > $(ATPG_DIR)/$*/atpg.log 2>&1; \
-	  status=$$?; tail -5 $(ATPG_DIR)/$*/atpg.log; exit $$status
+	@if [ -f $(ATPG_DIR)/$*/coverage.rpt ] && [ -z "$$(find $(ATPG) $($*_ATPG_NETLISTS) -newer $(ATPG_DIR)/$*/coverage.rpt)" ]; then \
+	  echo "atpg: $*: up to date"; \
+	else \
+	  echo "$(call atpg_level_run,$*)"; \
+	  $(call atpg_level_run,$*) > $(ATPG_DIR)/$*/atpg.log 2>&1; \
+	  status=$$?; tail -5 $(ATPG_DIR)/$*/atpg.log; exit $$status; \
+	fi
 	@$(call atpg_target,$(ATPG_DIR)/$*/coverage.rpt,$(ATPG_TARGET),$*)
 
 # the partition's report against a target above its figure

@@ -474,18 +474,44 @@ void Run::generate_resets() {
 }
 
 // Faults held back as untestable in capture: redundant when the free circuit
-// has no test, else AU with the cause found
+// has no test, else AU with the cause found. A fault that the free circuit
+// tests only at a macro input, a non-scan flop or through a first stage's
+// state is counted under that cause.
 void Run::settle_deferred() {
-  Mode free_all{true, true, true, true};
-  PodemBase base(c, free_all);
+  std::vector<std::pair<int, int>> protocol;
+  if (c.protocol_node >= 0) protocol.push_back({c.protocol_node, 1});
+  Mode free_all{true, true, true, true, true};
+  Mode captures{true, true, false, false, true, protocol};
+  Mode macros = captures, nonscan = captures;
+  macros.observe_macro = true;
+  nonscan.observe_nonscan = true;
+  std::vector<std::unique_ptr<PodemBase>> bases;
+  for (const Mode &mode : {free_all, captures, macros, nonscan}) bases.emplace_back(new PodemBase(c, mode));
   std::vector<int> deferred;
   for (int rep : c.collapsed)
     if (c.faults[rep].cls == C_NONE && c.faults[rep].tentative) deferred.push_back(rep);
   std::vector<PodemStatus> status(deferred.size());
-  std::vector<std::unique_ptr<Podem>> engines;
-  for (int t = 0; t < options.threads; t++) engines.emplace_back(new Podem(base));
+  std::vector<std::string> subclass(deferred.size()), cause(deferred.size());
+  std::vector<std::vector<std::unique_ptr<Podem>>> views(options.threads);
+  for (int t = 0; t < options.threads; t++)
+    for (auto &base : bases) views[t].emplace_back(new Podem(*base));
   parallel(options.threads, deferred.size(), [&](int t, size_t i) {
-    status[i] = engines[t]->run(c.faults[deferred[i]], options.proof_backtracks).status;
+    const Fault &fault = c.faults[deferred[i]];
+    status[i] = views[t][0]->run(fault, options.proof_backtracks).status;
+    subclass[i] = fault.tentative_subclass;
+    cause[i] = fault.tentative_cause;
+    if (status[i] != P_DETECTED || views[t][1]->run(fault, options.proof_backtracks).status != P_UNTESTABLE) return;
+    PodemResult result = views[t][2]->run(fault, options.proof_backtracks);
+    if (result.status == P_DETECTED && c.nodes[result.observed_at].kind == N_MACRO_PIN) {
+      subclass[i] = "macro";
+      cause[i] = macro_cause(result.observed_at);
+    } else if (views[t][3]->run(fault, options.proof_backtracks).status == P_DETECTED) {
+      subclass[i] = "non-scan";
+      cause[i] = "observed only at non-scan flops";
+    } else {
+      subclass[i] = "non-scan";
+      cause[i] = "needs the state of a non-scan first stage";
+    }
   });
   int redundant = 0;
   for (size_t i = 0; i < deferred.size(); i++) {
@@ -494,11 +520,17 @@ void Run::settle_deferred() {
       classify(fault, C_UT, "redundant", "untestable with every input free, search complete");
       redundant++;
     } else {
-      classify(fault, C_AU, fault.tentative_subclass,
-               fault.tentative_cause + (status[i] == P_ABORTED ? " (redundancy undecided)" : ""));
+      classify(fault, C_AU, subclass[i], cause[i] + (status[i] == P_ABORTED ? " (redundancy undecided)" : ""));
     }
   }
   printf("atpg: %zu faults untestable in capture by structure or constants, %d of them redundant\n", deferred.size(), redundant);
+}
+
+std::string Run::macro_cause(int node) const {
+  const Node &pin = c.nodes[node];
+  const CellType &type = *c.instances[pin.instance].type;
+  if (type.clock[pin.pin]) return "clock of macros only, at " + type.pins[pin.pin] + " of " + c.macros[pin.macro];
+  return "observed only at inputs of " + c.macros[pin.macro];
 }
 
 void Run::generate() {
@@ -636,9 +668,9 @@ void Run::generate() {
   fflush(stdout);
 
   // untestable under the protocol: redundant, or which constraint stops it
-  Mode free_all{true, true, true, true};
+  Mode free_all{true, true, true, true, true};
   PodemBase all_free(c, free_all);
-  PodemBase macro_view(c, Mode{false, false, true, false});
+  PodemBase macro_view(c, Mode{false, false, true, false, true});
   PodemBase x_free(c, Mode{false, true, false, false});
   PodemBase nonscan_view(c, Mode{false, false, false, true});
   PodemBase held_free(c, Mode{true, false, false, false});
@@ -668,9 +700,9 @@ void Run::generate() {
       return;
     }
     PodemResult result = views[t][1]->run(fault, options.proof_backtracks);
-    if (result.status == P_DETECTED) {
+    if (result.status == P_DETECTED && c.nodes[result.observed_at].kind == N_MACRO_PIN) {
       subclass[i] = "macro";
-      verdict[i] = "observed only at inputs of " + c.macros[c.nodes[result.observed_at].macro];
+      verdict[i] = macro_cause(result.observed_at);
       return;
     }
     result = views[t][2]->run(fault, options.proof_backtracks);

@@ -36,6 +36,7 @@ struct Run {
   void generate();
   void settle_deferred();
   void write_outputs();
+  std::string macro_cause(int node) const;
 };
 
 int self_check(const Library &library, const std::vector<const CellType *> &types);

@@ -443,8 +443,9 @@ void Library::read_cells(const std::string &path, bool black_boxes) {
       if (pin.attribute("clock_gate_clock_pin")) cell.clock_pin = cell.pins.size() - 1;
       if (pin.attribute("clock_gate_enable_pin")) cell.gate_enable_pin = cell.pins.size() - 1;
       if (pin.attribute("clock_gate_test_pin")) cell.gate_test_pin = cell.pins.size() - 1;
-      if (const std::string *clock = pin.attribute("clock"); clock && trimmed(*clock) == "true")
-        cell.clock_pin = cell.pins.size() - 1;
+      const std::string *clock = pin.attribute("clock");
+      cell.clock.push_back(clock && trimmed(*clock) == "true");
+      if (cell.clock.back()) cell.clock_pin = cell.pins.size() - 1;
     };
     for (const Group &pin : group.groups) {
       if (pin.type == "pin" && !pin.args.empty() && pin.args[0].find(':') == std::string::npos) {

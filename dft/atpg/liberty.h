@@ -54,6 +54,7 @@ struct CellType {
   std::string name;
   std::vector<std::string> pins;
   std::vector<int> direction;  // 0 input, 1 output
+  std::vector<char> clock;     // the pin's clock attribute
   std::map<std::string, int> pin_index;
   // combinational outputs: expression over pin indices
   std::map<int, ExprPtr> function;

@@ -308,6 +308,8 @@ void build_circuit(Circuit &c, const FlatNetlist &flat, const BuildOptions &opti
   int identity = c.add_program(make_var(0), 1);
   int conjunction = c.add_program(make_op(Expr::AND, {make_var(0), make_var(1)}), 2);
   int negation = c.add_program(make_op(Expr::NOT, {make_var(0)}), 1);
+  int selection = c.add_program(make_op(Expr::OR, {make_op(Expr::AND, {make_var(0), make_var(1)}),
+                                                   make_op(Expr::AND, {make_op(Expr::NOT, {make_var(0)}), make_var(2)})}), 3);
   for (size_t i = 0; i < c.instances.size(); i++) {
     Instance &instance = c.instances[i];
     const CellType &type = *instance.type;
@@ -380,11 +382,27 @@ void build_circuit(Circuit &c, const FlatNetlist &flat, const BuildOptions &opti
       fanin.push_back(-(unknown + 10));
       fanin.push_back(-(c.pulse_node + 10));
       pending.push_back({next, fanin});
-      int q = next;
+
+      // The constant holds only under the protocol. With the protocol node
+      // free the stage is an ordinary non-scan flop: its state drives Q and
+      // its next state is observed.
+      if (c.protocol_node < 0) {
+        c.protocol_node = add_node(N_HELD);
+        c.nodes[c.protocol_node].value = 1;
+      }
+      int observed = add_node(N_NONSCAN_PIN);
+      c.nodes[observed].program = identity;
+      c.nodes[observed].instance = i;
+      c.nodes[observed].fanin = {next};
+      int held = add_node(N_GATE);
+      c.nodes[held].program = selection;
+      c.nodes[held].instance = i;
+      c.nodes[held].fanin = {c.protocol_node, next, unknown};
+      int q = held;
       if (type.state_inverted) {
         q = add_node(N_GATE);
         c.nodes[q].program = negation;
-        c.nodes[q].fanin = {next};
+        c.nodes[q].fanin = {held};
         c.nodes[q].instance = i;
       }
       c.nodes[q].pin = type.state_pin;
@@ -433,6 +451,7 @@ void build_circuit(Circuit &c, const FlatNetlist &flat, const BuildOptions &opti
           int node = add_node(N_MACRO_PIN);
           c.nodes[node].program = identity;
           c.nodes[node].instance = i;
+          c.nodes[node].pin = pin;
           c.nodes[node].macro = macro_of[i];
           pending.push_back({node, {instance.net[pin]}});
         }

@@ -28,7 +28,7 @@ struct Node {
   int program = -1;
   int level = 0;
   int instance = -1;
-  int pin = -1;           // the instance's pin that this node drives
+  int pin = -1;           // the instance's pin that this node drives, or the macro pin it observes
   int flop = -1;          // scan flop index for N_STATE and N_CAPTURE
   int macro = -1;         // for N_MACRO_PIN and macro outputs
   bool output = false;    // drives a measured primary output
@@ -106,6 +106,7 @@ struct Circuit {
   std::vector<int> nonscan;               // non-scan flop instances
   std::vector<int> first_stages;          // non-scan flops modelled as the protocol's constant
   int pulse_node = -1;                    // 1 in capture, 0 in a reset pattern
+  int protocol_node = -1;                 // 1: first stages hold their constant, 0: their state is free
   std::vector<Chain> chains;
   std::vector<PortBit> ports;
   std::vector<std::string> clocks;        // clock port names

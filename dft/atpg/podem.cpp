@@ -63,10 +63,15 @@ PodemBase::PodemBase(const Circuit &circuit, const Mode &m) : c(circuit), mode(m
   for (size_t n = 0; n < count; n++) {
     const Node &node = c.nodes[n];
     switch (node.kind) {
-      case N_CONST:
-      case N_CLOCK: value[n] = node.value; break;
+      case N_CONST: value[n] = node.value; break;
+      case N_CLOCK:
+        if (mode.free_clock) assignable[n] = 1; else value[n] = node.value;
+        break;
       case N_HELD:
-        if (mode.free_held) assignable[n] = 1; else value[n] = node.value;
+        if (mode.free_held && !std::count_if(mode.held.begin(), mode.held.end(), [&](auto &item) { return item.first == (int)n; }))
+          assignable[n] = 1;
+        else
+          value[n] = node.value;
         break;
       case N_INPUT:
         if (!mode.inputs_fixed) assignable[n] = 1;
@@ -80,9 +85,8 @@ PodemBase::PodemBase(const Circuit &circuit, const Mode &m) : c(circuit), mode(m
         break;
       default: break;
     }
-    if (!mode.free_held)
-      for (auto &item : mode.held)
-        if (item.first == (int)n) value[n] = item.second;
+    for (auto &item : mode.held)
+      if (item.first == (int)n) value[n] = item.second;
     if (assignable[n]) {
       cost[0][n] = cost[1][n] = 1;
     } else if (value[n] != 2 && node.kind != N_GATE) {

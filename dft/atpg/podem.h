@@ -10,7 +10,8 @@ struct Mode {
   bool free_xsource = false;     // macro outputs and non-scan flops become free
   bool observe_macro = false;    // macro inputs are observed
   bool observe_nonscan = false;  // non-scan flop inputs are observed
-  std::vector<std::pair<int, int>> held;  // held nodes given another value
+  bool free_clock = false;       // clock ports free, so that gated clocks reach macro clock pins
+  std::vector<std::pair<int, int>> held;  // held nodes given a value, fixed even when held inputs are free
   bool inputs_fixed = false;     // free inputs stay X, as in a reset pattern
   bool observe_outputs = true;
 };
