@@ -792,8 +792,8 @@ signoff:
 	$(MAKE) --no-print-directory backend-ste_partition
 	$(MAKE) --no-print-directory backend-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -j 2 signoff-top own-checks
-	$(MAKE) --no-print-directory drc-macro-markers ir-hierarchy ir-flat ir-maps
+	$(MAKE) --no-print-directory -k -j 2 signoff-top own-checks; status=$$?; \
+	  $(MAKE) --no-print-directory -k drc-macro-markers ir-hierarchy ir-flat ir-maps && exit $$status
 
 # The top's run, whose deck takes over an hour, goes beside the checks that
 # do not read it.
@@ -801,13 +801,11 @@ signoff:
 signoff-top:
 	$(SIGNOFF) run signoff/ste_top_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# One after another, each run to its end whatever the others gave.
 own-checks:
-	$(MAKE) --no-print-directory scan-shift four-state $(FINAL_NETLISTS)
-	$(MAKE) --no-print-directory flat-timing capture-timing virus-power virus-figures
-	$(MAKE) --no-print-directory power-target power-breakdown
-	$(MAKE) --no-print-directory check-pins bist-paths gate-paths
-	$(MAKE) --no-print-directory bench-mbist-gates mbist-unload sram-model-drift
-	$(MAKE) --no-print-directory pattern-checks
+	$(MAKE) --no-print-directory -j 1 -k $(FINAL_NETLISTS) scan-shift four-state flat-timing capture-timing \
+	  virus-power virus-figures power-target power-breakdown check-pins bist-paths gate-paths \
+	  bench-mbist-gates mbist-unload sram-model-drift pattern-checks
 
 # The kit's deck at the top flags the off-grid Metal1 pin vertices of the kit's own
 # SRAMs inside the partitions, which the sign-off takes as black boxes only at the
