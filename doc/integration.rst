@@ -166,6 +166,28 @@ For the chip:
   more scan flops (20,395); patterns must be generated again.
 
 
+Release 5.0
+===========
+
+Release 5.0 adds stuck-at scan patterns for both levels (specification,
+section "Manufacturing test of the logic"; run record "Release 5.0").
+For the chip:
+
+* The patterns of the block are the top's, ``ste_top.stil`` (STIL 1.0 with
+  the protocol) and ``ste_top.patterns`` (the same in the project's text
+  form), built by ``make handoff`` and listed with their checksums in
+  ``handoff/manifest.txt``. Section "Test" gives the protocol, the counts,
+  the test time and the coverage.
+* Each SRAM wrapper gained observe flops on its macro's inputs (16 a
+  partition, 8 at the top), so the chains are 1,081, 1,081, 1,081 and 1,079
+  flops long in each partition and 974, 974, 974 and 257 at the top.
+* The hand-off adds the capture mode's constraints (``LEVEL_capture.sdc``),
+  timed by the project's own run (section "Test").
+* No pin, layer or place changes, and the die is unchanged.
+* The sustained workload draws 141.12 mW, over the 140.8 mW limit kept
+  from release 3.0 (section "Known limits").
+
+
 Clocks and resets
 =================
 
@@ -418,41 +440,92 @@ Test
 The design is fully scanned, with 20 chains. ``scan_in[4k+j]`` and
 ``scan_out[4k+j]`` serve chain ``j`` of ``u_partition_k``, and 16 to 19 are
 the top's own. The chains below were traced from each ``scan_in`` to its
-``scan_out`` in the final netlists by ``scripts/scan_chains.py``, and match
-the scan stage's report of each level. All 20,395 scan flops of release
-4.0 are on a chain, the self-test's 252 result flops among them. The first
-stage of each reset synchronizer (one in each partition, two at the top)
-and of the top's ``mbist_start`` synchronizer, the spare flops and the
-SRAMs are not.
+``scan_out`` in the final netlists by ``scripts/scan_chains.py``. All
+20,467 scan flops are on a chain, the self-test's 252 result flops and the
+SRAMs' 72 observe flops among them. The first stage of each reset
+synchronizer (one in each partition, two at the top) and of the top's
+``mbist_start`` synchronizer, the spare flops and the SRAMs are not.
 
-============  =====  ========  =========================================================  ========================================================
-Chain         Flops  Clock     First flop                                                 Last flop
-============  =====  ========  =========================================================  ========================================================
-0, 4, 8, 12   1,077  core_clk  ``u_peak.rem_q[10]``                                       ``u_normalizer.div_index_q[15]``
-1, 5, 9, 13   1,077  core_clk  ``u_normalizer.div_index_q[7]``                            ``u_running_sum.g_lane[6].square_q[11]``
-2, 6, 10, 14  1,077  core_clk  ``u_running_sum.g_lane[6].square_q[9]``                    ``u_lanes.g_lane[4].u_lane.product_q[6]``
-3, 7, 11, 15  1,075  core_clk  ``u_running_sum.g_lane[11].squares_q[0]``                  ``u_running_sum.g_lane[2].squares_q[8]``
-16            972    core_clk  ``u_track_store.u_store_a.read_data_q[0]``                 ``u_parser.u_input_skid.skid_data_q[6]``
-17            972    core_clk  ``u_regularizer.capture_q[18]``                            ``u_request_arbiter.gen_input[3].u_skid.skid_data_q[0]``
-18            970    core_clk  ``u_request_arbiter.gen_input[3].u_skid.skid_data_q[14]``  ``u_track_store.u_store_b.read_data_q[62]``
-19            257    iq_clk    ``u_iq_passthrough.stage1_q[80]``                          ``u_iq_passthrough.stage2_q[85]``
-============  =====  ========  =========================================================  ========================================================
+============  =====  ========  ================================================  ======================================================
+Chain         Flops  Clock     First flop                                        Last flop
+============  =====  ========  ================================================  ======================================================
+0, 4, 8, 12   1,081  core_clk  ``u_peak.rem_q[7]``                               ``u_normalizer.index_1q[3]``
+1, 5, 9, 13   1,081  core_clk  ``u_normalizer.index_2q[4]``                      ``u_lanes.g_lane[12].u_lane.sum[14]``
+2, 6, 10, 14  1,081  core_clk  ``u_lanes.g_lane[12].u_lane.product_q[7]``        ``u_normalizer.window_variance_q[6]``
+3, 7, 11, 15  1,079  core_clk  ``u_normalizer.window_variance_q[10]``            ``u_running_sum.window_sum[55]``
+16            974    core_clk  ``u_track_store.u_store_a.read_data_q[0]``        ``u_request_arbiter.sent_word_q[10]``
+17            974    core_clk  ``u_regularizer.capture_q[39]``                   ``u_output_fifo.entry_q[119]``
+18            974    core_clk  ``u_output_fifo.entry_q[248]``                    ``u_track_store.u_store_b.read_data_q[62]``
+19            257    iq_clk    ``u_iq_passthrough.stage1_q[78]``                 ``u_iq_passthrough.stage2_q[8]``
+============  =====  ========  ================================================  ======================================================
 
-The names of chains 0 to 15 are inside their partition. A load takes 1,077
-shift cycles, 43.1 us at 25 MHz. A scan test runs as follows:
+The names of chains 0 to 15 are inside their partition. A load takes 1,081
+shift cycles, 43.2 us at 25 MHz.
 
-#. With both resets asserted, raise ``test_mode``. It may change only
-   while both resets are asserted.
-#. Release both resets away from a rising edge of their clock. The
-   synchronizers are bypassed, so each domain leaves reset as its port
-   rises. The resets stay high from here on, because every chain flop has
-   an asynchronous reset.
-#. Shift with ``scan_en`` high and both clocks at 25 MHz.
-#. Capture with ``scan_en`` low.
+Scan patterns
+-------------
+
+The chip applies the top's patterns, which test the whole block from its
+ports: ``ste_top.stil``, or ``ste_top.patterns`` in the project's text
+form, from ``make handoff``. Each tester cycle is 40 ns. Inputs change at
+0 ns, ``scan_out`` and the measured outputs are strobed at 15 ns, and both
+clocks are high from 20 ns to 30 ns (interface specification, section "Scan
+test"). The patterns run in this order:
+
+#. With both resets asserted, raise ``test_mode``, which may change only
+   while both resets are asserted, then release both resets at 0 ns of a
+   cycle. The synchronizers are bypassed, so each domain leaves reset as
+   its port rises.
+#. The chain test: with ``scan_en`` high, shift a 0011 sequence through
+   every chain and out again, comparing every ``scan_out`` bit.
+#. The reset pattern: load every chain with ones, lower ``scan_en``, assert
+   ``rst_n`` and ``iq_rst_n`` for one cycle with no clock pulse, release
+   them and unload. It tests the flops' resets and the reset trees.
+#. The capture patterns: for each, load every chain with ``scan_en`` high
+   (the previous response shifts out at the same time), lower ``scan_en``,
+   force the inputs, strobe the outputs, pulse ``core_clk`` and ``iq_clk``
+   once in the same cycle, and raise ``scan_en`` again. No data crosses
+   between the clocks, so the two pulses may come in either order.
 #. To leave test mode, assert both resets, then lower ``test_mode``.
 
-The clock gates take their test enable from ``scan_en``, so every gated
-register is clocked while shifting.
+``mbist_start`` stays low throughout. The clock gates take their test
+enable from ``scan_en``, so every register is clocked while shifting, and
+in capture each gate follows its functional enable.
+
+=======================  =================  =================
+Figure                   ``ste_top``        ``ste_partition``
+=======================  =================  =================
+Collapsed faults         682,647            151,249
+Test coverage            98.24%             98.26%
+Fault coverage           96.61%             96.90%
+Capture patterns         2,488              671
+Longest chain            1,081              1,081
+Test cycles at 25 MHz    2,695,261          729,267
+Test time at 25 MHz      107.8 ms           29.2 ms
+Masked (X) bits          1,196,168          64,400
+=======================  =================  =================
+
+Each level also has one chain test and one reset pattern. The masked bits
+are those that a pattern cannot predict: the SRAMs'
+outputs, which reach only their read registers, and what depends on them.
+The coverage reports (``LEVEL_coverage.rpt``) list every fault class by
+cause and unit, and ``LEVEL_faults.csv`` every collapsed fault with its
+class and the pattern that detects it.
+
+A partition's patterns (``ste_partition.stil``) force and measure the
+partition's own ports. In the block those ports are wired to the top's
+flops, so they apply to the four partitions at once (the same data into
+``scan_in[4k+j]`` for every ``k``) only with the top's chains loaded so
+that the flops that drive each partition's inputs hold the forced values,
+which this release does not provide. The partition's ``mbist_start`` comes
+from a top flop that holds its inverse.
+
+The capture mode is timed by ``make capture-timing``, not by the sign-off
+command, whose locked limits name clocks for ``func`` and ``shift`` only:
+each level alone and the flat hierarchy at the slow corner for setup and
+the fast corner for hold, with the sign-off's derates and uncertainties.
+``LEVEL_capture.sdc`` holds its constraints.
+
 
 Memory self-test
 ================
@@ -503,12 +576,20 @@ mbist-unload``).
 Known limits
 ============
 
-* Only ``func`` and ``shift`` are timed. A capture cycle (``test_mode``
-  high, ``scan_en`` low) is not a sign-off mode, and shift is timed at
-  25 MHz only.
-* The worst hold slack is +0.084 ns at the top and +0.056 ns in the
-  partition at the fast corner, and +0.081 ns in the flat hierarchy
-  (release 4.0).
+* The sign-off times ``func`` and ``shift``. The capture mode is timed by
+  the project's own run (``make capture-timing``), and shift and capture
+  at 25 MHz only.
+* The sustained workload draws 141.12 mW, 0.32 mW over the 140.8 mW kept
+  from release 3.0. The SRAMs' observe flops are sinks of the core clock's
+  tree far from the others, and the trees grew (run record "Release
+  5.0").
+* The stuck-at patterns reach 98.24% (top) and 98.26% (partition) test
+  coverage. Faults that only a macro could show (the buffers and tie cells
+  between the observe taps and the SRAM pins) and those behind the SRAMs'
+  unknown outputs stay untested by the patterns. No transition-delay
+  (at-speed) patterns are given.
+* A partition's patterns cannot yet be broadcast to the four partitions in
+  the block (section "Test").
 * The self-test finds what March C- finds in each memory (stuck cells,
   transitions, two addresses on one word, coupling between words, a stuck
   read bit of either port of the two-port). It records no failing bit, and

@@ -351,7 +351,7 @@ a capture cycle before its pulse.
 ================  ==========  =========  ==========================================
 Port              Chain test  Shift      Capture
 ================  ==========  =========  ==========================================
-rst_n, iq_rst_n   1           1          1 (asserted only before ``test_mode`` rises)
+rst_n, iq_rst_n   1           1          1 (low for one cycle in the reset pattern)
 test_mode         1           1          1
 scan_en           1           1          0
 mbist_start       0           0          0
@@ -361,7 +361,9 @@ outputs           \-          \-         measured before the capture pulse
 core_clk, iq_clk  25 MHz      25 MHz     one pulse each, in the same cycle
 ================  ==========  =========  ==========================================
 
-``test_mode`` changes only while both resets are asserted (specification,
+The reset pattern loads the chains, lowers ``scan_en``, holds both resets
+low for one cycle with no clock pulse and unloads, so that each flop's
+reset is tested. ``test_mode`` changes only while both resets are asserted (specification,
 section "Clocks, resets and modes"), and the resets are released at 0 ns
 of a cycle, away from the clock edges. Chain ``j`` of partition ``k`` runs from ``scan_in[4k+j]`` to
 ``scan_out[4k+j]``; chains 16 to 18 are the top's core chains and 19 its

@@ -1143,11 +1143,15 @@ Step  Action
       released away from any clock edge, ``mbist_start`` low
 2     Chain test: ``scan_en`` = 1, a 0011 sequence shifted through every
       chain at 25 MHz and shifted out again, every ``scan_out`` bit compared
-3     For each pattern: ``scan_en`` = 1 and a load of every chain at 25 MHz,
-      the previous pattern's response shifted out at the same time
-4     ``scan_en`` = 0, the free inputs forced, the outputs measured
-5     One capture pulse on ``core_clk`` and on ``iq_clk``
-6     ``scan_en`` = 1, back to step 3; after the last pattern one more
+3     Reset pattern: a load of ones, ``scan_en`` = 0, ``rst_n`` and
+      ``iq_rst_n`` asserted for one cycle with no clock pulse, then an
+      unload. It tests each flop's reset pin and the reset trees, which
+      capture cannot, since the resets are held released there
+4     For each capture pattern: ``scan_en`` = 1 and a load of every chain at
+      25 MHz, the previous pattern's response shifted out at the same time
+5     ``scan_en`` = 0, the free inputs forced, the outputs measured
+6     One capture pulse on ``core_clk`` and on ``iq_clk``
+7     ``scan_en`` = 1, back to step 4; after the last pattern one more
       unload
 ====  ========================================================================
 
@@ -1155,8 +1159,11 @@ Each tester cycle is 40 ns: inputs change at 0 ns, outputs and
 ``scan_out`` are strobed at 15 ns, and the clocks are high from 20 ns to
 30 ns, so every value is read before the edge that changes it (interface
 specification, section "Scan test"). A pattern takes as many shift cycles
-as the longest chain, plus the capture cycle. The capture mode is timed at the slow corner for setup and
-at the fast corner for hold, with the sign-off's derates and uncertainties.
+as the longest chain, plus the capture cycle. The capture mode is timed
+at the slow corner for setup and at the fast corner for hold, with the
+sign-off's derates and uncertainties, by ``make capture-timing``: the
+sign-off's locked limits name clocks for ``func`` and ``shift`` only, and
+its constraint check fails a third mode whose clocks no limit names.
 
 Unknowns
 --------
@@ -1185,8 +1192,12 @@ Logic in front of the macros
 The address, data and control inputs of the SRAMs, functional and BIST,
 are observed only through the macros, and a black box observes nothing.
 A structural count on release 4.0's partition netlist found 6,928 of its
-192,416 pin faults (3.6%) whose every path ends at a macro input, more
-than the 2% that the target leaves, so patterns alone cannot reach it.
+192,416 pin faults (3.6%) whose every path ends at a macro input, and the
+ATPG's first run on release 4.0's netlists classed 4,505 of the
+partition's 151,000 collapsed faults (3.0%) and 18,847 of the top's
+(2.8%) as observable only through a macro, more than the 2% that the
+target leaves. The first run reached 92.3% at the partition and 90.9% at
+the top, so patterns alone cannot reach the target.
 Patterns that write and read through a model of each macro would need
 three capture cycles (write, read, read register) and a sequential search
 through the memories' state. Observe points are simpler: each wrapper
@@ -1210,10 +1221,12 @@ on the final netlists with the kit's cell models in zero-delay simulation:
   compare of every flop and output;
 * the chain test, the first 32 patterns and 32 drawn at random, fully
   serially from the ports, every ``scan_out`` bit compared;
-* 500 faults drawn from the detected ones, each forced into the netlist
-  and caught at a ``scan_out`` by the pattern that the ATPG names;
-* 100 faults drawn from the redundant ones (all, if fewer), each proved
-  by a formal run that shares nothing with the ATPG.
+* 650 faults drawn from the detected ones (500 by capture, 100 by the
+  chain test, 50 by the reset pattern), each forced into the netlist and
+  caught at a ``scan_out`` by the pattern that the ATPG names;
+* 200 faults drawn from the redundant ones (all, if fewer), each proved
+  by a formal run that shares nothing with the ATPG. A fault whose proof
+  is undecided is counted AU, and the level must still reach 98%.
 
 The ATPG
 --------
