@@ -99,3 +99,7 @@ grt,ste_partition observe trees regrouped (density 0.57),0.525,0.000,0.070,1,,50
 route,ste_partition observe trees regrouped density 0.56,0.810,0.000,0.049,0,0,503242
 grt,ste_top observe trees regrouped,,,,1,,
 grt,ste_top observe cells under the store pins,,,,1,,
+grt,ste_partition observe points density 0.58 routability-driven (power trial),0.456,0.000,0.052,1,,505967
+route,ste_partition observe points density 0.58 routability-driven Metal2 held back 0.60 (power trial: workload 141.17 mW),0.646,0.000,0.051,0,0,503387
+route,ste_partition observe flops on the BIST clocks (power trial: workload 141.67 mW),,,,0,0,
+route,ste_top observe points density 0.54 (dev build: workload 141.12 mW),0.454,0.000,0.092,0,0,327298
