@@ -817,11 +817,16 @@ Track stores A, B  61 each        4 each  data, mask and address (3), self-test 
                                           read enable (1)
 =================  =============  ======  ===========================================
 
-As measured on the final netlists, a partition has 16 observe flops, 4
-clock gates and 213 XOR cells, and the top 8 flops, 2 clock gates and 114
-XOR cells. The trees are not gated in the func mode. On the workload they
-and the flops' data pins draw 0.26 mW in the four partitions together and
-nothing measurable at the top, whose track stores are seldom accessed.
+A partition has 16 observe flops and 4 clock gates, the top 8 flops and 2
+gates, and the first layout's trees took 213 XOR cells a partition and 114
+at the top. The trees are not gated in the func mode. On the workload of
+that layout they and the flops' data pins drew 0.26 mW in the four
+partitions together and nothing measurable at the top, whose track stores
+are seldom accessed. The flops are sinks of the core clock's tree, which
+reaches them through their gates, and since they sit by their trees near
+the macros' drivers, away from the other sinks, a partition's tree grew
+from 962 to 1,009 buffers, about 0.9 mW of the workload over the four
+partitions (run record "Release 5.0").
 
 
 Memory self-test
