@@ -891,6 +891,7 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: backend-%
 	  --partition $(BUILD)/ste_partition/final.v --positions $(BUILD)/ste_top/mbist_results.csv \
 	  --select 'u_mbist\.fail(_address|_pass|_element)?_q' > $(HANDOFF_LOGS)/$*_chains.log)
 	@$(MAKE) --no-print-directory atpg-$*
+	@gzip -n -c $(BUILD)/atpg/$*/faults.csv > $(BUILD)/atpg/$*/faults.csv.gz
 	@python3 scripts/handoff.py level $* --build $(BUILD) --out $(HANDOFF) $(if $(filter $*,$(BLOCK_LEVELS)),--block) \
 	  --patterns $(BUILD)/atpg --forbid $(HANDOFF_TOOL_NAMES)
 

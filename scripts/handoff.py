@@ -170,8 +170,8 @@ def level_files(args):
             "scan patterns in STIL 1.0 with the test protocol")
         add(f"{level}.patterns", patterns / f"{level}.patterns", stage, False,
             "the same patterns in the project's text format, read by the gate-level benches")
-        add(f"{level}_faults.csv", patterns / "faults.csv", stage, False,
-            "every collapsed stuck-at fault with its class, cause, unit and detecting pattern")
+        add(f"{level}_faults.csv.gz", patterns / "faults.csv.gz", stage, False,
+            "every collapsed stuck-at fault with its class, cause, unit and detecting pattern, compressed")
         add(f"{level}_coverage.rpt", patterns / "coverage.rpt", stage, False,
             "fault counts by class and cause, coverage, pattern count and test time")
 
