@@ -164,9 +164,10 @@ coverage), the partition's flow through global placement with its layout
 checks and an equivalence proof of the placed netlist against the RTL, the
 early constraint checks of both levels, `make bench-wrap`, the
 frame-number wrap on the top (about a minute), and `make bench-mbist`, the
-self-test's runs with the records read (under a minute). At release 4.0
-it took 1,144 s (about 19 minutes) from a fresh clone of 3ccfc16, with an empty home folder and
-only PATH, PDK_ROOT and FLOW_HOME set.
+self-test's runs with the records read (under a minute), and `make
+atpg-test`, the ATPG's own test (a few seconds). At release 5.0 it took
+1,187 s (about 20 minutes) from a fresh clone of 587c4a0, with an empty
+home folder and only PATH, PDK_ROOT and FLOW_HOME set.
 
 `make mutant-draws` runs the sign-off's mutant check at its three fixed
 draws (the default, seed 2 and seed 3) for the partition with its own bench
@@ -183,15 +184,32 @@ RTL and on the final netlists, on the kit's SRAM models and on the bench's
 own, and fails unless both pass with the same lines (17 to 24 minutes on
 four threads, most of it the top's test=full on its netlist). `make
 bench-mbist-survivor` runs the top's fault run on release 4.0's surviving
-mutant "Top s3 110" and sees it fail. These run outside CI.
+mutant "Top s3 110" and sees it fail. `make mutant-equivalence` proves
+each argued survivor of `tests/cases/mutant_survivors.txt` against its own
+unit from reset (11 minutes; it fails while any proof is undecided). These
+run outside CI.
+
+`make atpg-ste_partition` and `make atpg-ste_top` run the project's own
+stuck-at ATPG (`dft/atpg`, built by `make atpg-tool`) on each level's final
+netlist, the top with the four partitions, and write the fault list, the
+coverage report, the STIL file and the benches' pattern file to
+`build/atpg/LEVEL/`; each fails under 98% test coverage (about 1 and 5
+minutes on 8 threads). `make pattern-checks` applies the patterns on the
+final netlists with the kit's cell models: every pattern with the chains
+loaded in parallel, the chain test, the reset pattern and 64 capture
+patterns shifted through the ports, 650 detected faults forced into the
+netlist, and 200 redundant faults proved by Yosys and ABC
+(`patterns-parallel-LEVEL`, `patterns-serial-LEVEL`,
+`fault-injection-LEVEL`, `ut-proofs-LEVEL`, with rejects targets).
 
 `make signoff` builds both levels to GDS, runs the sign-off command on the
 partition and then on the top, then the project's own checks (`scan-shift`,
-`four-state`, `flat-timing`, `capture-timing`, `ir-hierarchy`,
-`virus-power`, `ir-flat`, `virus-figures`, `ir-maps`, `power-target`,
-`power-breakdown`, `check-pins`, `bist-paths`, `gate-paths`,
-`bench-mbist-gates`, `mbist-unload`, `sram-model-drift`), and `make
-handoff`. Build results go to `build/`, which is best made a link to a
+`four-state`, `flat-timing`, `capture-timing`, `virus-power`,
+`virus-figures`, `power-target`, `power-breakdown`, `check-pins`,
+`bist-paths`, `gate-paths`, `bench-mbist-gates`, `mbist-unload`,
+`sram-model-drift`, `pattern-checks`) beside the top's run, and after
+both `drc-macro-markers`, `ir-hierarchy`, `ir-flat` and `ir-maps`, with
+`make handoff` first. Build results go to `build/`, which is best made a link to a
 scratch folder. `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
 `runs/signoff.csv`, and a release then runs
 
@@ -218,7 +236,9 @@ self-test's cells marked.
 `make handoff` writes the hand-off views of both levels (GDS, DEF,
 netlists, LEF, Liberty at three corners, SPEF, SDC by mode, spare cells)
 and the virus run with its activity to `build/handoff/`, with a manifest
-that marks each file as new, changed or as in release 3.0.
+that marks each file as new, changed or as in release 4.0, and each
+level's scan patterns (STIL and the project's text form), fault list and
+coverage report.
 The text views are committed under `handoff/`, and the integration notes
 (`doc/integration.rst`) say how to place the block and what changed for
 the chip in each release.
@@ -230,7 +250,9 @@ The project needs:
   `tools/README.rst`, with OpenROAD, OpenSTA, KLayout, Verilator and
   ImageMagick;
 * the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, and `FLOW_HOME` set to the
-  OpenROAD flow's folder, which synthesis reads.
+  OpenROAD flow's folder, which synthesis reads;
+* a C++17 compiler for the ATPG, and Yosys, ABC and SymbiYosys for the
+  redundancy proofs and `make mutant-equivalence`.
 
 ## Contents
 
@@ -238,7 +260,8 @@ The project needs:
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `model/`, `tb/` | Bit-exact reference model, the self-checking top-level bench and the partition bench |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode (func, shift, capture) |
+| `dft/` | The project's own stuck-at ATPG and its test |
 | `flow/` | One Tcl script a stage, with the settings of each level and release 1.x's abstracts for the pins |
 | `tools/` | Everything that names the tools, with their versions and notes |
 | `signoff/` | Sign-off configurations and locked limits |
