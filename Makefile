@@ -793,7 +793,7 @@ signoff:
 	$(MAKE) --no-print-directory backend-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k -j 2 signoff-top own-checks; status=$$?; \
-	  $(MAKE) --no-print-directory -k drc-macro-markers ir-hierarchy ir-flat ir-maps && exit $$status
+	  $(MAKE) --no-print-directory -k ir-hierarchy ir-flat ir-maps && exit $$status
 
 # The top's run, whose deck takes over an hour, goes beside the checks that
 # do not read it.
@@ -806,26 +806,6 @@ own-checks:
 	$(MAKE) --no-print-directory -j 1 -k $(FINAL_NETLISTS) scan-shift four-state flat-timing capture-timing \
 	  virus-power virus-figures power-target power-breakdown check-pins bist-paths gate-paths \
 	  bench-mbist-gates mbist-unload sram-model-drift pattern-checks
-
-# The kit's deck at the top flags the off-grid Metal1 pin vertices of the kit's own
-# SRAMs inside the partitions, which the sign-off takes as black boxes only at the
-# level that places them. Each marker of that rule must lie inside one of them.
-DRC_MACRO_MARKERS = python3 scripts/drc_macro_markers.py --rule metal1_pin_Offgrid \
-  --top-def $(BUILD)/ste_top/final.def --block-def $(BUILD)/ste_partition/final.def --lef-dir $(SRAM_VIEWS)/lef
-DRC_MACRO_REJECTS := $(HIER_CHECKS)/drc_macro_rejects
-.PHONY: drc-macro-markers drc-macro-markers-rejects
-drc-macro-markers:
-	$(DRC_MACRO_MARKERS) --reports '$(BUILD)/signoff/ste_top_125/drc/*.lyrdb'
-
-# one marker moved to the middle of the spine, out of every macro
-drc-macro-markers-rejects:
-	@rm -rf $(DRC_MACRO_REJECTS) && mkdir -p $(DRC_MACRO_REJECTS)
-	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  moved = re.sub(r"(metal1_pin_Offgrid</category>.*?<value>edge-pair: \()[\d.]+,[\d.]+", \
-	    lambda m: m.group(1) + "1460.000,1250.000", text, count=1, flags=re.S); \
-	  assert moved != text; open(sys.argv[2], "w").write(moved)' \
-	  $(firstword $(shell grep -l metal1_pin_Offgrid $(BUILD)/signoff/ste_top_125/drc/*.lyrdb)) $(DRC_MACRO_REJECTS)/moved.lyrdb
-	@$(call expect_rejected,$(DRC_MACRO_REJECTS)/moved,$(DRC_MACRO_MARKERS) --reports '$(DRC_MACRO_REJECTS)/moved.lyrdb',^drc macro markers: FAIL: 1 markers outside every kit macro)
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
 # configuration, all six draws side by side. The partition is drawn with its

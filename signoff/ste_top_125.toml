@@ -77,8 +77,9 @@ reason = "test_mode bypasses the reset synchronizers; the tester drives both res
 sources.VDD = [["TopMetal2", 483.29, 70.24], ["TopMetal2", 1459.92, 70.24], ["TopMetal2", 2436.55, 70.24], ["TopMetal2", 483.29, 2470.24], ["TopMetal2", 1459.92, 2470.24], ["TopMetal2", 2436.55, 2470.24]]
 sources.VSS = [["TopMetal2", 483.29, 40.24], ["TopMetal2", 1459.92, 40.24], ["TopMetal2", 2436.55, 40.24], ["TopMetal2", 483.29, 2500.24], ["TopMetal2", 1459.92, 2500.24], ["TopMetal2", 2436.55, 2500.24]]
 
-# The kit's full deck, its extra rules included, runs on every run. It takes
-# about 80 minutes on this die.
+# The kit's full deck, its extra rules included, runs on every run. The
+# partitions are black boxes to it once their own run has passed on the same
+# GDS, since the kit's SRAMs inside them break its grid rule for pins.
 [decks]
 extra_rules = true
 

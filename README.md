@@ -15,28 +15,21 @@ through on its own clock. The target is IHP SG13G2 at 125 MHz.
 
 ## Status
 
-This is release 4.0 of the block (run record `runs/release_4.0.rst`): the
-125 MHz grade with a memory self-test of all 18 SRAMs inside both levels.
-A rising edge of `mbist_start` runs March C- with a solid and an
-alternating background through the macros' own BIST inputs, and
-`mbist_done` and `mbist_fail` answer 10,253 cycles later; each memory's
-first failure is held in scan flops that a scan unload reads. The
-specification's section "Memory self-test" and the integration notes say
-how to run it. The outline, the earlier pins, the point time, the
-function and the workload's power (139.33 mW against release 3.0's
-139.41 mW) are kept. The partition (`signoff/ste_partition_125.toml`) and
-the top (`signoff/ste_top_125.toml`) each give **SIGNOFF PASS** with
-`--release` from the sign-off command, on one build made from an empty
-`build/` at commit 4c3134b, and every check of the project's own in
-`make signoff` passes on that build. The self-test's own runs on the
-final netlists pass with the SRAM models of 3ccfc16, and the top's mutant
-draw at seed 2 misses its bar (section "What is open").
+This is release 5.0 of the block (run record `runs/release_5.0.rst`): the
+125 MHz grade with a memory self-test of its 18 SRAMs and, new in this
+release, stuck-at scan patterns for both levels. The project's own ATPG
+(`dft/atpg`) generates them on the final netlists and reaches 98.26% test
+coverage on the partition and 98.24% on the top with the four partitions,
+after observe points on the SRAMs' inputs; the patterns pass on the final
+netlists loaded in parallel and shifted through the ports, and the capture
+mode is timed. The specification's section "Manufacturing test of the
+logic" and the integration notes say how the patterns are applied. The
+outline, the pins, the point time, the function, the self-test and timing
+are kept. @@VERDICT@@
 
 The outline is the one fixed at RTL freeze, with the partition's core of
-1,390.08 x 1,028.16 um (51.3% utilization as sized) and the top's die of
-2,919.84 x 2,532.60 um. Release 3.0's hold departure at the top is closed
-at its cause: the estimates now take each layer's resistance and
-capacitance from the extraction (design review M17).
+1,390.08 x 1,028.16 um (51.6% utilization as sized) and the top's die of
+2,919.84 x 2,532.60 um.
 
 ## Targets and results
 
@@ -208,7 +201,7 @@ partition and then on the top, then the project's own checks (`scan-shift`,
 `virus-figures`, `power-target`, `power-breakdown`, `check-pins`,
 `bist-paths`, `gate-paths`, `bench-mbist-gates`, `mbist-unload`,
 `sram-model-drift`, `pattern-checks`) beside the top's run, and after
-both `drc-macro-markers`, `ir-hierarchy`, `ir-flat` and `ir-maps`, with
+both `ir-hierarchy`, `ir-flat` and `ir-maps`, with
 `make handoff` first. Build results go to `build/`, which is best made a link to a
 scratch folder. `make signoff SIGNOFF_FLAGS=--record` writes the sign-off figures to
 `runs/signoff.csv`, and a release then runs
