@@ -793,7 +793,7 @@ signoff:
 	$(MAKE) --no-print-directory backend-ste_top
 	$(SIGNOFF) run signoff/ste_partition_125.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k -j 2 signoff-top own-checks; status=$$?; \
-	  $(MAKE) --no-print-directory -k ir-hierarchy ir-flat ir-maps && exit $$status
+	  $(MAKE) --no-print-directory -k ir-hierarchy ir-flat ir-maps antenna-deck && exit $$status
 
 # The top's run, whose deck takes over an hour, goes beside the checks that
 # do not read it.
@@ -806,6 +806,28 @@ own-checks:
 	$(MAKE) --no-print-directory -j 1 -k $(FINAL_NETLISTS) scan-shift four-state flat-timing capture-timing \
 	  virus-power virus-figures power-target power-breakdown check-pins bist-paths gate-paths \
 	  bench-mbist-gates mbist-unload sram-model-drift pattern-checks
+
+# The kit's antenna deck, which the sign-off's deck does not hold, on the GDS
+# that each level's sign-off run checked. Any marker fails.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_RUNS := $(HIER_CHECKS)/antenna
+antenna_markers = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  count = len(re.findall(r"<item>", text)); print("antenna deck: %s: %d markers: %s" % (sys.argv[2], count, "PASS" if count == 0 else "FAIL")); \
+  sys.exit(count > 0)' $(1) $(2)
+.PHONY: antenna-deck antenna-deck-rejects
+antenna-deck:
+	@mkdir -p $(ANTENNA_RUNS)
+	@for level in $(LEVELS); do \
+	  gds=$(BUILD)/signoff/$${level}_125/drc/checked.gds; test -f $$gds || { echo "antenna deck: $$level: no $$gds"; exit 1; }; \
+	  $(KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$$gds -rd topcell=$$level -rd report=$(ANTENNA_RUNS)/$$level.lyrdb \
+	    > $(ANTENNA_RUNS)/$$level.log 2>&1 || { echo "antenna deck: $$level: the deck failed, see $(ANTENNA_RUNS)/$$level.log"; exit 1; }; \
+	  $(call antenna_markers,$(ANTENNA_RUNS)/$$level.lyrdb,$$level) || exit 1; done
+
+# a report with one marker
+antenna-deck-rejects:
+	@mkdir -p $(ANTENNA_RUNS)/rejects
+	@sed 's|<items>|<items><item><category>Ant.a</category></item>|' $(ANTENNA_RUNS)/ste_partition.lyrdb > $(ANTENNA_RUNS)/rejects/marked.lyrdb
+	@$(call expect_rejected,$(ANTENNA_RUNS)/rejects/marked,$(call antenna_markers,$(ANTENNA_RUNS)/rejects/marked.lyrdb,ste_partition),^antenna deck: ste_partition: 1 markers: FAIL)
 
 # Mutants at three fixed draws (the default, seed 2 and seed 3) for every
 # configuration, all six draws side by side. The partition is drawn with its
