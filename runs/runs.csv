@@ -103,3 +103,5 @@ grt,ste_partition observe points density 0.58 routability-driven (power trial),0
 route,ste_partition observe points density 0.58 routability-driven Metal2 held back 0.60 (power trial: workload 141.17 mW),0.646,0.000,0.051,0,0,503387
 route,ste_partition observe flops on the BIST clocks (power trial: workload 141.67 mW),,,,0,0,
 route,ste_top observe points density 0.54 (dev build: workload 141.12 mW),0.454,0.000,0.092,0,0,327298
+signoff,ste_partition_125 release 5.0,0.966,0.000,0.044,,0,503242
+signoff,ste_top_125 release 5.0,0.453,0.000,0.085,,0,327298

@@ -15,19 +15,19 @@ ste_partition,timed_endpoints,25675
 ste_partition,wire_length_um,1.34103e+06
 ste_partition_125,bench_mbist_cycles,10248
 ste_partition_125,bench_virus_end_ns,399200
-ste_partition_125,cell_area_um2,495384
+ste_partition_125,cell_area_um2,503242
 ste_partition_125,core_area_um2,1.42922e+06
 ste_partition_125,die_area_um2,1.44968e+06
-ste_partition_125,excepted_endpoints,8736
+ste_partition_125,excepted_endpoints,8774
 ste_partition_125,exceptions,4
-ste_partition_125,hold_slack_ns,0.056128
+ste_partition_125,hold_slack_ns,0.043829
 ste_partition_125,max_delays_ns,48
 ste_partition_125,period_ns,8
-ste_partition_125,power_mw,46.6042
-ste_partition_125,setup_slack_ns,0.772939
-ste_partition_125,synth_cells,22369
-ste_partition_125,timed_endpoints,31291
-ste_partition_125,wire_length_um,1.32652e+06
+ste_partition_125,power_mw,47.0453
+ste_partition_125,setup_slack_ns,0.966242
+ste_partition_125,synth_cells,22575
+ste_partition_125,timed_endpoints,31414
+ste_partition_125,wire_length_um,1.38862e+06
 ste_top,bench_lanes,13
 ste_top,bench_point_cycles,1152
 ste_top,bench_virus_end_ns,422849
@@ -69,20 +69,20 @@ ste_top_125,bench_mbist_cycles,10253
 ste_top_125,bench_point_cycles,1152
 ste_top_125,bench_virus_end_ns,399197
 ste_top_125,bench_virus_iq_toggle,1
-ste_top_125,cell_area_um2,322459
+ste_top_125,cell_area_um2,327298
 ste_top_125,core_area_um2,1.12407e+06
 ste_top_125,die_area_um2,7.39479e+06
-ste_top_125,excepted_endpoints,6492
+ste_top_125,excepted_endpoints,6514
 ste_top_125,exceptions,8
 ste_top_125,frames_per_s,423.855
-ste_top_125,hold_slack_ns,0.08449
+ste_top_125,hold_slack_ns,0.084903
 ste_top_125,max_delays_ns,58
 ste_top_125,period_ns,8
-ste_top_125,power_mw,216.779
-ste_top_125,setup_slack_ns,0.489901
-ste_top_125,synth_cells,9420
-ste_top_125,timed_endpoints,24479
-ste_top_125,wire_length_um,1.89132e+06
+ste_top_125,power_mw,218.857
+ste_top_125,setup_slack_ns,0.452628
+ste_top_125,synth_cells,9659
+ste_top_125,timed_endpoints,24542
+ste_top_125,wire_length_um,1.90121e+06
 ste_top_125-unknown_writes,bench_lanes,13
 ste_top_125-unknown_writes,bench_point_cycles,1152
 ste_top_125-unknown_writes,bench_virus_end_ns,399197
