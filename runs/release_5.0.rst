@@ -115,6 +115,11 @@ drawn proofs pass.
 Coverage
 ========
 
+``make handoff`` in run 1 wrote the same patterns, STIL files, fault lists
+and views, byte for byte, as the working build from which the committed
+views came; only the coverage reports differ, in their lines of run time.
+``handoff/manifest.txt`` is run 1's.
+
 =====================================  ===================  ===================
 Collapsed faults                       ``ste_partition``    ``ste_top``
 =====================================  ===================  ===================
