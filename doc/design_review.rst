@@ -764,7 +764,7 @@ plan, release 4.0's RTL and final netlists and the kit's Liberty.
        never be compared. The clocks' falling edge was not given.
      - Outputs and ``scan_out`` are strobed at 15 ns, before the edge at
        20 ns; the clocks are high from 20 ns to 30 ns.
-     - The serial pattern runs (``make patterns-serial``), which follow the
+     - The serial pattern runs (``make patterns-serial-LEVEL``), which follow the
        tester's cycle
    * - F3
      - high

@@ -1218,7 +1218,7 @@ Patterns and their checks
 
 The patterns are written in STIL 1.0 with the protocol, and in a plain
 text file of the project (``LEVEL.patterns``) that the gate-level benches
-read. Both are rebuilt by ``make patterns`` from the committed sources and
+read. Both are rebuilt by ``make atpg-LEVEL`` (and ``make handoff``) from the committed sources and
 the level's final netlist, and are part of the hand-off. They are checked
 on the final netlists with the kit's cell models in zero-delay simulation:
 
@@ -1243,12 +1243,16 @@ its pattern generation stops on an illegal instruction within 20 s, even
 on a netlist of two cells, and elsewhere it had not finished a 2,700-cell
 netlist in four minutes, against 124,000 cells for the top's hierarchy. It reads the kit's Liberty and builds every
 cell's logic from the ``function``, ``ff`` and clock-gate groups, so its
-model of a cell is the library's. It first fault-simulates random patterns,
-64 at a time in three-valued logic, dropping each fault at its first
-detection, then targets every remaining fault with PODEM and a backtrack
-limit, fills the unassigned bits at random and fault-simulates the new
-patterns. An exhausted search without a hit of the limit proves a fault
-redundant; a search that hits it leaves the fault UD. Its own test
+model of a cell is the library's (the clock gate's from its statetable).
+It first fault-simulates random patterns, 64 at a time in three-valued
+logic, dropping each fault at its first detection, then targets every
+remaining fault with PODEM and a backtrack limit, fills the unassigned
+bits at random and fault-simulates the new patterns. A fault that capture
+cannot test is searched again in the unconstrained circuit (every input,
+clock, flop and first stage free, every macro input observed): an
+exhausted search without a hit of the limit proves it redundant, and
+otherwise it is AU with its cause; a search that hits the limit leaves the
+fault UD. Its own test
 (``make atpg-test``, part of ``make ci``) compares its classes on a small
 netlist of the design with an exhaustive fault simulation that does not
 use its code, and fails when a fault is planted in its cell model.
