@@ -335,6 +335,13 @@ observe cells under their pins did not lower the top's loss at any density
 from 0.53 to 0.57: its losers are the stores' mask and BIST data pins,
 which keep their own 0.20 ns margin.
 
+The test command
+================
+
+From a fresh clone of efd5864, with an empty home folder and only PATH,
+PDK_ROOT and FLOW_HOME set, ``bash .ci/run`` (``make ci``) exited 0 in
+1,272 s. The commits after it change documents only.
+
 What was not done
 =================
 

@@ -185,7 +185,7 @@ early constraint checks of both levels, `make bench-wrap`, the
 frame-number wrap on the top (about a minute), and `make bench-mbist`, the
 self-test's runs with the records read (under a minute), and `make
 atpg-test`, the ATPG's own test (a few seconds). At release 5.0 it took
-1,187 s (about 20 minutes) from a fresh clone of 587c4a0, with an empty
+1,272 s (about 21 minutes) from a fresh clone of efd5864, with an empty
 home folder and only PATH, PDK_ROOT and FLOW_HOME set.
 
 `make mutant-draws` runs the sign-off's mutant check at its three fixed
