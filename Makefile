@@ -199,11 +199,22 @@ bist-paths:
 	    { echo "bist paths: $$level $$corner: FAIL: no BIST pin found"; exit 1; }; \
 	  sed -n '/^bist paths: [a-z_]* /p; /Endpoint  *Delay/,/^$$/p' $(HIER_CHECKS)/bist_paths/$${level}_$$corner.log; done; done
 
-# a bound on BIST_EN's arrival that the partition cannot meet
+# a bound on BIST_EN's arrival that the partition cannot meet; and one
+# BIST_EN net 6 ns late, which arrives between one and two periods: a bound
+# of two periods passes it, the check fails it
+BIST_EN_BETWEEN := \([89]\|1[0-5]\)\.[0-9]* ns
 bist-paths-rejects:
 	@mkdir -p $(HIER_CHECKS)/rejects
 	@$(call expect_rejected,$(HIER_CHECKS)/rejects/bist_enable_late,env LEVEL=ste_partition CORNER=slow BUILD=$(BUILD) \
 	  BIST_EN_BOUND=0.5 $(IR_POWER_TIMER) scripts/bist_paths.tcl,^bist paths: ste_partition slow: FAIL: BIST_EN arrives)
+	@LEVEL=ste_partition CORNER=slow BUILD=$(BUILD) BIST_EN_LATE=6.0 BIST_EN_BOUND=16.0 $(IR_POWER_TIMER) scripts/bist_paths.tcl \
+	  > $(HIER_CHECKS)/rejects/bist_enable_two_periods.txt 2>&1 && \
+	  grep "^bist paths: net delay of 6.0 ns\|^bist paths: ste_partition slow: PASS" $(HIER_CHECKS)/rejects/bist_enable_two_periods.txt && \
+	  grep -q "^bist paths: ste_partition slow: PASS: latest BIST_EN arrival $(BIST_EN_BETWEEN), bound 16.000 ns" \
+	    $(HIER_CHECKS)/rejects/bist_enable_two_periods.txt || \
+	  { echo "bist paths: a BIST_EN net 6 ns late did not arrive between one and two periods"; exit 1; }
+	@$(call expect_rejected,$(HIER_CHECKS)/rejects/bist_enable_one_period,env LEVEL=ste_partition CORNER=slow BUILD=$(BUILD) \
+	  BIST_EN_LATE=6.0 $(IR_POWER_TIMER) scripts/bist_paths.tcl,^bist paths: ste_partition slow: FAIL: BIST_EN arrives at $(BIST_EN_BETWEEN))
 
 .PHONY: gate-paths
 gate-paths:

@@ -665,9 +665,10 @@ plan, release 4.0's RTL and final netlists and the kit's Liberty.
      - medium
      - No Liberty view times ``BIST_EN``, so a late ``BIST_EN`` would break
        the datasheet's rule unseen.
-     - ``BIST_EN`` changes two cycles from any operation by the sequence,
-       an assertion in the controller checks the idle cycles, and ``make
-       bist-paths`` holds its latest arrival to two periods.
+     - ``BIST_EN`` rises at edge 1 and the first operation comes at edge
+       3, so the macros must take the rise at edge 2; an assertion in the
+       controller checks the idle cycles, and ``make bist-paths`` holds its
+       latest arrival to one period less the pin's setup.
      - Assertion ``bist_enable_idle`` in every bench run; ``make bist-
        paths``
    * - M8

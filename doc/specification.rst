@@ -918,8 +918,9 @@ asynchronous reset, so it gives no operation at edges 1 and after, and
 ``BIST_MEN`` is low at edges 1, 2, ``P + 3`` to ``P + 6``. An assertion in
 the controller checks this rule at every change of ``BIST_EN``. The
 Liberty views give ``BIST_EN`` no timing check, so its path is not timed
-as a register path. It has two cycles by this sequence, and ``make
-bist-paths`` reports its latest arrival at every macro.
+as a register path. By this sequence the macros must take its rise at
+edge 2, so it has one period less the pin's setup, and ``make bist-paths``
+holds its latest arrival at every macro to that.
 
 A read at edge ``t`` is taken by the wrapper's read register at ``t + 1``,
 which loads on a self-test read as on a functional one, and compared with

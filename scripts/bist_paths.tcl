@@ -33,6 +33,17 @@ puts "bist paths: into the controller"
 report_checks -to $controller -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -format end
 report_checks -to $controller -path_delay $delay -fields {fanout cap} -digits 3
 puts "bist paths: BIST_EN, unconstrained"
+# One annotated net delay on the first BIST_EN pin, for the rejects
+if {[info exists ::env(BIST_EN_LATE)]} {
+  set pin [lindex $enable_pins 0]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "no single driver of [get_full_name $pin]"
+  }
+  set_assigned_delay -net -from $driver -to $pin $::env(BIST_EN_LATE)
+  puts "bist paths: net delay of $::env(BIST_EN_LATE) ns annotated from [get_full_name $driver] to [get_full_name $pin]"
+}
+
 set latest 0.0
 foreach pin $enable_pins {
   set arrival [get_property $pin arrival_max_rise]
@@ -42,9 +53,15 @@ foreach pin $enable_pins {
   set latest [expr {max($latest, $arrival)}]
   puts [format "bist paths: %s arrives at %.3f ns" [get_full_name $pin] $arrival]
 }
-# BIST_EN changes two cycles ahead of the first operation and two after the
-# last, so its bound is two periods (16.0 ns), or BIST_EN_BOUND.
-set bound 16.0
+
+# BIST_EN rises at edge 1 and the first operation comes at edge 3, so the
+# macros must take the change at edge 2, the idle edge that the datasheet
+# asks for: one period less a setup allowance. No Liberty view gives
+# BIST_EN a setup, so the allowance is 1.1 ns, the largest setup of any
+# input of these macros (0.853 ns, slow corner) and the setup uncertainty
+# (0.25 ns). The macros' clock latency is left out, as margin.
+set period [get_property [get_clocks core_clk] period]
+set bound [expr {$period - 1.1}]
 if {[info exists ::env(BIST_EN_BOUND)]} {
   set bound $::env(BIST_EN_BOUND)
 }

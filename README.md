@@ -58,7 +58,7 @@ checks, then `signoff run --release` on both levels on the same build.
 | Self-test power | below the virus's | 77.75 mW | `make virus-power` (`test=mbist_power`) |
 | Core clock, setup | 125 MHz (8.0 ns) at slow, 1.08 V, 125 C, 5% OCV | partition +0.966 ns, top +0.453 ns, flat hierarchy +0.454 ns | sign-off `slack`; `make flat-timing` |
 | Hold, slow and fast | closed | partition +0.044 ns, top +0.085 ns, flat hierarchy +0.079 ns, all at fast; I/Q inputs +0.091 ns flat | sign-off `slack`; `make flat-timing` |
-| BIST paths | setup and hold closed at every corner in both modes | into the macros' BIST pins +3.48 ns setup (slow), +0.20 ns hold (fast) in the partition, +2.54 / +0.17 ns at the top; BIST_EN, which no Liberty view times, at most 5.08 ns after its edge against two periods | `make bist-paths`; sign-off `slack` |
+| BIST paths | setup and hold closed at every corner in both modes | into the macros' BIST pins +3.48 ns setup (slow), +0.19 ns hold (fast) in the partition, +2.54 / +0.17 ns at the top; BIST_EN, which no Liberty view times, at most 5.08 ns after its edge against 6.90 ns, one period less a 1.1 ns setup allowance | `make bist-paths`; sign-off `slack` |
 | Hold margin | covers the loss from global to detailed route at 99% of the endpoints | loss at 99% of the top's endpoints 0.081 ns against 0.10 ns, 6 of 6,175 beyond the margin their repair kept; partition 0.027 ns against 0.04 ns, 1 of 12,940 | route stage's hold-loss report |
 | Clock gates | test enable on `scan_en`, enables timed at 8.0 ns | 121 gates a partition, 79 in the top, worst +1.25 ns | `make gate-paths`; sign-off `slack` |
 | Modes | func and shift, full scan, clock gating; capture for the patterns | func and shift timed at slow, typical and fast; capture at slow and fast; 20 chains shift clean (partition chains of 1,081, 1,081, 1,081 and 1,079 flops), all 20,467 scan flops on a chain | sign-off `slack`, `corners`; `make scan-shift`, `make capture-timing` |
