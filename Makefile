@@ -339,6 +339,8 @@ four-state-rejects:
 	  --case tests/cases/fifo_count_without_reset.txt --out $(OWN_CHECKS)/four_state_fifo "rtl=$(RTL)",m_axis_tvalid is X)
 	@$(call expect_rejected,$(OWN_CHECKS)/four_state_arbiter,python3 scripts/four_state.py --simulator $(SIMULATE) \
 	  --case tests/cases/arbiter_pointer_without_reset.txt --out $(OWN_CHECKS)/four_state_arbiter "rtl=$(RTL)",gave no status record)
+	@$(call expect_rejected,$(OWN_CHECKS)/four_state_mbist_done,python3 scripts/four_state.py --simulator $(SIMULATE) \
+	  --case tests/cases/mbist_done_without_reset.txt --out $(OWN_CHECKS)/four_state_mbist_done "rtl=$(RTL)",mbist_done is X)
 
 # Sequential equivalence of the argued mutant survivors with their own units,
 # from reset, with a time bound a mutant. The table goes to table.txt.

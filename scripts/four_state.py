@@ -12,12 +12,12 @@ ROOT = Path(__file__).resolve().parent.parent
 
 
 def mutated_copy(case, sources, out):
-    """Applies a case file (file, match, replace) to a copy of one source."""
+    """Applies a case file (file, match, replace; \\n for a line break) to a copy of one source."""
     fields = {}
     for line in Path(case).read_text().splitlines():
         if line.strip() and not line.startswith("#"):
             key, _, value = line.partition(" ")
-            fields[key] = value.strip()
+            fields[key] = value.strip().replace("\\n", "\n")
     if set(fields) != {"file", "match", "replace"}:
         raise CheckError(f"{case}: needs file, match and replace")
     target = (ROOT / fields["file"]).resolve()

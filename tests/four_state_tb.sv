@@ -27,6 +27,8 @@ module four_state_tb;
   logic [127:0] iq_in_data = '0;
   logic [127:0] iq_out_data;
   logic [19:0]  scan_out;
+  logic         mbist_done;
+  logic         mbist_fail;
 
   int cycles = 5000;
   int core_checks = 0;
@@ -62,8 +64,8 @@ module four_state_tb;
     .scan_in(20'd0),
     .scan_out(scan_out),
     .mbist_start(1'b0),
-    .mbist_done(),
-    .mbist_fail()
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
   );
 
   function automatic void unknown(string name, logic [127:0] value, int width, string clock, int cycle);
@@ -87,6 +89,8 @@ module four_state_tb;
       if ($isunknown(s_axis_tready)) unknown("s_axis_tready", s_axis_tready, 1, "core_clk", core_cycle);
       if ($isunknown(m_axis_tvalid)) unknown("m_axis_tvalid", m_axis_tvalid, 1, "core_clk", core_cycle);
       if ($isunknown(m_axis_tlast)) unknown("m_axis_tlast", m_axis_tlast, 1, "core_clk", core_cycle);
+      if ($isunknown(mbist_done)) unknown("mbist_done", mbist_done, 1, "core_clk", core_cycle);
+      if ($isunknown(mbist_fail)) unknown("mbist_fail", mbist_fail, 1, "core_clk", core_cycle);
       if (req_valid === 1'b1 && $isunknown(req_data)) unknown("req_data", req_data, 32, "core_clk", core_cycle);
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) begin
         unknown("m_axis_tdata", m_axis_tdata, 64, "core_clk", core_cycle);
