@@ -275,8 +275,8 @@ registers' edge). The hold margin
 inside is small because the data path is the input buffer alone (run
 record "Timing after the last grid change"), so the chip should not count
 on more than the 0 ns minimum. The uncertainty of ``iq_clk`` is 0.30 ns
-for setup and 0.05 ns for hold. In ``shift`` both budgets are 10 ns at
-40 ns.
+for setup and 0.05 ns for hold. In ``shift`` and ``capture`` both budgets
+are 20 ns at 40 ns.
 
 Port budgets
 ============
@@ -285,26 +285,26 @@ Each level was closed against the budgets of its locked limits and its
 sign-off configuration. Every port is driven by ``sg13g2_buf_4`` and
 loaded with 15 fF, and every minimum delay is 0 ns.
 
-=================================  ========  ==========  ==========
-Ports                              Clock     ``func``    ``shift``
-=================================  ========  ==========  ==========
-Top, ``s_axis_*``                  core_clk  4.2 ns      10 ns
-Top, ``req_*``                     core_clk  3.8 ns      10 ns
-Top, ``m_axis_*``                  core_clk  3.4 ns      10 ns
-Top, ``iq_in_*``                   iq_clk    5.5 ns in   10 ns
-Top, ``iq_out_*``                  iq_clk    5.0 ns out  10 ns
-Top, other ``scan_*``, test_mode   core_clk  4.2 ns      10 ns
-Top, scan ports of chain 19        iq_clk    4.2 ns      10 ns
-Top, ``rst_n``, ``iq_rst_n``       own       0 ns        10 ns
+=================================  ========  ==========  ======================
+Ports                              Clock     ``func``    ``shift``, ``capture``
+=================================  ========  ==========  ======================
+Top, ``s_axis_*``                  core_clk  4.2 ns      20 ns
+Top, ``req_*``                     core_clk  3.8 ns      20 ns
+Top, ``m_axis_*``                  core_clk  3.4 ns      20 ns
+Top, ``iq_in_*``                   iq_clk    5.5 ns in   20 ns
+Top, ``iq_out_*``                  iq_clk    5.0 ns out  20 ns
+Top, other ``scan_*``, test_mode   core_clk  4.2 ns      20 ns
+Top, scan ports of chain 19        iq_clk    4.2 ns      20 ns
+Top, ``rst_n``, ``iq_rst_n``       own       0 ns        20 ns
 Partition, every port              core_clk  5.0 ns      10 ns
-=================================  ========  ==========  ==========
+=================================  ========  ==========  ======================
 
 The resets are bounded by one period of their clock from the port, with no
 hold check, since each is released through a synchronizer. The budgets of
 the top's ``scan_*`` ports in ``func`` come from its sign-off
 configuration, not from the locked limits, because ``scan_en`` and
 ``test_mode`` are held low there by case analysis. In ``shift``
-``test_mode`` is held high and ``scan_en`` is timed with its 10 ns. A partition port's
+``test_mode`` is held high and ``scan_en`` is timed with its 20 ns. A partition port's
 5.0 ns covers the top's flop, the spine wire and its buffer, so every
 crossing between the levels is one wire between flops.
 

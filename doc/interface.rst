@@ -39,7 +39,10 @@ iq_rst_n           in   1      async     I/Q reset, active low
 iq_in_data         in   128    iq_clk    Beamformer I/Q bus in
 iq_out_data        out  128    iq_clk    I/Q bus out, two iq_clk edges later
 scan_en            in   1      \-        Scan shift enable
-test_mode          in   1      \-        Test mode: reset synchronizers bypassed
+test_mode          in   1      \-        Test mode: reset synchronizers bypassed.
+                                         With ``scan_en`` low it changes only
+                                         the reset release, so frames run as in
+                                         ``func``; the self-test needs it low
 scan_in            in   20     \-        Scan chain inputs
 scan_out           out  20     \-        Scan chain outputs
 mbist_start        in   1      async     Memory self-test start, rising edge
@@ -60,7 +63,9 @@ I/Q in                 5.5 ns               \-
 I/Q out                \-                   5.0 ns
 =====================  ===================  =============
 
-In ``shift`` every port has 10 ns in and out. Ports are driven by
+In ``shift`` and ``capture`` every port has 20 ns in and out of the 40 ns
+cycle, since the tester changes inputs at 0 ns, strobes outputs at 15 ns
+and raises the clocks at 20 ns (section "Scan test"). Ports are driven by
 ``sg13g2_buf_4`` and loaded with 15 fF.
 
 
@@ -77,7 +82,8 @@ Bits     Field       Meaning
                      1: search tile, 32x16 from the current frame
 28:26    session     SESSION register at frame start
 25:24    frame       Low two bits of the frame number
-23:22    tag         Per-partition count of requests, wraps at 4
+23:22    tag         Per-partition count of requests since ``rst_n``,
+                     wraps at 4
 21:10    axial       First axial sample, two's complement
 9:0      lateral     First lateral sample, two's complement
 =======  ==========  ===================================================
@@ -168,7 +174,10 @@ counted twice.
 
 ``s_axis_tready`` comes from a two-entry skid buffer. While the parser
 forwards a tile, it follows that partition's ``tile_ready``: a partition
-takes a beat at most every other cycle.
+takes a beat at most every other cycle. Out of reset the parser stops
+taking beats only while a beat waits for a partition's tile port and while
+a frame start's configuration beats are sent; otherwise ``s_axis_tready``
+is high.
 
 
 Registers
@@ -176,7 +185,8 @@ Registers
 
 Configuration packets write these registers. Every register but START is a
 shadow copy that becomes active at the next frame start, so a write during a
-frame changes nothing in that frame. All reset to 0.
+frame changes nothing in that frame. All reset to 0. Bits that no field
+names are ignored, by the previous-valid comparison too.
 
 =======  ========  =======  ============================================
 Address  Name      Bits     Meaning
@@ -186,8 +196,8 @@ Address  Name      Bits     Meaning
                    13:8     Rows ``R``, as columns
 0x0001   ORIGIN    11:0     ``z0``, two's complement
                    25:16    ``x0``, two's complement
-0x0002   SPACING   7:0      Axial spacing ``sz``
-                   15:8     Lateral spacing ``sx``
+0x0002   SPACING   7:0      Axial spacing ``sz``, unsigned
+                   15:8     Lateral spacing ``sx``, unsigned
 0x0003   QUALITY   9:0      Quality threshold of the blend
 0x0004   SESSION   2:0      Session number in every request
 0x0005   MODE      0        Stress mode: every SRAM port busy each cycle
@@ -323,9 +333,12 @@ A rising edge of ``mbist_start`` starts the memory self-test of both levels
 (specification, section "Memory self-test"). The tester keeps
 ``mbist_start`` low from before ``rst_n`` rises until the fourth rising edge
 of ``core_clk`` after it, since a start that is high when the reset ends
-starts nothing. From the start until the next ``rst_n`` the core logic is
-held in reset, so no port accepts or offers a transfer and every output of
-the core interfaces stands at its reset value. ``mbist_done`` rises 10,253
+starts nothing. The core logic enters reset at the third rising edge of
+``core_clk`` after ``mbist_start`` rises (the fourth if the synchronizer
+misses the first): a transfer can still be taken at that edge and none
+after it. From then until the next ``rst_n`` it is held in reset, so no
+port accepts or offers a transfer and every output of the core interfaces
+stands at its reset value. ``mbist_done`` rises 10,253
 rising edges of ``core_clk`` after ``mbist_start`` rises (10,254 if the
 synchronizer misses the first) and stays high, with ``mbist_fail``, until
 ``rst_n`` or the next start. A rising edge during a test is ignored, and
@@ -388,8 +401,8 @@ rst_n alone        Every core flop of the top and the partitions is cleared at
                    and drop count 0, previous-valid clear, no packet open. The
                    I/Q path runs on undisturbed. A frame in progress is lost,
                    and its partial results are not sent. Records that wait in
-                   the output FIFO or the output register are lost too, a
-                   finished frame's status record included.
+                   the output FIFO or the output register (up to ten) are lost
+                   too, a finished frame's status record included.
 iq_rst_n alone     Both I/Q stages are cleared and ``iq_out_data`` is 0 until
                    new data has passed. The core runs on undisturbed.
 Both               Each domain as above.
@@ -421,7 +434,9 @@ Resource                                    Outcome
 Four partitions' tile requests              Round robin from the partition after the last
                                             winner; one request a cycle at most; a search
                                             request waits until an output FIFO entry can be
-                                            reserved for its result
+                                            reserved for its result. The output register is
+                                            a two-entry skid buffer, so up to ten records
+                                            wait while ``m_axis_tready`` is low
 Partitions' results at the regularizer      ``disp_ready`` granted round robin, to one
                                             partition a cycle; every result has its entry
 Results and the status record in the FIFO   The status record enters after the frame's last

@@ -525,7 +525,7 @@ the fix for each:
   sign-off's constraints do not carry this exception. Its ``func`` mode
   holds ``scan_en`` at 0 and its ``shift`` mode leaves it free, so that its
   paths to the scan flops and the clock gates' test enables are timed at
-  40 ns with the 10 ns port budget. Release 1.x held it at 1 in shift, and
+  40 ns with the 20 ns port budget. Release 1.x held it at 1 in shift, and
   then no sign-off mode timed those paths.
 * Partition, the sample window's kernel sample broadcast to the 13 lanes and
   the normalizer's covariance product. Both keep about 0.4 ns at 8.0 ns, so
