@@ -89,3 +89,12 @@ four-state-rejects`` sees it fail::
 The same case with the testbench of bd988f8 passed (``rtl ... 8/5/1 3.0
 pass``), so the check as it stood let it through. The frame's status record
 came at cycle 3,050 in every run, as before.
+
+Test command
+============
+
+From a fresh clone of 47c3936, with only PATH, PDK_ROOT and FLOW_HOME set
+and an empty home folder, ``bash .ci/run`` exited 0 in 1,271 s. No
+sign-off run was repeated, since nothing that it reads changed: the
+layouts are those of the record, and only the project's own checks, their
+bad inputs and the documents changed.
